@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------
+// clock_gate.sv
+// Integrated clock gate wrapper
+// ----------------------------------------------------------------------
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic force_on,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  // Reset forces the gate open, because every register behind it has a
+  // synchronous reset that needs clock edges.
+  logic gate_enable;
+
+  assign gate_enable = enable | force_on;
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (gate_enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

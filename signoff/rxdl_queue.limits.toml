@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------
+# rxdl_queue.limits.toml
+# Queue partition limits from the specification
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 120000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.709
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.020]
