@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// ICGx1_ASAP7_75t_R.v
+// ICGx1_ASAP7_75t_R.sv
 // Clock gate cell model for the project's own simulations
 // ----------------------------------------------------------------------
 
@@ -10,9 +10,9 @@ module ICGx1_ASAP7_75t_R (
   output wire GCLK
 );
 
-  reg enable_latch;
+  logic enable_latch;
 
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK)
       enable_latch = ENA | SE;
   end
