@@ -99,9 +99,7 @@ The CRC is CRC-32 with the polynomial 0x04C11DB7, initial value
 parameters). It runs over the group's transfers in order. Each transfer
 contributes the 520-bit message ``{kind[7:0], data[511:0]}``, most
 significant bit first, with ``data[415:384]`` (the ``crc`` field of the
-control flit) taken as zero in the group's last transfer. The check
-value for the message of one all-zero transfer with all-idle kinds is
-given by the reference model ``model/rxdl_ref.py``.
+control flit) taken as zero in the group's last transfer.
 
 2.4 Words
 ---------
@@ -237,7 +235,7 @@ class ports, ``E`` advances by one, ``txN_ack_valid`` pulses with
 ``txN_ack_seq = seq``, and ``txN_remote_valid`` pulses with the group's
 ``remote`` field. The ack reaches the pins at most 10 cycles after the
 cycle in which the group's last transfer is at the PCS pins (6 cycles
-as built).
+as planned).
 
 4.2 Errors and go-back-N replay
 -------------------------------
@@ -251,9 +249,9 @@ the wait. If no such group arrives within 64 cycles of the last request,
 the request is repeated (a lost request). Only the first discarded
 group of a wait raises a request, besides these repeats.
 
-On receiving a replay request the far transmitter resends from group
-``E`` and restores the hold credits of every transfer it had sent from
-group ``E`` onward. The slice returns hold credits only for entries read
+On receiving a replay request the far transmitter first completes the
+group in progress, then resends from group ``E``, and restores the hold
+credits of every transfer it has sent since it last sent group ``E``. The slice returns hold credits only for entries read
 out toward the class ports, never for discarded ones.
 
 4.3 Link initialization
@@ -301,9 +299,14 @@ has sent a word of that class within the last 64 cycles. Freed credits
 of a link that holds more than its reserve in that class, and has sent
 no word of it for 64 cycles, go back to the pool instead of to the link.
 A far transmitter that has been idle in a class for 64 cycles and holds
-more than its reserve returns the excess in the ``giveback`` field of
-its next group, and it is added to the pool when that group is
-accepted. A link alone in a class can therefore hold 104 credits.
+more than its reserve returns the excess, at most 15 a class in one
+group, in the ``giveback`` field of its next group, and it is added to
+the pool when that group is accepted. A far transmitter with nothing
+else to send then sends a group of one transfer that holds only the
+control flit. A link alone in a class can therefore hold 104 credits.
+Freed credits of an idle link go to the pool only down to its reserve,
+so that a link never falls below the five credits that a 17-flit packet
+needs.
 
 5.4 Supported round trip
 ------------------------
@@ -357,12 +360,12 @@ The bounds below count from cycle 0, the cycle in which a group's last
 transfer is at the PCS pins, with no other traffic and the class
 unowned.
 
-================================  =====  ========
-Event                             Bound  As built
-================================  =====  ========
+================================  =====  =======
+Event                             Bound  Planned
+================================  =====  =======
 Ack at ``txN_ack_valid``          10     6
 First word at ``fabC_valid``      22     20
-================================  =====  ========
+================================  =====  =======
 
 With the class owned by the same link, the first word comes no later.
 When the class queue already holds words, the bound does not apply.
@@ -378,7 +381,9 @@ assertion takes effect asynchronously at the reset synchronizer, and
 its release is synchronized to ``clk`` and reaches every partition and
 the top's own logic in the same cycle. While the core is in reset, and
 until each slice's link initialization completes, no transfer is
-accepted, ``fabC_ready`` is low and no word is sent. A core reset alone
+accepted, ``fabC_ready`` is low and no word is sent. ``fabC_ready``
+rises when the queue partition leaves reset and does not wait for link
+initialization. A core reset alone
 leaves the ring forwarding frames, and requests to core registers are
 answered with the error status. A request already raised when the core
 leaves reset is ignored.
@@ -471,14 +476,20 @@ Bits       Field       Meaning
 8:0        address     Register word address
 =========  ==========  ==================================================
 
-The node forwards every hop with a fixed latency of 8 ``ring_clk``
-cycles. A request with ``hops`` above 0 leaves with ``hops`` one lower.
+A frame's three hops arrive in consecutive cycles. A gap or a new
+first hop ends a frame early, and a request cut short is answered with
+the error status and not performed. The node forwards every hop with a
+fixed latency of 8 ``ring_clk`` cycles. A request with ``hops`` above 0 leaves with ``hops`` one lower.
 A request with ``hops = 0`` is consumed, and its response leaves in the
 same three hops: the op becomes the response op, the data hops carry
 the register's value for a read or repeat the written value for a
 write, and ``error`` is set when the address is not listed below, the
-core is in reset, or the core did not answer within the node latency.
-Responses and hops with ``ring_in_valid`` low pass unchanged.
+core is in reset, the core did not answer within the node latency, or
+the node is still busy with an earlier request. With the error status
+the data hops pass unchanged. Two requests to one node must have their
+headers at least 10 ``ring_clk`` cycles apart, and the second of two
+closer requests is answered with the error status. Responses and hops
+with ``ring_in_valid`` low pass unchanged.
 
 10.2 Register map
 -----------------

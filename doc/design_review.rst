@@ -1,0 +1,152 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings of Barberry-RXDL
+.. ----------------------------------------------------------------------
+
+===========================
+Barberry-RXDL design review
+===========================
+
+The plan (*Barberry-RXDL implementation plan*) was reviewed against the
+requirements by working concrete cases through it, and every fault shown
+by a failing case was fixed. Rows R11 to R16 come from a second pass
+over the changed plan, and R17 was found while the replay path was being
+fixed.
+
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| ID   | Failing case                           | Severity | Fix                                | Covering test or run       |
++======+========================================+==========+====================================+============================+
+| R1   | With sop, eop and one flit count per   | serious  | realign packs the released packets | ``+test=workload``,        |
+|      | word, a 17-flit packet takes five      |          | of each class into full words with | ``+test=single1``,         |
+|      | words. A link of 17-flit packets then  |          | per-slot valid, sop and eop marks  | ``+test=single17``         |
+|      | needs 1.14 words per cycle on a bus of |          | and closes a word short only at a  |                            |
+|      | one word per cycle and reaches 88% of  |          | packet end. A packet of k flits is |                            |
+|      | line rate, and 1-flit packets reach    |          | charged ceil(k/4) class credits.   |                            |
+|      | 26%.                                   |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R2   | A grant per packet, requested when the | serious  | A link owns a class while it       | ``+test=workload``         |
+|      | header word is in a 3-entry output     |          | streams and releases it at a       | (``single_class_rate_pct`` |
+|      | queue against a six-cycle grant loop,  |          | packet end on a yield or after 16  | and its 4-flit phase)      |
+|      | gives a single-class link 40 to 44% of |          | idle cycles. Requests are raised   |                            |
+|      | line rate.                             |          | from the released-packet list at   |                            |
+|      |                                        |          | release.                           |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R3   | With 32 class credits per link a       | serious  | Each class queue keeps a reserve   | ``+test=workload`` with a  |
+|      | word's credit reaches the tx pins      |          | of 8 words per link and lends the  | far-end round trip of      |
+|      | about 25 cycles after its transfer,    |          | other 96 to active links, so a     | 24 cycles,                 |
+|      | leaving 7 to 9 cycles for the outside. |          | lone link holds up to 104. The     | ``+test=shared``           |
+|      | At an outside round trip of 20 to      |          | supported outside round trip is    |                            |
+|      | 50 cycles one class gets 43 to 66% of  |          | stated as 24 cycles.               |                            |
+|      | line rate.                             |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R4   | The first-word table left out the      | serious  | The table is planned for a header  | Latency phase of           |
+|      | drain of the group through the single  |          | in the last transfer, requests are | ``+test=workload`` with    |
+|      | read port (edges 5 to 12) and the      |          | raised at release, and an empty    | the header in every        |
+|      | grant. A packet in the last transfer   |          | class queue is bypassed into the   | transfer position, and the |
+|      | reached the north pins in cycle 23     |          | exit queue, giving cycle 20.       | bench's latency assertions |
+|      | against 22, and a grant requested from |          |                                    |                            |
+|      | the output queue added up to six more. |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R5   | Link 0 streams A0 (class 1), X0 (class | serious  | Requests follow stream order and   | ``+test=deadlock``,        |
+|      | 2), Y0 (class 1) and link 1 the        |          | are raised for a packet only once  | message model              |
+|      | mirror. Class 1 is granted to link 1   |          | the packet before it holds its     |                            |
+|      | and class 2 to link 0, and each link   |          | grant. A packet starts only when   |                            |
+|      | waits for the other's class for good.  |          | its last flit is released, and an  |                            |
+|      |                                        |          | idle owner releases on a yield.    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R6   | A packet spanning groups 20 and 21     | serious  | A packet starts only when          | ``+test=stall`` (one       |
+|      | held class 2 while group 21 was        |          | complete, and the far transmitter  | fabric class stalled for a |
+|      | replayed (about 64 cycles at an        |          | spends all of a packet's class     | long time with traffic in  |
+|      | outside round trip of 40). Another     |          | credits before its header, so a    | the others)                |
+|      | link's class 2 output queue filled,    |          | started packet always completes.   |                            |
+|      | its hold buffer read stopped and its   |          |                                    |                            |
+|      | other classes stopped with it. Since   |          |                                    |                            |
+|      | packets no longer span groups (R16)    |          |                                    |                            |
+|      | this case does not arise.              |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R7   | A core reset comes alone while the far | serious  | Each slice requests link init on   | ``+test=resets`` (core     |
+|      | end keeps running. About 54 hold       |          | leaving reset and discards         | reset in mid-traffic       |
+|      | credits are outstanding when ``rst_n`` |          | transfers until a good group with  | against a far end that is  |
+|      | falls and nothing is owed after reset, |          | init set and sequence 0 passes.    | not reset, first transfer  |
+|      | so the far transmitter runs out and    |          | The far transmitter then restores  | mid-group)                 |
+|      | stops. A first accepted group can      |          | its credits. The fabric is reset   |                            |
+|      | start mid-group with a stale sequence  |          | with ``rst_n``.                    |                            |
+|      | number.                                |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R8   | A register behind a clock gate that is | moderate | Every gate's enable is forced on   | Four-state simulation with |
+|      | off during reset (the arbiter's        |          | while its domain's reset is        | reset asserted while the   |
+|      | outstanding count, for example) gets   |          | asserted.                          | gates are off              |
+|      | no edge, so it keeps its value or      |          |                                    |                            |
+|      | stays unknown from power-up.           |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R9   | Macro clock pins 60 ps ahead of the    | serious  | The offset is at most 30 ps with   | Skew script over all sinks |
+|      | register leaves used the whole skew    |          | the register leaves within 30 ps,  | of each partition, hold at |
+|      | limit of 60 ps. At FF the offset       |          | and the macro inputs get 2% of the | FF on the routed           |
+|      | shrinks to about 33 ps while the       |          | hold-fix budget.                   | partitions                 |
+|      | typical-only macro hold stays at 55 ps |          |                                    |                            |
+|      | with derate, so about 5,500 macro      |          |                                    |                            |
+|      | inputs still needed hold buffers.      |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R10  | The hold-fix budget of 1% + 2% + 2% +  | minor    | 2% at the macro inputs, 2% at the  | Hold-buffer share script   |
+|      | 2% reserve summed to 7.0%, which the   |          | boundaries, 2% elsewhere and 0.5%  | on the routed top          |
+|      | requirement of under 7% does not allow |          | reserve, 6.5% in all.              |                            |
+|      | once the reserve is spent.             |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R11  | Link 0 owns class B and link 1 owns    | serious  | On a yield realign closes the      | ``+test=deadlock``         |
+|      | class A. Link 0 streams B(5), A(17),   |          | class's partial word at the packet |                            |
+|      | B(4) and link 1 the mirror. The fifth  |          | end and sends it short, and the    |                            |
+|      | flit of B(5) waits in realign for      |          | link releases the class with that  |                            |
+|      | B(4), the 17-flit packet fills the A   |          | word. The class credits already    |                            |
+|      | output queue and stops the read, and   |          | charged cover the extra word.      |                            |
+|      | neither owner reaches a packet end.    |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R12  | Transfers discarded during the replay  | serious  | On a replay request the far        | ``+test=errors`` (repeated |
+|      | wait never occupy an entry, so their   |          | transmitter restores the hold      | errors, credit balance     |
+|      | hold credits never return. Repeated    |          | credits of every transfer that it  | checked at the end)        |
+|      | errors drain the far transmitter's     |          | sent from the replayed group on.   |                            |
+|      | hold credits until the link stops.     |          | The slice returns credits only for |                            |
+|      |                                        |          | entries read out and never writes  |                            |
+|      |                                        |          | into a full buffer, where the      |                            |
+|      |                                        |          | transfer fails its group.          |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R13  | A link sends one 1-flit packet and     | serious  | After a yield realign closes the   | ``+test=deadlock``         |
+|      | then 4-flit packets at line rate in    |          | word at the next packet end even   |                            |
+|      | one class. Every word holds the last   |          | when more flits of the class have  |                            |
+|      | flit of one packet and the first three |          | been released, and the link        |                            |
+|      | of the next, so no word ends at a      |          | releases the class with that word. |                            |
+|      | packet end and the link never releases |          |                                    |                            |
+|      | the class.                             |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R14  | Lent class credits stay with a far     | serious  | After 64 idle cycles in a class    | ``+test=shared``           |
+|      | transmitter that has gone idle in the  |          | the far transmitter gives back its |                            |
+|      | class, so the next link in that class  |          | credits above the reserve in the   |                            |
+|      | runs on its reserve at about 12% of    |          | control flit's giveback field      |                            |
+|      | line rate.                             |          | (bits 63:48, 4 bits a class), and  |                            |
+|      |                                        |          | the queue partition adds them to   |                            |
+|      |                                        |          | the pool.                          |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R15  | The fabric's initial credits arrive    | serious  | Each class port asserts            | ``+test=resets``           |
+|      | while the class ports are still in     |          | ``fabC_ready`` once it is out of   |                            |
+|      | reset and are lost, so a port never    |          | reset, and the fabric returns its  |                            |
+|      | sends.                                 |          | initial credits only after it sees |                            |
+|      |                                        |          | it.                                |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R16  | A 17-flit packet whose header is in    | serious  | A packet never spans replay        | Latency phase of           |
+|      | the last transfer of a group is        |          | groups. The far transmitter ends a | ``+test=workload``, and    |
+|      | requested only when the next group is  |          | group early when the next packet   | the bench's latency        |
+|      | released, and its first word reaches   |          | does not fit (the longest packet   | assertions                 |
+|      | the pins in cycle 25 against 22.       |          | and its control flit take five     |                            |
+|      |                                        |          | transfers), and a group with a     |                            |
+|      |                                        |          | packet open at its control flit    |                            |
+|      |                                        |          | fails.                             |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R17  | A replayed group arriving right behind | serious  | The hold buffer is written three   | ``+test=errors``, slice    |
+|      | a discarded group was partly lost. The |          | cycles after the input register,   | pipeline model             |
+|      | discarded group's verdict came after   |          | after the verdicts of all earlier  |                            |
+|      | the first transfers of the replayed    |          | groups (the verdict on a group's   |                            |
+|      | group had been written behind it, and  |          | last transfer is registered at     |                            |
+|      | the rollback of the write pointer cut  |          | edge 4). A discarded group thus    |                            |
+|      | them off. Under go-back-N this repeats |          | returns the write pointer to the   |                            |
+|      | at every retry, a livelock.            |          | committed pointer before any later |                            |
+|      |                                        |          | transfer is written.               |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
