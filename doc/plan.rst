@@ -525,18 +525,20 @@ domain's reset is asserted, because a synchronous reset needs clock
 edges. With ``test_mode`` high the reset synchronizers are bypassed.
 
 The ``clk`` logic needs only a few edges of reset, because the
-distribution pipeline delays assertion and release alike. The length of
-``rst_n`` is set by the ring node, which learns of a core reset through
-a two-stage synchronizer on ``ring_clk``. A length of 16 ``clk`` cycles
-(11.3 ns) is longer than two ``ring_clk`` periods (8 ns), so at least
-two ``ring_clk`` edges see the reset. The node then answers core
-requests with the error status and drops a request that it had raised
-toward the core. A request still raised when the core leaves reset is
-ignored by the core. The 4 ``ring_clk`` cycles of ``ring_rst_n`` cover
-its two-stage release in the ring node and one edge of the synchronous
-reset, with one cycle to spare. The ``clk`` side of the ring crossing
-sees the 16 ns (22 ``clk`` cycles) through its own synchronizer and
-returns its handshake to idle.
+distribution pipeline delays assertion and release alike. The reset
+reaches every destination three ``clk`` edges after ``rst_n`` falls and
+is released five edges after it rises, so each destination is held for
+the low time plus two cycles. The deepest state to clear is the
+``clk`` side of the ring crossing, which is cleared in one edge and
+then ignores a request that is still raised until it is withdrawn. The
+ring side learns of a core reset only because no answer arrives within
+the node latency, and answers the request with the error status. A
+length of 16 ``clk`` cycles (11.3 ns) clears the pipeline with margin
+and spans more than two ``ring_clk`` periods, so a request raised
+during the reset always meets the cleared ``clk`` side. The 4
+``ring_clk`` cycles of ``ring_rst_n`` cover its two-stage release in the
+ring node and one edge of the synchronous reset, with one cycle to
+spare.
 
 No port accepts a transfer while the logic behind it is in reset. A
 slice discards all transfers while the core is in reset and until its
