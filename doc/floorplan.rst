@@ -1,0 +1,237 @@
+.. ----------------------------------------------------------------------
+.. floorplan.rst
+.. Top-level floorplan, pins, power grid and clock tree of rxdl
+.. ----------------------------------------------------------------------
+
+============================
+Barberry-RXDL top floorplan
+============================
+
+1 Design
+========
+
+The top level ``rxdl`` is a slicing floorplan of two tiers. The four link
+slices ``u_slice0`` to ``u_slice3`` stand west to east in the south tier,
+each above its own PCS pins. The queue partition ``u_queue`` spans the
+north tier, under the fabric pins. A station row between the tiers holds
+the pipeline stations of the slice-to-queue buses. A west column holds
+the transmit-side registers, and an east column holds the register ring
+node. The die is cut first into the two tiers and the station row, and
+the south tier is then cut into slices and channels, which is a slicing
+tree of the kind set out in *Floor planning by slicing trees and
+geometric programming*, section 2, and in the reference plan with its
+binary cut tree of *Genetic algorithms for slicing floorplans*
+(figure 1). Because the partitions are hardened with fixed outlines, no
+block is sized by the floorplan: the die follows from the partitions and
+the channels.
+
+The scripts are ``flow/rxdl/floorplan.tcl`` (die, partitions, keep-outs,
+fences and pins), ``pdn.tcl`` (grid and bumps), ``place.tcl`` (the top's
+own cells) and ``clock.tcl`` (H-tree). Partitions are found by master
+name and the top's logic by instance name, so the same scripts serve
+every netlist of the top.
+
+2 Die derivation
+================
+
+The partition outlines are read from their abstracts at every run. The
+channel widths below are the only fixed inputs. They are given in
+``flow/rxdl/setup.tcl``.
+
+==================  ========  ============================================
+Region              Width     Contents
+==================  ========  ============================================
+West column         12 um     Transmit-side registers, ``txN_*`` pins
+Slice channel       10 um     Plain channel, at most 12 um
+East column         14 um     Ring node, ring and test pins
+Station row         12 um     Stations of the ``sq`` and ``qs`` buses
+South margin        6 um      Port stubs from the PCS pins
+North margin        6 um      Port stubs to the fabric pins
+Keep-out            1.08 um   Around each partition, four rows or 20 sites
+==================  ========  ============================================
+
+The die width is the west column, the wider of the slice tier
+(four slices and three channels) and the queue partition, and the east
+column. Its height is the south margin, a slice, the station row, the
+queue partition and the north margin. A queue partition wider than the
+slice tier widens the channels up to 12 um, and beyond that the slice
+tier is centred under it. Every edge is rounded up to the site width
+(0.054 um) across and to the row height (0.27 um) upward.
+
+The table below gives the result of the run on abstracts of the planned
+partition sizes (108 x 150 um and 462 x 58 um). These figures are
+estimates until the run on the partitions' own abstracts replaces them.
+
+===========================  ========================
+Quantity                     Value
+===========================  ========================
+Slice tier                   4 x 108 + 3 x 10.044 um
+Die                          488.214 x 232.740 um
+Aspect ratio                 2.10
+Slice channel                10.044 um
+Station row                  12.15 um (156.33 to 168.48)
+===========================  ========================
+
+The aspect ratio follows from the partitions and is not a free variable,
+unlike the bounded block ratios of *Floor planning by slicing trees and
+geometric programming*, section 1. It must stay between 1.8 and 2.2.
+
+3 Partition placement
+=====================
+
+Every partition is placed with orientation R0, so that the slices' PCS
+and transmit pins face the south edge, the bus pins of all five
+partitions face the station row, and their test pins face east. Each
+partition is fixed and gets a placement blockage and a row cut of
+1.08 um around it.
+
+The table below gives the lower-left corners of that run.
+
+==========  ==================  ===========
+Instance    Lower left (um)     Orientation
+==========  ==================  ===========
+u_slice0    12.042, 6.210       R0
+u_slice1    130.086, 6.210      R0
+u_slice2    248.130, 6.210      R0
+u_slice3    366.174, 6.210      R0
+u_queue     12.150, 168.480     R0
+==========  ==================  ===========
+
+The top's own cells are held in exclusive regions by instance name. The
+table below lists them.
+
+=============  ======================================  ====================================
+Region         Instances                               Extent
+=============  ======================================  ====================================
+station_row    ``*u_sq_station*``, ``*u_qs_station*``  Slice tier width, between keep-outs
+west_column    ``*u_tx_station*``                      West of slice 0's keep-out
+east_column    ``u_ring_node*``                        East of the slice tier's keep-out
+=============  ======================================  ====================================
+
+Cells of no region, such as the reset control and repair buffers, are
+placed in the channels and margins. Every row piece, the channel rows
+included, ends in a tap cell, so that no cell is farther than 30 um from
+a tap.
+
+4 Pins
+======
+
+A port that is wired straight to a partition pin on the die-facing edge
+is placed directly below or above that pin, on the same layer when it is
+vertical and on M5 otherwise. The PCS and fabric buses therefore run as
+straight stubs across the margins, which is the shortest connection
+under the wirelength measure of *Application-Specific Integrated
+Circuits*, section 16.2. The fabric pins take the queue partition's lane
+order, so that bits ``64*k+63:64*k`` of every class port lie above lane
+``k`` and parity above lane 8. The other pins are placed by region. The
+table below gives the rule for each group and the count of that run.
+
+==============================================  ======  =====================================  =====
+Ports                                           Edge    Place                                  Pins
+==============================================  ======  =====================================  =====
+``pcsN_*``                                      South   Below the PCS pins of slice N          2,084
+``txN_*``                                       South   West corner up to slice 0's PCS pins   388
+``clk``                                         South   Centre of the channel of slices 1, 2   1
+``fabC_*``                                      North   Above the queue partition's pins       2,372
+``ring_*``, ``rst_n``, ``ring_rst_n``,          East    Anywhere on the edge                   131
+``scan_*``, ``test_mode``
+==============================================  ======  =====================================  =====
+
+In that run the south edge carried 2,473 pins (2,250 on M5, 222 on M3,
+``clk`` on M7), the north edge 2,372 (2,304 on M5, 68 on M3) and the
+east edge 131 (59 on M4, 72 on M6).
+
+5 Power grid
+============
+
+The partitions bring M1 and M2 rails and M5 straps, and their power pins
+are the M5 straps. The top adds the layers below. M6 and M7 carry no
+supply, so that they stay free for the buses and the H-tree.
+
+=====  ===========  ================  ==========================================
+Layer  Width        Pitch per net     Use
+=====  ===========  ================  ==========================================
+M1     0.018 um     Rows              Rails of the top's rows
+M2     0.018 um     Rows              Rails, joined to M1
+M5     0.12 um      5.4 um            Straps over the top's rows only
+M8     1.6 um       10 um             Mesh, VDD and VSS 5 um apart
+M9     1.6 um       40 um             Mesh, one strap under each bump column
+Pads   16 x 16 um   40 um             Bumps on M9, VSS offset by 20 um
+=====  ===========  ================  ==========================================
+
+The M8 straps are joined by via stacks to the partitions' M5 straps
+below them and to the top's M5 straps, which are joined to the rails.
+Because the default via arrays of V6 and V8 break spacing rules, the
+stacks are cut at a pitch of 0.078 um on V6 and V7 and 0.114 um on V8.
+The bumps lie on a 20 um lattice centred on the die, VDD on the even
+columns of the even rows and VSS on the odd columns of the odd rows. The
+run placed 55 VDD and 72 VSS bumps. ``pdn.tcl`` writes their centres to
+``power_sources.toml`` in the stage folder, as the feed points of the
+sign-off drop analysis.
+
+Of the 3% static drop, 2.0% is the top's share, against 1.0% inside each
+partition. The drop analysis has not yet been run on this grid.
+
+6 Clock tree
+============
+
+The H-tree runs from the ``clk`` pin north on M7 through the channel
+between slices 1 and 2 to a root buffer in the station row. The root
+drives three branch buffers, one midway between the taps of slices 0
+and 1, one midway between those of slices 2 and 3, and one for the queue
+partition, and each branch buffer drives a tap buffer above or below its
+partition's ``clk`` pin. Every tap is therefore four buffer stages from
+the pin.
+
+The queue tap lies next to the root, so its branch buffer is moved along
+the row until the wire out and back gives that branch the Elmore delay of
+a slice branch. Each stage is taken as a driver resistance into a wire
+and a load, with the arc delay r (c/2 + C) of *Iterative algorithms for
+Steiner trees with Elmore delay* (problem statement), and the offset is
+found by bisection. The timer then reports the arrival at each tap with
+placement parasitics. The table below gives that run.
+
+========  ===================
+Tap       Arrival (ps, SS)
+========  ===================
+u_slice0  234.46
+u_slice1  234.18
+u_slice2  237.08
+u_slice3  236.81
+u_queue   236.02
+========  ===================
+
+The spread is 2.89 ps against the 10 ps target, and the largest arrival
+is within the 250 ps budget from the clock pin to a tap. The queue
+branch buffer was placed 92.0 um from the root. These are estimates
+before routing and extraction, on abstracts without timing models.
+
+7 Floorplan check
+=================
+
+``scripts/check_floorplan.py`` holds each placed level and its flow
+settings to the rules below. It exits with 1 on a broken rule and with 2
+when a file is missing or a line cannot be parsed.
+
+=========================  ============================================
+Rule                       Limit
+=========================  ============================================
+Partition utilization      60% to 70% of the core in the placed DEF
+Slice channels             Wider than 0 and at most 12 um
+Keep-outs                  No row within 0.5 um of a macro unless a
+                           blockage or halo covers it
+Pin sides                  By prefix for each level, ``pcsN_*`` under
+                           slice N, fabric pins in lane order
+Macro orientation          R0 or MY, each MY macro with an R0 partner
+                           to its east, at most one left over
+Routing layers             Pins and settings up to M5 in partitions and
+                           M7 at the top, supply pins up to M9
+Aspect ratio               1.8 to 2.2
+=========================  ============================================
+
+The partitions are sized at 63% when floorplanned. The placed DEF adds
+taps and repair buffers, and the outline is rounded to whole rows and
+sites, so the check accepts 3 points below and 7 points above the plan.
+The failing case in ``tests/cases/floorplan_bad*.def`` breaks each rule
+but the keep-outs of the slice, and ``make check-floorplan-bad`` passes
+only when every one of those rules fails with exit code 1.

@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------
+# clock.tcl
+# Scripted clock H-tree from the clk pin to the five taps
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+read_db $out_dir/placed.odb
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+# ======================================================================
+# Taps
+# ======================================================================
+
+set slices {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    rxdl_slice { lappend slices $inst }
+    rxdl_queue { set queue $inst }
+  }
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set clk_port [$block findBTerm clk]
+set clk_net  [$clk_port getNet]
+lassign [pin_centre [lindex [$clk_port getBPins] 0]] pin_x pin_y
+foreach inst $slices {
+  set tap([$inst getName]) [pin_centre [$inst findITerm clk]]
+}
+set tap([$queue getName]) [pin_centre [$queue findITerm clk]]
+
+# The root sits in the station row straight above the clock pin
+set slice_top [[[lindex $slices 0] getBBox] yMax]
+set queue_bottom [[$queue getBBox] yMin]
+set row_y  [expr {($slice_top + $queue_bottom) / 2}]
+set root_x $pin_x
+
+# ======================================================================
+# Elmore balance of the queue branch
+# ======================================================================
+
+# Wire values of M6 and M7 from the platform, in kohm and fF per um
+set wire_r 0.0122
+set wire_c 0.162
+# Drive resistance of the tree buffer, a starting estimate in kohm; the
+# timer below corrects the result
+set drive_r 0.25
+set buffer_cap 2.5
+set tap_cap    2.0
+
+# Elmore delay of one buffered stage driving a wire of length L into a
+# load C: R (c L + C) + r L (c L / 2 + C)
+proc stage_delay {length load} {
+  global wire_r wire_c drive_r
+  return [expr {$drive_r * ($wire_c * $length + $load) + $wire_r * $length * ($wire_c * $length / 2.0 + $load)}]
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# Slice branches: root to the branch point midway between two taps, then
+# to each tap buffer and down to the partition clock pin
+set west_x [expr {([lindex $tap(u_slice0) 0] + [lindex $tap(u_slice1) 0]) / 2}]
+set east_x [expr {([lindex $tap(u_slice2) 0] + [lindex $tap(u_slice3) 0]) / 2}]
+set branch_length [um [expr {$root_x - $west_x}]]
+set leaf_length   [um [expr {([lindex $tap(u_slice1) 0] - [lindex $tap(u_slice0) 0]) / 2}]]
+set drop_slice    [um [expr {$row_y - [lindex $tap(u_slice0) 1]}]]
+set slice_delay [expr {[stage_delay $branch_length $buffer_cap] \
+  + [stage_delay $leaf_length $buffer_cap] + [stage_delay $drop_slice $tap_cap]}]
+
+# The queue tap lies next to the root. Its branch buffer is moved along
+# the row by the distance that gives the same Elmore delay, so that the
+# wire out and back adds the missing delay with the same stage count.
+set queue_tap_x [lindex $tap(u_queue) 0]
+set drop_queue  [um [expr {[lindex $tap(u_queue) 1] - $row_y}]]
+set low 0.0
+set high [expr {2.0 * ($branch_length + $leaf_length)}]
+for {set step 0} {$step < 40} {incr step} {
+  set offset [expr {($low + $high) / 2.0}]
+  set back [expr {abs($offset - [um [expr {$queue_tap_x - $root_x}]])}]
+  set queue_delay [expr {[stage_delay $offset $buffer_cap] + [stage_delay $back $buffer_cap] \
+    + [stage_delay $drop_queue $tap_cap]}]
+  if {$queue_delay < $slice_delay} { set low $offset } else { set high $offset }
+}
+puts [format "clock: Elmore slice branch %.2f ps, queue branch %.2f ps, offset %.2f um" \
+  $slice_delay $queue_delay $offset]
+
+# ======================================================================
+# Buffers
+# ======================================================================
+
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set row_group [[$block findRegion station_row] getGroups]
+set row_group [lindex $row_group 0]
+
+# A buffer is made, wired from its input net to a new output net, and
+# placed at a point in um; those in the station row join its fence
+proc tree_buffer {name input x y {in_row 1}} {
+  global block buffer_master row_group
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  if {$in_row} { $row_group addInst $inst }
+  return $output
+}
+
+# Tap pins and the top's own registers leave the port net first
+set top_sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    $iterm disconnect
+  } else {
+    lappend top_sinks $iterm
+    $iterm disconnect
+  }
+}
+
+set offset_dbu [expr {round($offset * $dbu)}]
+set trunk  [tree_buffer clk_tree_pin  $clk_net $pin_x [expr {$pin_y + 2 * $dbu}] 0]
+set root   [tree_buffer clk_tree_root $trunk   $root_x $row_y]
+set west   [tree_buffer clk_tree_west $root    $west_x $row_y]
+set east   [tree_buffer clk_tree_east $root    $east_x $row_y]
+set branch [tree_buffer clk_tree_queue $root   [expr {$root_x + $offset_dbu}] $row_y]
+foreach inst $slices {
+  set name [$inst getName]
+  set source [expr {[lindex $tap($name) 0] < $root_x ? $west : $east}]
+  set leaf [tree_buffer clk_tree_tap_$name $source [lindex $tap($name) 0] $row_y]
+  [$inst findITerm clk] connect $leaf
+}
+set leaf [tree_buffer clk_tree_tap_u_queue $branch $queue_tap_x $row_y]
+[$queue findITerm clk] connect $leaf
+
+# The top's registers hang from the root for now; their own tree is
+# built below it by the tree builder
+set top_net [tree_buffer clk_tree_top $root $root_x $row_y]
+foreach iterm $top_sinks {
+  $iterm connect $top_net
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_tree_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ======================================================================
+# Tap arrivals
+# ======================================================================
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach name [concat [lmap inst $slices {$inst getName}] [$queue getName]] {
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  lappend arrivals $arrival
+  puts [format "clock: tap %-8s arrival %7.2f ps" $name $arrival]
+}
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "clock: tap spread %.2f ps" $spread]
+
+write_db  $out_dir/clock.odb
+write_def $out_dir/clock.def

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------
+# pdn.tcl
+# Top-level M8 and M9 mesh, partition joins and bumps
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+read_db $out_dir/floorplan.odb
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ======================================================================
+# Supply nets
+# ======================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ======================================================================
+# Bump lattice
+# ======================================================================
+
+# Bumps sit on a 20 um lattice centred on the die. VDD takes the even
+# columns of even rows and VSS the odd columns of odd rows, so each rail
+# has a 40 um grid and the two are offset by 20 um in both directions.
+set bump_pitch 20.0
+set pad_size   16.0
+set die        [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set reach_x    [expr {int(floor(($die_width  / 2.0 - $pad_size / 2.0) / $bump_pitch))}]
+set reach_y    [expr {int(floor(($die_height / 2.0 - $pad_size / 2.0) / $bump_pitch))}]
+set centre_x   [expr {round($die_width  / 2.0 / 0.08) * 0.08}]
+set centre_y   [expr {round($die_height / 2.0 / 0.08) * 0.08}]
+
+# M9 straps run under each bump column, VDD first if the westmost
+# column is even
+set first_column [expr {-$reach_x}]
+set west_x       [expr {$centre_x + $first_column * $bump_pitch}]
+set starts_with  [expr {$first_column % 2 == 0 ? "POWER" : "GROUND"}]
+
+# ======================================================================
+# Top grid
+# ======================================================================
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# M5 straps feed the rails of the channels, columns, station row and
+# margins. Over the partitions the core grid leaves M5 to them.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -spacing 3.4 -offset 2.0 \
+  -extend_to_boundary
+set m9_offset [expr {$west_x - 0.8}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40.0 -spacing 18.4 \
+  -offset $m9_offset -starts_with $starts_with -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# Default via arrays on V6 and V8 break the spacing rules, so the cut
+# pitch of those stacks is set by hand.
+add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ======================================================================
+# Partition joins
+# ======================================================================
+
+# The partitions' power pins are their M5 straps. They are joined to the
+# M8 straps that cross over them.
+define_pdn_grid -name partitions -macro -cells {rxdl_slice rxdl_queue} \
+  -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+
+pdngen
+
+# ======================================================================
+# Bump pads
+# ======================================================================
+
+set m9 [[ord::get_db_tech] findLayer M9]
+set half [expr {round($pad_size / 2.0 * $dbu)}]
+set sources(VDD) {}
+set sources(VSS) {}
+for {set i -$reach_x} {$i <= $reach_x} {incr i} {
+  for {set j -$reach_y} {$j <= $reach_y} {incr j} {
+    if {($i % 2 == 0) != ($j % 2 == 0)} { continue }
+    set net_name [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {$centre_x + $i * $bump_pitch}]
+    set y [expr {$centre_y + $j * $bump_pitch}]
+    set net   [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $net_name]
+      $bterm setIoType INOUT
+      $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+      $bterm setSpecial
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set cx [expr {round($x * $dbu)}]
+    set cy [expr {round($y * $dbu)}]
+    odb::dbBox_create $bpin $m9 [expr {$cx - $half}] [expr {$cy - $half}] \
+      [expr {$cx + $half}] [expr {$cy + $half}]
+    $bpin setPlacementStatus FIRM
+    lappend sources($net_name) [format {["M9", %.3f, %.3f]} $x $y]
+  }
+}
+
+# Feed points for the sign-off drop analysis
+set sources_file [open $out_dir/power_sources.toml w]
+puts $sources_file "# Bump pads of the top, written by flow/rxdl/pdn.tcl"
+puts $sources_file "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $sources_file "sources.$net_name = \[\n  [join $sources($net_name) ",\n  "]\n\]"
+}
+close $sources_file
+puts "pdn: [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS bumps"
+
+# ======================================================================
+# Checks and output
+# ======================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $out_dir/pdn.odb
+write_def $out_dir/pdn.def
