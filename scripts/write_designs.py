@@ -64,7 +64,7 @@ top = {
     },
     "spec": "doc/plan.rst",
     "model": "tb/rxdl_tb_pkg.sv",
-    "macros": macros,
+    "macros": macros + ["rxdl_slice", "rxdl_queue"],
     "platform": "asap7",
     "flow": {"config": "Makefile", "sdc": ["constraints/rxdl.func.sdc", "constraints/rxdl.shift.sdc"]},
     "goal": {"figure": None, "claimed": None},
