@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# synth.tcl
+# Partition synthesis script for gatesyn
+# ----------------------------------------------------------------------
+
+lassign $argv top netlist sdc report_dir reset
+set sources [lrange $argv 5 end]
+
+set_thread_count 4
+
+# ======================================================================
+# Libraries, slow corner
+# ======================================================================
+
+set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
+
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+
+# Macros come last because the first library sets the time unit
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef -library $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+# DFFHQx4 has no scan twin, and scan flops are swapped in after the
+# floorplan, so both stay out of the netlist
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+
+# ======================================================================
+# Registers
+# ======================================================================
+
+# Registers are kept as written, in their own polarity, so that the
+# sign-off RTL check and the equivalence check can pair them
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_reset_inputs $reset
+
+# ======================================================================
+# Read and constrain
+# ======================================================================
+
+read_rtl -top $top {*}$sources
+link_design $top
+read_sdc -read_dir /opt/signoff $sdc
+
+# ======================================================================
+# Build
+# ======================================================================
+
+synthesize -effort high
+write_netlist $netlist
+
+report_results               > $report_dir/synth.results.rpt
+report_cell_usage            > $report_dir/synth.cells.rpt
+report_checks -path_count 20 > $report_dir/synth.paths.rpt
