@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Barberry-RXDL build, by level and stage
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := help
+
+BUILD       := build
+FLOW_DIR    := flow
+PYTHON      ?= python3
+STAMP       := $(PYTHON) $(FLOW_DIR)/stamp.py
+
+include tools/tools.mk
+include tools/sim.mk
+-include model/model.mk
+-include flow/rxdl/rxdl.mk
+
+PARTITIONS  := rxdl_slice rxdl_queue
+
+# ======================================================================
+# Sources
+# ======================================================================
+
+PACKAGE        := rtl/rxdl_pkg.sv
+LIBRARY_RTL    := $(sort $(wildcard rtl/lib/*.sv))
+rxdl_slice_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv))
+rxdl_queue_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/queue/*.sv))
+
+# A development build can point a level at other sources
+# (make RTL_rxdl_slice="..." place-rxdl_slice)
+$(foreach level,$(PARTITIONS),$(if $(RTL_$(level)),$(eval $(level)_RTL := $(RTL_$(level)))))
+
+MODELS      := $(sort $(wildcard tb/macros/*.v tb/cells/*.v tb/cells/*.sv))
+
+COMMON_FLOW := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/grid.tcl
+
+# ======================================================================
+# Stages of one partition
+# ======================================================================
+
+# Each stage keeps build/LEVEL/STAGE/LEVEL.odb for the next stage and
+# LEVEL.def for sign-off and pictures. A stamp over the content of its
+# inputs is rewritten only when that content changes, so a stage is
+# redone for a changed input and never for a date alone.
+
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT_DB,SDC,INPUTS)
+define layout_stage
+$$($(1)_DIR)/$(2)/stamp: FORCE $(4) $(5)
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ $(4) $(5) $(COMMON_FLOW) $(FLOW_DIR)/$(1)/setup.tcl $(3) $(6)
+
+$$($(1)_DIR)/$(2)/$(1).odb: $$($(1)_DIR)/$(2)/stamp
+	@echo "$(2): $(1)"
+	LEVEL=$(1) STAGE_DIR=$$(@D) FLOW_DIR=$(FLOW_DIR) INPUT=$(4) SDC=$(5) \
+	  $$(call layout,$(3),$$(@D)/$(2).log)
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $$($(1)_DIR)/$(2)/$(1).odb
+endef
+
+define partition_stages
+$(1)_DIR := $(BUILD)/$(1)
+
+$$($(1)_DIR)/synth/stamp: FORCE
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk
+
+$$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth/stamp
+	@echo "synthesis: $(1)"
+	$$(call synthesize,$(1),$$@,constraints/$(1).func.sdc,$$(@D),rst,$$($(1)_RTL)) > $$(@D)/synth.log 2>&1
+	@$$(call synthesis_summary,$$(@D)/synth.log)
+
+# The flow times functional mode with the scan enable left free, so that
+# repair buffers it and pads the shift paths for hold
+$$($(1)_DIR)/flow.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	sed '/set_case_analysis/d' $$< > $$@
+
+# Timing views are written from constraints without a driving cell,
+# which would be counted into every arc of the model
+$$($(1)_DIR)/model.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
+
+$$(eval $$(call layout_stage,$(1),floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl,$$($(1)_DIR)/synth/$(1).v,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),place,$(FLOW_DIR)/$(1)/place.tcl,$$($(1)_DIR)/floorplan/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),clock,$(FLOW_DIR)/$(1)/clock.tcl,$$($(1)_DIR)/place/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),eco,$(FLOW_DIR)/$(1)/eco.tcl,$$($(1)_DIR)/clock/$(1).odb,$$($(1)_DIR)/flow.sdc))
+
+# Abstract and timing views for the top, from the latest stage that
+# VIEW_STAGE names, one corner a session
+VIEW_STAGE ?= place
+$$($(1)_DIR)/views/stamp: FORCE $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc $(COMMON_FLOW) $(FLOW_DIR)/common/views.tcl
+
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/stamp
+	@echo "views: $(1)"
+	for corner in slow typical fast; do \
+	  LEVEL=$(1) STAGE_DIR=$$(@D) FLOW_DIR=$(FLOW_DIR) INPUT=$$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb \
+	  SDC=$$($(1)_DIR)/model.sdc CORNER=$$$$corner \
+	    $$(call layout,$(FLOW_DIR)/common/views.tcl,$$(@D)/views.$$$$corner.log); \
+	done
+
+# Constraints and taps of the placed partition, before routing
+.PHONY: early-$(1)
+early-$(1): $$($(1)_DIR)/place/$(1).odb
+	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/$(1).def
+
+.PHONY: synth-$(1) views-$(1) lint-$(1) clean-$(1)
+synth-$(1): $$($(1)_DIR)/synth/$(1).v
+views-$(1): $$($(1)_DIR)/views/$(1).lef
+lint-$(1):
+	$$(call lint,$(1),$$($(1)_RTL),$(MODELS))
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_stages,$(level))))
+
+# ======================================================================
+# Groups
+# ======================================================================
+
+.PHONY: help synth place views ci ci-flow ci-early tool-versions FORCE
+help:
+	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL eco-LEVEL views-LEVEL"
+	@echo "         early-LEVEL lint-LEVEL clean-LEVEL"
+	@echo "         synth place views ci ci-flow ci-early tool-versions"
+	@echo "levels:  $(PARTITIONS)"
+
+synth: $(foreach level,$(PARTITIONS),synth-$(level))
+place: $(foreach level,$(PARTITIONS),place-$(level))
+views: $(foreach level,$(PARTITIONS),views-$(level))
+
+# CI takes the partitions through placement, writes their views and
+# holds their constraints and taps to the limits. The top's make include
+# adds its own steps to CI_TARGETS.
+ci-flow: place views
+ci-early: $(foreach level,$(PARTITIONS),early-$(level))
+ci: ci-flow ci-early $(CI_TARGETS)
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------
+# setup.tcl
+# Platform, libraries and wire settings for every stage
+# ----------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+set level        $::env(LEVEL)
+set stage_dir    $::env(STAGE_DIR)
+set corner       [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+
+set_thread_count 4
+
+# ======================================================================
+# Liberty of one corner
+# ======================================================================
+
+# The register files have a typical view only, which every corner reads
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner_code}_nldm_*.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner_code}_nldm_220123.lib
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ======================================================================
+# Cells kept out of repair
+# ======================================================================
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+
+# ======================================================================
+# Helpers
+# ======================================================================
+
+# Only the floorplan reads LEF; later stages take it from the database
+proc read_technology {} {
+  read_lef $::lef_dir/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $::lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+    read_lef $::lef_dir/$macro.lef
+  }
+}
+
+# Standard cell, scan growth and macro area of the netlist in um2. Scan
+# flops replace the plain ones after the floorplan, so their extra area
+# is counted with the cells.
+proc netlist_areas {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells  0.0
+  set scan   0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+      continue
+    }
+    set cells [expr {$cells + $area}]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavor]} {
+      set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+      set scan [expr {$scan + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+    }
+  }
+  return [list $cells $scan $macros]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# Bits 64k up of a bus, the part of a word that lane k carries
+proc lane_bits {bus lane} {
+  set names {}
+  for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+proc apply_wire_rc {} {
+  source $::platform_dir/setRC.tcl
+  # Clock nets are routed on M5, whose resistance is far below the
+  # platform's clock estimate
+  set_wire_rc -clock -layer M5
+}
+
+proc write_stage {} {
+  write_db  $::stage_dir/$::level.odb
+  write_def $::stage_dir/$::level.def
+}
+
+proc report_stage {name} {
+  set report $::stage_dir/timing.rpt
+  report_worst_slack -max                                  > $report
+  report_tns                                              >> $report
+  report_checks -path_delay max -group_path_count 10 -format end >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+  report_design_area                                      >> $report
+  puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps" \
+    $name [worst_slack -max] [total_negative_slack -max]]
+}

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# setup.tcl
+# Queue partition floorplan and flow settings
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+set utilization     0.63
+set aspect          [expr {462.0 / 58.0}]
+set core_margin     1.08
+set lanes           9
+
+# ======================================================================
+# Class queue macros
+# ======================================================================
+
+set macro_master    fakeregfile_128x64
+# Lane and class of a macro, read from its instance name
+set lane_pattern    {g_lane\[([0-9]+)\]}
+set class_pattern   {g_class\[([0-9]+)\]}
+set macro_row_share 0.5
+set pin_channel     6.48
+set back_gap        0.54
+set macro_halo      0.54
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+# The partition keeps M6 and up free for the top's H-tree and buses
+proc apply_routing_layers {} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+}
+
+# ======================================================================
+# Taps and grid
+# ======================================================================
+
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set strap_pitch     5.4
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set place_density   0.70
+set scan_chains     8
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+set clock_max_skew  30
+set hold_margin     10

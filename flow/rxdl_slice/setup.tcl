@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------
+# setup.tcl
+# Link slice floorplan and flow settings
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+set utilization     0.63
+set aspect          [expr {108.0 / 150.0}]
+set core_margin     1.08
+
+# ======================================================================
+# Hold buffer row
+# ======================================================================
+
+set macro_master    fakeregfile_64x64
+# Centre of the macro row, as a share of the core height from the south
+set macro_row_share 0.42
+# Pin channel between the two macros of a pair
+set pin_channel     6.48
+set back_gap        0.54
+set macro_halo      0.54
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+# The partition keeps M6 and up free for the top's H-tree and buses
+proc apply_routing_layers {} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+}
+
+# ======================================================================
+# Taps and grid
+# ======================================================================
+
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set strap_pitch     5.4
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set place_density   0.70
+set scan_chains     8
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+set clock_max_skew  30
+set hold_margin     10
