@@ -11,8 +11,8 @@ module clock_gate (
   output logic gclk
 );
 
-  // Reset forces the gate open, because every register behind it has a
-  // synchronous reset that needs clock edges.
+  // Reset forces the gate open, so that a register behind it with a
+  // synchronous reset sees clock edges during reset.
   logic gate_enable;
 
   assign gate_enable = enable | force_on;
