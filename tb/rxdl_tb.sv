@@ -1,0 +1,1653 @@
+// ----------------------------------------------------------------------
+// rxdl_tb.sv
+// Self-checking top-level testbench of Barberry-RXDL
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rxdl_tb;
+
+  import rxdl_tb_pkg::*;
+
+  // ====================================================================
+  // Pins
+  // ====================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [44:0]  scan_in;
+  logic [44:0]  scan_out;
+
+  logic         pcs_valid       [LINKS];
+  logic [7:0]   pcs_kind        [LINKS];
+  logic [511:0] pcs_data        [LINKS];
+
+  logic         tx_ack_valid    [LINKS];
+  logic [7:0]   tx_ack_seq      [LINKS];
+  logic         tx_replay_req   [LINKS];
+  logic [7:0]   tx_replay_seq   [LINKS];
+  logic         tx_init_req     [LINKS];
+  logic         tx_hold_credit  [LINKS];
+  logic [11:0]  tx_class_credit [LINKS];
+  logic         tx_remote_valid [LINKS];
+  logic [63:0]  tx_remote       [LINKS];
+
+  logic         fab_valid       [CLASSES];
+  logic [511:0] fab_data        [CLASSES];
+  logic [63:0]  fab_parity      [CLASSES];
+  logic [3:0]   fab_slot_valid  [CLASSES];
+  logic [3:0]   fab_sop         [CLASSES];
+  logic [3:0]   fab_eop         [CLASSES];
+  logic [1:0]   fab_link        [CLASSES];
+  logic         fab_ready       [CLASSES];
+  logic         fab_credit      [CLASSES];
+
+  logic         ring_in_valid;
+  logic         ring_in_first;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_first;
+  logic [15:0]  ring_out_data;
+
+  // ====================================================================
+  // Design under test
+  // ====================================================================
+
+  rxdl dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .pcs0_valid       (pcs_valid[0]),
+    .pcs0_kind        (pcs_kind[0]),
+    .pcs0_data        (pcs_data[0]),
+    .pcs1_valid       (pcs_valid[1]),
+    .pcs1_kind        (pcs_kind[1]),
+    .pcs1_data        (pcs_data[1]),
+    .pcs2_valid       (pcs_valid[2]),
+    .pcs2_kind        (pcs_kind[2]),
+    .pcs2_data        (pcs_data[2]),
+    .pcs3_valid       (pcs_valid[3]),
+    .pcs3_kind        (pcs_kind[3]),
+    .pcs3_data        (pcs_data[3]),
+    .tx0_ack_valid    (tx_ack_valid[0]),
+    .tx0_ack_seq      (tx_ack_seq[0]),
+    .tx0_replay_req   (tx_replay_req[0]),
+    .tx0_replay_seq   (tx_replay_seq[0]),
+    .tx0_init_req     (tx_init_req[0]),
+    .tx0_hold_credit  (tx_hold_credit[0]),
+    .tx0_class_credit (tx_class_credit[0]),
+    .tx0_remote_valid (tx_remote_valid[0]),
+    .tx0_remote       (tx_remote[0]),
+    .tx1_ack_valid    (tx_ack_valid[1]),
+    .tx1_ack_seq      (tx_ack_seq[1]),
+    .tx1_replay_req   (tx_replay_req[1]),
+    .tx1_replay_seq   (tx_replay_seq[1]),
+    .tx1_init_req     (tx_init_req[1]),
+    .tx1_hold_credit  (tx_hold_credit[1]),
+    .tx1_class_credit (tx_class_credit[1]),
+    .tx1_remote_valid (tx_remote_valid[1]),
+    .tx1_remote       (tx_remote[1]),
+    .tx2_ack_valid    (tx_ack_valid[2]),
+    .tx2_ack_seq      (tx_ack_seq[2]),
+    .tx2_replay_req   (tx_replay_req[2]),
+    .tx2_replay_seq   (tx_replay_seq[2]),
+    .tx2_init_req     (tx_init_req[2]),
+    .tx2_hold_credit  (tx_hold_credit[2]),
+    .tx2_class_credit (tx_class_credit[2]),
+    .tx2_remote_valid (tx_remote_valid[2]),
+    .tx2_remote       (tx_remote[2]),
+    .tx3_ack_valid    (tx_ack_valid[3]),
+    .tx3_ack_seq      (tx_ack_seq[3]),
+    .tx3_replay_req   (tx_replay_req[3]),
+    .tx3_replay_seq   (tx_replay_seq[3]),
+    .tx3_init_req     (tx_init_req[3]),
+    .tx3_hold_credit  (tx_hold_credit[3]),
+    .tx3_class_credit (tx_class_credit[3]),
+    .tx3_remote_valid (tx_remote_valid[3]),
+    .tx3_remote       (tx_remote[3]),
+    .fab0_valid       (fab_valid[0]),
+    .fab0_data        (fab_data[0]),
+    .fab0_parity      (fab_parity[0]),
+    .fab0_slot_valid  (fab_slot_valid[0]),
+    .fab0_sop         (fab_sop[0]),
+    .fab0_eop         (fab_eop[0]),
+    .fab0_link        (fab_link[0]),
+    .fab0_ready       (fab_ready[0]),
+    .fab0_credit      (fab_credit[0]),
+    .fab1_valid       (fab_valid[1]),
+    .fab1_data        (fab_data[1]),
+    .fab1_parity      (fab_parity[1]),
+    .fab1_slot_valid  (fab_slot_valid[1]),
+    .fab1_sop         (fab_sop[1]),
+    .fab1_eop         (fab_eop[1]),
+    .fab1_link        (fab_link[1]),
+    .fab1_ready       (fab_ready[1]),
+    .fab1_credit      (fab_credit[1]),
+    .fab2_valid       (fab_valid[2]),
+    .fab2_data        (fab_data[2]),
+    .fab2_parity      (fab_parity[2]),
+    .fab2_slot_valid  (fab_slot_valid[2]),
+    .fab2_sop         (fab_sop[2]),
+    .fab2_eop         (fab_eop[2]),
+    .fab2_link        (fab_link[2]),
+    .fab2_ready       (fab_ready[2]),
+    .fab2_credit      (fab_credit[2]),
+    .fab3_valid       (fab_valid[3]),
+    .fab3_data        (fab_data[3]),
+    .fab3_parity      (fab_parity[3]),
+    .fab3_slot_valid  (fab_slot_valid[3]),
+    .fab3_sop         (fab_sop[3]),
+    .fab3_eop         (fab_eop[3]),
+    .fab3_link        (fab_link[3]),
+    .fab3_ready       (fab_ready[3]),
+    .fab3_credit      (fab_credit[3]),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_first    (ring_in_first),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_first   (ring_out_first),
+    .ring_out_data    (ring_out_data)
+  );
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  real period_ns = 0.709;
+  int  period_ps = 709;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.709;
+    period_ps = int'(period_ns * 1000.0);
+    clk = 1'b0;
+    forever begin
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #0.3;
+    forever begin
+      #2.0 ring_clk = 1'b1;
+      #2.0 ring_clk = 1'b0;
+    end
+  end
+
+  // ====================================================================
+  // Bench state
+  // ====================================================================
+
+  string  test_name = "workload";
+  int     seed      = 1;
+
+  int     cycle     = 0;
+  int     ring_cycle = 0;
+
+  FarTx   far    [LINKS];
+  RefRx   ref_rx [LINKS];
+  Fabric  fabric [CLASSES];
+  Counter class_words [CLASSES];
+
+  // Core reset timeline in pin cycles
+  bit     core_up        = 0;
+  int     reset_low_at   = 0;
+  int     reset_high_at  = 1000000;
+
+  // Scoreboard
+  Packet  expect_packets [CLASSES][LINKS][$];
+  int     flit_position  [CLASSES][LINKS];
+  int     open_link      [CLASSES];
+  int     delivered      [CLASSES];
+  int     hold_returned  [LINKS];
+  logic [63:0] last_remote [LINKS];
+  bit     remote_known   [LINKS];
+
+  // Measurements
+  bit     measure_latency     = 0;
+  int     max_ack_latency     = 0;
+  int     max_first_word      = 0;
+  int     latency_samples     = 0;
+  int     transfers_at_pins   [LINKS];
+  int     words_at_pins       [CLASSES];
+  int     watch_link          = -1;
+  int     watch_class         = -1;
+  int     watch_latency       = 0;
+  int     credit_peak         [LINKS][CLASSES];
+
+  // Status history for ring reads
+  logic [7:0] status_history [1024];
+
+  // Possible SCRATCH contents
+  logic [31:0] scratch_values [$];
+
+  // Scripted resets
+  int     core_reset_pending = 0;
+  int     core_reset_left    = 20;
+  int     ring_reset_pending = 0;
+  int     ring_reset_left    = 6;
+  bit     restart_on_release = 0;
+  bit     ring_frame_on_release = 0;
+
+  // Watchdog
+  int     cycle_limit = 30000;
+
+  initial begin
+    for (int l = 0; l < LINKS; l++) begin
+      far[l]               = new(l);
+      ref_rx[l]            = new(l);
+      hold_returned[l]     = 0;
+      last_remote[l]       = '0;
+      remote_known[l]      = 0;
+      transfers_at_pins[l] = 0;
+      pcs_valid[l]         = 1'b0;
+      pcs_kind[l]          = '0;
+      pcs_data[l]          = '0;
+      for (int c = 0; c < CLASSES; c++)
+        credit_peak[l][c] = 0;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      fabric[c]        = new(c);
+      class_words[c]   = new();
+      open_link[c]     = -1;
+      delivered[c]     = 0;
+      words_at_pins[c] = 0;
+      fab_credit[c]    = 1'b0;
+      for (int l = 0; l < LINKS; l++)
+        flit_position[c][l] = 0;
+    end
+    for (int i = 0; i < 1024; i++)
+      status_history[i] = '0;
+  end
+
+  // ====================================================================
+  // Core reset tracking
+  // ====================================================================
+
+  function automatic bit core_defined(int at);
+    return core_up && at >= reset_high_at + 12;
+  endfunction
+
+  function automatic bit core_quiet(int at);
+    return at >= reset_low_at + 12 && (!core_up || at < reset_high_at + 8);
+  endfunction
+
+  function automatic void core_reset_started(int at);
+    scratch_values.delete();
+    scratch_values.push_back(32'd0);
+    for (int l = 0; l < LINKS; l++) begin
+      ref_rx[l].reset(at - 12, at + 40);
+      ref_rx[l].accepted_transfers = 0;
+      hold_returned[l]   = 0;
+      remote_known[l]    = 0;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      fabric[c].reset();
+      class_words[c].reset(at - 12, at + 40);
+      open_link[c] = -1;
+      for (int l = 0; l < LINKS; l++) begin
+        expect_packets[c][l].delete();
+        flit_position[c][l] = 0;
+      end
+    end
+  endfunction
+
+  // ====================================================================
+  // Transmit-side checks
+  // ====================================================================
+
+  function automatic void check_link(int l, int at);
+    RefRx r;
+    r = ref_rx[l];
+
+    // Ack
+    if (tx_ack_valid[l]) begin
+      if (r.acks.size() == 0)
+        fail($sformatf("cycle %0d tx%0d_ack_valid with no accepted group", at, l));
+      else begin
+        int latency;
+        latency = at - r.acks[0].at;
+        if (tx_ack_seq[l] != 8'(r.acks[0].seq))
+          fail($sformatf("cycle %0d tx%0d_ack_seq %0d, expected %0d", at, l,
+                         tx_ack_seq[l], r.acks[0].seq));
+        if (latency < 1 || latency > 10)
+          fail($sformatf("cycle %0d tx%0d ack latency %0d", at, l, latency));
+        if (measure_latency && latency > max_ack_latency)
+          max_ack_latency = latency;
+        void'(r.acks.pop_front());
+      end
+    end
+    if (r.acks.size() > 0 && at - r.acks[0].at > 10) begin
+      fail($sformatf("cycle %0d tx%0d ack of seq %0d missing", at, l, r.acks[0].seq));
+      void'(r.acks.pop_front());
+    end
+
+    // Remote field
+    if (tx_remote_valid[l]) begin
+      if (r.remotes.size() == 0)
+        fail($sformatf("cycle %0d tx%0d_remote_valid with no accepted group", at, l));
+      else begin
+        int latency;
+        latency = at - r.remotes[0].at;
+        if (tx_remote[l] !== r.remotes[0].remote)
+          fail($sformatf("cycle %0d tx%0d_remote %h, expected %h", at, l,
+                         tx_remote[l], r.remotes[0].remote));
+        if (latency < 1 || latency > 10)
+          fail($sformatf("cycle %0d tx%0d remote latency %0d", at, l, latency));
+        void'(r.remotes.pop_front());
+      end
+      last_remote[l]  = tx_remote[l];
+      remote_known[l] = 1;
+    end else if (remote_known[l] && tx_remote[l] !== last_remote[l])
+      fail($sformatf("cycle %0d tx%0d_remote changed without remote_valid", at, l));
+    if (r.remotes.size() > 0 && at - r.remotes[0].at > 10) begin
+      fail($sformatf("cycle %0d tx%0d remote of seq %0d missing", at, l, r.remotes[0].seq));
+      void'(r.remotes.pop_front());
+    end
+
+    // Replay requests
+    if (tx_replay_req[l]) begin
+      r.replays.add(at);
+      if (r.init)
+        fail($sformatf("cycle %0d tx%0d_replay_req during link init", at, l));
+      else if (r.request_expected) begin
+        if (tx_replay_seq[l] != 8'(r.request_seq))
+          fail($sformatf("cycle %0d tx%0d_replay_seq %0d, expected %0d", at, l,
+                         tx_replay_seq[l], r.request_seq));
+        if (at - r.request_due < 1)
+          fail($sformatf("cycle %0d tx%0d replay request too early", at, l));
+        r.request_expected = 0;
+        r.last_request     = at;
+      end else begin
+        bit legal;
+        legal = (r.replay_wait || at <= r.wait_end_at + 12) &&
+                at - r.last_request >= 60 && at - r.last_request <= 76 &&
+                tx_replay_seq[l] == 8'(r.replay_wait ? r.expected_seq : (r.expected_seq + 255) % 256);
+        if (!legal)
+          fail($sformatf("cycle %0d tx%0d unexpected replay request seq %0d", at, l,
+                         tx_replay_seq[l]));
+        r.last_request = at;
+      end
+    end
+    if (r.request_expected && at - r.request_due > 16) begin
+      fail($sformatf("cycle %0d tx%0d replay request for seq %0d missing", at, l, r.request_seq));
+      r.request_expected = 0;
+      r.last_request     = at;
+    end
+    if (r.replay_wait && !r.request_expected && at - r.last_request > 76) begin
+      fail($sformatf("cycle %0d tx%0d repeated replay request missing", at, l));
+      r.last_request = at;
+    end
+
+    // Init request level
+    if (r.init) begin
+      if (!tx_init_req[l])
+        fail($sformatf("cycle %0d tx%0d_init_req low during link init", at, l));
+    end else if (at - r.init_done_at > 16 && tx_init_req[l])
+      fail($sformatf("cycle %0d tx%0d_init_req high after link init", at, l));
+
+    // Hold credits
+    if (tx_hold_credit[l]) begin
+      hold_returned[l]++;
+      if (hold_returned[l] > r.accepted_transfers)
+        fail($sformatf("cycle %0d tx%0d hold credits %0d exceed transfers accepted %0d",
+                       at, l, hold_returned[l], r.accepted_transfers));
+    end
+  endfunction
+
+  // Pulses while the core is held in reset
+  function automatic void check_link_quiet(int l, int at);
+    if (tx_ack_valid[l] || tx_replay_req[l] || tx_hold_credit[l] ||
+        tx_class_credit[l] != 0 || tx_remote_valid[l])
+      fail($sformatf("cycle %0d tx%0d pulse during core reset", at, l));
+  endfunction
+
+  // Class credit accounting of the far ends
+  function automatic void check_credit_totals(int at);
+    for (int c = 0; c < CLASSES; c++) begin
+      int total;
+      total = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        if (far[l].up) begin
+          total += far[l].class_credits[c];
+          if (far[l].class_credits[c] > credit_peak[l][c])
+            credit_peak[l][c] = far[l].class_credits[c];
+          if (far[l].class_credits[c] > LINK_MAXIMUM)
+            fail($sformatf("cycle %0d link %0d holds %0d class %0d credits", at, l,
+                           far[l].class_credits[c], c));
+        end
+      end
+      if (total > QUEUE_WORDS)
+        fail($sformatf("cycle %0d class %0d credits held by far ends %0d", at, c, total));
+    end
+  endfunction
+
+  // ====================================================================
+  // Class port checks
+  // ====================================================================
+
+  function automatic void check_word(int c, int at);
+    int           l;
+    int           slots;
+    logic [3:0]   marks;
+    logic [127:0] flit;
+
+    l     = int'(fab_link[c]);
+    marks = fab_slot_valid[c];
+    case (marks)
+      4'b0001: slots = 1;
+      4'b0011: slots = 2;
+      4'b0111: slots = 3;
+      4'b1111: slots = 4;
+      default: begin
+        slots = 0;
+        fail($sformatf("cycle %0d fab%0d_slot_valid %b", at, c, marks));
+      end
+    endcase
+    for (int i = 0; i < 64; i++)
+      if (fab_parity[c][i] !== ^fab_data[c][8*i +: 8]) begin
+        fail($sformatf("cycle %0d fab%0d_parity bit %0d wrong", at, c, i));
+        break;
+      end
+    for (int s = slots; s < 4; s++)
+      if (fab_sop[c][s] || fab_eop[c][s])
+        fail($sformatf("cycle %0d fab%0d sop or eop on empty slot %0d", at, c, s));
+    if (slots > 0 && slots < 4 && !fab_eop[c][slots-1])
+      fail($sformatf("cycle %0d fab%0d short word not ending a packet", at, c));
+    if (open_link[c] >= 0 && open_link[c] != l)
+      fail($sformatf("cycle %0d fab%0d word of link %0d inside a packet of link %0d",
+                     at, c, l, open_link[c]));
+
+    class_words[c].add(at);
+    words_at_pins[c]++;
+    for (int s = 0; s < slots; s++) begin
+      Packet p;
+      int    position;
+      flit = fab_data[c][128*s +: 128];
+      if (expect_packets[c][l].size() == 0) begin
+        fail($sformatf("cycle %0d fab%0d slot %0d flit from link %0d not expected", at, c, s, l));
+        return;
+      end
+      p        = expect_packets[c][l][0];
+      position = flit_position[c][l];
+      if (flit !== p.flit[position])
+        fail($sformatf("cycle %0d fab%0d slot %0d link %0d packet %0d flit %0d data %h, expected %h",
+                       at, c, s, l, p.serial, position, flit, p.flit[position]));
+      if (fab_sop[c][s] !== (position == 0))
+        fail($sformatf("cycle %0d fab%0d slot %0d sop %b at flit %0d", at, c, s,
+                       fab_sop[c][s], position));
+      if (fab_eop[c][s] !== (position == p.flit.size() - 1))
+        fail($sformatf("cycle %0d fab%0d slot %0d eop %b at flit %0d of %0d", at, c, s,
+                       fab_eop[c][s], position, p.flit.size()));
+      if (position == 0) begin
+        int latency;
+        latency = at - p.accepted_at;
+        if (measure_latency) begin
+          latency_samples++;
+          if (latency > max_first_word)
+            max_first_word = latency;
+          if (latency > 22)
+            fail($sformatf("cycle %0d fab%0d first word latency %0d", at, c, latency));
+        end
+        if (l == watch_link && c == watch_class && latency > watch_latency)
+          watch_latency = latency;
+      end
+      open_link[c] = l;
+      if (position == p.flit.size() - 1) begin
+        void'(expect_packets[c][l].pop_front());
+        flit_position[c][l] = 0;
+        open_link[c]        = -1;
+        delivered[c]++;
+      end else
+        flit_position[c][l] = position + 1;
+    end
+  endfunction
+
+  // ====================================================================
+  // Core clock cycle
+  // ====================================================================
+
+  always @(posedge clk) begin : core_cycle
+    int       at;
+    tx_view_t view;
+    cycle = cycle + 1;
+    at    = cycle - 1;
+
+    // Scripted core reset, driven on this edge
+    if (core_reset_pending > 0) begin
+      rst_n           <= 1'b0;
+      core_reset_left  = core_reset_pending;
+      core_reset_pending = 0;
+    end else if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n        <= 1'b1;
+        reset_high_at = cycle;
+        if (restart_on_release) begin
+          restart_on_release = 0;
+          far[0].on_wire        = null;
+          far[0].restart(cycle);
+        end
+      end
+    end
+
+    // Reset edges
+    if (rst_n !== 1'b1 && core_up) begin
+      core_up      = 0;
+      reset_low_at = at;
+      core_reset_started(at);
+    end else if (rst_n === 1'b1 && !core_up) begin
+      core_up       = 1;
+      reset_high_at = at;
+    end
+
+    // Transmit-side pins
+    for (int l = 0; l < LINKS; l++) begin
+      view.cycle        = at;
+      view.ack_valid    = 0;
+      view.ack_seq      = '0;
+      view.replay_req   = 0;
+      view.replay_seq   = '0;
+      view.init_req     = 0;
+      view.hold_credit  = 0;
+      view.class_credit = '0;
+      if (core_defined(at)) begin
+        check_link(l, at);
+        view.ack_valid    = tx_ack_valid[l];
+        view.ack_seq      = tx_ack_seq[l];
+        view.replay_req   = tx_replay_req[l];
+        view.replay_seq   = tx_replay_seq[l];
+        view.init_req     = tx_init_req[l];
+        view.hold_credit  = tx_hold_credit[l];
+        view.class_credit = tx_class_credit[l];
+      end else if (core_quiet(at))
+        check_link_quiet(l, at);
+      far[l].observe(view, cycle);
+    end
+    check_credit_totals(at);
+
+    // Class ports
+    for (int c = 0; c < CLASSES; c++) begin
+      bit ready;
+      bit valid;
+      ready = 0;
+      valid = 0;
+      if (core_defined(at)) begin
+        ready = fab_ready[c] === 1'b1;
+        valid = fab_valid[c] === 1'b1;
+        if (!ready)
+          fail($sformatf("cycle %0d fab%0d_ready low out of reset", at, c));
+        if (valid)
+          check_word(c, at);
+      end else if (core_quiet(at)) begin
+        if (fab_valid[c] !== 1'b0 || (fab_ready[c] !== 1'b0 && (!core_up || at < reset_high_at + 2)))
+          fail($sformatf("cycle %0d fab%0d valid or ready during core reset", at, c));
+      end
+      fab_credit[c] <= fabric[c].step(ready, valid, at);
+    end
+
+    // Status history
+    begin
+      logic [7:0] status;
+      for (int l = 0; l < LINKS; l++) begin
+        status[l]   = !ref_rx[l].init;
+        status[4+l] = ref_rx[l].replay_wait;
+      end
+      status_history[at % 1024] = status;
+    end
+
+    // PCS transfers
+    for (int l = 0; l < LINKS; l++) begin
+      transfer_t t;
+      t = far[l].next_transfer(cycle);
+      pcs_valid[l] <= t.valid;
+      pcs_kind[l]  <= t.valid ? t.kind : 8'h00;
+      pcs_data[l]  <= t.data;
+      if (t.valid) begin
+        transfers_at_pins[l]++;
+        ref_rx[l].transfer(t.kind, t.data, !core_up || cycle < reset_high_at + 12, cycle);
+        while (ref_rx[l].accepted.size() > 0) begin
+          Group g;
+          g = ref_rx[l].accepted.pop_front();
+          foreach (g.packets[i])
+            expect_packets[g.packets[i].cls][l].push_back(g.packets[i]);
+        end
+      end
+    end
+
+    // Watchdog
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog at cycle %0d in test %s", cycle, test_name));
+      finish_run();
+    end
+  end
+
+  // ====================================================================
+  // Register ring
+  // ====================================================================
+
+  class RingFrame;
+    int          op;
+    int          hops;
+    int          address;
+    logic [31:0] value;
+    int          clk_in;
+    int          clk_out;
+    bit          done;
+    bit          error;
+    logic [31:0] result;
+    logic [15:0] upper;
+    bit          abandoned;
+    bit          overlapped;
+
+    function new(int op, int hops, int address, logic [31:0] value);
+      this.op      = op;
+      this.hops    = hops;
+      this.address = address;
+      this.value   = value;
+      clk_in       = 0;
+      clk_out      = 0;
+      done         = 0;
+      error        = 0;
+      result       = '0;
+      upper        = '0;
+      abandoned    = 0;
+      overlapped   = 0;
+    endfunction
+  endclass
+
+  class RingHop;
+    bit          valid;
+    bit          first;
+    logic [15:0] data;
+    logic [15:0] out_data;
+    int          role;
+    RingFrame    frame;
+  endclass
+
+  localparam int HOP_PASS     = 0;
+  localparam int HOP_RESPONSE = 1;
+  localparam int HOP_UPPER    = 2;
+  localparam int HOP_LOWER    = 3;
+  localparam int RING_LATENCY = 8;
+
+  RingFrame    ring_queue [$];
+  RingFrame    ring_pending [$];
+  RingHop      ring_history [$];
+  int          ring_send_position = 0;
+  int          ring_gap = 0;
+  bit          ring_up = 0;
+  int          ring_low_at = 0;
+  int          ring_high_at = 1000000;
+  bit          ring_serialize   = 1;
+
+  initial begin
+    scratch_values.push_back(32'd0);
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+    ring_in_data  = '0;
+  end
+
+  function automatic bit valid_address(int address);
+    return address <= 'h012 || (address >= 'h014 && address <= 'h017);
+  endfunction
+
+  function automatic Counter counter_of(int address);
+    if (address < 'h010) begin
+      case (address % 4)
+        0: return ref_rx[address/4].groups;
+        1: return ref_rx[address/4].crc_errors;
+        2: return ref_rx[address/4].seq_errors;
+        default: return ref_rx[address/4].replays;
+      endcase
+    end
+    if (address >= 'h014 && address <= 'h017)
+      return class_words[address - 'h014];
+    return null;
+  endfunction
+
+  // Core reset overlapping an access window
+  function automatic bit reset_overlaps(int low, int high);
+    if (!core_up)
+      return 1;
+    if (reset_high_at + 12 >= low - 4)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic void ring_check_response(RingFrame f);
+    bit          overlap;
+    Counter      counter;
+    logic [7:0]  care;
+    logic [7:0]  status_low;
+    logic [7:0]  status_high;
+    overlap = reset_overlaps(f.clk_in - 4, f.clk_out + 4);
+    if (!core_up && f.clk_in >= reset_low_at + 4 && !f.error)
+      fail($sformatf("ring access to %h answered during core reset without error", f.address));
+    if (!valid_address(f.address)) begin
+      if (!f.error)
+        fail($sformatf("ring access to address %h answered without error", f.address));
+      return;
+    end
+    if (f.error) begin
+      if (!overlap && !f.overlapped)
+        fail($sformatf("ring access to address %h answered with error out of reset", f.address));
+      return;
+    end
+    if (f.op == 1) begin
+      if (f.result !== f.value)
+        fail($sformatf("ring write response to %h carries %h, expected %h", f.address,
+                       f.result, f.value));
+      counter = counter_of(f.address);
+      if (counter != null)
+        counter.clear(f.clk_in - 4, f.clk_out + 4);
+      if (f.address == 'h012) begin
+        if (!overlap)
+          scratch_values.delete();
+        scratch_values.push_back(f.value);
+      end
+      return;
+    end
+    if (overlap && f.address != 'h010)
+      return;
+    counter = counter_of(f.address);
+    if (counter != null) begin
+      int low;
+      int high;
+      if (counter.uncertain)
+        return;
+      low  = counter.lowest(f.clk_in - 4);
+      high = counter.highest(f.clk_out + 4);
+      if (int'(f.result) < low || int'(f.result) > high)
+        fail($sformatf("ring read of counter %h gave %0d, expected %0d to %0d", f.address,
+                       f.result, low, high));
+      return;
+    end
+    case (f.address)
+      'h010: if (f.result !== 32'h5258_4431)
+        fail($sformatf("ring read of ID gave %h", f.result));
+      'h011: begin
+        care = 8'hFF;
+        for (int t = f.clk_in - 16; t <= f.clk_out + 4; t++)
+          care &= ~(status_history[t % 1024] ^ status_history[(f.clk_in - 16) % 1024]);
+        if (f.result[31:8] != 0 || ((f.result[7:0] ^ status_history[(f.clk_in - 16) % 1024]) & care) != 0)
+          fail($sformatf("ring read of STATUS gave %h, expected %h (mask %h)", f.result,
+                         status_history[(f.clk_in - 16) % 1024], care));
+      end
+      'h012: begin
+        bit found;
+        found = 0;
+        foreach (scratch_values[i])
+          if (scratch_values[i] == f.result)
+            found = 1;
+        if (!found)
+          fail($sformatf("ring read of SCRATCH gave %h", f.result));
+        scratch_values.delete();
+        scratch_values.push_back(f.result);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Next hop toward the ring input, with idle hops of random content
+  function automatic RingHop ring_next_hop();
+    RingHop hop;
+    hop       = new();
+    hop.valid = 0;
+    hop.first = 1'($urandom);
+    hop.data  = 16'($urandom);
+    hop.role  = HOP_PASS;
+    hop.frame = null;
+    hop.out_data = hop.data;
+    if (ring_reset_left > 0 || ring_reset_pending > 0)
+      return hop;
+    if (ring_cycle < ring_high_at + 4 && !(ring_frame_on_release && ring_send_position == 0))
+      return hop;
+    ring_frame_on_release = 0;
+    if (ring_gap > 0) begin
+      ring_gap--;
+      return hop;
+    end
+    if (ring_queue.size() == 0)
+      return hop;
+    while (ring_pending.size() > 0 && ring_pending[0].done)
+      void'(ring_pending.pop_front());
+
+    // One register access at a time, because the node answers a request
+    // that finds the core busy with the error flag.
+    if (ring_send_position == 0 && ring_queue[0].op < 2 && ring_queue[0].hops == 0 &&
+        ring_pending.size() > 0 && ring_serialize)
+      return hop;
+    begin
+      RingFrame f;
+      bit       consumed;
+      f        = ring_queue[0];
+      consumed = f.op < 2 && f.hops == 0;
+      if (consumed && ring_send_position == 0 && ring_pending.size() > 0)
+        f.overlapped = 1;
+      hop.valid = 1;
+      hop.first = ring_send_position == 0;
+      case (ring_send_position)
+        0: begin
+          hop.data = {2'(f.op), 4'(f.hops), 1'b0, 9'(f.address)};
+          f.clk_in = cycle;
+        end
+        1: hop.data = f.value[31:16];
+        default: hop.data = f.value[15:0];
+      endcase
+      if (consumed) begin
+        hop.role  = ring_send_position == 0 ? HOP_RESPONSE :
+                    ring_send_position == 1 ? HOP_UPPER : HOP_LOWER;
+        hop.frame = f;
+      end
+      hop.out_data = hop.data;
+      if (!consumed && ring_send_position == 0 && f.op < 2)
+        hop.out_data = {2'(f.op), 4'(f.hops - 1), hop.data[9:0]};
+      ring_send_position++;
+      if (ring_send_position == 3) begin
+        ring_send_position = 0;
+        void'(ring_queue.pop_front());
+        if (consumed)
+          ring_pending.push_back(f);
+        else
+          f.done = 1;
+        ring_gap = pick(0, 2);
+      end
+    end
+    return hop;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_cycle_block
+    int     at;
+    RingHop hop;
+    ring_cycle = ring_cycle + 1;
+    at         = ring_cycle - 1;
+
+    // Scripted ring reset, driven on this edge
+    if (ring_reset_pending > 0) begin
+      ring_rst_n      <= 1'b0;
+      ring_reset_left  = ring_reset_pending;
+      ring_reset_pending = 0;
+      if (ring_send_position != 0) begin
+        RingFrame f;
+        f                  = ring_queue.pop_front();
+        f.abandoned        = 1;
+        f.done             = 1;
+        ring_send_position = 0;
+      end
+    end else if (ring_reset_left > 0) begin
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n  <= 1'b1;
+        ring_high_at = ring_cycle;
+      end
+    end
+
+    // Ring reset edges
+    if (ring_rst_n !== 1'b1 && ring_up) begin
+      ring_up     = 0;
+      ring_low_at = at;
+    end else if (ring_rst_n === 1'b1 && !ring_up) begin
+      ring_up      = 1;
+      ring_high_at = at;
+    end
+
+    // Output check against the input of eight cycles before
+    while (ring_history.size() > RING_LATENCY + 1)
+      void'(ring_history.pop_front());
+    if (ring_history.size() == RING_LATENCY + 1) begin
+      RingHop expected;
+      bit     checked;
+      expected = ring_history[0];
+      checked  = ring_up && at >= ring_high_at + 12;
+      if (!checked && at >= ring_low_at + 3 && at < ring_high_at + RING_LATENCY &&
+          ring_out_valid !== 1'b0)
+        fail($sformatf("ring cycle %0d ring_out_valid during ring reset", at));
+      if (!checked && expected.frame != null)
+        expected.frame.abandoned = 1;
+      if (checked) begin
+        if (ring_out_valid !== expected.valid)
+          fail($sformatf("ring cycle %0d ring_out_valid %b, expected %b", at, ring_out_valid,
+                         expected.valid));
+        else if (ring_out_first !== expected.first)
+          fail($sformatf("ring cycle %0d ring_out_first %b, expected %b", at, ring_out_first,
+                         expected.first));
+        else begin
+          RingFrame f;
+          f = expected.frame;
+          case (expected.role)
+            HOP_PASS: if (ring_out_data !== expected.out_data)
+              fail($sformatf("ring cycle %0d ring_out_data %h, expected %h", at, ring_out_data,
+                             expected.out_data));
+            HOP_RESPONSE: begin
+              f.error = ring_out_data[9];
+              if (ring_out_data[15:10] !== {2'(f.op + 2), 4'd0} || ring_out_data[8:0] !== 9'(f.address))
+                fail($sformatf("ring cycle %0d response header %h to request %0d at %h", at,
+                               ring_out_data, f.op, f.address));
+            end
+            HOP_UPPER: f.upper = ring_out_data;
+            default: begin
+              f.result  = {f.upper, ring_out_data};
+              f.clk_out = cycle;
+              if (!f.abandoned)
+                ring_check_response(f);
+              f.done = 1;
+            end
+          endcase
+        end
+      end else if (expected.frame != null && expected.role == HOP_LOWER)
+        expected.frame.done = 1;
+    end
+
+    // Drive the next hop
+    hop = ring_next_hop();
+    ring_history.push_back(hop);
+    ring_in_valid <= hop.valid;
+    ring_in_first <= hop.first;
+    ring_in_data  <= hop.data;
+  end
+
+  // ====================================================================
+  // Test helpers
+  // ====================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int n);
+    repeat (n) @(posedge ring_clk);
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_pending = length;
+    @(posedge clk);
+    while (core_reset_pending > 0 || core_reset_left > 0)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic ring_reset(int length);
+    ring_reset_pending = length;
+    @(posedge ring_clk);
+    while (ring_reset_pending > 0 || ring_reset_left > 0)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  task automatic both_resets(int core_length, int ring_length);
+    core_reset_pending = core_length;
+    ring_reset_pending = ring_length;
+    @(posedge clk);
+    while (core_reset_pending > 0 || core_reset_left > 0 ||
+           ring_reset_pending > 0 || ring_reset_left > 0)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_init();
+    int start;
+    start = cycle;
+    forever begin
+      bit all;
+      all = 1;
+      for (int l = 0; l < LINKS; l++)
+        if (ref_rx[l].init || !core_defined(cycle - 1))
+          all = 0;
+      if (all)
+        break;
+      if (cycle - start > 2000) begin
+        fail("link initialization did not complete");
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(20);
+  endtask
+
+  function automatic bit all_delivered();
+    for (int c = 0; c < CLASSES; c++)
+      for (int l = 0; l < LINKS; l++)
+        if (expect_packets[c][l].size() > 0)
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic bit links_idle();
+    for (int l = 0; l < LINKS; l++) begin
+      if (!far[l].idle() || ref_rx[l].replay_wait || far[l].enabled)
+        return 0;
+      if (ref_rx[l].acks.size() > 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(int limit);
+    int start;
+    start = cycle;
+    for (int l = 0; l < LINKS; l++)
+      far[l].enabled = 0;
+    while (!(links_idle() && all_delivered())) begin
+      if (cycle - start > limit) begin
+        for (int c = 0; c < CLASSES; c++)
+          for (int l = 0; l < LINKS; l++)
+            if (expect_packets[c][l].size() > 0)
+              fail($sformatf("cycle %0d class %0d link %0d: %0d packets not delivered", cycle,
+                             c, l, expect_packets[c][l].size()));
+        for (int l = 0; l < LINKS; l++)
+          if (!far[l].idle() || ref_rx[l].replay_wait)
+            fail($sformatf("cycle %0d link %0d still busy (replay wait %0d)", cycle, l,
+                           ref_rx[l].replay_wait));
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(40);
+  endtask
+
+  // Hold credits all back and class credits at least the reserve, once
+  // the far ends have sent their last giveback groups
+  task automatic check_credits_home();
+    int start;
+    start = cycle;
+    forever begin
+      bit quiet;
+      quiet = 1;
+      for (int l = 0; l < LINKS; l++)
+        if (cycle - far[l].last_sent < 100)
+          quiet = 0;
+      if (quiet || cycle - start > 1000)
+        break;
+      @(posedge clk);
+    end
+    wait_cycles(far[0].round_trip + 20);
+    for (int l = 0; l < LINKS; l++) begin
+      if (hold_returned[l] != ref_rx[l].accepted_transfers)
+        fail($sformatf("link %0d returned %0d hold credits for %0d transfers accepted", l,
+                       hold_returned[l], ref_rx[l].accepted_transfers));
+      if (far[l].up && far[l].hold_credits != HOLD_CREDITS)
+        fail($sformatf("link %0d far end holds %0d hold credits after drain (%0d transfers sent, %0d accepted)",
+                       l, far[l].hold_credits, far[l].transfers_sent, ref_rx[l].accepted_transfers));
+      for (int c = 0; c < CLASSES; c++)
+        if (far[l].up && far[l].class_credits[c] < CLASS_RESERVE)
+          fail($sformatf("link %0d far end holds %0d class %0d credits after drain", l,
+                         far[l].class_credits[c], c));
+    end
+  endtask
+
+  function automatic RingFrame ring_access(int op, int hops, int address, logic [31:0] value);
+    RingFrame f;
+    f = new(op, hops, address, value);
+    ring_queue.push_back(f);
+    return f;
+  endfunction
+
+  task automatic ring_wait(RingFrame f);
+    int start;
+    start = ring_cycle;
+    while (!f.done) begin
+      if (ring_cycle - start > 400) begin
+        fail($sformatf("ring access to %h got no response", f.address));
+        break;
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_read(int address, output logic [31:0] value);
+    RingFrame f;
+    f = ring_access(0, 0, address, $urandom);
+    ring_wait(f);
+    value = f.result;
+  endtask
+
+  task automatic ring_write(int address, logic [31:0] value);
+    RingFrame f;
+    f = ring_access(1, 0, address, value);
+    ring_wait(f);
+  endtask
+
+  // Every register, once the links are quiet
+  task automatic read_all_registers();
+    RingFrame frames [$];
+    for (int a = 0; a < 'h018; a++)
+      frames.push_back(ring_access(0, 0, a, $urandom));
+    foreach (frames[i])
+      ring_wait(frames[i]);
+  endtask
+
+  task automatic set_traffic(int l, int weights[CLASSES], int length_min, int length_max,
+                             int group_min, int group_max, int gap);
+    for (int c = 0; c < CLASSES; c++)
+      far[l].class_weight[c] = weights[c];
+    far[l].length_min  = length_min;
+    far[l].length_max  = length_max;
+    far[l].group_min   = group_min;
+    far[l].group_max   = group_max;
+    far[l].gap_percent = gap;
+    far[l].enabled     = 1;
+  endtask
+
+  function automatic Packet make_packet(int l, int cls, int flits);
+    Packet p;
+    p = new(l, cls, flits);
+    return p;
+  endfunction
+
+  function automatic int rate_percent(int count, int window);
+    return (100 * count + window / 2) / window;
+  endfunction
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  // Isolated packets with the header in each transfer of a group
+  task automatic latency_phase();
+    measure_latency = 1;
+    for (int position = 0; position < 8; position++) begin
+      Packet p;
+      Packet packets [$];
+      int    offsets [$];
+      int    l;
+      l = position % LINKS;
+      p = make_packet(l, (position + 1) % CLASSES, 1 + position % 3);
+      packets.push_back(p);
+      offsets.push_back(4 * position);
+      while (far[l].on_wire != null || far[l].pending != null)
+        @(posedge clk);
+      far[l].queue_layout(packets, offsets, 8);
+      wait_cycles(30);
+      drain(200);
+      wait_cycles(30);
+    end
+    measure_latency = 0;
+    if (latency_samples != 8)
+      fail($sformatf("latency phase measured %0d packets of 8", latency_samples));
+  endtask
+
+  task automatic test_workload();
+    int weights [CLASSES];
+    int start [LINKS];
+    int lowest;
+    wait_init();
+    latency_phase();
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c < CLASSES; c++)
+        weights[c] = (c == l) ? 1 : 0;
+      set_traffic(l, weights, 1, 17, 8, 8, 0);
+    end
+    wait_cycles(1000);
+    for (int l = 0; l < LINKS; l++)
+      start[l] = transfers_at_pins[l];
+    wait_cycles(4000);
+    lowest = 100;
+    for (int l = 0; l < LINKS; l++) begin
+      int rate;
+      rate = rate_percent(transfers_at_pins[l] - start[l], 4000);
+      $display("link %0d rate %0d%%", l, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    drain(1000);
+    check_credits_home();
+    $display("FIGURE single_class_rate_pct %0d", lowest);
+    $display("FIGURE ack_latency_cycles %0d", max_ack_latency);
+    $display("FIGURE first_word_latency_cycles %0d", max_first_word);
+    if (lowest < 98)
+      fail($sformatf("single class rate %0d%% below 98%%", lowest));
+  endtask
+
+  task automatic test_errors();
+    int weights [CLASSES];
+    int base;
+    wait_init();
+    for (int c = 0; c < CLASSES; c++)
+      weights[c] = 1;
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 1, 3, 5);
+    base = cycle;
+
+    // Single, back-to-back and replayed-group errors
+    wait_cycles(100);
+    far[0].corrupt_count = 1;
+    wait_cycles(150);
+    far[0].corrupt_count = 2;
+    wait_cycles(150);
+    far[1].lose_count = 1;
+    wait_cycles(150);
+    far[2].corrupt_count       = 1;
+    far[2].ignore_replay_count = 1;
+    wait_cycles(200);
+    far[3].malform_count = 1;
+    wait_cycles(150);
+    far[0].corrupt_count        = 1;
+    far[0].corrupt_replay_count = 1;
+    wait_cycles(150);
+    far[3].lose_count = 2;
+    wait_cycles(150);
+    far[1].malform_count = 1;
+    far[1].corrupt_count = 1;
+
+    // Errors across the sequence wrap
+    while (ref_rx[2].expected_seq < 253 && cycle - base < 3000)
+      @(posedge clk);
+    far[2].corrupt_count = 1;
+    while (ref_rx[3].expected_seq != 255 && cycle - base < 3000)
+      @(posedge clk);
+    far[3].lose_count = 1;
+    while (ref_rx[0].expected_seq > 2 && cycle - base < 3000)
+      @(posedge clk);
+    far[0].malform_count = 1;
+    wait_cycles(300);
+    for (int l = 0; l < LINKS; l++)
+      if (ref_rx[l].accepted_groups < 260)
+        fail($sformatf("link %0d accepted only %0d groups, no sequence wrap", l,
+                       ref_rx[l].accepted_groups));
+    drain(1500);
+    check_credits_home();
+    read_all_registers();
+    for (int l = 0; l < LINKS; l++)
+      $display("link %0d: %0d groups sent, %0d replays seen, %0d ignored, %0d lost", l,
+               far[l].groups_sent, far[l].replays_seen, far[l].replays_ignored, far[l].lost_total);
+  endtask
+
+  task automatic test_deadlock();
+    wait_init();
+
+    // Two links and two classes in crossed order
+    for (int round = 0; round < 10; round++) begin
+      int lengths [6];
+      for (int i = 0; i < 6; i++)
+        lengths[i] = pick(1, 17);
+      far[0].script.push_back(make_packet(0, 1, lengths[0]));
+      far[0].script.push_back(make_packet(0, 2, lengths[1]));
+      far[0].script.push_back(make_packet(0, 1, lengths[2]));
+      wait_cycles(pick(0, 8));
+      far[1].script.push_back(make_packet(1, 2, lengths[3]));
+      far[1].script.push_back(make_packet(1, 1, lengths[4]));
+      far[1].script.push_back(make_packet(1, 2, lengths[5]));
+      drain(600);
+    end
+
+    // Partly filled words with owned classes
+    far[0].script.push_back(make_packet(0, 3, 1));
+    far[1].script.push_back(make_packet(1, 2, 1));
+    wait_cycles(2);
+    far[0].script.push_back(make_packet(0, 3, 5));
+    far[0].script.push_back(make_packet(0, 2, 17));
+    far[0].script.push_back(make_packet(0, 3, 4));
+    far[1].script.push_back(make_packet(1, 2, 5));
+    far[1].script.push_back(make_packet(1, 3, 17));
+    far[1].script.push_back(make_packet(1, 2, 4));
+    drain(600);
+
+    // Unaligned stream against a second requester
+    begin
+      int weights [CLASSES];
+      weights = '{1, 0, 0, 0};
+      far[0].script.push_back(make_packet(0, 0, 1));
+      set_traffic(0, weights, 4, 4, 8, 8, 0);
+      wait_cycles(300);
+      watch_link    = 1;
+      watch_class   = 0;
+      watch_latency = 0;
+      far[1].script.push_back(make_packet(1, 0, 3));
+      wait_cycles(300);
+      far[1].script.push_back(make_packet(1, 0, 9));
+      wait_cycles(300);
+      drain(800);
+      $display("FIGURE grant_wait_cycles %0d", watch_latency);
+      if (watch_latency == 0 || watch_latency > 150)
+        fail($sformatf("class 0 request of link 1 waited %0d cycles", watch_latency));
+      watch_link = -1;
+    end
+    check_credits_home();
+  endtask
+
+  task automatic test_stall();
+    int weights [CLASSES];
+    int start [CLASSES];
+    int lowest;
+    wait_init();
+    for (int c = 0; c < CLASSES; c++)
+      weights[c] = 1;
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 4, 8, 0);
+    wait_cycles(300);
+    fabric[2].stalled = 1;
+    wait_cycles(300);
+    for (int c = 0; c < CLASSES; c++)
+      start[c] = words_at_pins[c];
+    wait_cycles(1200);
+    lowest = 100;
+    for (int c = 0; c < CLASSES; c++) begin
+      int rate;
+      rate = rate_percent(words_at_pins[c] - start[c], 1200);
+      $display("class %0d word rate during the stall %0d%%", c, rate);
+      if (c == 2 && rate != 0)
+        fail($sformatf("stalled class 2 sent %0d words", words_at_pins[c] - start[c]));
+      if (c != 2 && rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE stall_other_class_rate_pct %0d", lowest);
+    if (lowest < 50)
+      fail($sformatf("classes beside the stalled one fell to %0d%%", lowest));
+    fabric[2].stalled = 0;
+    drain(2500);
+    check_credits_home();
+  endtask
+
+  task automatic test_single(int flits, string figure, int minimum);
+    int weights [CLASSES];
+    int start;
+    int rate;
+    wait_init();
+    weights = '{1, 0, 0, 0};
+    set_traffic(0, weights, flits, flits, 8, 8, 0);
+    wait_cycles(500);
+    start = transfers_at_pins[0];
+    wait_cycles(2000);
+    rate = rate_percent(transfers_at_pins[0] - start, 2000);
+    drain(1000);
+    check_credits_home();
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < minimum)
+      fail($sformatf("%s %0d%% below %0d%%", figure, rate, minimum));
+  endtask
+
+  task automatic test_shared();
+    int weights [CLASSES];
+    int start;
+    int rate;
+    wait_init();
+
+    // Link 0 alone in class 1, then in class 3
+    weights = '{0, 1, 0, 0};
+    set_traffic(0, weights, 1, 17, 8, 8, 0);
+    wait_cycles(1000);
+    $display("link 0 peak class 1 credits %0d", credit_peak[0][1]);
+    weights = '{0, 0, 0, 1};
+    set_traffic(0, weights, 1, 17, 8, 8, 0);
+    wait_cycles(200);
+
+    // Link 2 takes class 1 over
+    weights = '{0, 1, 0, 0};
+    set_traffic(2, weights, 1, 17, 8, 8, 0);
+    wait_cycles(400);
+    start = transfers_at_pins[2];
+    wait_cycles(1000);
+    rate = rate_percent(transfers_at_pins[2] - start, 1000);
+    $display("FIGURE shared_rate_pct %0d", rate);
+    if (rate < 95)
+      fail($sformatf("second link in class 1 reached %0d%%", rate));
+
+    // Both links in class 1
+    weights = '{0, 1, 0, 0};
+    set_traffic(0, weights, 1, 17, 4, 8, 0);
+    wait_cycles(600);
+    drain(1500);
+    check_credits_home();
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    RingFrame    frames [$];
+    int          weights [CLASSES];
+    wait_init();
+
+    // Identity, status and scratch
+    ring_read('h010, value);
+    ring_read('h011, value);
+    if (value[3:0] != 4'hF)
+      fail($sformatf("STATUS %h after link init", value));
+    ring_read('h012, value);
+    ring_write('h012, 32'hA5C3_0F1E);
+    ring_read('h012, value);
+    ring_write('h012, 32'h0000_0001);
+    ring_write('h010, 32'h0);
+    ring_write('h011, 32'hFFFF_FFFF);
+    ring_read('h010, value);
+    ring_read('h012, value);
+
+    // Unlisted addresses
+    frames.delete();
+    frames.push_back(ring_access(0, 0, 'h013, 0));
+    frames.push_back(ring_access(1, 0, 'h018, 32'h1234_5678));
+    frames.push_back(ring_access(0, 0, 'h1FF, 0));
+    frames.push_back(ring_access(0, 0, 'h100, 0));
+
+    // Forwarded requests and passing responses
+    for (int i = 0; i < 6; i++)
+      frames.push_back(ring_access(i % 2, pick(1, 15), pick(0, 511), $urandom));
+    frames.push_back(ring_access(2, 0, 'h010, $urandom));
+    frames.push_back(ring_access(3, 5, 'h012, $urandom));
+    foreach (frames[i])
+      ring_wait(frames[i]);
+
+    // Back-to-back requests, which may find the core busy
+    ring_serialize = 0;
+    frames.delete();
+    for (int i = 0; i < 6; i++)
+      frames.push_back(ring_access(0, 0, 'h010 + i % 3, $urandom));
+    frames.push_back(ring_access(1, 0, 'h012, 32'h0BAD_F00D));
+    foreach (frames[i])
+      ring_wait(frames[i]);
+    ring_serialize = 1;
+    ring_read('h012, value);
+
+    // Counters after traffic with errors
+    for (int c = 0; c < CLASSES; c++)
+      weights[c] = 1;
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 1, 4, 10);
+    wait_cycles(100);
+    far[1].corrupt_count = 1;
+    far[2].lose_count    = 1;
+    wait_cycles(200);
+    far[3].malform_count = 1;
+    wait_cycles(200);
+    drain(1000);
+    read_all_registers();
+
+    // Clear when idle reads zero
+    ring_write('h004, 32'hDEAD_BEEF);
+    ring_write('h015, 32'h0);
+    ring_read('h004, value);
+    if (value != 0)
+      fail($sformatf("LINK1_GROUPS reads %0d after a clear", value));
+
+    // Clear and read during increments
+    weights = '{1, 0, 0, 0};
+    set_traffic(0, weights, 1, 3, 1, 1, 0);
+    wait_cycles(100);
+    ring_write('h000, 32'h0);
+    ring_read('h014, value);
+    ring_read('h000, value);
+    wait_cycles(50);
+    drain(800);
+    ring_read('h000, value);
+    ring_read('h014, value);
+    read_all_registers();
+  endtask
+
+  task automatic test_resets();
+    int          weights [CLASSES];
+    logic [31:0] value;
+    RingFrame    frame;
+    wait_init();
+    for (int c = 0; c < CLASSES; c++)
+      weights[c] = 1;
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 2, 6, 10);
+    wait_cycles(300);
+
+    // Core reset alone in mid-traffic, with the ring busy
+    frame = ring_access(0, 3, 'h001, 32'h5555_AAAA);
+    frame = ring_access(0, 0, 'h000, 32'h0);
+    core_reset_pending = 200;
+    wait_cycles(60);
+    frame = ring_access(0, 0, 'h011, 32'h0);
+    frame = ring_access(0, 2, 'h011, 32'h0);
+    frame = ring_access(1, 0, 'h012, 32'h1111_2222);
+    frame = ring_access(0, 0, 'h010, 32'h0);
+    ring_wait(frame);
+    while (core_reset_left > 0)
+      @(posedge clk);
+    wait_init();
+    wait_cycles(300);
+    ring_read('h012, value);
+
+    // Ring reset alone in mid-traffic
+    frame = ring_access(0, 0, 'h010, 32'h0);
+    wait_ring(2);
+    ring_reset(4);
+    wait_ring(30);
+    ring_read('h000, value);
+    ring_read('h010, value);
+
+    // Accesses in the first cycle after each reset
+    drain(1000);
+    for (int i = 0; i < 3; i++)
+      far[0].script.push_back(make_packet(0, i, 5));
+    restart_on_release = 1;
+    core_reset(16);
+    wait_init();
+    ring_reset_pending = 4;
+    @(posedge ring_clk);
+    frame = ring_access(0, 0, 'h010, 32'h0);
+    ring_frame_on_release = 1;
+    while (ring_reset_left > 0)
+      @(posedge ring_clk);
+    wait_ring(30);
+    ring_read('h010, value);
+
+    // Both resets together at their minimum lengths
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 2, 6, 10);
+    wait_cycles(200);
+    both_resets(16, 4);
+    wait_init();
+    wait_ring(20);
+    ring_read('h011, value);
+    ring_read('h012, value);
+    if (value != 0)
+      fail($sformatf("SCRATCH %h after a core reset", value));
+
+    // Core reset in each cycle of a ring-to-core access
+    drain(1000);
+    for (int offset = 0; offset < 48; offset += 4) begin
+      logic [31:0] pattern;
+      pattern = $urandom;
+      frame = ring_access(1, 0, 'h012, pattern);
+      while (frame.clk_in == 0)
+        @(posedge clk);
+      wait_cycles(offset);
+      core_reset(16);
+      ring_wait(frame);
+      wait_init();
+      ring_read('h012, value);
+      if (value != 0 && !(value == pattern && !frame.error))
+        fail($sformatf("SCRATCH %h after a write %s at reset offset %0d", value,
+                       frame.error ? "refused" : "accepted", offset));
+      ring_read('h010, value);
+    end
+
+    // Ring reset in each cycle of a ring-to-core access
+    for (int offset = 0; offset < 10; offset++) begin
+      frame = ring_access(0, 0, 'h000, 32'h0);
+      while (frame.clk_in == 0)
+        @(posedge clk);
+      wait_ring(offset);
+      ring_reset(4);
+      wait_ring(12);
+      ring_read('h010, value);
+    end
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 2, 6, 10);
+    wait_cycles(300);
+    drain(1500);
+    check_credits_home();
+    read_all_registers();
+  endtask
+
+  task automatic test_random();
+    int weights [CLASSES];
+    wait_init();
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c < CLASSES; c++)
+        weights[c] = pick(0, 2);
+      weights[l] = 1;
+      set_traffic(l, weights, 1, 17, 1, 8, 20);
+    end
+    wait_cycles(200);
+    far[pick(0, 3)].corrupt_count = 1;
+    wait_cycles(500);
+    drain(1500);
+    check_credits_home();
+    read_all_registers();
+  endtask
+
+  // ====================================================================
+  // Run control
+  // ====================================================================
+
+  task automatic finish_run();
+    $display("packets delivered %0d %0d %0d %0d", delivered[0], delivered[1], delivered[2],
+             delivered[3]);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = '0;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    void'($urandom(seed));
+    crc_build_table();
+    if (!crc_self_test())
+      fail("CRC-32/MPEG-2 check value wrong");
+
+    // Power-up reset of both domains is scripted in the clock processes
+    @(posedge clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "errors":   test_errors();
+      "deadlock": test_deadlock();
+      "stall":    test_stall();
+      "single1":  test_single(1, "single1_rate_pct", 30);
+      "single17": test_single(17, "single17_rate_pct", 98);
+      "shared":   test_shared();
+      "ring":     test_ring();
+      "resets":   test_resets();
+      "random_start": test_random();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
