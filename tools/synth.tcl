@@ -1,10 +1,14 @@
 # ----------------------------------------------------------------------
 # synth.tcl
-# Partition synthesis script for gatesyn
+# Synthesis script for gatesyn, partitions and top
 # ----------------------------------------------------------------------
 
 lassign $argv top netlist sdc report_dir reset
-set sources [lrange $argv 5 end]
+set words [lrange $argv 5 end]
+
+# Timing views among the sources are hardened partitions, kept as boxes
+set blocks  [lsearch -all -inline -glob $words *.lib]
+set sources [lsearch -all -inline -not -glob $words *.lib]
 
 set_thread_count 4
 
@@ -26,6 +30,9 @@ foreach flavor {RVT LVT SLVT} {
 foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
+foreach block $blocks {
+  read_liberty $block
+}
 
 read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -45,7 +52,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_reset_inputs $reset
+set_reset_inputs {*}$reset
 
 # ======================================================================
 # Read and constrain
