@@ -27,6 +27,7 @@ module hold_buffer
   // Read toward the class output queues
   input  logic [CLASSES-1:0]                        space_ok,
   output logic                                      read_fire,
+  output logic                                      read_free,
   output logic [SLOTS-1:0]                          read_flit,
   output logic [SLOTS-1:0]                          read_sop,
   output logic [SLOTS-1:0]                          read_eop,
@@ -65,6 +66,10 @@ module hold_buffer
   logic [CLASSES-1:0][2:0]               write_flits;
 
   logic                                  nonempty;
+  logic [SLOTS-1:0]                      waiting;
+  logic [SLOTS-1:0]                      entry_flits;
+  logic [SLOTS-1:0]                      ahead;
+  logic [SLOTS-1:0]                      taken;
   logic                                  blocked;
   logic [CLASSES-1:0]                    present;
   logic                                  read_valid;
@@ -171,35 +176,55 @@ module hold_buffer
 
   // A one-hot copy of the read pointer keeps the entry select shallow
   always_comb begin
-    blocked    = 1'b0;
-    present    = '0;
-    read_flit  = '0;
-    read_sop   = '0;
-    read_eop   = '0;
-    read_class = '0;
+    waiting     = '0;
+    present     = '0;
+    entry_flits = '0;
+    read_sop    = '0;
+    read_eop    = '0;
+    read_class  = '0;
     for (int i = 0; i < HOLD_ENTRIES; i++) begin
-      blocked    = blocked    | (candidate[i] & read_select[i]);
-      present    = present    | (entry_present[i] & {CLASSES{read_select[i]}});
-      read_flit  = read_flit  | (entry_flit[i] & {SLOTS{read_select[i]}});
-      read_sop   = read_sop   | (entry_sop[i] & {SLOTS{read_select[i]}});
-      read_eop   = read_eop   | (entry_eop[i] & {SLOTS{read_select[i]}});
-      read_class = read_class | (entry_class[i] & {2*SLOTS{read_select[i]}});
+      waiting     = waiting     | ((scan[i] | (entry_sop[i] & {SLOTS{verdict_accept & pending[i]}})) & {SLOTS{read_select[i]}});
+      present     = present     | (entry_present[i] & {CLASSES{read_select[i]}});
+      entry_flits = entry_flits | (entry_flit[i] & {SLOTS{read_select[i]}});
+      read_sop    = read_sop    | (entry_sop[i] & {SLOTS{read_select[i]}});
+      read_eop    = read_eop    | (entry_eop[i] & {SLOTS{read_select[i]}});
+      read_class  = read_class  | (entry_class[i] & {2*SLOTS{read_select[i]}});
     end
   end
 
-  // An entry is read only once every header in it holds a grant
-  assign read_fire = nonempty & ~blocked & &(~present | space_ok);
+  // Slots ahead of the first header without a grant
+  always_comb begin
+    logic clear;
+    clear = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      clear    = clear & ~waiting[s];
+      ahead[s] = clear;
+    end
+  end
+
+  // Flits ahead of a header without a grant are read on their own, and
+  // the entry stays under the pointer until the rest follows. They may
+  // end a packet that holds its class under a yield, and that class is
+  // released only once the packet has been sent.
+  assign blocked   = ~ahead[SLOTS-1];
+  assign read_flit = entry_flits & ahead & ~taken;
+  assign read_fire = nonempty & (~blocked | |read_flit) & &(~present | space_ok);
+  assign read_free = read_fire & ~blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= '0;
       read_select  <= HOLD_ENTRIES'(1);
       read_valid   <= 1'b0;
+      taken        <= '0;
     end else begin
-      read_pointer <= read_pointer + POINTER_BITS'(read_fire);
+      read_pointer <= read_pointer + POINTER_BITS'(read_free);
       read_valid   <= read_fire;
-      if (read_fire) begin
+      if (read_free) begin
         read_select <= {read_select[HOLD_ENTRIES-2:0], read_select[HOLD_ENTRIES-1]};
+        taken       <= '0;
+      end else if (read_fire) begin
+        taken <= ahead;
       end
     end
   end

@@ -88,6 +88,7 @@ module rxdl_slice
   logic [CLASSES-1:0][5:0]                 accept_flits;
   logic [CLASSES-1:0]                      space_ok;
   logic                                    read_fire;
+  logic                                    read_free;
   logic [SLOTS-1:0]                        read_flit;
   logic [SLOTS-1:0]                        read_sop;
   logic [SLOTS-1:0]                        read_eop;
@@ -213,6 +214,7 @@ module rxdl_slice
     .accept_flits   (accept_flits),
     .space_ok       (space_ok),
     .read_fire      (read_fire),
+    .read_free      (read_free),
     .read_flit      (read_flit),
     .read_sop       (read_sop),
     .read_eop       (read_eop),
@@ -324,7 +326,7 @@ module rxdl_slice
     .replay_valid    (replay_valid),
     .replay_seq      (replay_seq),
     .init_request    (init_request),
-    .hold_credit     (read_fire),
+    .hold_credit     (read_free),
     .qs_class_credit (qs_class_credit),
     .remote          (remote),
     .tx_ack_valid    (tx_ack_valid),
