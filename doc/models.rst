@@ -1,0 +1,343 @@
+.. ----------------------------------------------------------------------
+.. models.rst
+.. Murphi models of the replay and ownership protocols
+.. ----------------------------------------------------------------------
+
+===============================
+Barberry-RXDL protocol models
+===============================
+
+1 Models
+========
+
+Go-back-N replay, the two kinds of credit and class ownership are
+checked in two Murphi models before seq_check, hold_buffer, realign and
+word_sender are written. The models are checked with rumur, whose C
+output is built with ``gcc -O2 -mcx16`` and run on two threads.
+``make model`` runs both models and fails unless each ends with no
+error within 300 s. ``make model-variants`` runs each rule variant of
+section 5 and fails unless it ends with its stated error. Neither
+target runs in CI.
+
+Unused fields (queue slots, a group that is not open, a word that has
+left) are undefined in every model, so that states differing only in
+stale contents are not counted twice.
+
+The results below come from the runs of ``make model`` and
+``make model-variants`` on the development machine, with rumur
+2025.02.02.
+
+=================  ==========  =========  ======
+Model              States      Run time   Result
+=================  ==========  =========  ======
+gbn_messages       2,076,046   68 s       pass
+slice_pipeline     482,756     5 s        pass
+=================  ==========  =========  ======
+
+2 Message model
+===============
+
+2.1 Scope
+---------
+
+``model/gbn_messages.m`` holds two links, each with its far
+transmitter, its slice receiver, hold buffer, packer and word sender,
+and the queue partition with the arbiters of two classes (classes 1
+and 2), the class queues and the fabric ports. A message that its
+receiver does not expect in its state stops the model with an error.
+The properties checked are listed in the table below.
+
+====================================  ==========================================
+Property                              Check
+====================================  ==========================================
+Ownership                             One owner per class, words and releases
+                                      only from the owner, one request per
+                                      link, a grant only against a request
+Data                                  Every accepted group is the next group
+                                      of the stream, every word carries the
+                                      next flits of its link and class, no two
+                                      links' packets interleave in a class
+                                      queue
+Hold credits                          Credits held by the far transmitter plus
+                                      live transfers never exceed the free
+                                      entries, no hold buffer overflow, all
+                                      credits back when the link is idle
+Class credits                         Per link and class, credits held equal
+                                      credits at the far end, charged to
+                                      packets and given back, and the class
+                                      queue space is conserved with the pool
+Deadlock                              Every state that has no move has every
+                                      packet delivered and the class queues
+                                      drained
+====================================  ==========================================
+
+Each link carries the two-class stream of the deadlock case. Link 0
+sends A0 (class 1, one flit) and X0 (class 2, four flits) in group 0 of
+three transfers, then Y0 (class 1, one flit) alone in group 1. Link 1
+sends the mirror with the classes swapped. A0 makes the partly-filled
+word of section 6.2 of the interface specification. Once Y0 has been
+accepted, A0's word cannot go short by the first flush rule, and Y0
+lies behind the second word of X0, which waits for class 2.
+
+2.2 Sizes
+---------
+
+The model is scaled down as in the table below.
+
+======================  =======  ==========
+Item                    Model    Design
+======================  =======  ==========
+Links, classes          2, 2     4, 4
+Flit slots per transfer 2        4
+Flits per word          2        4
+Hold buffer entries     3        64
+Sequence modulus        4        256
+Output queue depth      1        1 to 3
+Class credit reserve    2        8
+Class queue words       4        128
+Credit pool             0        96
+Faults                  1        any
+======================  =======  ==========
+
+2.3 Abstractions and omissions
+------------------------------
+
+The retry timer is a repeat that may fire only when nothing can make
+progress, that is with both channels empty and the far transmitter
+unable to send. The 16-cycle idle release and the 64-cycle giveback
+are free choices. The items below are not checked.
+
+- The credit pool. Lending, reclaim and giveback are in the model, but
+  the pool is set to 0 in the run, because with one pool credit per
+  class the run did not end within 300 s.
+- Faults on link 1. At most one fault is injected, on link 0 (a
+  corrupted transfer, a lost group, or a lost replay request). Link 1's
+  transfers arrive in the cycle they are sent.
+- Latency of acks, hold credit returns, class credit returns and words.
+  These reach their receiver at once. Requests and releases travel in
+  order on the bus to the arbiter, and grants travel back.
+- Sequence wrap. Each link sends two groups, so the sequence number
+  does not wrap. Wrap is checked in the pipeline model.
+- Livelock. Only states without a move are checked. A cycle of moves
+  that never delivers was not checked, because the liveness proof of
+  rumur did not end within 300 s.
+- A core reset during traffic. The reset is the start state, with the
+  last transfer of a stale group (sequence 0, init 0) still on its way
+  to link 0.
+- The exit queues, which are merged with the class queues, and the
+  fabric credit loop, which returns each credit at once once the port
+  is up.
+
+3 Pipeline model
+================
+
+3.1 Scope
+---------
+
+``model/slice_pipeline.m`` steps one slice cycle by cycle. One rule is
+one clock cycle. In each cycle the far transmitter sends or idles,
+starts a group of one to three transfers, may corrupt a transfer (two
+faults in all) and may act on a pending replay request at a group
+boundary. The output queue drains or stalls. The model holds the
+hold buffer of 8 entries with its write, committed, release and read
+pointers, the verdict stage, the release register, the released-packet
+list and the output queue. The write stage and the verdict stage are
+both 3 cycles after arrival, so a group's last transfer is written in
+the cycle of its verdict and the next group's first transfer is
+written after it. A discarded group returns the write pointer to the
+committed pointer, and the release pointer follows the committed
+pointer one cycle after the verdict.
+
+The properties checked are listed in the table below.
+
+====================================  ==========================================
+Property                              Check
+====================================  ==========================================
+No overwrite                          No entry is written while it holds an
+                                      unread transfer, and the buffer never
+                                      holds more than 8 transfers
+Released packets                      Every entry read is the next transfer of
+                                      the accepted stream, and every packet
+                                      read was on the released-packet list
+Credits                               Credits at the far end, transfers in the
+                                      pipeline and live entries never exceed
+                                      8, and equal 8 when the link is idle,
+                                      so credits returned equal entries read
+Replay behind a discard               Covered by the stream choices: a group
+                                      may follow a discarded group with no
+                                      gap, and a replayed group may follow the
+                                      last discarded group of a wait
+====================================  ==========================================
+
+3.2 Sizes and omissions
+-----------------------
+
+The run uses 8 entries, groups of one to three transfers with one
+packet each, four groups, a sequence modulus of 4 and an output queue
+of one word. The same model with an output queue of two words gives
+520,551 states in 12 s on one thread, with no error. CRC, the other causes of a
+failed group, the packer and class ownership are not in this model.
+Credits are returned in the cycle of the read.
+
+With 6 groups against the modulus of 4, the model reports a group
+accepted whose credits were restored. A replayed group then has the
+sequence number of a newer group, which is the reason for rule R8.
+
+4 Rules that the models add
+===========================
+
+The models needed the rules below, which the interface specification
+does not state. Rules R1, R2 and R3 correct faults of section 5.
+
+R1
+  A link releases a class, on a yield or after 16 idle cycles, only
+  when every packet of that class that holds its grant has been sent
+  in full. The idle count runs only while this holds.
+
+R2
+  While ``txN_init_req`` is high and no good group with init 1 and
+  sequence 0 has arrived within 64 cycles of the last request, the
+  slice repeats the request. The far transmitter restarts its sequence
+  and restores its initial credits on every request.
+
+R3
+  ``fabC_ready`` rises when the core leaves reset and does not wait for
+  link initialization.
+
+R4
+  When the next packet of the released-packet list is of a class that
+  the link already owns, the packet holds its grant without a request.
+
+R5
+  The far transmitter finishes the group in progress before it acts on
+  a replay or init request, so that a group never ends without its
+  control flit.
+
+R6
+  A replay request for the group that the far transmitter is about to
+  send first is ignored and restores no credits.
+
+R7
+  The retry interval must exceed the longest time from a replay
+  request at the ``txN`` pins to the last transfer of the replayed group
+  at the PCS pins. At the supported round trip this is 24 cycles plus
+  8 transfers of the group in progress plus 8 of the replayed group,
+  40 cycles against 64.
+
+R8
+  The sequence modulus (256) must exceed the number of groups that can
+  be outstanding. That number is at most 64, because every group holds
+  at least one hold credit.
+
+R9
+  A replayed group carries the ``giveback`` field of its first copy.
+  The far transmitter deducts the given-back credits when it first
+  sends the group, and the pool receives them when the group is
+  accepted.
+
+R10
+  The pool reclaims only the part of a link's freed credits that is
+  above the link's reserve, so no link falls below 8 credits in a
+  class.
+
+R11
+  The reserve must cover the largest packet (5 credits against 8),
+  because the pool lends only to links that have sent a word of the
+  class recently.
+
+R12
+  A lost group is found only by the group after it. While it holds
+  unacknowledged groups, the far transmitter must send a group, one
+  with a control flit alone if it has nothing else, at least once
+  every retry interval. The models lose a group only when another
+  group follows it.
+
+5 Counterexamples
+=================
+
+Each rule variant below sets one constant of a model back to the
+reading that fails. The table gives the run that found it.
+
+=======================  ==============  =========  =========  ====================================
+Variant                  Model           States     Run time   Error
+=======================  ==============  =========  =========  ====================================
+init_no_repeat           gbn_messages    436,971    15 s       deadlock
+release_while_unsent     gbn_messages    4,256,791  152 s      deadlock
+early_repeat             gbn_messages    8,448      0.3 s      accepted a group whose hold credits
+                                                               were restored
+write_before_verdict     slice_pipeline  1,849      0.01 s     packet read that was not released
+=======================  ==============  =========  =========  ====================================
+
+Each counterexample is also a directed test for the top-level
+testbench, as given below.
+
+5.1 Lost init group
+-------------------
+
+The specification does not repeat the init request. After a core
+reset, link 0's far-end model answers the init request and sends
+group 0 (init 1, sequence 0) with a CRC error in its last transfer.
+The slice discards it and every later group, and raises no replay
+request, as section 4.3 requires. The far-end model spends its hold
+credits on discarded groups, and nothing asks it to start again. Link 0
+never initializes. Because ``fabC_ready`` waits for every link, the
+fabric returns no credits, and links 1 to 3 stop once their class
+credits are spent.
+
+- Stream: after reset, on every link, packets of classes 1 and 2 at
+  full rate.
+- Fault: a CRC error in the last transfer of link 0's first init group.
+- Expected, with R2 and R3: the slice repeats the init request within
+  64 cycles, the second init group is accepted, links 1 to 3 deliver
+  from the start, and every packet is delivered exactly once.
+
+5.2 Class released with a granted packet unsent
+-----------------------------------------------
+
+A class can be released by the idle count or a yield while a packet
+that holds its grant is still in the hold buffer or the packer. The
+request pointer has already passed that packet, so nothing requests
+the class for it again. In the trace, link 0 is granted class 1 for A0
+and class 2 for X0 before X0's first word is formed. It releases
+class 2 as idle, takes Y0's grant against its ownership of class 1
+(R4), then releases class 1 as idle with A0 in the packer. Link 1 does
+the mirror, and no link ever requests a class again.
+
+- Stream: link 0 sends A0 (class 1, 1 flit), X0 (class 2, 17 flits)
+  and Y0 (class 1, 1 flit) in one group. Link 1 sends the mirror.
+  Link 2 streams class 2 so that link 0 waits more than 16 cycles for
+  its grant while A0's word waits in the packer.
+- Fault: none.
+- Expected, with R1: every packet is delivered once, in stream order
+  per link and class, and the bench asserts that no release leaves a
+  granted packet of that class in the slice.
+
+5.3 Repeat request ahead of the replay
+--------------------------------------
+
+With a retry interval shorter than the replay round trip, a repeated
+request reaches the far transmitter after it has resent the group but
+before the slice has accepted it. The far transmitter restores the hold
+credits of the resent copy, which the slice then holds, so the far end
+counts more credits than there are free entries.
+
+- Stream: link 0 sends groups of one transfer at full rate, with the
+  far-end model at the supported round trip of 24 cycles.
+- Fault: a CRC error in one group.
+- Expected: exactly one ``txN_replay_req`` pulse, the replayed group is
+  accepted, and the far-end model's hold credits return to 64 once the
+  link is idle.
+
+5.4 Write ahead of an earlier verdict
+-------------------------------------
+
+If a transfer is written before the verdict of the group ahead of it,
+the committed pointer of that group takes in the transfer of the next
+group, and a transfer of a discarded group is read out.
+
+- Stream: group 0 of one transfer, followed with no gap by group 1 of
+  one transfer, then group 1 again as a replay directly behind it.
+- Fault: a CRC error in the first copy of group 1.
+- Expected: group 0 is delivered once, the first copy of group 1 is
+  discarded, the replay is accepted and delivered once, and the hold
+  credits return to 64.

@@ -1,0 +1,982 @@
+-- ------------------------------------------------------------------------
+-- gbn_messages.m
+-- Replay, credit and class ownership messages, two links
+-- ------------------------------------------------------------------------
+
+const
+  LINKS       : 2;
+  SEQ_MOD     : 4;
+  HOLD        : 3;
+  WORD        : 2;
+  OUTQ        : 1;
+  RESERVE     : 2;
+  POOL        : 0;
+  CLASS_QUEUE : 4;
+  XFERS       : 4;
+  GROUPS      : 2;
+  PACKETS     : 3;
+  FAULTS      : 1;
+  CHANNEL     : 2;
+  REVERSE     : 2;
+  BUS         : 2;
+  STALE       : 2;
+
+  -- Init request repeated by the retry timer while init is pending.
+  INIT_REPEAT  : true;
+
+  -- A class is released only once every packet of it that holds its
+  -- grant has been sent.
+  OWNED_UNTIL_SENT : true;
+
+  -- Retry timer shorter than the replay round trip (hazard study only).
+  EARLY_REPEAT : false;
+
+type
+  link_t   : 0..LINKS-1;
+  owner_t  : 0..LINKS;
+  class_t  : 1..2;
+  seq_t    : 0..SEQ_MOD-1;
+  xfer_t   : 0..XFERS;
+  group_t  : 0..GROUPS;
+  packet_t : 0..PACKETS;
+  flit_t   : 0..4;
+  credit_t : 0..8;
+  hold_t   : 0..8;
+
+  transfer_t : record
+    group    : group_t;
+    xfer     : 0..XFERS-1;
+    bad      : boolean;
+    restored : boolean;
+  end;
+
+  reverse_kind_t : enum { R_ACK, R_REPLAY, R_INIT };
+  reverse_t : record
+    kind : reverse_kind_t;
+    seq  : seq_t;
+  end;
+
+  bus_kind_t : enum { B_REQUEST, B_RELEASE };
+  word_t : record
+    first   : flit_t;
+    size    : 0..WORD;
+    free    : credit_t;
+    eop     : boolean;
+    release : boolean;
+  end;
+  bus_t : record
+    kind  : bus_kind_t;
+    class : class_t;
+  end;
+
+  queue_entry_t : record
+    link : link_t;
+    free : credit_t;
+  end;
+
+  far_t : record
+    running : boolean;
+    next    : xfer_t;
+    high    : xfer_t;
+    base    : group_t;
+    hold    : hold_t;
+    credit  : array [class_t] of credit_t;
+    charged : array [class_t] of credit_t;
+    giveback: array [0..GROUPS-1] of array [class_t] of credit_t;
+  end;
+
+  receiver_t : record
+    init      : boolean;
+    expected  : seq_t;
+    wait      : boolean;
+    count     : 0..XFERS;
+    group     : group_t;
+    bad       : boolean;
+    restored  : boolean;
+    committed : hold_t;
+    read      : xfer_t;
+    accepted  : group_t;
+  end;
+
+  realign_t : record
+    taken    : array [class_t] of flit_t;
+    part     : array [class_t] of 0..WORD;
+    part_free: array [class_t] of credit_t;
+    part_eop : array [class_t] of boolean;
+    outq     : array [class_t] of array [0..OUTQ-1] of word_t;
+    outq_n   : array [class_t] of 0..OUTQ;
+  end;
+
+  sender_t : record
+    owns     : array [class_t] of boolean;
+    at_end   : array [class_t] of boolean;
+    request  : 0..2;
+    granted  : packet_t;
+  end;
+
+var
+  far       : array [link_t] of far_t;
+  rx        : array [link_t] of receiver_t;
+  align     : array [link_t] of realign_t;
+  sender    : array [link_t] of sender_t;
+
+  channel   : array [link_t] of array [0..CHANNEL-1] of transfer_t;
+  channel_n : array [link_t] of 0..CHANNEL;
+  stale_seq : array [link_t] of seq_t;
+  reverse   : array [link_t] of array [0..REVERSE-1] of reverse_t;
+  reverse_n : array [link_t] of 0..REVERSE;
+  bus       : array [link_t] of array [0..BUS-1] of bus_t;
+  bus_n     : array [link_t] of 0..BUS;
+  grant     : array [link_t] of 0..2;
+
+  owner     : array [class_t] of owner_t;
+  pending   : array [class_t] of array [link_t] of boolean;
+  open      : array [class_t] of owner_t;
+  delivered : array [link_t] of array [class_t] of flit_t;
+  held      : array [link_t] of array [class_t] of credit_t;
+  pool      : array [class_t] of credit_t;
+  cq        : array [class_t] of array [0..CLASS_QUEUE-1] of queue_entry_t;
+  cq_n      : array [class_t] of 0..CLASS_QUEUE;
+  fabric_up : array [class_t] of boolean;
+
+  faults    : 0..FAULTS;
+
+-- ------------------------------------------------------------------------
+-- Streams
+-- ------------------------------------------------------------------------
+-- Link 0 sends A0 (class 1, 1 flit) and X0 (class 2, 4 flits) in group 0
+-- over three transfers, then Y0 (class 1, 1 flit) alone in group 1.
+-- Link 1 sends the mirror with the classes swapped.
+
+function class_of(l: link_t; c0: class_t): class_t;
+begin
+  if l = 0 then return c0; else return 3 - c0; endif;
+end;
+
+-- slot kind: 0 idle, 1 header, 2 data
+function slot_kind(x: 0..XFERS-1; s: 0..1): 0..2;
+begin
+  switch x
+    case 0: return 1;
+    case 1: return 2;
+    case 2: if s = 0 then return 2; else return 0; endif;
+    else    if s = 0 then return 1; else return 0; endif;
+  endswitch;
+end;
+
+function slot_class0(x: 0..XFERS-1; s: 0..1): class_t;
+begin
+  if (x = 0 & s = 0) | x = 3 then return 1; else return 2; endif;
+end;
+
+function slot_index(x: 0..XFERS-1; s: 0..1): flit_t;
+begin
+  switch x
+    case 0: return 0;
+    case 1: return 1 + s;
+    case 2: return 3;
+    else    return 1;
+  endswitch;
+end;
+
+function flit_eop(c0: class_t; i: flit_t): boolean;
+begin
+  if c0 = 1 then return true; else return i = 3; endif;
+end;
+
+function flit_free(c0: class_t; i: flit_t): credit_t;
+begin
+  if c0 = 1 then return 1;
+  elsif i = 3 then return 2;
+  else return 0;
+  endif;
+end;
+
+function group_of(x: 0..XFERS-1): group_t;
+begin
+  if x < 3 then return 0; else return 1; endif;
+end;
+
+function group_first(g: group_t): xfer_t;
+begin
+  if g = 0 then return 0; elsif g = 1 then return 3; else return XFERS; endif;
+end;
+
+function is_last(x: 0..XFERS-1): boolean;
+begin
+  return x = 2 | x = 3;
+end;
+
+function packets_released(g: group_t): packet_t;
+begin
+  if g = 0 then return 0; elsif g = 1 then return 2; else return 3; endif;
+end;
+
+function packet_class0(p: 0..PACKETS-1): class_t;
+begin
+  if p = 1 then return 2; else return 1; endif;
+end;
+
+function flits_released(c0: class_t; g: group_t): flit_t;
+begin
+  if g = 0 then return 0;
+  elsif c0 = 2 then return 4;
+  else return g;
+  endif;
+end;
+
+function flits_granted(c0: class_t; n: packet_t): flit_t;
+begin
+  if c0 = 2 then
+    if n >= 2 then return 4; else return 0; endif;
+  endif;
+  if n >= 3 then return 2; elsif n >= 1 then return 1; else return 0; endif;
+end;
+
+function flits_total(c0: class_t): flit_t;
+begin
+  if c0 = 1 then return 2; else return 4; endif;
+end;
+
+-- class credits spent before the headers in transfer x
+function credits_needed(x: 0..XFERS-1; c0: class_t): credit_t;
+begin
+  if x = 0 & c0 = 1 then return 1;
+  elsif x = 0 & c0 = 2 then return 2;
+  elsif x = 3 & c0 = 1 then return 1;
+  else return 0;
+  endif;
+end;
+
+-- ------------------------------------------------------------------------
+-- Helpers
+-- ------------------------------------------------------------------------
+
+function at_boundary(l: link_t): boolean;
+begin
+  return far[l].next = XFERS | group_first(group_of(far[l].next)) = far[l].next;
+end;
+
+function can_send(l: link_t): boolean;
+var x: 0..XFERS-1;
+begin
+  if !far[l].running | far[l].next = XFERS | far[l].hold = 0 | channel_n[l] = CHANNEL then
+    return false;
+  endif;
+  x := far[l].next;
+  if far[l].next = far[l].high then
+    for c0: class_t do
+      if far[l].credit[class_of(l, c0)] < credits_needed(x, c0) then return false; endif;
+    endfor;
+  endif;
+  return true;
+end;
+
+function replay_in_reverse(l: link_t): boolean;
+begin
+  for i: 0..REVERSE-1 do
+    if i < reverse_n[l] & reverse[l][i].kind = R_REPLAY then return true; endif;
+  endfor;
+  return false;
+end;
+
+function in_flight(l: link_t): hold_t;
+var n: hold_t;
+begin
+  n := 0;
+  for i: 0..CHANNEL-1 do
+    if i < channel_n[l] & channel[l][i].group < GROUPS & !channel[l][i].restored then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function tentative(l: link_t): hold_t;
+begin
+  if rx[l].count = 0 | rx[l].restored then return 0; endif;
+  if rx[l].group = GROUPS then return 0; endif;
+  return rx[l].count;
+end;
+
+function giveback_pending(l: link_t; c: class_t): credit_t;
+var n: credit_t;
+begin
+  n := 0;
+  for g: 0..GROUPS-1 do
+    if g >= rx[l].accepted then n := n + far[l].giveback[g][c]; endif;
+  endfor;
+  return n;
+end;
+
+function may_release(l: link_t; c0: class_t): boolean;
+begin
+  return !OWNED_UNTIL_SENT |
+         delivered[l][class_of(l, c0)] = flits_granted(c0, sender[l].granted);
+end;
+
+function yield(l: link_t; c: class_t): boolean;
+begin
+  return owner[c] = l & exists k: link_t do k != l & pending[c][k] endexists;
+end;
+
+function all_ready(): boolean;
+begin
+  return forall l: link_t do !rx[l].init endforall;
+end;
+
+function done(): boolean;
+begin
+  return forall l: link_t do
+           rx[l].accepted = GROUPS &
+           (forall c0: class_t do delivered[l][class_of(l, c0)] = flits_total(c0) endforall)
+         endforall
+         & forall c: class_t do cq_n[c] = 0 endforall;
+end;
+
+procedure reverse_push(l: link_t; k: reverse_kind_t; s: seq_t);
+begin
+  if reverse_n[l] = REVERSE then error "reverse channel overflow"; endif;
+  reverse[l][reverse_n[l]].kind := k;
+  reverse[l][reverse_n[l]].seq := s;
+  reverse_n[l] := reverse_n[l] + 1;
+end;
+
+procedure reverse_pop(l: link_t);
+begin
+  for i: 0..REVERSE-2 do
+    if i + 1 < reverse_n[l] then reverse[l][i] := reverse[l][i + 1]; endif;
+  endfor;
+  reverse_n[l] := reverse_n[l] - 1;
+  undefine reverse[l][reverse_n[l]];
+end;
+
+procedure channel_remove(l: link_t; i: 0..CHANNEL-1);
+begin
+  for j: 0..CHANNEL-2 do
+    if j >= i & j + 1 < channel_n[l] then channel[l][j] := channel[l][j + 1]; endif;
+  endfor;
+  channel_n[l] := channel_n[l] - 1;
+  undefine channel[l][channel_n[l]];
+end;
+
+procedure queue_takes_word(l: link_t; c: class_t; w: word_t);
+begin
+  if owner[c] != l then error "word from a link that is not the owner"; endif;
+  if open[c] != LINKS & open[c] != l then error "packets interleaved in a class queue"; endif;
+  if w.first != delivered[l][c] then error "word out of order or duplicated"; endif;
+  if cq_n[c] = CLASS_QUEUE then error "class queue overflow"; endif;
+  delivered[l][c] := delivered[l][c] + w.size;
+  if w.eop then open[c] := LINKS; else open[c] := l; endif;
+  cq[c][cq_n[c]].link := l;
+  cq[c][cq_n[c]].free := w.free;
+  cq_n[c] := cq_n[c] + 1;
+end;
+
+procedure bus_push(l: link_t; k: bus_kind_t; c: class_t);
+begin
+  bus[l][bus_n[l]].kind := k;
+  bus[l][bus_n[l]].class := c;
+  bus_n[l] := bus_n[l] + 1;
+end;
+
+procedure bus_pop(l: link_t);
+begin
+  for i: 0..BUS-2 do
+    if i + 1 < bus_n[l] then bus[l][i] := bus[l][i + 1]; endif;
+  endfor;
+  bus_n[l] := bus_n[l] - 1;
+  undefine bus[l][bus_n[l]];
+end;
+
+procedure outq_push(l: link_t; c: class_t; release: boolean);
+var w: word_t;
+begin
+  w.size := align[l].part[c];
+  w.first := align[l].taken[c] - align[l].part[c];
+  w.free := align[l].part_free[c];
+  w.eop := align[l].part_eop[c];
+  w.release := release;
+  align[l].outq[c][align[l].outq_n[c]] := w;
+  align[l].outq_n[c] := align[l].outq_n[c] + 1;
+  align[l].part[c] := 0;
+  align[l].part_free[c] := 0;
+  align[l].part_eop[c] := false;
+end;
+
+procedure outq_pop(l: link_t; c: class_t);
+begin
+  for i: 0..OUTQ-1 do
+    if i + 1 < align[l].outq_n[c] then align[l].outq[c][i] := align[l].outq[c][i + 1]; endif;
+  endfor;
+  align[l].outq_n[c] := align[l].outq_n[c] - 1;
+  undefine align[l].outq[c][align[l].outq_n[c]];
+end;
+
+procedure far_restart(l: link_t);
+begin
+  far[l].running := true;
+  far[l].next := 0;
+  far[l].high := 0;
+  far[l].base := 0;
+  far[l].hold := HOLD;
+  for c: class_t do
+    far[l].credit[c] := RESERVE;
+    far[l].charged[c] := 0;
+    for g: 0..GROUPS-1 do far[l].giveback[g][c] := 0; endfor;
+  endfor;
+  for i: 0..CHANNEL-1 do
+    if i < channel_n[l] then channel[l][i].restored := true; endif;
+  endfor;
+  rx[l].restored := true;
+end;
+
+-- ------------------------------------------------------------------------
+-- Start
+-- ------------------------------------------------------------------------
+-- The far transmitter is not reset with the core. The last transfer of a
+-- stale group with sequence 0 is still on the way to link 0 when the slice
+-- leaves reset and raises its init request.
+
+startstate "core reset with a stale group on link 0"
+begin
+  for l: link_t do
+    far[l].running := false;
+    far[l].next := 0;
+    far[l].high := 0;
+    far[l].base := 0;
+    far[l].hold := 0;
+    for c: class_t do
+      far[l].credit[c] := 0;
+      far[l].charged[c] := 0;
+      for g: 0..GROUPS-1 do far[l].giveback[g][c] := 0; endfor;
+    endfor;
+
+    rx[l].init := true;
+    rx[l].expected := 0;
+    rx[l].wait := false;
+    rx[l].count := 0;
+    undefine rx[l].group;
+    rx[l].bad := false;
+    rx[l].restored := false;
+    rx[l].committed := 0;
+    rx[l].read := 0;
+    rx[l].accepted := 0;
+
+    for c: class_t do
+      align[l].taken[c] := 0;
+      align[l].part[c] := 0;
+      align[l].part_free[c] := 0;
+      align[l].part_eop[c] := false;
+      align[l].outq_n[c] := 0;
+      undefine align[l].outq[c];
+      sender[l].owns[c] := false;
+      sender[l].at_end[c] := true;
+      delivered[l][c] := 0;
+      held[l][c] := RESERVE;
+    endfor;
+    sender[l].request := 0;
+    sender[l].granted := 0;
+
+    undefine channel[l];
+    channel_n[l] := 1;
+    channel[l][0].group := GROUPS;
+    channel[l][0].xfer := XFERS - 1;
+    channel[l][0].bad := false;
+    channel[l][0].restored := false;
+
+    undefine reverse[l];
+    reverse_n[l] := 0;
+    reverse_push(l, R_INIT, 0);
+    undefine bus[l];
+    bus_n[l] := 0;
+    grant[l] := 0;
+  endfor;
+  stale_seq[0] := 0;
+  stale_seq[1] := 0;
+  channel_n[1] := 0;
+  undefine channel[1];
+
+  for c: class_t do
+    owner[c] := LINKS;
+    open[c] := LINKS;
+    for l: link_t do pending[c][l] := false; endfor;
+    pool[c] := POOL;
+    undefine cq[c];
+    cq_n[c] := 0;
+    fabric_up[c] := false;
+  endfor;
+  faults := 0;
+end;
+
+-- ------------------------------------------------------------------------
+-- Receiver
+-- ------------------------------------------------------------------------
+
+procedure receive(l: link_t; t: transfer_t);
+var last: boolean; seq: seq_t; init_flag: boolean; good: boolean; c: class_t;
+begin
+  if rx[l].committed + rx[l].count + 1 > HOLD then
+    error "hold buffer overflow";
+  endif;
+
+  if rx[l].count = 0 then
+    rx[l].group := t.group;
+    rx[l].bad := false;
+    rx[l].restored := false;
+  elsif rx[l].group != t.group then
+    rx[l].bad := true;
+  endif;
+  rx[l].count := rx[l].count + 1;
+  rx[l].bad := rx[l].bad | t.bad;
+  rx[l].restored := rx[l].restored | t.restored;
+
+  if t.group = GROUPS then
+    last := true;
+    seq := stale_seq[l];
+    init_flag := false;
+  else
+    last := is_last(t.xfer);
+    seq := t.group % SEQ_MOD;
+    init_flag := t.group = 0;
+  endif;
+
+  if last then
+    good := !rx[l].bad;
+    if rx[l].init then
+      good := good & init_flag & seq = 0;
+    else
+      good := good & seq = rx[l].expected;
+    endif;
+
+    if good then
+      if rx[l].group != rx[l].accepted then error "wrong group accepted"; endif;
+      if rx[l].restored then error "accepted a group whose hold credits were restored"; endif;
+      rx[l].committed := rx[l].committed + rx[l].count;
+      rx[l].accepted := rx[l].accepted + 1;
+      rx[l].expected := (seq + 1) % SEQ_MOD;
+      rx[l].init := false;
+      rx[l].wait := false;
+      if !far[l].running | far[l].base % SEQ_MOD != seq then error "ack out of order"; endif;
+      far[l].base := far[l].base + 1;
+      for c0: class_t do
+        c := class_of(l, c0);
+        pool[c] := pool[c] + far[l].giveback[rx[l].group][c];
+        held[l][c] := held[l][c] - far[l].giveback[rx[l].group][c];
+      endfor;
+    elsif !rx[l].init & !rx[l].wait then
+      rx[l].wait := true;
+      reverse_push(l, R_REPLAY, rx[l].expected);
+    endif;
+    rx[l].count := 0;
+    undefine rx[l].group;
+    rx[l].bad := false;
+    rx[l].restored := false;
+  endif;
+end;
+
+-- ------------------------------------------------------------------------
+-- Far transmitter
+-- ------------------------------------------------------------------------
+
+ruleset l: link_t; back: 0..2 do
+rule "far sends a transfer"
+  can_send(l) &
+  (back = 0 | (far[l].next = far[l].high & is_last(far[l].next)))
+==>
+var x: 0..XFERS-1; g: group_t; c: class_t; extra: credit_t; t: transfer_t;
+begin
+  x := far[l].next;
+  g := group_of(x);
+  if far[l].next = far[l].high then
+    for c0: class_t do
+      c := class_of(l, c0);
+      far[l].credit[c] := far[l].credit[c] - credits_needed(x, c0);
+      far[l].charged[c] := far[l].charged[c] + credits_needed(x, c0);
+    endfor;
+    if back != 0 then
+      extra := 0;
+      if far[l].credit[back] > RESERVE then extra := far[l].credit[back] - RESERVE; endif;
+      far[l].giveback[g][back] := extra;
+      far[l].credit[back] := far[l].credit[back] - extra;
+    endif;
+    far[l].high := far[l].high + 1;
+  endif;
+  far[l].hold := far[l].hold - 1;
+  t.group := g;
+  t.xfer := x;
+  t.bad := false;
+  t.restored := false;
+  far[l].next := far[l].next + 1;
+
+  -- Link 1 takes no faults, so its transfers arrive at once.
+  if l = 0 then
+    channel[l][channel_n[l]] := t;
+    channel_n[l] := channel_n[l] + 1;
+  else
+    receive(l, t);
+  endif;
+end;
+endruleset;
+
+ruleset l: link_t do
+rule "far takes a reverse message"
+  reverse_n[l] > 0 & (reverse[l][0].kind = R_ACK | at_boundary(l))
+==>
+var m: reverse_t; g: 0..2*GROUPS+SEQ_MOD; sent: group_t; amount: hold_t;
+begin
+  m := reverse[l][0];
+  reverse_pop(l);
+  switch m.kind
+  case R_INIT:
+    far_restart(l);
+  case R_ACK:
+    if !far[l].running then error "ack before init"; endif;
+    if far[l].base = GROUPS | far[l].base % SEQ_MOD != m.seq then
+      error "ack out of order";
+    endif;
+    far[l].base := far[l].base + 1;
+  case R_REPLAY:
+    if !far[l].running then error "replay request before init"; endif;
+    g := far[l].base + (m.seq + SEQ_MOD - far[l].base % SEQ_MOD) % SEQ_MOD;
+    if far[l].next = XFERS then sent := GROUPS; else sent := group_of(far[l].next); endif;
+    if g > sent then error "replay request for a group never sent"; endif;
+    if g < sent then
+      amount := far[l].next - group_first(g);
+      far[l].hold := far[l].hold + amount;
+      for i: 0..CHANNEL-1 do
+        if i < channel_n[l] & channel[l][i].group < GROUPS & channel[l][i].group >= g then
+          channel[l][i].restored := true;
+        endif;
+      endfor;
+      if rx[l].count > 0 & rx[l].group < GROUPS & rx[l].group >= g then
+        rx[l].restored := true;
+      endif;
+      far[l].next := group_first(g);
+    endif;
+  endswitch;
+end;
+endruleset;
+
+-- ------------------------------------------------------------------------
+-- Faults
+-- ------------------------------------------------------------------------
+
+ruleset l: link_t; i: 0..CHANNEL-1 do
+rule "corrupt a transfer"
+  l = 0 & faults < FAULTS & i < channel_n[l] & !channel[l][i].bad
+==>
+begin
+  channel[l][i].bad := true;
+  faults := faults + 1;
+end;
+
+-- A whole group vanishes only while a later transfer follows it, so the
+-- next control flit exposes the loss.
+rule "lose a group"
+  l = 0 & faults < FAULTS & i < channel_n[l] & channel[l][i].group < GROUPS &
+  is_last(channel[l][i].xfer) & i + 1 < channel_n[l] &
+  (rx[l].count = 0 | i > 0 | rx[l].group != channel[l][i].group) &
+  (forall j: 0..CHANNEL-1 do
+     (j < i & j < channel_n[l]) -> channel[l][j].group != channel[l][i].group | channel[l][j].xfer < group_first(channel[l][i].group)
+   endforall)
+==>
+var g: group_t;
+begin
+  g := channel[l][i].group;
+  for k: 0..CHANNEL-1 do
+    if channel_n[l] > 0 then
+      for j: 0..CHANNEL-1 do
+        if j < channel_n[l] & channel[l][j].group = g & j <= i then
+          channel_remove(l, j);
+        endif;
+      endfor;
+    endif;
+  endfor;
+  faults := faults + 1;
+end;
+endruleset;
+
+ruleset l: link_t; i: 0..REVERSE-1 do
+rule "lose a replay request"
+  l = 0 & faults < FAULTS & i < reverse_n[l] & reverse[l][i].kind = R_REPLAY
+==>
+begin
+  for j: 0..REVERSE-2 do
+    if j >= i & j + 1 < reverse_n[l] then reverse[l][j] := reverse[l][j + 1]; endif;
+  endfor;
+  reverse_n[l] := reverse_n[l] - 1;
+  undefine reverse[l][reverse_n[l]];
+  faults := faults + 1;
+end;
+endruleset;
+
+-- ------------------------------------------------------------------------
+-- Receiver
+-- ------------------------------------------------------------------------
+
+ruleset l: link_t do
+rule "receiver takes a transfer"
+  channel_n[l] > 0
+==>
+var t: transfer_t;
+begin
+  t := channel[l][0];
+  channel_remove(l, 0);
+  receive(l, t);
+end;
+
+rule "retry timer expires"
+  rx[l].wait & !replay_in_reverse(l) & reverse_n[l] < REVERSE &
+  (EARLY_REPEAT | (channel_n[l] = 0 & reverse_n[l] = 0 & !can_send(l)))
+==>
+begin
+  reverse_push(l, R_REPLAY, rx[l].expected);
+end;
+
+rule "init request repeated"
+  INIT_REPEAT & rx[l].init & channel_n[l] = 0 & reverse_n[l] = 0 & !can_send(l)
+==>
+begin
+  reverse_push(l, R_INIT, 0);
+end;
+
+rule "hold buffer read"
+  rx[l].committed > 0 &
+  (forall c0: class_t do
+     align[l].outq_n[class_of(l, c0)] +
+       (align[l].part[class_of(l, c0)] +
+        (slot_kind(rx[l].read, 0) != 0 & slot_class0(rx[l].read, 0) = c0 ? 1 : 0) +
+        (slot_kind(rx[l].read, 1) != 0 & slot_class0(rx[l].read, 1) = c0 ? 1 : 0)) / WORD
+       <= OUTQ
+   endforall)
+==>
+var x: 0..XFERS-1; c0: class_t; c: class_t; i: flit_t;
+begin
+  x := rx[l].read;
+  for s: 0..1 do
+    if slot_kind(x, s) != 0 then
+      c0 := slot_class0(x, s);
+      c := class_of(l, c0);
+      i := slot_index(x, s);
+      if align[l].taken[c] != i then error "flit read out of order"; endif;
+      align[l].taken[c] := align[l].taken[c] + 1;
+      align[l].part[c] := align[l].part[c] + 1;
+      align[l].part_free[c] := align[l].part_free[c] + flit_free(c0, i);
+      align[l].part_eop[c] := flit_eop(c0, i);
+      if align[l].part[c] = WORD then outq_push(l, c, false); endif;
+    endif;
+  endfor;
+  rx[l].committed := rx[l].committed - 1;
+  rx[l].read := rx[l].read + 1;
+  far[l].hold := far[l].hold + 1;
+end;
+endruleset;
+
+-- ------------------------------------------------------------------------
+-- Packing and word sender
+-- ------------------------------------------------------------------------
+
+ruleset l: link_t; c0: class_t do
+rule "short word, nothing further released"
+  align[l].part[class_of(l, c0)] > 0 & align[l].part_eop[class_of(l, c0)] &
+  align[l].taken[class_of(l, c0)] = flits_released(c0, rx[l].accepted) &
+  align[l].outq_n[class_of(l, c0)] < OUTQ
+==>
+begin
+  outq_push(l, class_of(l, c0), false);
+end;
+
+rule "short word on a yield"
+  align[l].part[class_of(l, c0)] > 0 & align[l].part_eop[class_of(l, c0)] &
+  sender[l].owns[class_of(l, c0)] & yield(l, class_of(l, c0)) &
+  align[l].outq_n[class_of(l, c0)] < OUTQ
+==>
+begin
+  outq_push(l, class_of(l, c0), true);
+end;
+
+rule "send a word"
+  sender[l].owns[class_of(l, c0)] & align[l].outq_n[class_of(l, c0)] > 0 &
+  bus_n[l] < BUS
+==>
+var c: class_t; w: word_t;
+begin
+  c := class_of(l, c0);
+  w := align[l].outq[c][0];
+  outq_pop(l, c);
+  queue_takes_word(l, c, w);
+  sender[l].at_end[c] := w.eop;
+  if (w.release | (w.eop & yield(l, c))) & may_release(l, c0) then
+    sender[l].owns[c] := false;
+    bus_push(l, B_RELEASE, c);
+  endif;
+end;
+
+-- Abstracts the 16-cycle idle timer and an idle owner's release on a yield.
+rule "release an idle class"
+  sender[l].owns[class_of(l, c0)] & align[l].outq_n[class_of(l, c0)] = 0 &
+  sender[l].at_end[class_of(l, c0)] & may_release(l, c0) & bus_n[l] < BUS
+==>
+begin
+  sender[l].owns[class_of(l, c0)] := false;
+  bus_push(l, B_RELEASE, class_of(l, c0));
+end;
+endruleset;
+
+ruleset l: link_t do
+rule "next packet takes its grant"
+  sender[l].granted < packets_released(rx[l].accepted) & sender[l].request = 0 &
+  bus_n[l] < BUS
+==>
+var c: class_t;
+begin
+  c := class_of(l, packet_class0(sender[l].granted));
+  if sender[l].owns[c] then
+    sender[l].granted := sender[l].granted + 1;
+  else
+    sender[l].request := c;
+    bus_push(l, B_REQUEST, c);
+  endif;
+end;
+
+rule "grant arrives"
+  grant[l] != 0
+==>
+var c: class_t;
+begin
+  c := grant[l];
+  if sender[l].request != c then error "grant without a request"; endif;
+  sender[l].owns[c] := true;
+  sender[l].at_end[c] := true;
+  sender[l].request := 0;
+  sender[l].granted := sender[l].granted + 1;
+  grant[l] := 0;
+end;
+endruleset;
+
+-- ------------------------------------------------------------------------
+-- Queue partition
+-- ------------------------------------------------------------------------
+
+ruleset l: link_t do
+rule "queue takes a bus message"
+  bus_n[l] > 0
+==>
+var m: bus_t; c: class_t;
+begin
+  m := bus[l][0];
+  bus_pop(l);
+  c := m.class;
+  switch m.kind
+  case B_REQUEST:
+    if pending[c][l] then error "second request from a link"; endif;
+    if owner[c] = l then error "request from the owner"; endif;
+    pending[c][l] := true;
+  case B_RELEASE:
+    if owner[c] != l then error "release from a link that is not the owner"; endif;
+    owner[c] := LINKS;
+  endswitch;
+end;
+endruleset;
+
+ruleset l: link_t; c: class_t do
+rule "arbiter grants"
+  owner[c] = LINKS & pending[c][l] & grant[l] = 0
+==>
+begin
+  owner[c] := l;
+  pending[c][l] := false;
+  grant[l] := c;
+end;
+
+rule "pool lends a credit"
+  pool[c] > 0 & !rx[l].init & far[l].credit[c] < RESERVE
+==>
+begin
+  pool[c] := pool[c] - 1;
+  held[l][c] := held[l][c] + 1;
+  far[l].credit[c] := far[l].credit[c] + 1;
+end;
+endruleset;
+
+ruleset c: class_t; reclaim: boolean do
+rule "word leaves the class queue"
+  cq_n[c] > 0 & fabric_up[c] &
+  (!reclaim | held[cq[c][0].link][c] > RESERVE & cq[c][0].free > 0)
+==>
+var e: queue_entry_t; back: credit_t;
+begin
+  e := cq[c][0];
+  for i: 0..CLASS_QUEUE-2 do
+    if i + 1 < cq_n[c] then cq[c][i] := cq[c][i + 1]; endif;
+  endfor;
+  cq_n[c] := cq_n[c] - 1;
+  undefine cq[c][cq_n[c]];
+  back := 0;
+  if reclaim then
+    back := held[e.link][c] - RESERVE;
+    if back > e.free then back := e.free; endif;
+  endif;
+  pool[c] := pool[c] + back;
+  held[e.link][c] := held[e.link][c] - back;
+  far[e.link].charged[c] := far[e.link].charged[c] - e.free;
+  far[e.link].credit[c] := far[e.link].credit[c] + e.free - back;
+end;
+endruleset;
+
+ruleset c: class_t do
+rule "fabric gives its credits"
+  all_ready() & !fabric_up[c]
+==>
+begin
+  fabric_up[c] := true;
+end;
+
+endruleset;
+
+rule "all delivered"
+  done()
+==>
+begin
+end;
+
+-- ------------------------------------------------------------------------
+-- Properties
+-- ------------------------------------------------------------------------
+
+invariant "one owner per class"
+  forall c: class_t do
+    forall l: link_t do
+      sender[l].owns[c] -> (owner[c] = l)
+    endforall
+  endforall;
+
+invariant "hold credits never exceed the free entries"
+  forall l: link_t do
+    !far[l].running |
+    far[l].hold + in_flight(l) + tentative(l) + rx[l].committed <= HOLD
+  endforall;
+
+invariant "class credits conserved per link"
+  forall l: link_t do
+    forall c: class_t do
+      !far[l].running |
+      far[l].credit[c] + far[l].charged[c] + giveback_pending(l, c) = held[l][c]
+    endforall
+  endforall;
+
+invariant "class queue space conserved"
+  forall c: class_t do
+    held[0][c] + held[1][c] + pool[c] = LINKS * RESERVE + POOL
+  endforall;
+
+invariant "reserve kept"
+  forall l: link_t do
+    forall c: class_t do held[l][c] >= RESERVE endforall
+  endforall;
+
+invariant "hold credits all back when idle"
+  !done() | forall l: link_t do
+    channel_n[l] > 0 | reverse_n[l] > 0 | rx[l].committed > 0 | far[l].hold = HOLD
+  endforall;
