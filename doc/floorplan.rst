@@ -54,23 +54,30 @@ The die width is the west column, the wider of the slice tier
 (four slices and three channels) and the queue partition, and the east
 column. Its height is the south margin, a slice, the station row, the
 queue partition and the north margin. A queue partition wider than the
-slice tier widens the channels up to 12 um, and beyond that the slice
-tier is centred under it. Every edge is rounded up to the site width
-(0.054 um) across and to the row height (0.27 um) upward.
+slice tier widens the channels up to their limit, and beyond that the
+slice tier is centred under it. Every edge is rounded up to the site
+width (0.054 um) across and to the row height (0.27 um) upward. The
+channel limit is rounded down to 222 sites (11.988 um), because the
+slice origins are rounded up and would otherwise open a channel to
+12.042 um.
 
-The table below gives the result of the run on abstracts of the planned
-partition sizes (108 x 150 um and 462 x 58 um). These figures are
-estimates until the run on the partitions' own abstracts replaces them.
+The table below gives the result of ``make floorplan-rxdl`` on the
+abstracts that the partitions' placement stages write (slice
+114.210 x 158.220 um, queue partition 518.292 x 66.960 um). The queue
+partition is wider than four slices and three channels at their limit,
+so the slice tier is centred under it with 12.744 um to spare at each
+end.
 
-===========================  ========================
+===========================  ==================================
 Quantity                     Value
-===========================  ========================
-Slice tier                   4 x 108 + 3 x 10.044 um
-Die                          488.214 x 232.740 um
-Aspect ratio                 2.10
-Slice channel                10.044 um
-Station row                  12.15 um (156.33 to 168.48)
-===========================  ========================
+===========================  ==================================
+Slice tier                   4 x 114.210 + 3 x 11.988 um
+Queue tier                   518.292 um
+Die                          544.374 x 249.750 um
+Aspect ratio                 2.18
+Slice channel                11.988 um
+Station row                  12.15 um (164.43 to 176.58)
+===========================  ==================================
 
 The aspect ratio follows from the partitions and is not a free variable,
 unlike the bounded block ratios of *Floor planning by slicing trees and
@@ -90,11 +97,11 @@ The table below gives the lower-left corners of that run.
 ==========  ==================  ===========
 Instance    Lower left (um)     Orientation
 ==========  ==================  ===========
-u_slice0    12.042, 6.210       R0
-u_slice1    130.086, 6.210      R0
-u_slice2    248.130, 6.210      R0
-u_slice3    366.174, 6.210      R0
-u_queue     12.150, 168.480     R0
+u_slice0    24.786, 6.210       R0
+u_slice1    150.984, 6.210      R0
+u_slice2    277.182, 6.210      R0
+u_slice3    403.380, 6.210      R0
+u_queue     12.042, 176.580     R0
 ==========  ==================  ===========
 
 The top's own cells are held in exclusive regions by instance name. The
@@ -107,6 +114,9 @@ station_row    ``*u_sq_station*``, ``*u_qs_station*``  Slice tier width, between
 west_column    ``*u_tx_station*``                      West of slice 0's keep-out
 east_column    ``u_ring_node*``                        East of the slice tier's keep-out
 =============  ======================================  ====================================
+
+In that run the regions took 2,540 cells (station row), 388 (west
+column) and 1,004 (east column) of the synthesized netlist.
 
 Cells of no region, such as the reset control and repair buffers, are
 placed in the channels and margins. Every row piece, the channel rows
@@ -137,9 +147,10 @@ Ports                                           Edge    Place                   
 ``scan_*``, ``test_mode``
 ==============================================  ======  =====================================  =====
 
-In that run the south edge carried 2,473 pins (2,250 on M5, 222 on M3,
-``clk`` on M7), the north edge 2,372 (2,304 on M5, 68 on M3) and the
-east edge 131 (59 on M4, 72 on M6).
+In that run 4,456 ports were placed at their partition pins. The south
+edge carried 2,473 pins (2,246 on M5, 226 on M3, ``clk`` on M7), the
+north edge 2,372 (all on M5) and the east edge 131 (87 on M4, 44 on
+M6). The transmit pins occupy the south edge up to x = 28.97 um.
 
 5 Power grid
 ============
@@ -165,7 +176,7 @@ Because the default via arrays of V6 and V8 break spacing rules, the
 stacks are cut at a pitch of 0.078 um on V6 and V7 and 0.114 um on V8.
 The bumps lie on a 20 um lattice centred on the die, VDD on the even
 columns of the even rows and VSS on the odd columns of the odd rows. The
-run placed 55 VDD and 72 VSS bumps. ``pdn.tcl`` writes their centres to
+run placed 65 VDD and 84 VSS bumps. ``pdn.tcl`` writes their centres to
 ``power_sources.toml`` in the stage folder, as the feed points of the
 sign-off drop analysis.
 
@@ -179,9 +190,11 @@ The H-tree runs from the ``clk`` pin north on M7 through the channel
 between slices 1 and 2 to a root buffer in the station row. The root
 drives three branch buffers, one midway between the taps of slices 0
 and 1, one midway between those of slices 2 and 3, and one for the queue
-partition, and each branch buffer drives a tap buffer above or below its
-partition's ``clk`` pin. Every tap is therefore four buffer stages from
-the pin.
+partition. Each branch buffer drives its partitions' ``clk`` pins
+directly, along the row and down or up to the pin. Every tap is
+therefore three buffer stages from the pin (pin buffer, root and
+branch). Tap buffers as a fourth stage would add about 34 ps to every
+tap and take the arrivals over the 250 ps budget.
 
 The queue tap lies next to the root, so its branch buffer is moved along
 the row until the wire out and back gives that branch the Elmore delay of
@@ -189,29 +202,78 @@ a slice branch. Each stage is taken as a driver resistance into a wire
 and a load, with the arc delay r (c/2 + C) of *Iterative algorithms for
 Steiner trees with Elmore delay* (problem statement), and the offset is
 found by bisection. The timer then reports the arrival at each tap with
-placement parasitics. The table below gives that run.
+placement parasitics, with wires estimated on M6 and M7.
+
+A tap arrival means something only with partition views written after
+the partition's own clock tree. A view written from the placed
+partition puts every clock sink on its ``clk`` pin (2,593 fF on the
+slice, 4,207 fF on the queue partition), and the branch buffers then
+give arrivals of 3.9 and 5.7 ns. The table below gives the clock script
+run outside make on the placed top, with slow views written from the
+partitions' clock-stage databases.
 
 ========  ===================
 Tap       Arrival (ps, SS)
 ========  ===================
-u_slice0  234.46
-u_slice1  234.18
-u_slice2  237.08
-u_slice3  236.81
-u_queue   236.02
+u_slice0  229.46
+u_slice1  229.27
+u_slice2  232.48
+u_slice3  232.29
+u_queue   235.35
 ========  ===================
 
-The spread is 2.89 ps against the 10 ps target, and the largest arrival
+The spread is 6.09 ps against the 10 ps target, and the largest arrival
 is within the 250 ps budget from the clock pin to a tap. The queue
-branch buffer was placed 92.0 um from the root. These are estimates
-before routing and extraction, on abstracts without timing models.
+branch buffer was placed 104.1 um from the root. These are estimates
+before routing and extraction.
 
-7 Floorplan check
+The top's own registers hang from a buffer beside the root, and the
+tree builder gives them and the ring clock trees of their own below the
+nets that the script names. In that run the 3,733 core clock sinks of
+the top got 670 buffers in 7 levels, with a latency of 368 to 432 ps
+below that buffer and a skew of 64.5 ps, and the 254 ring clock sinks
+got 10 buffers with 2.7 ps of skew. The top's registers are then
+clocked up to 638 ps from the pin, which is later than the partition
+sinks and is not yet balanced against them.
+
+7 Netlist and placement
+=======================
+
+The top is synthesized from its own RTL with the five partitions as
+boxes given by their slow timing views, and with every register kept as
+written, so that the copies of the reset distribution and of the
+stations stay. The netlist holds 11,120 cells, of which 3,987 are
+registers and 5 are the partitions. The top's scan flops and chains are
+not yet inserted.
+
+The table below gives ``make place-rxdl`` at the slow corner, timed with
+the partitions' views from their placement stage and ideal clocks.
+
+=================================  ====================================
+Quantity                           Value
+=================================  ====================================
+Placed cells                       30,797 (8,261 of them taps)
+Cell area                          3,153.5 um2
+Free area outside the partitions   28,971 um2
+Utilization of the free area       10.9%
+Worst setup slack                  -88.35 ps
+Total negative setup slack         -651.45 ps
+Failing endpoints                  17
+=================================  ====================================
+
+Sixteen of the failing endpoints are the scan outputs of slices 0 and 1
+(``scan_out[0]`` to ``scan_out[15]``). In functional mode they carry the
+fabric's 390 ps output budget, which leaves 299 ps from the clock for a
+slice's 137 ps to its pin and more than 400 um of wire to the east edge.
+The other is ``u_slice3/qs_grant[2]``, 19.66 ps short on the hop from
+its ``qs`` station. Hold is not judged before the tree is built.
+
+8 Floorplan check
 =================
 
 ``scripts/check_floorplan.py`` holds each placed level and its flow
-settings to the rules below. It exits with 1 on a broken rule and with 2
-when a file is missing or a line cannot be parsed.
+settings to the rules in the table below. It exits with 1 on a broken
+rule and with 2 when a file is missing or a line cannot be parsed.
 
 =========================  ============================================
 Rule                       Limit
@@ -234,4 +296,6 @@ taps and repair buffers, and the outline is rounded to whole rows and
 sites, so the check accepts 3 points below and 7 points above the plan.
 The failing case in ``tests/cases/floorplan_bad*.def`` breaks each rule
 but the keep-outs of the slice, and ``make check-floorplan-bad`` passes
-only when every one of those rules fails with exit code 1.
+only when every one of those rules fails with exit code 1. On the placed
+top and both placed partitions every rule passes (15 of 15), with the
+partitions at 66.5% (slice) and 66.4% (queue).

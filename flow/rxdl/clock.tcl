@@ -5,7 +5,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_db $out_dir/placed.odb
+read_db $::env(INPUT)
 read_constraints
 
 set block [ord::get_db_block]
@@ -58,10 +58,12 @@ set buffer_cap 2.5
 set tap_cap    2.0
 
 # Elmore delay of one buffered stage driving a wire of length L into a
-# load C: R (c L + C) + r L (c L / 2 + C)
-proc stage_delay {length load} {
+# load C, with a side load S on the same driver:
+# R (c L + C + S) + r L (c L / 2 + C)
+proc stage_delay {length load {side 0.0}} {
   global wire_r wire_c drive_r
-  return [expr {$drive_r * ($wire_c * $length + $load) + $wire_r * $length * ($wire_c * $length / 2.0 + $load)}]
+  return [expr {$drive_r * ($wire_c * $length + $load + $side) \
+    + $wire_r * $length * ($wire_c * $length / 2.0 + $load)}]
 }
 
 proc um {value} {
@@ -69,15 +71,16 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
-# Slice branches: root to the branch point midway between two taps, then
-# to each tap buffer and down to the partition clock pin
+# Slice branches: root to the branch buffer midway between two taps, and
+# from there along the row and down to both partition clock pins
 set west_x [expr {([lindex $tap(u_slice0) 0] + [lindex $tap(u_slice1) 0]) / 2}]
 set east_x [expr {([lindex $tap(u_slice2) 0] + [lindex $tap(u_slice3) 0]) / 2}]
 set branch_length [um [expr {$root_x - $west_x}]]
 set leaf_length   [um [expr {([lindex $tap(u_slice1) 0] - [lindex $tap(u_slice0) 0]) / 2}]]
 set drop_slice    [um [expr {$row_y - [lindex $tap(u_slice0) 1]}]]
+set leaf_wire     [expr {$leaf_length + $drop_slice}]
 set slice_delay [expr {[stage_delay $branch_length $buffer_cap] \
-  + [stage_delay $leaf_length $buffer_cap] + [stage_delay $drop_slice $tap_cap]}]
+  + [stage_delay $leaf_wire $tap_cap [expr {$wire_c * $leaf_wire + $tap_cap}]]}]
 
 # The queue tap lies next to the root. Its branch buffer is moved along
 # the row by the distance that gives the same Elmore delay, so that the
@@ -89,8 +92,8 @@ set high [expr {2.0 * ($branch_length + $leaf_length)}]
 for {set step 0} {$step < 40} {incr step} {
   set offset [expr {($low + $high) / 2.0}]
   set back [expr {abs($offset - [um [expr {$queue_tap_x - $root_x}]])}]
-  set queue_delay [expr {[stage_delay $offset $buffer_cap] + [stage_delay $back $buffer_cap] \
-    + [stage_delay $drop_queue $tap_cap]}]
+  set queue_delay [expr {[stage_delay $offset $buffer_cap] \
+    + [stage_delay [expr {$back + $drop_queue}] $tap_cap]}]
   if {$queue_delay < $slice_delay} { set low $offset } else { set high $offset }
 }
 puts [format "clock: Elmore slice branch %.2f ps, queue branch %.2f ps, offset %.2f um" \
@@ -138,15 +141,11 @@ set east   [tree_buffer clk_tree_east $root    $east_x $row_y]
 set branch [tree_buffer clk_tree_queue $root   [expr {$root_x + $offset_dbu}] $row_y]
 foreach inst $slices {
   set name [$inst getName]
-  set source [expr {[lindex $tap($name) 0] < $root_x ? $west : $east}]
-  set leaf [tree_buffer clk_tree_tap_$name $source [lindex $tap($name) 0] $row_y]
-  [$inst findITerm clk] connect $leaf
+  [$inst findITerm clk] connect [expr {[lindex $tap($name) 0] < $root_x ? $west : $east}]
 }
-set leaf [tree_buffer clk_tree_tap_u_queue $branch $queue_tap_x $row_y]
-[$queue findITerm clk] connect $leaf
+[$queue findITerm clk] connect $branch
 
-# The top's registers hang from the root for now; their own tree is
-# built below it by the tree builder
+# The top's registers hang from a buffer beside the root
 set top_net [tree_buffer clk_tree_top $root $root_x $row_y]
 foreach iterm $top_sinks {
   $iterm connect $top_net
@@ -158,6 +157,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# ======================================================================
+# Trees of the top's registers
+# ======================================================================
+
+# Only the listed nets get a tree, so that the H-tree above them is not
+# buffered again
+clock_tree_synthesis -clk_nets {clk_tree_top_out ring_clk} \
+  -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+detailed_placement
 
 # ======================================================================
 # Tap arrivals
@@ -173,6 +183,6 @@ foreach name [concat [lmap inst $slices {$inst getName}] [$queue getName]] {
 }
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "clock: tap spread %.2f ps" $spread]
+report_clock_latency > $stage_dir/latency.rpt
 
-write_db  $out_dir/clock.odb
-write_def $out_dir/clock.def
+write_stage

@@ -16,7 +16,7 @@ foreach vt {R L SL} {
 read_lef $::env(RXDL_SLICE_LEF)
 read_lef $::env(RXDL_QUEUE_LEF)
 
-read_verilog $::env(RXDL_NETLIST)
+read_verilog $::env(INPUT)
 link_design rxdl
 
 set block [ord::get_db_block]
@@ -66,7 +66,11 @@ set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
 set site $plan(site_width)
 set row  $plan(row_height)
 set channel [expr {max($plan(channel), ($queue_width - 4 * $slice_width) / 3.0)}]
-set channel [expr {min([snap_up $channel $site], $plan(channel_max))}]
+
+# The limit is rounded down to whole sites, so that the slice origins,
+# which are rounded up, never open a channel past it
+set channel_max [expr {floor($plan(channel_max) / $site + 1e-9) * $site}]
+set channel [expr {min([snap_up $channel $site], $channel_max)}]
 set slice_tier [expr {4 * $slice_width + 3 * $channel}]
 set tier_width [expr {max($slice_tier, $queue_width)}]
 
@@ -243,5 +247,4 @@ puts [format "floorplan: %d transmit pins below x = %.2f, %d east pins" \
 # Output
 # ======================================================================
 
-write_db  $out_dir/floorplan.odb
-write_def $out_dir/floorplan.def
+write_stage

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_db $out_dir/floorplan.odb
+read_db $::env(INPUT)
 read_constraints
 
 set block [ord::get_db_block]
@@ -114,7 +114,7 @@ for {set i -$reach_x} {$i <= $reach_x} {incr i} {
 }
 
 # Feed points for the sign-off drop analysis
-set sources_file [open $out_dir/power_sources.toml w]
+set sources_file [open $stage_dir/power_sources.toml w]
 puts $sources_file "# Bump pads of the top, written by flow/rxdl/pdn.tcl"
 puts $sources_file "\[power\]"
 foreach net_name {VDD VSS} {
@@ -130,5 +130,4 @@ puts "pdn: [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS bumps"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db  $out_dir/pdn.odb
-write_def $out_dir/pdn.def
+write_stage

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_db $out_dir/pdn.odb
+read_db $::env(INPUT)
 read_constraints
 
 # ======================================================================
@@ -20,8 +20,12 @@ global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 # Repair and legalization
 # ======================================================================
 
+# The top's rows are mostly empty, so repair may spend area for slack
+set_opt_config -area_per_period 10
+
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -35,5 +39,4 @@ report_tns
 report_wns
 report_checks -path_delay max -group_path_count 5 -format end
 
-write_db  $out_dir/placed.odb
-write_def $out_dir/placed.def
+write_stage

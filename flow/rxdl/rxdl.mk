@@ -1,69 +1,87 @@
 # ----------------------------------------------------------------------
 # rxdl.mk
-# Top-level floorplan, grid and placement targets
+# Top-level synthesis, layout, checks and CI targets
 # ----------------------------------------------------------------------
 
 # ======================================================================
 # Inputs
 # ======================================================================
 
-PYTHON              ?= python3
-PLATFORM_DIR        ?= $(FLOW_HOME)/platforms/asap7
-RXDL_OUT            ?= build/rxdl
-RXDL_THREADS        ?= 4
+PYTHON         ?= python3
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+RXDL_DIR       := build/rxdl
 
-RXDL_NETLIST        ?= build/rxdl/synth.v
-RXDL_SDC            ?= constraints/rxdl.func.sdc
-RXDL_SLICE_LEF      ?= build/rxdl_slice/rxdl_slice.lef
-RXDL_QUEUE_LEF      ?= build/rxdl_queue/rxdl_queue.lef
-RXDL_SLICE_LIB      ?= build/rxdl_slice/rxdl_slice.slow.lib
-RXDL_QUEUE_LIB      ?= build/rxdl_queue/rxdl_queue.slow.lib
+RXDL_RTL       := rtl/rxdl_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+RXDL_SDC       := constraints/rxdl.func.sdc
+RXDL_NETLIST   := $(RXDL_DIR)/synth/rxdl.v
 
-# Placed partitions and their settings, for the floorplan check
-RXDL_SLICE_DEF      ?= build/rxdl_slice/place.def
-RXDL_QUEUE_DEF      ?= build/rxdl_queue/place.def
-RXDL_SLICE_SETTINGS ?= flow/rxdl_slice/setup.tcl
-RXDL_QUEUE_SETTINGS ?= flow/rxdl_queue/setup.tcl
+# Views and placed layouts of the partitions
+RXDL_SLICE_LEF := build/rxdl_slice/views/rxdl_slice.lef
+RXDL_QUEUE_LEF := build/rxdl_queue/views/rxdl_queue.lef
+RXDL_SLICE_LIB := build/rxdl_slice/views/rxdl_slice_slow.lib
+RXDL_QUEUE_LIB := build/rxdl_queue/views/rxdl_queue_slow.lib
+RXDL_SLICE_DEF := build/rxdl_slice/place/rxdl_slice.def
+RXDL_QUEUE_DEF := build/rxdl_queue/place/rxdl_queue.def
+RXDL_VIEWS     := $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF) $(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB)
 
-RXDL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RXDL_OUT=$(abspath $(RXDL_OUT)) \
-  RXDL_THREADS=$(RXDL_THREADS) RXDL_NETLIST=$(abspath $(RXDL_NETLIST)) \
-  RXDL_SDC=$(abspath $(RXDL_SDC)) \
-  RXDL_SLICE_LEF=$(abspath $(RXDL_SLICE_LEF)) RXDL_QUEUE_LEF=$(abspath $(RXDL_QUEUE_LEF)) \
-  RXDL_SLICE_LIB=$(abspath $(RXDL_SLICE_LIB)) RXDL_QUEUE_LIB=$(abspath $(RXDL_QUEUE_LIB))
+RXDL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RXDL_SDC=$(RXDL_SDC) \
+  RXDL_SLICE_LEF=$(RXDL_SLICE_LEF) RXDL_QUEUE_LEF=$(RXDL_QUEUE_LEF) \
+  RXDL_SLICE_LIB=$(RXDL_SLICE_LIB) RXDL_QUEUE_LIB=$(RXDL_QUEUE_LIB)
 
-# A stage writes its log beside its outputs and shows the end of it on
-# failure; the layout command comes from the tools include
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+# The partitions are boxes given by their slow timing views
+$(RXDL_DIR)/synth/stamp: FORCE $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(RXDL_RTL) $(RXDL_SDC) $(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB) tools/synth.tcl tools/tools.mk
+
+$(RXDL_NETLIST): $(RXDL_DIR)/synth/stamp
+	@echo "synthesis: rxdl"
+	$(call synthesize,rxdl,$@,$(RXDL_SDC),$(@D),"rst_n ring_rst_n",$(RXDL_RTL) $(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB)) \
+	  > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@$(call synthesis_summary,$(@D)/synth.log)
+
+# ======================================================================
+# Layout stages
+# ======================================================================
+
+# $(call rxdl_stage,STAGE,INPUT)
+# A stage reads INPUT and writes build/rxdl/STAGE/rxdl.odb and rxdl.def.
+# Its stamp covers the input, the views, the constraints and both
+# scripts, so that a stage is redone only for a changed content.
 define rxdl_stage
-	@mkdir -p $(RXDL_OUT)
-	@echo "rxdl: $(1)"
-	@$(RXDL_ENV) $(call layout,flow/rxdl/$(1).tcl,$(RXDL_OUT)/$(1).log) \
-	  || { tail -40 $(RXDL_OUT)/$(1).log; exit 1; }
+$(RXDL_DIR)/$(1)/stamp: FORCE $(2) $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF)
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ $(2) $(RXDL_VIEWS) $(RXDL_SDC) flow/rxdl/setup.tcl flow/rxdl/$(1).tcl
+
+$(RXDL_DIR)/$(1)/rxdl.odb: $(RXDL_DIR)/$(1)/stamp
+	@echo "$(1): rxdl"
+	@$(RXDL_ENV) STAGE_DIR=$$(@D) INPUT=$(2) \
+	  $$(call layout,flow/rxdl/$(1).tcl,$$(@D)/$(1).log) \
+	  || { tail -40 $$(@D)/$(1).log; exit 1; }
+	@grep -h "^$(1):" $$(@D)/$(1).log || true
+
+.PHONY: $(1)-rxdl
+$(1)-rxdl: $(RXDL_DIR)/$(1)/rxdl.odb
 endef
 
-# ======================================================================
-# Stages
-# ======================================================================
+$(eval $(call rxdl_stage,floorplan,$(RXDL_NETLIST)))
+$(eval $(call rxdl_stage,pdn,$(RXDL_DIR)/floorplan/rxdl.odb))
+$(eval $(call rxdl_stage,place,$(RXDL_DIR)/pdn/rxdl.odb))
+$(eval $(call rxdl_stage,clock,$(RXDL_DIR)/place/rxdl.odb))
 
-$(RXDL_OUT)/floorplan.odb: flow/rxdl/setup.tcl flow/rxdl/floorplan.tcl \
-    $(RXDL_NETLIST) $(RXDL_SDC) $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF)
-	$(call rxdl_stage,floorplan)
+.PHONY: synth-rxdl early-rxdl clean-rxdl
+synth-rxdl: $(RXDL_NETLIST)
 
-$(RXDL_OUT)/pdn.odb: $(RXDL_OUT)/floorplan.odb flow/rxdl/pdn.tcl
-	$(call rxdl_stage,pdn)
+clean-rxdl:
+	rm -rf $(RXDL_DIR)
 
-$(RXDL_OUT)/placed.def: $(RXDL_OUT)/pdn.odb flow/rxdl/place.tcl
-	$(call rxdl_stage,place)
-
-$(RXDL_OUT)/clock.odb: $(RXDL_OUT)/placed.def flow/rxdl/clock.tcl
-	$(call rxdl_stage,clock)
-
-.PHONY: floorplan-rxdl place-rxdl clock-rxdl check-floorplan-rxdl check-floorplan-bad ci-rxdl
-
-floorplan-rxdl: $(RXDL_OUT)/pdn.odb
-
-place-rxdl: $(RXDL_OUT)/placed.def
-
-clock-rxdl: $(RXDL_OUT)/clock.odb
+# Constraints and taps of the placed top, against the partitions' views
+early-rxdl: $(RXDL_DIR)/place/rxdl.odb
+	signoff run signoff/rxdl.toml -j $(TOOL_THREADS) --early $(RXDL_DIR)/place/rxdl.def \
+	  --out build/signoff/rxdl.early
 
 # ======================================================================
 # Floorplan check
@@ -74,11 +92,12 @@ RXDL_CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF)
 
-check-floorplan-rxdl: $(RXDL_OUT)/placed.def
+.PHONY: check-floorplan-rxdl check-floorplan-bad
+check-floorplan-rxdl: $(RXDL_DIR)/place/rxdl.odb $(RXDL_SLICE_DEF) $(RXDL_QUEUE_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(RXDL_CHECK_LEFS)) \
-	  --level rxdl $(RXDL_OUT)/placed.def flow/rxdl/setup.tcl \
-	  --level rxdl_slice $(RXDL_SLICE_DEF) $(RXDL_SLICE_SETTINGS) \
-	  --level rxdl_queue $(RXDL_QUEUE_DEF) $(RXDL_QUEUE_SETTINGS)
+	  --level rxdl $(RXDL_DIR)/place/rxdl.def flow/rxdl/setup.tcl \
+	  --level rxdl_slice $(RXDL_SLICE_DEF) flow/rxdl_slice/setup.tcl \
+	  --level rxdl_queue $(RXDL_QUEUE_DEF) flow/rxdl_queue/setup.tcl
 
 # The failing case must fail with exit code 1 on each broken rule, not
 # on a parse error
@@ -87,17 +106,31 @@ RXDL_BAD_RULES = rxdl:keep-outs rxdl:channels "rxdl:aspect" "rxdl:pin sides" \
   "rxdl_slice:pin sides" "rxdl_slice:routing layers"
 
 check-floorplan-bad:
-	@mkdir -p $(RXDL_OUT)
-	@$(PYTHON) scripts/check_floorplan.py --lef tests/cases/floorplan_bad.lef \
+	@mkdir -p $(RXDL_DIR)
+	@status=0; $(PYTHON) scripts/check_floorplan.py --lef tests/cases/floorplan_bad.lef \
 	  --level rxdl tests/cases/floorplan_bad.def tests/cases/floorplan_bad_settings.tcl \
 	  --level rxdl_slice tests/cases/floorplan_bad_slice.def tests/cases/floorplan_bad_slice_settings.mk \
-	  > $(RXDL_OUT)/check_floorplan_bad.log; status=$$?; \
-	  cat $(RXDL_OUT)/check_floorplan_bad.log; \
+	  > $(RXDL_DIR)/check_floorplan_bad.log || status=$$?; \
+	  cat $(RXDL_DIR)/check_floorplan_bad.log; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan-bad: exit $$status, expected 1"; exit 1; fi; \
 	  for rule in $(RXDL_BAD_RULES); do \
-	    grep -q "^FAIL $$rule" $(RXDL_OUT)/check_floorplan_bad.log \
+	    grep -q "^FAIL $$rule" $(RXDL_DIR)/check_floorplan_bad.log \
 	      || { echo "check-floorplan-bad: $$rule did not fail"; exit 1; }; \
 	  done; \
 	  echo "check-floorplan-bad: failed as expected"
 
-ci-rxdl: check-floorplan-bad place-rxdl check-floorplan-rxdl
+# ======================================================================
+# CI
+# ======================================================================
+
+# The bench runs first, on every level, before any layout is built
+BENCH_CONFIGS = rxdl_slice rxdl_queue rxdl
+
+.PHONY: ci-bench $(addprefix ci-bench-,$(BENCH_CONFIGS))
+ci-bench: $(addprefix ci-bench-,$(BENCH_CONFIGS))
+$(addprefix ci-bench-,$(BENCH_CONFIGS)): ci-bench-%:
+	signoff run signoff/$*.toml -j $(TOOL_THREADS) --only lock,design,bench --out build/signoff/ci-bench-$*
+
+ci: ci-bench
+
+CI_TARGETS += synth-rxdl place-rxdl early-rxdl check-floorplan-rxdl check-floorplan-bad

@@ -4,10 +4,10 @@
 # ----------------------------------------------------------------------
 
 set platform_dir $::env(PLATFORM_DIR)
-set out_dir      $::env(RXDL_OUT)
-file mkdir $out_dir
+set stage_dir    $::env(STAGE_DIR)
+file mkdir $stage_dir
 
-set_thread_count $::env(RXDL_THREADS)
+set_thread_count 4
 
 # ======================================================================
 # Timing libraries
@@ -23,14 +23,9 @@ foreach vt {RVT LVT SLVT} {
   read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
 
-# The partitions' timing models are missing until their own flows have run
-foreach view [list $::env(RXDL_SLICE_LIB) $::env(RXDL_QUEUE_LIB)] {
-  if {[file exists $view]} {
-    read_liberty $view
-  } else {
-    puts "setup: no timing model $view, its paths stay untimed"
-  }
-}
+# Partition timing views, slow corner
+read_liberty $::env(RXDL_SLICE_LIB)
+read_liberty $::env(RXDL_QUEUE_LIB)
 
 # ======================================================================
 # Constraints and parasitics
@@ -47,6 +42,12 @@ proc read_constraints {} {
 
   source $platform_dir/setRC.tcl
 
+  # The top's nets are mostly the buses that cross the partitions on M6
+  # and M7, so both signals and the H-tree are estimated on those layers
+  # and not by the platform's mean of the lower ones
+  set_wire_rc -signal -layers {M6 M7}
+  set_wire_rc -clock  -layers {M6 M7}
+
   # M8 and M9 carry no resistance in the platform, which stops the drop
   # analysis. They are given a small one so that the grid can be solved.
   set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
@@ -54,6 +55,12 @@ proc read_constraints {} {
 
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Every stage ends with its database and a DEF for sign-off and pictures
+proc write_stage {} {
+  write_db  $::stage_dir/rxdl.odb
+  write_def $::stage_dir/rxdl.def
 }
 
 # ======================================================================
