@@ -261,7 +261,10 @@ After a core reset each slice holds ``txN_init_req`` high and discards
 every group until a good group with ``init = 1`` and ``seq = 0``
 arrives. That group is accepted, ``E`` becomes 1 and ``txN_init_req``
 falls. The far transmitter answers an init request by restarting its
-sequence at 0 and restoring its initial hold and class credits. Outside
+sequence at 0 and restoring its initial hold and class credits. While
+``txN_init_req`` stays high, the far transmitter repeats this restart
+whenever 64 cycles pass without an ack of its init group, so that a lost
+or corrupted init group costs only time. Outside
 initialization the ``init`` bit is ignored. Discarded groups raise no
 replay request during initialization.
 
@@ -328,12 +331,15 @@ Each class queue takes words from one link at a time. A link requests a
 class and may send words of it once granted. It keeps the class while
 it streams and releases it with its last word, at a packet end, when
 another link waits for that class, or after holding it idle for 16
-cycles. The queue grants the next requesting link, round robin from the
+cycles. A link never releases a class while a packet of that class that
+holds its grant is not yet sent in full, and idle cycles are counted
+only while no such packet waits. The queue grants the next requesting link, round robin from the
 last owner, only after the release has arrived. Packets therefore never
 interleave in a class queue, and the words of one link's packets of one
 class leave in stream order.
 
-A link requests the classes of its accepted packets in stream order,
+A packet whose class the link already owns holds its grant without a
+request. A link requests the classes of its accepted packets in stream order,
 and requests the class of a packet only once the packet before it holds
 its grant. At most one request per link is outstanding.
 

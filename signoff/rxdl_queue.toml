@@ -105,3 +105,11 @@ input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5.0
+
+# ----------------------------------------------------------------------
+# Register file of the link slice, met only in the top's bench
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
