@@ -11,6 +11,8 @@ BUILD       := build
 FLOW_DIR    := flow
 PYTHON      ?= python3
 STAMP       := $(PYTHON) $(FLOW_DIR)/stamp.py
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LAYOUTS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -34,7 +36,8 @@ $(foreach level,$(PARTITIONS),$(if $(RTL_$(level)),$(eval $(level)_RTL := $(RTL_
 
 MODELS      := $(sort $(wildcard tb/macros/*.v tb/cells/*.v tb/cells/*.sv))
 
-COMMON_FLOW := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/grid.tcl
+COMMON_FLOW := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/grid.tcl \
+               $(FLOW_DIR)/common/clock.tcl
 
 # ======================================================================
 # Stages of one partition
@@ -88,10 +91,24 @@ $$(eval $$(call layout_stage,$(1),floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl,$$($(
 $$(eval $$(call layout_stage,$(1),place,$(FLOW_DIR)/$(1)/place.tcl,$$($(1)_DIR)/floorplan/$(1).odb,$$($(1)_DIR)/flow.sdc))
 $$(eval $$(call layout_stage,$(1),clock,$(FLOW_DIR)/$(1)/clock.tcl,$$($(1)_DIR)/place/$(1).odb,$$($(1)_DIR)/flow.sdc))
 $$(eval $$(call layout_stage,$(1),eco,$(FLOW_DIR)/$(1)/eco.tcl,$$($(1)_DIR)/clock/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),groute,$(FLOW_DIR)/common/groute.tcl,$$($(1)_DIR)/eco/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),route,$(FLOW_DIR)/common/route.tcl,$$($(1)_DIR)/groute/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),final,$(FLOW_DIR)/common/final.tcl,$$($(1)_DIR)/route/$(1).odb,$$($(1)_DIR)/flow.sdc))
+
+# Layout stream of the final DEF with the cells' layouts. The register
+# files have no layout and stay empty cells. The technology file is a
+# run-time copy whose LEF path is absolute, since a relative one counts
+# from the DEF's folder and the stream would lose its vias.
+$$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb
+	sed 's|<lef-files>.*</lef-files>|<lef-files>$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files>|' \
+	  $$(PLATFORM_DIR)/KLayout/asap7.lyt > $$(@D)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def \
+	  -rd in_files="$$(CELL_LAYOUTS)" -rd seal_file= -rd layer_map= -rd out_file=$$@ \
+	  -rd tech_file=$$(@D)/asap7.lyt -r $$(FLOW_HOME)/util/def2stream.py > $$(@D)/gds.log 2>&1
 
 # Abstract and timing views for the top, from the latest stage that
 # VIEW_STAGE names, one corner a session
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 $$($(1)_DIR)/views/stamp: FORCE $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc $(COMMON_FLOW) $(FLOW_DIR)/common/views.tcl
@@ -109,8 +126,14 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/stamp
 early-$(1): $$($(1)_DIR)/place/$(1).odb
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/$(1).def
 
-.PHONY: synth-$(1) views-$(1) lint-$(1) clean-$(1)
+# Timing sign-off items of the routed partition
+.PHONY: signoff-timing-$(1)
+signoff-timing-$(1): $$($(1)_DIR)/final/$(1).gds
+	signoff run signoff/$(1).toml --only slack,electrical,clocks,sdc,constrained --out $(BUILD)/signoff/$(1)-timing
+
+.PHONY: synth-$(1) views-$(1) gds-$(1) lint-$(1) clean-$(1)
 synth-$(1): $$($(1)_DIR)/synth/$(1).v
+gds-$(1): $$($(1)_DIR)/final/$(1).gds
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 lint-$(1):
 	$$(call lint,$(1),$$($(1)_RTL),$(MODELS))
@@ -126,8 +149,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_stages,$(level))))
 
 .PHONY: help synth place views ci ci-flow ci-early tool-versions FORCE
 help:
-	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL eco-LEVEL views-LEVEL"
-	@echo "         early-LEVEL lint-LEVEL clean-LEVEL"
+	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL eco-LEVEL groute-LEVEL"
+	@echo "         route-LEVEL final-LEVEL gds-LEVEL views-LEVEL early-LEVEL signoff-timing-LEVEL"
+	@echo "         lint-LEVEL clean-LEVEL"
 	@echo "         synth place views ci ci-flow ci-early tool-versions"
 	@echo "levels:  $(PARTITIONS)"
 

@@ -120,3 +120,39 @@ Every top port has 40% of the 10 ns shift period. The partitions add
 500 ps for the top's wire between its east pins and theirs, so every
 partition port has 4500 ps (45%) in shift mode, with the scan enable
 held at 1.
+
+6 Clock tree
+============
+
+Each partition's tree is built from LVT buffers on estimates of M5
+wire, and the builder may size the clock gates, so that most gates
+drive their own registers from the level of the leaf buffers. The
+register file clock pins are taken off the clock before the tree, and
+each register file is then given a buffer of its own, fed one or two
+levels above the register leaves so that it leads the register mean by
+10 to 30 ps. The slice is padded at its root to the queue partition's
+insertion delay, which is the longer of the two. After the tree the
+chains are stitched again in leaf order, and the constraints are read
+again so that the port budgets count from the mean register arrival.
+Hold is repaired with the slow and fast corners loaded and a margin of
+12 ps, which covers the 4 to 6 ps that flat timing loses against a
+partition timed alone.
+
+The figures below are those of run clock-3 at the slow corner, on
+placement estimates, midway between early and late arrival.
+
+======================================  ==============  ==============
+Figure                                  rxdl_slice      rxdl_queue
+======================================  ==============  ==============
+Register leaves, clock pin to sink      308 to 326 ps   350 to 372 ps
+Register file lead on register mean     1 to 19 ps      -6 to 52 ps
+Clock gates ahead of register mean      56 to 166 ps    19 to 84 ps
+Hold buffers, share of cell area        2.11%           5.72%
+Hold buffers at register file inputs    0.05%           0.10%
+======================================  ==============  ==============
+
+The queue partition's insertion delay of 357 ps lies above the planned
+300 ps, and some of its register files lead by more than 30 ps. Both
+are open. The slice's gates drive register groups of several hundred
+flops through trees of their own and so stand well ahead of the
+leaves, which its enables meet with slack.

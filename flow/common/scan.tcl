@@ -42,13 +42,36 @@ proc scan_swap {scan_enable keep_plain} {
 # Chains are cut from bands along the core, south to north, and each
 # runs west along the lower half of its band and back east along the
 # upper half, so that it starts and ends at the east edge
-proc scan_stitch {chain_count scan_in scan_out} {
+#
+# After the clock tree, by_leaf keeps the flops of one leaf clock net
+# together along the chain, so that nearly every shift path starts and
+# ends on one leaf and needs no hold buffer. A flop then takes the place
+# of its leaf's centre along the band.
+proc scan_stitch {chain_count scan_in scan_out {by_leaf 0}} {
   set block [ord::get_db_block]
   set flops {}
+  set centres {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $inst $x $y $leaf]
+    dict lappend centres $leaf [list $x $y]
+  }
+  if {$by_leaf} {
+    dict for {leaf places} $centres {
+      set count [llength $places]
+      dict set centres $leaf [list \
+        [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $count}]]
+    }
+    set flops [lmap flop $flops {
+      lassign $flop inst x y leaf
+      lassign [dict get $centres $leaf] leaf_x leaf_y
+      list $inst [expr {$leaf_x * 1000 + $x % 1000}] $leaf_y $leaf
+    }]
   }
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]

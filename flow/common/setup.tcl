@@ -14,19 +14,28 @@ set corner       [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set_thread_count 4
 
 # ======================================================================
-# Liberty of one corner
+# Liberty by corner
 # ======================================================================
 
-# The register files have a typical view only, which every corner reads
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner_code}_nldm_*.lib.gz]
+# A stage that repairs hold sets timing_corners to {slow fast} before it
+# sources this file. LVT is read first, so the clock tree and the other
+# clock cells take their flavor from it. The register files have a
+# typical view only, which every corner reads.
+if {![info exists timing_corners]} { set timing_corners [list $corner] }
+set multi_corner [expr {[llength $timing_corners] > 1}]
+if {$multi_corner} { define_corners {*}$timing_corners }
+foreach timing_corner $timing_corners {
+  set corner_code [dict get {slow SS typical TT fast FF} $timing_corner]
+  set corner_option [expr {$multi_corner ? [list -corner $timing_corner] : {}}]
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$corner_option [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner_code}_nldm_*.lib.gz]
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner_code}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner_code}_nldm_220123.lib
-}
-foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $lib_dir/$macro.lib
+  foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 # ======================================================================
@@ -34,6 +43,23 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 # ======================================================================
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+
+# The tree builder may size clock gates in the RVT and LVT flavors
+set clock_gate_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx*DC* ICG*_SL}
+
+# ======================================================================
+# Clock tree cells
+# ======================================================================
+
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_pad_buffer  BUFx4_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+
+# Both partitions are built to the queue partition's insertion delay,
+# the slower of the two trees, so that the top sees one tap latency
+set clock_insertion_target    320
+set clock_insertion_tolerance 10
 
 # ======================================================================
 # Helpers
@@ -97,6 +123,17 @@ proc apply_wire_rc {} {
   # Clock nets are routed on M5, whose resistance is far below the
   # platform's clock estimate
   set_wire_rc -clock -layer M5
+}
+
+# Extracted parasitics once the clock port's net has wires, estimates
+# before detailed routing
+proc apply_parasitics {} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  if {[$clock_net getWire] ne "NULL"} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 proc write_stage {} {

@@ -51,5 +51,14 @@ set scan_chains     8
 # Clock tree
 # ======================================================================
 
-set clock_max_skew  30
-set hold_margin     10
+set clock_max_skew         30
+set macro_clock_least_lead 10
+set macro_clock_lead       30
+set hold_margin            12
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+# Worst slack, setup or hold, that detailed routing may start from
+set route_slack_floor 15

@@ -1,0 +1,246 @@
+# ----------------------------------------------------------------------
+# clock.tcl
+# Partition clock tree helpers and figures
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Register file clock pins
+# ======================================================================
+
+# The tree builder would put the register files on a tree of their own,
+# clocked apart from the registers. Their clock pins are taken off the
+# clock before the tree and hung on it afterwards.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {wclk rclk clk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      $iterm disconnect
+      lappend detached $iterm
+    }
+  }
+  puts "clock: [llength $detached] register file clock pins taken off the tree"
+  return $detached
+}
+
+# Leaf buffers of the free tree that drive register clock pins, with
+# their input nets and the place of their output pins. Leaves behind a
+# clock gate are left out, since their input is a gated clock.
+proc clock_leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} continue
+    set input  [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    lassign [[$inst findITerm Y] getAvgXY] found x y
+    lappend leaves [list $inst $input $output $x $y]
+  }
+  return $leaves
+}
+
+# Each register file gets a buffer of its own for its clock pins, since
+# a pin loads as much as 40 registers. The buffer is fed from the input
+# net of the nearest leaf buffer, or one level higher where that leaves
+# the register file less than min_lead ahead of the register mean.
+proc attach_macro_clocks {pins min_lead max_lead} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set leaves [clock_leaf_buffers]
+  set macros {}
+  foreach iterm $pins { dict lappend macros [$iterm getInst] $iterm }
+
+  set buffers {}
+  dict for {inst iterms} $macros {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best {}
+    set best_distance 1e18
+    foreach leaf $leaves {
+      set distance [expr {abs([lindex $leaf 3] - $x) + abs([lindex $leaf 4] - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set source [lindex $best 1]
+    foreach iterm $iterms { $iterm connect $source }
+    set loads [lmap iterm $iterms { get_pins [$inst getName]/[[$iterm getMTerm] getName] }]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $::clock_macro_buffer \
+      -buffer_name clock_macro -net_name clock_macro_net \
+      -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]]
+    dict set buffers $inst [list [[$block findInst [get_full_name $buffer]] findITerm A] [lindex $iterms 0]]
+  }
+
+  estimate_parasitics -placement
+  set mean [dict get [clock_sink_arrivals] registers mean]
+  set raised {}
+  dict for {inst entry} $buffers {
+    lassign $entry input iterm
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$mean - [slow_arrival $pin] >= $min_lead} continue
+    set upper [[$input getNet] getFirstOutput]
+    if {$upper eq "NULL" || ![string match clkbuf* [[$upper getInst] getName]]} continue
+    set below [$input getNet]
+    $input disconnect
+    $input connect [[[$upper getInst] findITerm A] getNet]
+    dict set raised $inst $below
+  }
+
+  # A register file raised beyond max_lead goes back to its leaf level
+  estimate_parasitics -placement
+  set lowered 0
+  dict for {inst below} $raised {
+    lassign [dict get $buffers $inst] input iterm
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$mean - [slow_arrival $pin] <= $max_lead} continue
+    $input disconnect
+    $input connect $below
+    incr lowered
+  }
+  estimate_parasitics -placement
+  puts "clock: [dict size $buffers] register files on buffers of their own,\
+    [expr {[dict size $raised] - $lowered}] of them one level higher"
+}
+
+# ======================================================================
+# Arrivals
+# ======================================================================
+
+# Midpoint of the early and late clock arrival of a pin at the slow
+# corner, in ps
+proc slow_arrival {pin} {
+  if {!$::multi_corner} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    error "clock: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Lowest, highest and mean arrival of the registers, the register file
+# clock pins and the clock gates
+proc clock_sink_arrivals {} {
+  set groups [dict create registers {} macros {} gates {}]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_full_name [get_lib_cells -of_objects [$pin instance]]]
+    if {[string match *fakeregfile* $cell]} continue
+    dict lappend groups registers $pin
+  }
+  dict set groups macros [concat [get_pins -quiet *u_macro/wclk] [get_pins -quiet *u_macro/rclk]]
+  dict set groups gates [get_pins -quiet *u_icg/CLK]
+
+  set figures {}
+  dict for {group pins} $groups {
+    if {![llength $pins]} continue
+    set low 1e9
+    set high -1e9
+    set sum 0.0
+    foreach pin $pins {
+      set time [slow_arrival $pin]
+      set low  [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+      set sum  [expr {$sum + $time}]
+    }
+    dict set figures $group [dict create count [llength $pins] low $low high $high \
+      mean [expr {$sum / [llength $pins]}]]
+  }
+  return $figures
+}
+
+proc report_clock_figures {file} {
+  set figures [clock_sink_arrivals]
+  set registers [dict get $figures registers]
+  set channel [open $file w]
+  puts $channel "Clock arrivals at the slow corner, midway between early and late (ps)"
+  puts $channel [format "%-12s %7s %8s %8s %8s %8s" Sinks Count Lowest Highest Mean Window]
+  dict for {group values} $figures {
+    dict with values {
+      puts $channel [format "%-12s %7d %8.1f %8.1f %8.1f %8.1f" $group $count $low $high $mean [expr {$high - $low}]]
+    }
+  }
+  set all_low  [tcl::mathfunc::min {*}[lmap group {registers macros} {
+    expr {[dict exists $figures $group] ? [dict get $figures $group low] : 1e9}}]]
+  set all_high [tcl::mathfunc::max {*}[lmap group {registers macros} {
+    expr {[dict exists $figures $group] ? [dict get $figures $group high] : -1e9}}]]
+  puts $channel [format "%-28s %8.1f" "Skew over all sinks" [expr {$all_high - $all_low}]]
+  if {[dict exists $figures macros]} {
+    puts $channel [format "%-28s %8.1f" "Register file lead on mean" \
+      [expr {[dict get $registers mean] - [dict get $figures macros low]}]]
+  }
+  close $channel
+  puts [format "clock: registers %.1f to %.1f ps, mean %.1f ps" \
+    [dict get $registers low] [dict get $registers high] [dict get $registers mean]]
+  return $figures
+}
+
+# ======================================================================
+# Insertion delay
+# ======================================================================
+
+# Buffers between the clock port and the root of the tree, until the
+# register mean reaches the target
+proc pad_clock_root {target tolerance} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm clk]
+  lassign [$port getFirstPinLocation] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  while {1} {
+    estimate_parasitics -placement
+    set mean [dict get [clock_sink_arrivals] registers mean]
+    if {$mean >= $target - $tolerance || $count >= 12} break
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $::clock_pad_buffer \
+      -buffer_name clock_pad -net_name clock_pad_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.0 - $count}]]
+    incr count
+  }
+  puts [format "clock: %d buffers ahead of the root, register mean %.1f ps against %.1f ps" $count $mean $target]
+}
+
+# ======================================================================
+# Hold buffers
+# ======================================================================
+
+# Area of the hold buffers in all and at register file inputs, as a
+# share of the cell area
+proc report_hold_share {file} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set hold  0.0
+  set macro 0.0
+  set count 0
+  set macro_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cells [expr {$cells + $area}]
+    if {![string match hold* [$inst getName]]} continue
+    set hold [expr {$hold + $area}]
+    incr count
+    set drives_macro 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set drives_macro 1 }
+    }
+    if {$drives_macro} {
+      set macro [expr {$macro + $area}]
+      incr macro_count
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "%-26s %7s %10s %7s" Buffers Count "Area um2" Share]
+  puts $channel [format "%-26s %7d %10.1f %6.2f%%" "Hold, at register files" $macro_count $macro [expr {100 * $macro / $cells}]]
+  puts $channel [format "%-26s %7d %10.1f %6.2f%%" "Hold, in all" $count $hold [expr {100 * $hold / $cells}]]
+  puts $channel [format "%-26s %7s %10.1f" "Cells" "" $cells]
+  close $channel
+  puts [format "clock: %d hold buffers, %.2f%% of cell area, %.2f%% at register files" \
+    $count [expr {100 * $hold / $cells}] [expr {100 * $macro / $cells}]]
+}

@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# final.tcl
+# Partition fill and final database
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+read_db $::env(INPUT)
+
+# ======================================================================
+# Fill
+# ======================================================================
+
+filler_placement {DECAPx*_ASAP7_75t_R FILLER*_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_stage

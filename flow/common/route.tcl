@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Partition detailed route on M1 to M5 and antenna check
+# ----------------------------------------------------------------------
+
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+apply_wire_rc
+apply_routing_layers
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+detailed_route \
+  -bottom_routing_layer M1 \
+  -top_routing_layer M5 \
+  -output_drc $stage_dir/drc.rpt
+
+# ======================================================================
+# Antennas
+# ======================================================================
+
+# The kit has no antenna rules, so the check is expected to find none
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# ======================================================================
+# Results
+# ======================================================================
+
+write_stage
+apply_parasitics
+report_stage route
+report_clock_figures $stage_dir/clock.rpt
+report_hold_share $stage_dir/hold.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/timing.rpt
+puts [format "route: worst hold slack %.1f ps" [worst_slack -min]]

@@ -1,0 +1,36 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Partition layout runs and their results
+.. ----------------------------------------------------------------------
+
+==============
+Partition runs
+==============
+
+1 Runs
+======
+
+Each run below was made with the Makefile at full size, and each has a
+record of its own in this folder. Slacks are at the slow corner on
+placement estimates (clock stage) or global routes (global route
+stage), and hold is the worst hold slack over the slow and fast
+corners. Area is the standard cell area without fill. A dash marks a
+figure that the run did not reach.
+
+==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
+Run         Level       Stage      WNS (ps)    TNS (ps)  Hold      Overflow     DRC    Area (um2)
+==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
+clock-1     rxdl_slice  clock      -6.2        -8.2      -8.2      -            -      not recorded
+clock-1     rxdl_queue  clock      -125.9      -31,480   +10.6     -            -      not recorded
+clock-2     rxdl_slice  clock      -42.6       -102.4    met       -            -      10,400
+clock-2     rxdl_queue  clock      -46.6       -6,917    met       -            -      12,940
+clock-3     rxdl_slice  clock      +2.4        0.0       met       -            -      about 10,400
+clock-3     rxdl_queue  clock      -24.5       -616.1    met       -            -      about 12,940
+groute-1    rxdl_slice  groute     -           -         -         276 edges    -      -
+groute-1    rxdl_queue  groute     -62.6       -7,905    +0.9      none         -      -
+groute-1    rxdl_slice  place      -           -         -         -            -      -
+==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
+
+The second slice row of groute-1 is the attempt with partial
+blockages over the pin channels, which stopped in placement. No run
+has reached detailed routing, so no router DRC count exists yet.
