@@ -93,7 +93,7 @@ def partition(name, own, rest, instance, sdc):
         },
         "spec": "doc/plan.rst",
         "model": "tb/rxdl_tb_pkg.sv",
-        "macros": macros[:1] if name == "rxdl_slice" else macros[1:],
+        "macros": macros,
         "platform": "asap7",
         "flow": {"config": "Makefile", "sdc": sdc},
         "goal": {"figure": None, "claimed": None},

@@ -1214,10 +1214,13 @@ module rxdl_tb;
     int weights [CLASSES];
     int base;
     wait_init();
-    for (int c = 0; c < CLASSES; c++)
-      weights[c] = 1;
-    for (int l = 0; l < LINKS; l++)
+
+    // Each link in its own class, so that the sequence wraps in the run
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c < CLASSES; c++)
+        weights[c] = (c == l);
       set_traffic(l, weights, 1, 17, 1, 3, 5);
+    end
     base = cycle;
 
     // Single, back-to-back and replayed-group errors
@@ -1320,6 +1323,7 @@ module rxdl_tb;
   task automatic test_stall();
     int weights [CLASSES];
     int start [CLASSES];
+    int prior [CLASSES];
     int lowest;
     wait_init();
     for (int c = 0; c < CLASSES; c++)
@@ -1327,24 +1331,34 @@ module rxdl_tb;
     for (int l = 0; l < LINKS; l++)
       set_traffic(l, weights, 1, 17, 4, 8, 0);
     wait_cycles(300);
+    for (int c = 0; c < CLASSES; c++)
+      prior[c] = words_at_pins[c];
+    wait_cycles(1200);
+    for (int c = 0; c < CLASSES; c++)
+      prior[c] = words_at_pins[c] - prior[c];
     fabric[2].stalled = 1;
     wait_cycles(300);
     for (int c = 0; c < CLASSES; c++)
       start[c] = words_at_pins[c];
     wait_cycles(1200);
+
+    // Classes beside the stalled one keep their own rate before the stall
     lowest = 100;
     for (int c = 0; c < CLASSES; c++) begin
       int rate;
-      rate = rate_percent(words_at_pins[c] - start[c], 1200);
-      $display("class %0d word rate during the stall %0d%%", c, rate);
+      int share;
+      rate  = rate_percent(words_at_pins[c] - start[c], 1200);
+      share = prior[c] == 0 ? 0 : (100 * (words_at_pins[c] - start[c])) / prior[c];
+      $display("class %0d word rate %0d%% before and %0d%% during the stall", c,
+               rate_percent(prior[c], 1200), rate);
       if (c == 2 && rate != 0)
         fail($sformatf("stalled class 2 sent %0d words", words_at_pins[c] - start[c]));
-      if (c != 2 && rate < lowest)
-        lowest = rate;
+      if (c != 2 && share < lowest)
+        lowest = share;
     end
     $display("FIGURE stall_other_class_rate_pct %0d", lowest);
-    if (lowest < 50)
-      fail($sformatf("classes beside the stalled one fell to %0d%%", lowest));
+    if (lowest < 67)
+      fail($sformatf("a class beside the stalled one fell to %0d%% of its rate before", lowest));
     fabric[2].stalled = 0;
     drain(2500);
     check_credits_home();
