@@ -108,7 +108,7 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb
 
 # Abstract and timing views for the top, from the latest stage that
 # VIEW_STAGE names, one corner a session
-VIEW_STAGE ?= final
+VIEW_STAGE ?= clock
 $$($(1)_DIR)/views/stamp: FORCE $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc $(COMMON_FLOW) $(FLOW_DIR)/common/views.tcl
