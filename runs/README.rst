@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. README.rst
-.. Partition layout runs and their results
+.. Layout and bench runs and their results
 .. ----------------------------------------------------------------------
 
-==============
-Partition runs
-==============
+=======
+Runs
+=======
 
 1 Runs
 ======
@@ -19,7 +19,7 @@ figure that the run did not reach.
 
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 Run         Level       Stage      WNS (ps)    TNS (ps)  Hold      Overflow     DRC    Area (um2)
-==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
+.. placeholder
 clock-1     rxdl_slice  clock      -6.2        -8.2      -8.2      -            -      not recorded
 clock-1     rxdl_queue  clock      -125.9      -31,480   +10.6     -            -      not recorded
 clock-2     rxdl_slice  clock      -42.6       -102.4    met       -            -      10,400
@@ -31,6 +31,6 @@ groute-1    rxdl_queue  groute     -62.6       -7,905    +0.9      none         
 groute-1    rxdl_slice  place      -           -         -         -            -      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
-The second slice row of groute-1 is the attempt with partial
+Bench runs are recorded in bench-1. The second slice row of groute-1 is the attempt with partial
 blockages over the pin channels, which stopped in placement. No run
 has reached detailed routing, so no router DRC count exists yet.
