@@ -54,12 +54,21 @@ column takes the figures of the first synthesis.
 =============================  =========  ==============  =============  ===============
 Level                          Instances  Estimate, each  Estimate, all  First synthesis
 =============================  =========  ==============  =============  ===============
-``rxdl_slice``                 4          60,000          240,000        not run yet
-``rxdl_queue``                 1          60,000          60,000         not run yet
-``rxdl``, top logic            1          25,000          25,000         not run yet
-Design at ``CLASS_ENTRIES`` 3                             about 325,000  not run yet
-Design at ``CLASS_ENTRIES`` 1                             about 215,000  not run yet
+``rxdl_slice``                 4          60,000          240,000        46,285 each
+``rxdl_queue``                 1          60,000          60,000         50,679
+``rxdl``, top logic            1          25,000          25,000         11,120
+Design at ``CLASS_ENTRIES`` 3                             about 325,000  about 247,000
+Design at ``CLASS_ENTRIES`` 1                             about 215,000  not run
 =============================  =========  ==============  =============  ===============
+
+The first synthesis (run place-1, with the slice of run bench-1) gives
+about 247,000 cells at ``CLASS_ENTRIES`` 3, a quarter below the
+estimate. The datapath registers dominate, and the estimate counted
+more logic per register than the synthesized netlist holds. The planned
+size is therefore corrected to about 247,000 cells, and
+``CLASS_ENTRIES`` stays at its planned value of 3, which is the value
+that sustains one class at line rate. No function was added or removed
+to approach the estimate.
 
 One sign-off run holds about 110,000 synthesized cells in one level. If
 the first synthesis puts a level above that, ``CLASS_ENTRIES`` is
@@ -183,6 +192,14 @@ write pointer back to the committed pointer. The entries between the
 read pointer and the committed pointer are released, and they are read
 in order, one per cycle, toward realign. A transfer that finds no free
 entry is not written, and its group fails.
+
+An entry is read out whole only when every header in it holds its
+class's grant. When a header does not, the flits ahead of it are read
+on their own, and the entry stays at the read pointer until the rest is
+covered. The entry is freed, and its hold credit returned, when its
+last flit has been read. Without the partial read, an entry holding the
+tail of a started packet and the header of a packet whose class another
+link owns stops both links (run bench-1).
 
 The write stage is placed after the verdicts of all earlier groups. The
 verdict on a group's last transfer is registered in the same cycle as
