@@ -167,6 +167,8 @@ credits (section 5.1).
 -------------------------------------------
 
 Every output is a registered, one-cycle pulse unless stated otherwise.
+``txN_ack_seq``, ``txN_replay_seq`` and ``txN_remote`` hold their last
+value between the pulses that load them.
 
 ===================  =====  ====  =========================================
 Port                 Width  Dir   Function

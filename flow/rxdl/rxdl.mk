@@ -123,13 +123,14 @@ check-floorplan-bad:
 # CI
 # ======================================================================
 
-# The bench runs first, on every level, before any layout is built
+# The bench and its mutants run first, on every level, before any
+# layout is built
 BENCH_CONFIGS = rxdl_slice rxdl_queue rxdl
 
 .PHONY: ci-bench $(addprefix ci-bench-,$(BENCH_CONFIGS))
 ci-bench: $(addprefix ci-bench-,$(BENCH_CONFIGS))
 $(addprefix ci-bench-,$(BENCH_CONFIGS)): ci-bench-%:
-	signoff run signoff/$*.toml -j $(TOOL_THREADS) --only lock,design,bench --out build/signoff/ci-bench-$*
+	signoff run signoff/$*.toml -j $(TOOL_THREADS) --only lock,design,bench,mutants --out build/signoff/ci-bench-$*
 
 ci: ci-bench
 
