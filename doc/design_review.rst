@@ -150,3 +150,27 @@ fixed.
 |      | at every retry, a livelock.            |          | committed pointer before any later |                            |
 |      |                                        |          | transfer is written.               |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R18  | The link initialization group of link  | serious  | While ``txN_init_req`` stays high  | Message model (variant     |
+|      | 0 is corrupted after reset. The slice  |          | the far transmitter restarts its   | init_no_repeat deadlocks); |
+|      | discards every group and sends no      |          | init sequence whenever 64 cycles   | bench far-end model        |
+|      | replay request during initialization,  |          | pass without an ack of its init    | repeats the restart; a     |
+|      | so nothing restarts the far end and    |          | group, so a lost init group costs  | directed lost-init-group   |
+|      | the link stays stopped.                |          | only time.                         | run is not written yet     |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R19  | Link 0 is granted class 2 for X0 and   | serious  | A link never releases a class      | Message model (variant     |
+|      | releases it as idle before X0's first  |          | while a packet of that class that  | release_while_unsent       |
+|      | word is formed, then releases class 1  |          | holds its grant is not yet sent in | deadlocks); the slice      |
+|      | with A0 still in the packer. Link 1    |          | full, and idle cycles count only   | keeps covered packets      |
+|      | does the mirror. The request pointer   |          | while no such packet waits.        | until sent; a directed     |
+|      | has passed those packets, so no class  |          |                                    | bench run is not written   |
+|      | is requested again and both links      |          |                                    | yet                        |
+|      | stop.                                  |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R20  | Entry 43 of link 0 holds the tail of   | serious  | The hold buffer reads the flits    | ``+test=deadlock``,        |
+|      | A0 (class 1, started) and the header   |          | ahead of the first uncovered       | ``+test=shared``           |
+|      | of X0, whose class link 1 owns. The    |          | header on their own and frees the  | (run bench-1)              |
+|      | entry was read only when every header  |          | entry when its last flit is read.  |                            |
+|      | in it held a grant, so A0 never ended  |          |                                    |                            |
+|      | and link 0 could not release class 1.  |          |                                    |                            |
+|      | Link 1 stopped the same way.           |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
