@@ -213,6 +213,10 @@ module rxdl_tb;
   int     hold_returned  [LINKS];
   logic [63:0] last_remote [LINKS];
   bit     remote_known   [LINKS];
+  logic [7:0]  last_ack_seq    [LINKS];
+  logic [7:0]  last_replay_seq [LINKS];
+  bit     ack_known      [LINKS];
+  bit     replay_known   [LINKS];
 
   // Measurements
   bit     measure_latency     = 0;
@@ -225,6 +229,8 @@ module rxdl_tb;
   int     watch_class         = -1;
   int     watch_latency       = 0;
   int     credit_peak         [LINKS][CLASSES];
+  int     first_word_at       [CLASSES];
+  int     first_word_latency  [CLASSES];
 
   // Status history for ring reads
   logic [7:0] status_history [1024];
@@ -250,6 +256,10 @@ module rxdl_tb;
       hold_returned[l]     = 0;
       last_remote[l]       = '0;
       remote_known[l]      = 0;
+      last_ack_seq[l]      = '0;
+      last_replay_seq[l]   = '0;
+      ack_known[l]         = 0;
+      replay_known[l]      = 0;
       transfers_at_pins[l] = 0;
       pcs_valid[l]         = 1'b0;
       pcs_kind[l]          = '0;
@@ -291,6 +301,8 @@ module rxdl_tb;
       ref_rx[l].accepted_transfers = 0;
       hold_returned[l]   = 0;
       remote_known[l]    = 0;
+      ack_known[l]       = 0;
+      replay_known[l]    = 0;
     end
     for (int c = 0; c < CLASSES; c++) begin
       fabric[c].reset();
@@ -327,7 +339,10 @@ module rxdl_tb;
           max_ack_latency = latency;
         void'(r.acks.pop_front());
       end
-    end
+      last_ack_seq[l] = tx_ack_seq[l];
+      ack_known[l]    = 1;
+    end else if (ack_known[l] && tx_ack_seq[l] !== last_ack_seq[l])
+      fail($sformatf("cycle %0d tx%0d_ack_seq changed without ack_valid", at, l));
     if (r.acks.size() > 0 && at - r.acks[0].at > 10) begin
       fail($sformatf("cycle %0d tx%0d ack of seq %0d missing", at, l, r.acks[0].seq));
       void'(r.acks.pop_front());
@@ -372,20 +387,23 @@ module rxdl_tb;
       end else begin
         bit legal;
         legal = (r.replay_wait || at <= r.wait_end_at + 12) &&
-                at - r.last_request >= 60 && at - r.last_request <= 76 &&
+                at - r.last_request == REPLAY_REPEAT &&
                 tx_replay_seq[l] == 8'(r.replay_wait ? r.expected_seq : (r.expected_seq + 255) % 256);
         if (!legal)
           fail($sformatf("cycle %0d tx%0d unexpected replay request seq %0d", at, l,
                          tx_replay_seq[l]));
         r.last_request = at;
       end
-    end
+      last_replay_seq[l] = tx_replay_seq[l];
+      replay_known[l]    = 1;
+    end else if (replay_known[l] && tx_replay_seq[l] !== last_replay_seq[l])
+      fail($sformatf("cycle %0d tx%0d_replay_seq changed without replay_req", at, l));
     if (r.request_expected && at - r.request_due > 16) begin
       fail($sformatf("cycle %0d tx%0d replay request for seq %0d missing", at, l, r.request_seq));
       r.request_expected = 0;
       r.last_request     = at;
     end
-    if (r.replay_wait && !r.request_expected && at - r.last_request > 76) begin
+    if (r.replay_wait && !r.request_expected && at - r.last_request > REPLAY_REPEAT) begin
       fail($sformatf("cycle %0d tx%0d repeated replay request missing", at, l));
       r.last_request = at;
     end
@@ -492,7 +510,9 @@ module rxdl_tb;
                        fab_eop[c][s], position, p.flit.size()));
       if (position == 0) begin
         int latency;
-        latency = at - p.accepted_at;
+        latency               = at - p.accepted_at;
+        first_word_at[c]      = at;
+        first_word_latency[c] = latency;
         if (measure_latency) begin
           latency_samples++;
           if (latency > max_first_word)
@@ -1178,6 +1198,77 @@ module rxdl_tb;
       fail($sformatf("latency phase measured %0d packets of 8", latency_samples));
   endtask
 
+  // One-transfer group holding a single packet, sent as soon as the
+  // link is free
+  task automatic send_alone(Packet p);
+    Packet packets [$];
+    int    offsets [$];
+    packets.push_back(p);
+    offsets.push_back(0);
+    while (far[p.link].on_wire != null || far[p.link].pending != null)
+      @(posedge clk);
+    far[p.link].queue_layout(packets, offsets, 1);
+  endtask
+
+  task automatic wait_first_word(int c, output int at, output int latency);
+    int start;
+    start = cycle;
+    first_word_at[c] = -1;
+    while (first_word_at[c] < 0 && cycle - start < 200)
+      @(posedge clk);
+    at      = first_word_at[c];
+    latency = first_word_latency[c];
+  endtask
+
+  // Idle release of an owned class, seen as the first-word latency of a
+  // second packet queued a given number of cycles after the first word.
+  // The class is released after exactly 16 idle cycles, which the
+  // pipeline from the slice to the class pins and from the PCS pins to
+  // the grant check places between gaps 3 and 4.
+  task automatic release_phase();
+    for (int c = 0; c < CLASSES; c++) begin
+      int first [2];
+      int second [2];
+      for (int i = 0; i < 2; i++) begin
+        int at;
+        drain(300);
+        wait_cycles(40);
+        send_alone(make_packet(0, c, 1));
+        wait_first_word(c, at, first[i]);
+        while (cycle - at < RELEASE_GAP - 1 + i)
+          @(posedge clk);
+        send_alone(make_packet(0, c, 1));
+        wait_first_word(c, at, second[i]);
+      end
+      if (second[1] <= second[0])
+        fail($sformatf("class %0d still owned %0d cycles after a word (latency %0d, owned %0d)",
+                       c, RELEASE_GAP, second[1], second[0]));
+      if (first[0] <= second[0] || first[1] <= second[0])
+        fail($sformatf("class %0d still owned after 40 idle cycles (latency %0d and %0d, owned %0d)",
+                       c, first[0], first[1], second[0]));
+    end
+  endtask
+
+  // Spaced groups of 1-flit packets in all four classes on link 0, so
+  // that the class output queues fill in bursts with no transfer being
+  // written. Seven-transfer groups move the group edges across the hold
+  // buffer entries on every pass.
+  task automatic burst_phase();
+    for (int g = 0; g < 20; g++) begin
+      Packet packets [$];
+      int    offsets [$];
+      for (int f = 0; f < 27; f++) begin
+        packets.push_back(make_packet(0, f % CLASSES, 1));
+        offsets.push_back(f);
+      end
+      while (far[0].on_wire != null || far[0].pending != null)
+        @(posedge clk);
+      far[0].queue_layout(packets, offsets, 7);
+      wait_cycles(45);
+    end
+    drain(600);
+  endtask
+
   task automatic test_workload();
     int weights [CLASSES];
     int start [LINKS];
@@ -1241,6 +1332,11 @@ module rxdl_tb;
     wait_cycles(150);
     far[3].lose_count = 2;
     wait_cycles(150);
+
+    // Two lost replay requests on link 0, answered by the second repeat
+    far[0].corrupt_count       = 1;
+    far[0].ignore_replay_count = 2;
+    wait_cycles(250);
     far[1].malform_count = 1;
     far[1].corrupt_count = 1;
 
@@ -1317,6 +1413,8 @@ module rxdl_tb;
         fail($sformatf("class 0 request of link 1 waited %0d cycles", watch_latency));
       watch_link = -1;
     end
+    release_phase();
+    burst_phase();
     check_credits_home();
   endtask
 

@@ -19,6 +19,8 @@ package rxdl_tb_pkg;
   localparam int          LINK_MAXIMUM  = 104;
   localparam int          GIVEBACK_IDLE = 64;
   localparam int          INIT_RETRY    = 150;
+  localparam int          REPLAY_REPEAT = 64;
+  localparam int          RELEASE_GAP   = 4;
   localparam int          HOLD_LIMIT    = 32;
   localparam logic [31:0] CRC_POLY      = 32'h04C1_1DB7;
 
