@@ -26,8 +26,9 @@ block is sized by the floorplan: the die follows from the partitions and
 the channels.
 
 The scripts are ``flow/rxdl/floorplan.tcl`` (die, partitions, keep-outs,
-fences and pins), ``pdn.tcl`` (grid and bumps), ``place.tcl`` (the top's
-own cells) and ``clock.tcl`` (H-tree). Partitions are found by master
+scan flops, fences and pins), ``pdn.tcl`` (grid and bumps),
+``place.tcl`` (the top's own cells and scan chains) and ``clock.tcl``
+(H-tree). Partitions are found by master
 name and the top's logic by instance name, so the same scripts serve
 every netlist of the top.
 
@@ -104,19 +105,35 @@ u_slice3    403.380, 6.210      R0
 u_queue     12.042, 176.580     R0
 ==========  ==================  ===========
 
-The top's own cells are held in exclusive regions by instance name. The
-table below lists them.
+The top's own cells are held in exclusive regions, found by instance
+name or by their connection to the partition pins. The table below
+lists them.
 
-=============  ======================================  ====================================
-Region         Instances                               Extent
-=============  ======================================  ====================================
-station_row    ``*u_sq_station*``, ``*u_qs_station*``  Slice tier width, between keep-outs
-west_column    ``*u_tx_station*``                      West of slice 0's keep-out
-east_column    ``u_ring_node*``                        East of the slice tier's keep-out
-=============  ======================================  ====================================
+================  =========================================  ==========================================
+Region            Instances                                  Extent
+================  =========================================  ==========================================
+qs_station_N      ``g_station[N].u_qs_station*`` and the     10.8 um of the station row, centred over
+                  gates from it to slice N's ``qs_*`` pins   slice N's ``qs_grant`` and ``qs_yield`` pins
+station_row       ``*u_sq_station*``                         Slice tier width between keep-outs, less
+                                                             the four ``qs`` windows
+west_column       ``*u_tx_station*``                         West of slice 0's keep-out
+east_column       ``u_ring_node*``, ``scan_retime_*``        East of the slice tier's keep-out
+================  =========================================  ==========================================
 
-In that run the regions took 2,540 cells (station row), 388 (west
-column) and 1,004 (east column) of the synthesized netlist.
+The ``qs`` stations get windows of their own because the slice's input
+path from ``qs_grant`` and ``qs_yield`` leaves only about 200 ps for
+the hop from the station. The queue partition drives all four ``qs``
+buses from pins near its centre, and the hop from there to the station
+has over 200 ps to spare, so each station is placed over its slice's
+pins and the long wire is put on the queue side. In run place-2 each
+window held 20 station flops and 20 inverters, the station row 2,460
+cells, the west column 388 and the east column 1,044.
+
+After repair and before legalization, every cell of no region whose
+placed centre lies in a fence joins that fence (4,041 cells in run
+place-2). Without
+this step the legalizer moves such buffers out of the station row into
+the channels and the north margin, far from their drivers.
 
 Cells of no region, such as the reset control and repair buffers, are
 placed in the channels and margins. Every row piece, the channel rows
@@ -147,7 +164,14 @@ Ports                                           Edge    Place                   
 ``scan_*``, ``test_mode``
 ==============================================  ======  =====================================  =====
 
-In that run 4,456 ports were placed at their partition pins. The south
+The scan ports of the top's own chains (``scan_in[40]`` to
+``scan_in[44]`` and ``scan_out[40]`` to ``scan_out[44]``) are kept to
+the part of the east edge beside the station row, through which most
+of those chains run. Each ``scan_out`` port of a partition chain comes
+to the height of its partition's scan pins, because the pin placer sees
+the chain's retiming flop there (section 7).
+
+In run place-1 4,456 ports were placed at their partition pins. The south
 edge carried 2,473 pins (2,246 on M5, 226 on M3, ``clk`` on M7), the
 north edge 2,372 (all on M5) and the east edge 131 (87 on M4, 44 on
 M6). The transmit pins occupy the south edge up to x = 28.97 um.
@@ -236,39 +260,94 @@ got 10 buffers with 2.7 ps of skew. The top's registers are then
 clocked up to 638 ps from the pin, which is later than the partition
 sinks and is not yet balanced against them.
 
-7 Netlist and placement
+7 Scan chains
+=============
+
+The top's chains are inserted in layout, as in the partitions. After
+the floorplan every plain flop of the top (``DFFHQNx1`` to ``x3``) is
+rebuilt as the scan flop of the same drive and flavour, with its
+``SE`` pin on ``scan_en``. The four flops of the reset synchronizers
+have an asynchronous clear, which no scan flop has, and stay plain.
+After global placement the scan flops are stitched by location into
+the chains of the table below. Flops are sorted by clock, so that no
+chain mixes ``clk`` and ``ring_clk``, and then cut into bands from
+south to north. Each chain runs west along the lower half of its band
+and back east along the upper half, and then takes the flop nearest
+each of its ports as its first and last. A chain never ends on a
+synchronizer's first stage. The scan flop has only an inverted output,
+so each top flop inverts the shifted bit.
+
+Every partition chain ends at a plain top flop ``scan_retime_N``
+(``DFFHQx4``, on ``clk``), whose D is the partition's ``scan_out`` pin
+and whose Q drives the port ``scan_out[N]``. These flops are held in
+the east column and are placed beside their ports. The functional path
+to a partition chain's ``scan_out`` port therefore starts next to the
+pin, and the path from the partition pin across the die ends at a flop
+with a whole period. Each partition chain gains one top flop at its
+end, which delays its output by one shift cycle and keeps its polarity.
+The scan inputs of the partitions meet their budget without such a
+flop (8.98 ps of slack at worst, ``u_slice0/scan_in[6]``), so they are
+left as direct wires.
+
+The table below gives the chain map of the top with the counts of run
+place-2.
+
+==========  =========  ==================================================
+Chains      Clock      Contents
+==========  =========  ==================================================
+0 to 7      clk        Slice 0, then ``scan_retime_0`` to ``_7``
+8 to 15     clk        Slice 1, then ``scan_retime_8`` to ``_15``
+16 to 23    clk        Slice 2, then ``scan_retime_16`` to ``_23``
+24 to 31    clk        Slice 3, then ``scan_retime_24`` to ``_31``
+32 to 39    clk        Queue partition, then ``scan_retime_32`` to ``_39``
+40 to 43    clk        The top's 3,731 ``clk`` scan flops, 932 or 933 each
+44          ring_clk   The top's 252 ``ring_clk`` scan flops
+==========  =========  ==================================================
+
+8 Netlist and placement
 =======================
 
 The top is synthesized from its own RTL with the five partitions as
 boxes given by their slow timing views, and with every register kept as
 written, so that the copies of the reset distribution and of the
-stations stay. The netlist holds 11,120 cells, of which 3,987 are
-registers and 5 are the partitions. The top's scan flops and chains are
-not yet inserted.
+stations stay. On the partition views of run place-2 the netlist holds
+10,780 cells, of which 3,987 are registers and 5 are the partitions.
+Layout adds the 40 retiming flops.
 
 The table below gives ``make place-rxdl`` at the slow corner, timed with
-the partitions' views from their placement stage and ideal clocks.
+the partition views of each run and ideal clocks, before (run place-1)
+and after (run place-2) the scan insertion and the station windows.
 
-=================================  ====================================
-Quantity                           Value
-=================================  ====================================
-Placed cells                       30,797 (8,261 of them taps)
-Cell area                          3,153.5 um2
-Free area outside the partitions   28,971 um2
-Utilization of the free area       10.9%
-Worst setup slack                  -88.35 ps
-Total negative setup slack         -651.45 ps
-Failing endpoints                  17
-=================================  ====================================
+=================================  ===============  ===============
+Quantity                           place-1          place-2
+=================================  ===============  ===============
+Placed cells                       30,797           32,098
+Taps among them                    8,261            8,261
+Cell area, taps included           3,153.5 um2      3,543.7 um2
+Free area outside the partitions   28,971 um2       28,835 um2
+Utilization of the free area       10.9%            12.3%
+Worst setup slack                  -88.35 ps        -100.74 ps
+Total negative setup slack         -651.45 ps       -100.74 ps
+Failing endpoints                  17               1
+=================================  ===============  ===============
 
-Sixteen of the failing endpoints are the scan outputs of slices 0 and 1
-(``scan_out[0]`` to ``scan_out[15]``). In functional mode they carry the
-fabric's 390 ps output budget, which leaves 299 ps from the clock for a
-slice's 137 ps to its pin and more than 400 um of wire to the east edge.
-The other is ``u_slice3/qs_grant[2]``, 19.66 ps short on the hop from
-its ``qs`` station. Hold is not judged before the tree is built.
+In run place-1, sixteen of the failing endpoints were the scan outputs
+of slices 0 and 1, which under the fabric's 390 ps output budget had
+299 ps from the clock for a slice's 137 ps to its pin and more than
+400 um of wire. The other was ``u_slice3/qs_grant[2]``, 19.66 ps short on
+the hop from its ``qs`` station. In run place-2 the
+worst scan output has 120.91 ps of slack (``scan_out[2]``), the worst
+path into a retiming flop 157.19 ps (``scan_retime_0``) and the worst
+``qs`` hop 88.73 ps (``u_slice3/qs_grant[0]``).
 
-8 Floorplan check
+The one failing endpoint of run place-2 is ``fab2_parity[33]``. Its path
+is the queue partition's own 399.2 ps from its clock to that pin, which
+the partition's timing view of run place-2 gives and which the top
+cannot shorten. The next worst endpoint has 7.92 ps of slack
+(``u_queue/sq1_data[397]``). Hold is not judged before the tree is
+built.
+
+9 Floorplan check
 =================
 
 ``scripts/check_floorplan.py`` holds each placed level and its flow

@@ -25,6 +25,16 @@ name = "shift"
 sdc  = ["constraints/rxdl.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops become scan flops after the floorplan, its chains 40 to 44 are stitched after placement, and each partition chain ends at a retiming flop beside its scan_out port"
+
+# ----------------------------------------------------------------------
 # Hardened partitions and memories
 # ----------------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common scan.tcl]
 
 # ======================================================================
 # Design
@@ -124,6 +125,38 @@ foreach inst [concat $slices [list $queue]] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# ======================================================================
+# Scan flops
+# ======================================================================
+
+# The reset synchronizers have an asynchronous clear and stay plain
+scan_swap scan_en {*reset_sync*}
+
+# Every partition chain ends at a top flop in the east column, beside
+# its scan_out pin, so that the port's functional path starts next to
+# the pin and not up to 450 um away inside a slice. The flop has a true
+# output, so the chain keeps the partition's polarity.
+set retime_master [[ord::get_db] findMaster DFFHQx4_ASAP7_75t_R]
+set clk_net [[$block findBTerm clk] getNet]
+set retime_flops {}
+foreach inst [concat $slices [list $queue]] {
+  foreach iterm [$inst getITerms] {
+    if {![string match {scan_out\[*} [[$iterm getMTerm] getName]]} { continue }
+    set chain_net [$iterm getNet]
+    set port [lindex [$chain_net getBTerms] 0]
+    regexp {\[([0-9]+)\]} [$port getName] -> chain
+    set flop [odb::dbInst_create $block $retime_master scan_retime_$chain]
+    set output [odb::dbNet_create $block scan_retime_${chain}_q]
+    $port disconnect
+    $port connect $output
+    [$flop findITerm D] connect $chain_net
+    [$flop findITerm CLK] connect $clk_net
+    [$flop findITerm Q] connect $output
+    lappend retime_flops [list $flop $iterm]
+  }
+}
+puts "floorplan: [llength $retime_flops] partition chains end at a top flop"
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master  TAPCELL_ASAP7_75t_R \
@@ -133,26 +166,86 @@ tapcell -distance 25 \
 # Fences for the top's own logic
 # ======================================================================
 
-set slice_top   [expr {$slice_y + $slice_height}]
-set fence(station_row) [list $tier_x [expr {$slice_top + $plan(halo)}] \
-  $east_x [expr {$queue_y - $plan(halo)}]]
-set fence(west_column) [list 0 0 [expr {$slice_x0 - $plan(halo)}] $die_height]
-set fence(east_column) [list [expr {$east_x + $plan(halo)}] 0 $die_width $die_height]
+set slice_top  [expr {$slice_y + $slice_height}]
+set row_bottom [expr {$slice_top + $plan(halo)}]
+set row_top    [expr {$queue_y - $plan(halo)}]
 
-# Instance name patterns of the top's RTL
-set members(station_row) {*u_sq_station* *u_qs_station*}
+# Cells between a partition input pin and the flop that drives it
+proc driver_cone {iterm depth} {
+  set cone {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} { return $cone }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} { continue }
+    set inst [$driver getInst]
+    if {[$inst isBlock] || [[$inst getMaster] findMTerm CLK] ne "NULL"} { continue }
+    lappend cone $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend cone {*}[driver_cone $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $cone
+}
+
+# Each link's qs station and the gates behind it get a window of the
+# station row straight above the slice's grant and yield pins. The
+# slice's own input path leaves about 200 ps for that hop, which a
+# station placed between the queue partition and slice 3 missed by
+# 20 ps in run place-1.
+set windows {}
+set index 0
+foreach inst $slices {
+  set pin_xs {}
+  set cone {}
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match qs_* $pin_name]} { continue }
+    lappend cone {*}[driver_cone $iterm 4]
+    if {[regexp {^qs_(grant|yield)\[} $pin_name]} {
+      set box [$iterm getBBox]
+      lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
+  set x1 [snap_up [expr {$centre - $plan(qs_window) / 2.0}] $site]
+  set x2 [expr {$x1 + $plan(qs_window)}]
+  set name qs_station_$index
+  set fence($name)   [list [list $x1 $row_bottom $x2 $row_top]]
+  set members($name) [list "g_station*\\\[$index*\\\].u_qs_station*"]
+  set cones($name)   [lsort -unique $cone]
+  lappend windows $x1 $x2
+  incr index
+}
+
+# The sq stations take the rest of the row
+set fence(station_row) {}
+foreach {x1 x2} [concat $tier_x $windows $east_x] {
+  lappend fence(station_row) [list $x1 $row_bottom $x2 $row_top]
+}
+set members(station_row) {*u_sq_station*}
+
+set fence(west_column) [list [list 0 0 [expr {$slice_x0 - $plan(halo)}] $die_height]]
 set members(west_column) {*u_tx_station*}
-set members(east_column) {u_ring_node*}
 
-foreach name {station_row west_column east_column} {
+set fence(east_column) [list [list [expr {$east_x + $plan(halo)}] 0 $die_width $die_height]]
+set members(east_column) {u_ring_node* scan_retime_*}
+
+# A cell joins the first region that claims it
+set region_names {qs_station_0 qs_station_1 qs_station_2 qs_station_3
+                  station_row west_column east_column}
+foreach name $region_names {
   set region [odb::dbRegion_create $block $name]
-  lassign $fence($name) x1 y1 x2 y2
-  odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  foreach box $fence($name) {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  }
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    if {[$inst isBlock]} { continue }
+    if {[$inst isBlock] || [$inst getGroup] ne "NULL"} { continue }
     foreach pattern $members($name) {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -161,10 +254,21 @@ foreach name {station_row west_column east_column} {
       }
     }
   }
+  if {[info exists cones($name)]} {
+    foreach inst $cones($name) {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
   if {$count == 0} {
     error "floorplan: no instance matches $members($name) for $name"
   }
-  puts [format "floorplan: %-12s %5d cells in %.2f %.2f %.2f %.2f" $name $count $x1 $y1 $x2 $y2]
+  lassign [lindex $fence($name) 0] x1 y1
+  lassign [lindex $fence($name) end] - - x2 y2
+  puts [format "floorplan: %-12s %5d cells in %.2f %.2f %.2f %.2f, %d boxes" \
+    $name $count $x1 $y1 $x2 $y2 [llength $fence($name)]]
 }
 
 # ======================================================================
@@ -227,21 +331,46 @@ foreach iterm [[lindex $slices 0] getITerms] {
 }
 set tx_end [expr {$tx_end / double($dbu) - 1.0}]
 
+# The top's own chains run mostly through the station row, so their
+# ports sit at the east end of the row
+set chain_pins {}
+for {set chain 40} {$chain < 45} {incr chain} {
+  lappend chain_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+
 set tx_pins {}
 set east_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[string match tx* $name]} {
     lappend tx_pins $name
+  } elseif {$name in $chain_pins} {
+    continue
   } elseif {[regexp {^(ring_|scan_|test_mode|rst_n)} $name]} {
     lappend east_pins $name
   }
 }
-set_io_pin_constraint -pin_names $tx_pins   -region bottom:0-$tx_end
-set_io_pin_constraint -pin_names $east_pins -region right:*
+
+# The pin placer sees each retiming flop beside its partition's scan
+# pin, so that the scan_out port comes to the same height
+foreach entry $retime_flops {
+  lassign $entry flop iterm
+  $flop setLocation [to_dbu [expr {$east_x + $plan(halo)}]] [[$iterm getBBox] yMin]
+  $flop setPlacementStatus PLACED
+}
+
+set_io_pin_constraint -pin_names $tx_pins    -region bottom:0-$tx_end
+set_io_pin_constraint -pin_names $east_pins  -region right:*
+set_io_pin_constraint -pin_names $chain_pins -region right:$row_bottom-$row_top
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
 puts [format "floorplan: %d transmit pins below x = %.2f, %d east pins" \
-  [llength $tx_pins] $tx_end [llength $east_pins]]
+  [llength $tx_pins] $tx_end [expr {[llength $east_pins] + [llength $chain_pins]}]]
+
+# The flops go back to unplaced, since the grid check counts a placed
+# cell off its rails as unconnected
+foreach entry $retime_flops {
+  [lindex $entry 0] setPlacementStatus NONE
+}
 
 # ======================================================================
 # Output
