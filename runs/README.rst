@@ -31,6 +31,11 @@ groute-1    rxdl_queue  groute     -62.6       -7,905    +0.9      none         
 groute-1    rxdl_slice  place      -           -         -         -            -      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
-Bench runs are recorded in bench-1. The second slice row of groute-1 is the attempt with partial
+Bench runs are recorded in bench-1. Run htree-1 built the top's H-tree
+on the partitions' clock-stage views; its five tap arrivals at the slow
+corner on placement parasitics are 229.3, 229.0, 232.1, 232.0 and
+235.2 ps (slices 0 to 3, queue), a spread of 6.1 ps, and the top's own
+registers arrive at up to 596 ps, which is not yet balanced against the
+partitions' registers. Its slack was not reported. The second slice row of groute-1 is the attempt with partial
 blockages over the pin channels, which stopped in placement. No run
 has reached detailed routing, so no router DRC count exists yet.
