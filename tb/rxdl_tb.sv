@@ -229,6 +229,8 @@ module rxdl_tb;
   int     watch_class         = -1;
   int     watch_latency       = 0;
   int     credit_peak         [LINKS][CLASSES];
+  int     credits_returned    [LINKS][CLASSES];
+  bit     class_sent          [LINKS][CLASSES];
   int     first_word_at       [CLASSES];
   int     first_word_latency  [CLASSES];
 
@@ -264,8 +266,11 @@ module rxdl_tb;
       pcs_valid[l]         = 1'b0;
       pcs_kind[l]          = '0;
       pcs_data[l]          = '0;
-      for (int c = 0; c < CLASSES; c++)
-        credit_peak[l][c] = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        credit_peak[l][c]      = 0;
+        credits_returned[l][c] = 0;
+        class_sent[l][c]       = 0;
+      end
     end
     for (int c = 0; c < CLASSES; c++) begin
       fabric[c]        = new(c);
@@ -303,6 +308,8 @@ module rxdl_tb;
       remote_known[l]    = 0;
       ack_known[l]       = 0;
       replay_known[l]    = 0;
+      for (int c = 0; c < CLASSES; c++)
+        class_sent[l][c] = 0;
     end
     for (int c = 0; c < CLASSES; c++) begin
       fabric[c].reset();
@@ -597,6 +604,22 @@ module rxdl_tb;
     end
     check_credit_totals(at);
 
+    // Class credits only in classes that the link has used since reset.
+    // The window from release to the first judged cycle is included,
+    // because a credit there is lost to the far end unseen.
+    if (at >= reset_low_at + 12) begin
+      for (int l = 0; l < LINKS; l++)
+        for (int c = 0; c < CLASSES; c++) begin
+          logic [2:0] count;
+          count = tx_class_credit[l][3*c +: 3];
+          if (count !== 3'd0 && !class_sent[l][c])
+            fail($sformatf("cycle %0d tx%0d returns %0d class %0d credits before any packet of the class",
+                           at, l, count, c));
+          if (core_defined(at))
+            credits_returned[l][c] += int'(count);
+        end
+    end
+
     // Class ports
     for (int c = 0; c < CLASSES; c++) begin
       bit ready;
@@ -636,6 +659,9 @@ module rxdl_tb;
       pcs_data[l]  <= t.data;
       if (t.valid) begin
         transfers_at_pins[l]++;
+        for (int s = 0; s < 4; s++)
+          if (t.kind[2*s +: 2] == KIND_HEADER)
+            class_sent[l][int'(t.data[128*s +: 2])] = 1;
         ref_rx[l].transfer(t.kind, t.data, !core_up || cycle < reset_high_at + 12, cycle);
         while (ref_rx[l].accepted.size() > 0) begin
           Group g;
@@ -1077,7 +1103,7 @@ module rxdl_tb;
     wait_cycles(40);
   endtask
 
-  // Hold credits all back and class credits at least the reserve, once
+  // Hold credits all back and class credits at exactly the reserve, once
   // the far ends have sent their last giveback groups
   task automatic check_credits_home();
     int start;
@@ -1101,7 +1127,7 @@ module rxdl_tb;
         fail($sformatf("link %0d far end holds %0d hold credits after drain (%0d transfers sent, %0d accepted)",
                        l, far[l].hold_credits, far[l].transfers_sent, ref_rx[l].accepted_transfers));
       for (int c = 0; c < CLASSES; c++)
-        if (far[l].up && far[l].class_credits[c] < CLASS_RESERVE)
+        if (far[l].up && far[l].class_credits[c] != CLASS_RESERVE)
           fail($sformatf("link %0d far end holds %0d class %0d credits after drain", l,
                          far[l].class_credits[c], c));
     end
@@ -1460,6 +1486,50 @@ module rxdl_tb;
     fabric[2].stalled = 0;
     drain(2500);
     check_credits_home();
+
+    // Each class queue full in turn
+    for (int c = 0; c < CLASSES; c++)
+      fill_phase(c);
+    check_credits_home();
+  endtask
+
+  // Class c stalled while the links send 4-flit packets in it. Each packet
+  // is one word and one credit, so the class queue fills to all 128 words
+  // and the far ends keep no credit of the class. The links take turns,
+  // because a class passed between waiting links moves one word per grant.
+  // The fabric then takes words at half rate, so that the exit queue runs
+  // with gaps in its credits.
+  task automatic fill_phase(int c);
+    int weights [CLASSES];
+    int held;
+    for (int k = 0; k < CLASSES; k++)
+      weights[k] = (k == c);
+    fabric[c].stalled = 1;
+    for (int l = 0; l < LINKS; l++) begin
+      set_traffic(l, weights, 4, 4, 8, 8, 0);
+      wait_cycles(l == 0 ? 300 : 100);
+      far[l].enabled = 0;
+    end
+    held = 0;
+    for (int l = 0; l < LINKS; l++)
+      held += far[l].class_credits[c];
+    if (held != 0)
+      fail($sformatf("cycle %0d far ends hold %0d class %0d credits with the class queue full",
+                     cycle, held, c));
+    fabric[c].consume_percent = 50;
+    fabric[c].stalled         = 0;
+    drain(1500);
+
+    // Mixed lengths in every class, with class c stalled again
+    for (int k = 0; k < CLASSES; k++)
+      weights[k] = 1;
+    fabric[c].stalled = 1;
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 1, 8, 0);
+    wait_cycles(400);
+    fabric[c].stalled = 0;
+    drain(1500);
+    fabric[c].consume_percent = 100;
   endtask
 
   task automatic test_single(int flits, string figure, int minimum);
@@ -1478,6 +1548,33 @@ module rxdl_tb;
     $display("FIGURE %s %0d", figure, rate);
     if (rate < minimum)
       fail($sformatf("%s %0d%% below %0d%%", figure, rate, minimum));
+  endtask
+
+  // A link alone in a class sends one 1-flit packet with the pool full.
+  // Its own credit comes back, and so does one pool credit for every
+  // cycle of its activity window, which either edge of the window may
+  // add one to.
+  task automatic lending_phase();
+    for (int round = 0; round < CLASSES; round++) begin
+      int returned [LINKS];
+      for (int l = 0; l < LINKS; l++) begin
+        int c;
+        c           = (l + round) % CLASSES;
+        returned[l] = credits_returned[l][c];
+        send_alone(make_packet(l, c, 1));
+      end
+      wait_cycles(200);
+      for (int l = 0; l < LINKS; l++) begin
+        int c;
+        int lent;
+        c    = (l + round) % CLASSES;
+        lent = credits_returned[l][c] - returned[l] - 1;
+        if (lent < ACTIVE_WINDOW || lent > ACTIVE_WINDOW + 1)
+          fail($sformatf("cycle %0d link %0d lent %0d class %0d pool credits for one word",
+                         cycle, l, lent, c));
+      end
+      check_credits_home();
+    end
   endtask
 
   task automatic test_shared();
@@ -1512,6 +1609,9 @@ module rxdl_tb;
     wait_cycles(600);
     drain(1500);
     check_credits_home();
+
+    // Pool lending, one link and class at a time
+    lending_phase();
   endtask
 
   task automatic test_ring();

@@ -18,6 +18,7 @@ package rxdl_tb_pkg;
   localparam int          QUEUE_WORDS   = 128;
   localparam int          LINK_MAXIMUM  = 104;
   localparam int          GIVEBACK_IDLE = 64;
+  localparam int          ACTIVE_WINDOW = 64;
   localparam int          INIT_RETRY    = 150;
   localparam int          REPLAY_REPEAT = 64;
   localparam int          RELEASE_GAP   = 4;
