@@ -189,6 +189,23 @@ module rxdl_queue
   assign qs3_class_credit = {class_credit[3][3], class_credit[2][3], class_credit[1][3], class_credit[0][3]};
 
   // ------------------------------------------------------------------
+  // Local reset registers
+  // ------------------------------------------------------------------
+
+  // The last of the three reset stages is kept per lane and class port,
+  // because one register would drive the full width of the partition
+  // into clock gate enables within a cycle
+  logic                 control_rst;
+  logic [CLASSES-1:0]   port_rst;
+  logic [LANES-1:0]     lane_rst;
+
+  always_ff @(posedge clk) begin
+    control_rst <= rst;
+    port_rst    <= {CLASSES{rst}};
+    lane_rst    <= {LANES{rst}};
+  end
+
+  // ------------------------------------------------------------------
   // Arbiter
   // ------------------------------------------------------------------
 
@@ -196,7 +213,7 @@ module rxdl_queue
 
   xbar_arbiter u_arbiter (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (control_rst),
     .request_valid (request_valid),
     .request_class (request_class),
     .class_release (link_release),
@@ -242,7 +259,7 @@ module rxdl_queue
 
     class_ctrl u_ctrl (
       .clk                     (clk),
-      .rst                     (rst),
+      .rst                     (control_rst),
       .scan_en                 (scan_en),
       .owner                   (owner[c]),
       .link_word               (link_word),
@@ -270,7 +287,7 @@ module rxdl_queue
 
     fabric_port u_port (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (port_rst[c]),
       .send             (send),
       .word_valid       (exit_valid),
       .word_slot_valid  (exit_slot_valid),
@@ -306,7 +323,7 @@ module rxdl_queue
       .LANE_BITS (LANE_BITS)
     ) u_lane (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (lane_rst[k]),
       .scan_en          (scan_en),
       .link_valid       (link_valid),
       .link_class       (link_class),

@@ -118,13 +118,20 @@ module rxdl_slice
   logic [CLASSES-1:0]                      owned;
   logic [CLASSES-1:0]                      ownable;
 
+  // Local reset register, the last of the three reset stages
+  logic                                    local_rst;
+
+  always_ff @(posedge clk) begin
+    local_rst <= rst;
+  end
+
   // ------------------------------------------------------------------
   // Receive band
   // ------------------------------------------------------------------
 
   pcs_rx u_pcs_rx (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (local_rst),
     .pcs_valid  (pcs_valid),
     .pcs_kind   (pcs_kind),
     .pcs_data   (pcs_data),
@@ -136,7 +143,7 @@ module rxdl_slice
 
   frame_check u_frame_check (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (local_rst),
     .in_valid          (in_valid),
     .in_kind           (in_kind),
     .in_data           (in_data),
@@ -158,7 +165,7 @@ module rxdl_slice
 
   crc_group u_crc_group (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (local_rst),
     .valid     (write_valid),
     .group_end (write_group_end),
     .partial   (partial),
@@ -168,7 +175,7 @@ module rxdl_slice
 
   seq_check u_seq_check (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (local_rst),
     .scan_en           (scan_en),
     .write_valid       (write_valid),
     .write_group_end   (write_group_end),
@@ -200,7 +207,7 @@ module rxdl_slice
 
   hold_buffer u_hold_buffer (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (local_rst),
     .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_word     (write_word),
@@ -230,7 +237,7 @@ module rxdl_slice
 
   class_request u_class_request (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (local_rst),
     .candidate        (candidate),
     .scan             (scan),
     .entry_class      (entry_class),
@@ -251,7 +258,7 @@ module rxdl_slice
 
   realign u_realign (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (local_rst),
     .scan_en          (scan_en),
     .read_fire        (read_fire),
     .read_flit        (read_flit),
@@ -276,7 +283,7 @@ module rxdl_slice
   for (genvar c = 0; c < CLASSES; c++) begin : g_queue
     class_out_queue u_class_out_queue (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (local_rst),
       .scan_en          (scan_en),
       .write            (queue_write[c]),
       .write_word       (queue_word[c]),
@@ -295,7 +302,7 @@ module rxdl_slice
 
   word_sender u_word_sender (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (local_rst),
     .scan_en          (scan_en),
     .queue_nonempty   (queue_nonempty),
     .queue_word       (head_word),
@@ -319,7 +326,7 @@ module rxdl_slice
 
   tx_return u_tx_return (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (local_rst),
     .scan_en         (scan_en),
     .ack_valid       (ack_valid),
     .ack_seq         (ack_seq),

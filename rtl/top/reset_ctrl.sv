@@ -28,7 +28,7 @@ module reset_ctrl (
   logic                    core_rst_sync;
   logic                    core_rst_root;
   logic [DESTINATIONS-1:0] core_rst_middle;
-  logic [DESTINATIONS-1:0] core_rst_leaf;
+  logic [DESTINATIONS-1:STATION0] core_rst_leaf;
 
   // Core reset synchronizer
   reset_sync_cell u_core_reset_sync (
@@ -39,17 +39,19 @@ module reset_ctrl (
   );
 
   // Three register stages to every destination, so that every level
-  // leaves reset on the same edge. The middle and leaf copies are kept
-  // per destination to keep each fanout local, and synthesis must not
-  // merge them.
+  // leaves reset on the same edge. The partitions take the middle copy
+  // and register it once more beside their own logic, because a leaf
+  // register here would leave a partition-wide wire after it. The middle
+  // and leaf copies are kept per destination to keep each fanout local,
+  // and synthesis must not merge them.
   always_ff @(posedge clk) begin
     core_rst_root   <= core_rst_sync;
     core_rst_middle <= {DESTINATIONS{core_rst_root}};
-    core_rst_leaf   <= core_rst_middle;
+    core_rst_leaf   <= core_rst_middle[DESTINATIONS-1:STATION0];
   end
 
-  assign slice_rst    = core_rst_leaf[SLICE0+3:SLICE0];
-  assign queue_rst    = core_rst_leaf[QUEUE];
+  assign slice_rst    = core_rst_middle[SLICE0+3:SLICE0];
+  assign queue_rst    = core_rst_middle[QUEUE];
   assign station_rst  = core_rst_leaf[STATION0+3:STATION0];
   assign transmit_rst = core_rst_leaf[TRANSMIT];
   assign node_rst     = core_rst_leaf[NODE];
