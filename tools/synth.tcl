@@ -40,8 +40,10 @@ foreach flavor {R L SL} {
 }
 
 # DFFHQx4 has no scan twin, and scan flops are swapped in after the
-# floorplan, so both stay out of the netlist
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+# floorplan, so both stay out of the netlist. FAx1 comes in one drive
+# only, which repair cannot size, and its sum output is slow, so adders
+# are built from simple gates.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* SDF* ICG*}
 
 # ======================================================================
 # Registers
