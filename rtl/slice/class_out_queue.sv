@@ -29,7 +29,6 @@ module class_out_queue
   logic [CLASS_ENTRIES-1:0][SLOTS-1:0]        entry_slot_valid;
   logic [CLASS_ENTRIES-1:0][SLOTS-1:0]        entry_sop;
   logic [CLASS_ENTRIES-1:0][SLOTS-1:0]        entry_eop;
-  logic [CLASS_ENTRIES-1:0]                   entry_clock;
 
   function automatic logic [1:0] next_index(input logic [1:0] index);
     return (index == 2'(CLASS_ENTRIES - 1)) ? 2'd0 : index + 2'd1;
@@ -54,15 +53,25 @@ module class_out_queue
 
   assign nonempty = count != '0;
 
-  // Entries
+  // Entries, with a gate for each 64-bit lane of a word and one for the
+  // marks, so that no gate drives more than one level of buffers
+  localparam int GATE_LANES = HOLD_MACROS;
+  localparam int GATE_BITS  = WORD_BITS / GATE_LANES;
+
   for (genvar e = 0; e < CLASS_ENTRIES; e++) begin : g_entry
+
+    logic                  entry_load;
+    logic                  mark_clock;
+    logic [GATE_LANES-1:0] lane_clock;
+
+    assign entry_load = write & (write_index == 2'(e));
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write & (write_index == 2'(e))),
+      .enable      (entry_load),
       .force_on    (rst),
       .test_enable (scan_en),
-      .gclk        (entry_clock[e])
+      .gclk        (mark_clock)
     );
 
     logic [WORD_BITS-1:0] word;
@@ -70,11 +79,26 @@ module class_out_queue
     logic [SLOTS-1:0]     sop;
     logic [SLOTS-1:0]     eop;
 
-    always_ff @(posedge entry_clock[e]) begin
-      word       <= write_word;
+    always_ff @(posedge mark_clock) begin
       slot_valid <= write_slot_valid;
       sop        <= write_sop;
       eop        <= write_eop;
+    end
+
+    for (genvar k = 0; k < GATE_LANES; k++) begin : g_lane
+
+      clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .force_on    (rst),
+        .test_enable (scan_en),
+        .gclk        (lane_clock[k])
+      );
+
+      always_ff @(posedge lane_clock[k]) begin
+        word[GATE_BITS*k +: GATE_BITS] <= write_word[GATE_BITS*k +: GATE_BITS];
+      end
+
     end
 
     assign entry_word[e]       = word;

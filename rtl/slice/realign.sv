@@ -88,7 +88,8 @@ module realign
         count = count + 3'(first_select[c][s]);
       end
       first_count[c] = count;
-      first_eops[c]  = 3'(first_new_eop[c][0]) + 3'(first_new_eop[c][1]) + 3'(first_new_eop[c][2]) + 3'(first_new_eop[c][3]);
+      first_eops[c]  = 3'(first_select[c][0] & first_eop[0]) + 3'(first_select[c][1] & first_eop[1])
+                     + 3'(first_select[c][2] & first_eop[2]) + 3'(first_select[c][3] & first_eop[3]);
     end
   end
 

@@ -123,20 +123,44 @@ module word_sender
   // Word register at the north pins
   // ------------------------------------------------------------------
 
-  clock_gate u_word_gate (
+  // One gate for each 64-bit lane and one for the marks, so that each
+  // gate drives a single level of buffers and the port registers are
+  // clocked close to the other registers
+  localparam int GATE_LANES = HOLD_MACROS;
+  localparam int GATE_BITS  = WORD_BITS / GATE_LANES;
+
+  logic                  mark_clock;
+  logic [GATE_LANES-1:0] lane_clock;
+
+  clock_gate u_mark_gate (
     .clk         (clk),
     .enable      (sending),
     .force_on    (rst),
     .test_enable (scan_en),
-    .gclk        (word_clock)
+    .gclk        (mark_clock)
   );
 
-  always_ff @(posedge word_clock) begin
+  always_ff @(posedge mark_clock) begin
     sq_class      <= chosen_class;
-    sq_data       <= queue_word[chosen_class];
     sq_slot_valid <= queue_slot_valid[chosen_class];
     sq_sop        <= queue_sop[chosen_class];
     sq_eop        <= queue_eop[chosen_class];
+  end
+
+  for (genvar k = 0; k < GATE_LANES; k++) begin : g_word_lane
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (sending),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gclk        (lane_clock[k])
+    );
+
+    always_ff @(posedge lane_clock[k]) begin
+      sq_data[GATE_BITS*k +: GATE_BITS] <= queue_word[chosen_class][GATE_BITS*k +: GATE_BITS];
+    end
+
   end
 
 endmodule
