@@ -90,10 +90,10 @@ $$($(1)_DIR)/model.sdc: constraints/$(1).func.sdc
 $$(eval $$(call layout_stage,$(1),floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl,$$($(1)_DIR)/synth/$(1).v,$$($(1)_DIR)/flow.sdc))
 $$(eval $$(call layout_stage,$(1),place,$(FLOW_DIR)/$(1)/place.tcl,$$($(1)_DIR)/floorplan/$(1).odb,$$($(1)_DIR)/flow.sdc))
 $$(eval $$(call layout_stage,$(1),clock,$(FLOW_DIR)/$(1)/clock.tcl,$$($(1)_DIR)/place/$(1).odb,$$($(1)_DIR)/flow.sdc))
-$$(eval $$(call layout_stage,$(1),eco,$(FLOW_DIR)/$(1)/eco.tcl,$$($(1)_DIR)/clock/$(1).odb,$$($(1)_DIR)/flow.sdc))
-$$(eval $$(call layout_stage,$(1),groute,$(FLOW_DIR)/common/groute.tcl,$$($(1)_DIR)/eco/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),groute,$(FLOW_DIR)/common/groute.tcl,$$($(1)_DIR)/clock/$(1).odb,$$($(1)_DIR)/flow.sdc))
 $$(eval $$(call layout_stage,$(1),route,$(FLOW_DIR)/common/route.tcl,$$($(1)_DIR)/groute/$(1).odb,$$($(1)_DIR)/flow.sdc))
-$$(eval $$(call layout_stage,$(1),final,$(FLOW_DIR)/common/final.tcl,$$($(1)_DIR)/route/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),eco,$(FLOW_DIR)/$(1)/eco.tcl,$$($(1)_DIR)/route/$(1).odb,$$($(1)_DIR)/flow.sdc,$(FLOW_DIR)/common/eco.tcl))
+$$(eval $$(call layout_stage,$(1),final,$(FLOW_DIR)/common/final.tcl,$$($(1)_DIR)/eco/$(1).odb,$$($(1)_DIR)/flow.sdc))
 
 # Layout stream of the final DEF with the cells' layouts. The register
 # files have no layout and stay empty cells. The technology file is a
@@ -149,8 +149,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_stages,$(level))))
 
 .PHONY: help synth place views ci ci-flow ci-early tool-versions FORCE
 help:
-	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL eco-LEVEL groute-LEVEL"
-	@echo "         route-LEVEL final-LEVEL gds-LEVEL views-LEVEL early-LEVEL signoff-timing-LEVEL"
+	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL groute-LEVEL route-LEVEL"
+	@echo "         eco-LEVEL final-LEVEL gds-LEVEL views-LEVEL early-LEVEL signoff-timing-LEVEL"
 	@echo "         lint-LEVEL clean-LEVEL"
 	@echo "         synth place views ci ci-flow ci-early tool-versions"
 	@echo "levels:  $(PARTITIONS)"

@@ -42,10 +42,17 @@ foreach timing_corner $timing_corners {
 # Cells kept out of repair
 # ======================================================================
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* SDF* ICG*}
 
 # The tree builder may size clock gates in the RVT and LVT flavors
-set clock_gate_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx*DC* ICG*_SL}
+set clock_gate_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* SDF* ICGx*DC* ICG*_SL}
+
+# ======================================================================
+# Register file grid
+# ======================================================================
+
+# Least common multiple of the row height and the M4 pitch
+set macro_y_grid 2.16
 
 # ======================================================================
 # Clock tree cells

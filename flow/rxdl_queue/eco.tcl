@@ -1,10 +1,35 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Queue partition change orders on the clock stage database
+# Queue partition repair round on the routed database
 # ----------------------------------------------------------------------
 
+set timing_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/rxdl_queue/setup.tcl
 
-# No change order is open, so the stage copies its input unchanged
 read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+apply_wire_rc
+apply_routing_layers
+set_dont_use $dont_use_cells
+
+# ======================================================================
+# Repair on extracted parasitics
+# ======================================================================
+
+eco_repair_round M5
+
+# ======================================================================
+# Results
+# ======================================================================
+
 write_stage
+apply_parasitics
+report_stage eco
+report_clock_figures $stage_dir/clock.rpt
+report_hold_share $stage_dir/hold.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/timing.rpt

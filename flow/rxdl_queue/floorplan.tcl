@@ -70,7 +70,11 @@ apply_routing_layers
 # from the west. Classes 0 and 1, and 2 and 3, are MY and R0 pairs whose
 # pin edges face the channel between them.
 set row_y [expr {$core_margin + $macro_row_share * $core_height - $macro_height / 2}]
-set row_y [expr {round($row_y / $row_height) * $row_height}]
+# The register files' pins lie every third M4 track from the macro's
+# origin, so the origin goes on the M4 track grid (0.048 um) and on a row
+# boundary, both of which 2.16 um is. Off the grid, every pin is reached
+# by a jog and the router leaves spacing faults at the pin edges.
+set row_y [expr {round($row_y / $macro_y_grid) * $macro_y_grid}]
 set offsets [list 0.0 \
   [expr {$macro_width + $pin_channel}] \
   [expr {2 * $macro_width + $pin_channel + $back_gap}] \
@@ -99,6 +103,20 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   odb::dbBlockage_create $block \
     [expr {round($gap_left * $dbu)}] [expr {round(($row_y - $macro_halo) * $dbu)}] \
     [expr {round(($gap_left + $back_gap) * $dbu)}] [expr {round(($row_y + $macro_height + $macro_halo) * $dbu)}]
+}
+
+# Keep-outs over the middle of each pin channel. Logic placed there
+# takes the vertical tracks that the pins need to leave the row, so only
+# a strip beside each pin edge keeps cells (tie cells and hold buffers).
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set lane_left [expr {$core_margin + $lane * $lane_width + ($lane_width - $group_width) / 2}]
+  foreach class {0 2} {
+    set channel_left [expr {$lane_left + [lindex $offsets $class] + $macro_width}]
+    odb::dbBlockage_create $block \
+      [expr {round(($channel_left + $pin_strip) * $dbu)}] [expr {round(($row_y - $macro_halo) * $dbu)}] \
+      [expr {round(($channel_left + $pin_channel - $pin_strip) * $dbu)}] \
+      [expr {round(($row_y + $macro_height + $macro_halo) * $dbu)}]
+  }
 }
 
 # ======================================================================

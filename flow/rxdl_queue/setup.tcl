@@ -24,6 +24,9 @@ set macro_row_share 0.5
 set pin_channel     6.48
 set back_gap        0.54
 set macro_halo      0.54
+# Cells stay in a strip this wide beside each pin edge, and the rest of
+# the pin channel is kept for routing
+set pin_strip       1.08
 
 # ======================================================================
 # Routing layers

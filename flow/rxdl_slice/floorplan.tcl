@@ -68,7 +68,11 @@ apply_routing_layers
 # both pin edges face the channel between them. The last macro is MY,
 # facing the logic east of the row.
 set row_y [expr {$core_margin + $macro_row_share * $core_height - $macro_height / 2}]
-set row_y [expr {round($row_y / $row_height) * $row_height}]
+# The register files' pins lie every third M4 track from the macro's
+# origin, so the origin goes on the M4 track grid (0.048 um) and on a row
+# boundary, both of which 2.16 um is. Off the grid, every pin is reached
+# by a jog and the router leaves spacing faults at the pin edges.
+set row_y [expr {round($row_y / $macro_y_grid) * $macro_y_grid}]
 set spare [expr {$core_width - $row_width}]
 set x [expr {$core_margin + $spare / 2}]
 set index 0
@@ -90,6 +94,23 @@ foreach name $macros {
   if {$index % 2 == 1 && $index + 1 < [llength $macros]} {
     odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - round($macro_halo * $dbu)}] \
       [expr {[$box xMax] + round(($back_gap) * $dbu)}] [expr {[$box yMax] + round($macro_halo * $dbu)}]
+  }
+  incr index
+}
+
+# Keep-outs over the middle of each pin channel. Logic placed there
+# takes the vertical tracks that the pins need to leave the row, so only
+# a strip beside each pin edge keeps cells (tie cells and hold buffers).
+set keepout_bottom [expr {round($row_y * $dbu) - round($macro_halo * $dbu)}]
+set keepout_top    [expr {round(($row_y + $macro_height) * $dbu) + round($macro_halo * $dbu)}]
+set index 0
+foreach name $macros {
+  set box [[$block findInst $name] getBBox]
+  if {$index % 2 == 0} {
+    set left  [expr {[$box xMax] + round($pin_strip * $dbu)}]
+    set right [expr {[$box xMax] + round(($pin_channel - $pin_strip) * $dbu)}]
+    odb::dbBlockage_create $block $left $keepout_bottom $right $keepout_top
+    puts [format "floorplan: channel keep-out %.2f to %.2f um" [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
   }
   incr index
 }

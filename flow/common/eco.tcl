@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Repair round on a routed partition database
+# ----------------------------------------------------------------------
+
+# Cells and their places, to find what a repair touched
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
+}
+
+# Nets of every cell that is new, resized or moved since the snapshot
+proc touched_nets {snapshot} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Timing repair on extracted parasitics, then the touched nets are
+# routed again. Wires of untouched nets stay as they are.
+proc eco_repair_round {top_layer} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  report_stage eco_before
+
+  set snapshot [placement_snapshot]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  check_placement -verbose
+
+  set nets [touched_nets $snapshot]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [llength $nets] nets of new, resized or moved cells routed again"
+  global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
+
+  detailed_route \
+    -bottom_routing_layer M1 \
+    -top_routing_layer $top_layer \
+    -output_drc $::stage_dir/drc.rpt
+}
