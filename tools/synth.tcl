@@ -68,7 +68,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # Build
 # ======================================================================
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort high -stages $report_dir/stages
 write_netlist $netlist
 
 report_results               > $report_dir/synth.results.rpt
