@@ -25,6 +25,20 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
+# True where a clock net is reached from the clock port through buffers
+# alone. A leaf in a gated branch has a clkbuf driver too, so its whole
+# way up is walked.
+proc ungated_clock_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]] && ![string match clock_pad* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+}
+
 # Leaf buffers of the free tree that drive register clock pins, with
 # their input nets and the place of their output pins. Leaves behind a
 # clock gate are left out, since their input is a gated clock.
@@ -32,77 +46,94 @@ proc clock_leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_leaf* [$inst getName]]} continue
-    set input  [[$inst findITerm A] getNet]
-    set driver [$input getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {![ungated_clock_net $input]} continue
     lassign [[$inst findITerm Y] getAvgXY] found x y
-    lappend leaves [list $inst $input $output $x $y]
+    lappend leaves [list $inst $input $x $y]
   }
   return $leaves
 }
 
+# Sources that a register file's clock buffer may take: the input nets of
+# the nearest free leaf buffers and the nets one level above them, each
+# with the slow arrival at the buffer that it feeds
+proc macro_clock_sources {leaves x y count} {
+  set ranked [lsort -real -index 0 [lmap leaf $leaves {
+    list [expr {abs([lindex $leaf 2] - $x) + abs([lindex $leaf 3] - $y)}] $leaf
+  }]]
+  set sources {}
+  foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
+    set leaf [lindex $entry 1]
+    set inst [lindex $leaf 0]
+    set net  [lindex $leaf 1]
+    lappend sources [list $net [slow_arrival [get_pins [$inst getName]/A]]]
+    set upper [[$net getFirstOutput] getInst]
+    if {[string match clkbuf* [$upper getName]]} {
+      lappend sources [list [[$upper findITerm A] getNet] [slow_arrival [get_pins [$upper getName]/A]]]
+    }
+  }
+  return $sources
+}
+
 # Each register file gets a buffer of its own for its clock pins, since
-# a pin loads as much as 40 registers. The buffer is fed from the input
-# net of the nearest leaf buffer, or one level higher where that leaves
-# the register file less than min_lead ahead of the register mean.
+# a pin loads as much as 40 registers. The buffer is fed from the nearest
+# free-tree net that leaves the register file between min_lead and
+# max_lead ahead of the register mean, or else from the one that comes
+# closest to that window.
 proc attach_macro_clocks {pins min_lead max_lead} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
   set leaves [clock_leaf_buffers]
   set macros {}
   foreach iterm $pins { dict lappend macros [$iterm getInst] $iterm }
 
+  # First hang every register file on its nearest leaf input
   set buffers {}
   dict for {inst iterms} $macros {
     lassign [[lindex $iterms 0] getAvgXY] found x y
-    set best {}
-    set best_distance 1e18
-    foreach leaf $leaves {
-      set distance [expr {abs([lindex $leaf 3] - $x) + abs([lindex $leaf 4] - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    set source [lindex $best 1]
+    set source [lindex [lindex [macro_clock_sources $leaves $x $y 1] 0] 0]
     foreach iterm $iterms { $iterm connect $source }
     set loads [lmap iterm $iterms { get_pins [$inst getName]/[[$iterm getMTerm] getName] }]
     set buffer [insert_buffer -load_pins $loads -buffer_cell $::clock_macro_buffer \
       -buffer_name clock_macro -net_name clock_macro_net \
       -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]]
-    dict set buffers $inst [list [[$block findInst [get_full_name $buffer]] findITerm A] [lindex $iterms 0]]
+    dict set buffers $inst [list [[$block findInst [get_full_name $buffer]] findITerm A] [lindex $iterms 0] $x $y]
   }
 
+  # Then move each to the source whose arrival puts it in the window,
+  # with the buffer's own delay as measured on the first source
   estimate_parasitics -placement
   set mean [dict get [clock_sink_arrivals] registers mean]
-  set raised {}
+  set moved 0
+  set outside 0
   dict for {inst entry} $buffers {
-    lassign $entry input iterm
+    lassign $entry input iterm x y
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$mean - [slow_arrival $pin] >= $min_lead} continue
-    set upper [[$input getNet] getFirstOutput]
-    if {$upper eq "NULL" || ![string match clkbuf* [[$upper getInst] getName]]} continue
-    set below [$input getNet]
-    $input disconnect
-    $input connect [[[$upper getInst] findITerm A] getNet]
-    dict set raised $inst $below
+    set buffer_pin [get_pins [[$input getInst] getName]/A]
+    set buffer_delay [expr {[slow_arrival $pin] - [slow_arrival $buffer_pin]}]
+    set best {}
+    set best_miss 1e9
+    foreach source [macro_clock_sources $leaves $x $y 6] {
+      lassign $source net arrival
+      set lead [expr {$mean - $arrival - $buffer_delay}]
+      set miss [expr {$lead < $min_lead ? $min_lead - $lead : ($lead > $max_lead ? $lead - $max_lead : 0.0)}]
+      if {$miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+      }
+      if {$miss == 0.0} break
+    }
+    if {$best ne [$input getNet]} {
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+    if {$best_miss > 0.0} { incr outside }
   }
-
-  # A register file raised beyond max_lead goes back to its leaf level
   estimate_parasitics -placement
-  set lowered 0
-  dict for {inst below} $raised {
-    lassign [dict get $buffers $inst] input iterm
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$mean - [slow_arrival $pin] <= $max_lead} continue
-    $input disconnect
-    $input connect $below
-    incr lowered
-  }
-  estimate_parasitics -placement
-  puts "clock: [dict size $buffers] register files on buffers of their own,\
-    [expr {[dict size $raised] - $lowered}] of them one level higher"
+  puts "clock: [dict size $buffers] register files on buffers of their own, $moved moved to another\
+    source, $outside of them outside the lead window"
 }
 
 # ======================================================================
