@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include model/model.mk
 -include flow/rxdl/rxdl.mk
+include flow/checks.mk
 
 PARTITIONS  := rxdl_slice rxdl_queue
 
@@ -108,7 +109,7 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb
 
 # Abstract and timing views for the top, from the latest stage that
 # VIEW_STAGE names, one corner a session
-VIEW_STAGE ?= clock
+VIEW_STAGE ?= final
 $$($(1)_DIR)/views/stamp: FORCE $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc $(COMMON_FLOW) $(FLOW_DIR)/common/views.tcl
@@ -143,6 +144,9 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_stages,$(level))))
 
+# Equivalence of each level's layout netlist with its RTL
+include tools/equivalence.mk
+
 # ======================================================================
 # Groups
 # ======================================================================
@@ -152,6 +156,7 @@ help:
 	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL groute-LEVEL route-LEVEL"
 	@echo "         eco-LEVEL final-LEVEL gds-LEVEL views-LEVEL early-LEVEL signoff-timing-LEVEL"
 	@echo "         lint-LEVEL clean-LEVEL"
+	@echo "         equiv-LEVEL equiv-bad-rxdl_queue equiv"
 	@echo "         synth place views ci ci-flow ci-early tool-versions"
 	@echo "levels:  $(PARTITIONS)"
 

@@ -16,3 +16,11 @@ global_connect
 check_placement -verbose
 
 write_stage
+
+# ======================================================================
+# Hand-off files
+# ======================================================================
+
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stage_dir/$level.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$level.spef

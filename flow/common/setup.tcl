@@ -54,6 +54,27 @@ set clock_gate_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* SDF* I
 # Least common multiple of the row height and the M4 pitch
 set macro_y_grid 2.16
 
+# A register file's M4 pins are 24 nm wide at its pin edge, and the
+# file's own wide M4 supply rails begin 24 nm inside. An M5 track over a
+# pin invites a via there, whose pad the router stretches into the rails.
+# The pin edge is therefore moved, by at most 24 nm, to the point midway
+# between two M5 tracks (offset 12 nm, pitch 48 nm), so that every pin is
+# reached by M4 from the channel.
+proc macro_track_x {x width orientation} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {round(0.048 * $dbu)}]
+  set x_dbu [expr {round($x * $dbu)}]
+  set w_dbu [expr {round($width * $dbu)}]
+  if {$orientation eq "MY"} {
+    set phase [expr {($x_dbu + $w_dbu) % $pitch}]
+  } else {
+    set phase [expr {($x_dbu - $pitch / 2) % $pitch}]
+  }
+  set shift [expr {-$phase}]
+  if {$phase > $pitch / 2} { set shift [expr {$pitch - $phase}] }
+  return [expr {double($x_dbu + $shift) / $dbu}]
+}
+
 # ======================================================================
 # Clock tree cells
 # ======================================================================

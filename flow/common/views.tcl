@@ -6,9 +6,11 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 
 read_db $::env(INPUT)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 apply_wire_rc
-estimate_parasitics -placement
+apply_parasitics
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef

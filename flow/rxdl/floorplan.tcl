@@ -68,22 +68,28 @@ set site $plan(site_width)
 set row  $plan(row_height)
 set channel [expr {max($plan(channel), ($queue_width - 4 * $slice_width) / 3.0)}]
 
-# The limit is rounded down to whole sites, so that the slice origins,
+# Partition origins lie on the M4 and M5 track grids of the top (48 nm)
+# as well as on sites and rows, so that the partitions' pins, which sit
+# on their own tracks, are on the top's tracks too
+set origin_x_grid 0.432
+set origin_y_grid 2.16
+
+# The limit is lowered by one origin step, so that the slice origins,
 # which are rounded up, never open a channel past it
-set channel_max [expr {floor($plan(channel_max) / $site + 1e-9) * $site}]
+set channel_max [expr {floor(($plan(channel_max) - $origin_x_grid) / $site + 1e-9) * $site}]
 set channel [expr {min([snap_up $channel $site], $channel_max)}]
 set slice_tier [expr {4 * $slice_width + 3 * $channel}]
 set tier_width [expr {max($slice_tier, $queue_width)}]
 
 set tier_x       [snap_up $plan(west_column) $site]
-set slice_x0     [snap_up [expr {$tier_x + ($tier_width - $slice_tier) / 2.0}] $site]
-set queue_x      [snap_up [expr {$tier_x + ($tier_width - $queue_width) / 2.0}] $site]
+set slice_x0     [snap_up [expr {$tier_x + ($tier_width - $slice_tier) / 2.0}] $origin_x_grid]
+set queue_x      [snap_up [expr {$tier_x + ($tier_width - $queue_width) / 2.0}] $origin_x_grid]
 set east_x       [snap_up [expr {$tier_x + $tier_width}] $site]
 set die_width    [snap_up [expr {$east_x + $plan(east_column)}] $site]
 
-set slice_y      [snap_up $plan(margin) $row]
+set slice_y      [snap_up $plan(margin) $origin_y_grid]
 set row_y        [snap_up [expr {$slice_y + $slice_height}] $row]
-set queue_y      [snap_up [expr {$row_y + $plan(station_row)}] $row]
+set queue_y      [snap_up [expr {$row_y + $plan(station_row)}] $origin_y_grid]
 set north_y      [snap_up [expr {$queue_y + $queue_height}] $row]
 set die_height   [snap_up [expr {$north_y + $plan(margin)}] $row]
 
@@ -104,7 +110,7 @@ puts [format "floorplan: slice %.3f x %.3f, queue %.3f x %.3f, channel %.3f" \
 # station row and its test pins face east.
 set index 0
 foreach inst $slices {
-  set x [snap_up [expr {$slice_x0 + $index * ($slice_width + $channel)}] $site]
+  set x [snap_up [expr {$slice_x0 + $index * ($slice_width + $channel)}] $origin_x_grid]
   place_macro -macro_name [$inst getName] -location "$x $slice_y" -orientation R0 -exact
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at %.3f %.3f" [$inst getName] $x $slice_y]

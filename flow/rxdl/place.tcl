@@ -121,28 +121,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
-# Cells of no region that lie in a fence, repair buffers and the gates
-# between the stations and the partition pins, join that fence. The
-# legalizer would otherwise push them out of the station row into the
-# channels and margins, far from their drivers.
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach region [$block getRegions] {
-    foreach fence [$region getBoundaries] {
-      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr joined
-        break
-      }
-    }
-    if {[$inst getGroup] ne "NULL"} { break }
-  }
-}
-puts "place: $joined cells joined the fence they lie in"
+join_fences
 
 detailed_placement
 optimize_mirroring

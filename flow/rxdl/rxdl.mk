@@ -22,7 +22,8 @@ RXDL_SLICE_LIB := build/rxdl_slice/views/rxdl_slice_slow.lib
 RXDL_QUEUE_LIB := build/rxdl_queue/views/rxdl_queue_slow.lib
 RXDL_SLICE_DEF := build/rxdl_slice/place/rxdl_slice.def
 RXDL_QUEUE_DEF := build/rxdl_queue/place/rxdl_queue.def
-RXDL_VIEWS     := $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF) $(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB)
+RXDL_VIEWS     := $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF) $(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB) \
+                  $(subst _slow.lib,_fast.lib,$(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB))
 
 RXDL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RXDL_SDC=$(RXDL_SDC) \
   RXDL_SLICE_LEF=$(RXDL_SLICE_LEF) RXDL_QUEUE_LEF=$(RXDL_QUEUE_LEF) \
@@ -71,6 +72,22 @@ $(eval $(call rxdl_stage,floorplan,$(RXDL_NETLIST)))
 $(eval $(call rxdl_stage,pdn,$(RXDL_DIR)/floorplan/rxdl.odb))
 $(eval $(call rxdl_stage,place,$(RXDL_DIR)/pdn/rxdl.odb))
 $(eval $(call rxdl_stage,clock,$(RXDL_DIR)/place/rxdl.odb))
+$(eval $(call rxdl_stage,groute,$(RXDL_DIR)/clock/rxdl.odb))
+$(eval $(call rxdl_stage,route,$(RXDL_DIR)/groute/rxdl.odb))
+$(eval $(call rxdl_stage,final,$(RXDL_DIR)/route/rxdl.odb))
+
+# Layout stream of the top with the cells' and the partitions' layouts
+RXDL_PARTITION_GDS := build/rxdl_slice/final/rxdl_slice.gds build/rxdl_queue/final/rxdl_queue.gds
+
+$(RXDL_DIR)/final/rxdl.gds: $(RXDL_DIR)/final/rxdl.odb $(RXDL_PARTITION_GDS)
+	sed 's|<lef-files>.*</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files>|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rxdl -rd in_def=$(@D)/rxdl.def \
+	  -rd in_files="$(CELL_LAYOUTS) $(RXDL_PARTITION_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(@D)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
+
+.PHONY: gds-rxdl
+gds-rxdl: $(RXDL_DIR)/final/rxdl.gds
 
 .PHONY: synth-rxdl early-rxdl clean-rxdl
 synth-rxdl: $(RXDL_NETLIST)

@@ -13,19 +13,28 @@ set_thread_count 4
 # Timing libraries
 # ======================================================================
 
-# Slow corner only: placement and the tree are judged at SS, hold comes later
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] {
-      read_liberty $lib
+# The slow corner alone, unless a stage that repairs hold sets
+# timing_corners to {slow fast} before it sources this file
+if {![info exists timing_corners]} { set timing_corners {slow} }
+set multi_corner [expr {[llength $timing_corners] > 1}]
+if {$multi_corner} { define_corners {*}$timing_corners }
+foreach timing_corner $timing_corners {
+  set corner_code   [dict get {slow SS typical TT fast FF} $timing_corner]
+  set corner_option [expr {$multi_corner ? [list -corner $timing_corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib.gz] {
+        read_liberty {*}$corner_option $lib
+      }
     }
+    read_liberty {*}$corner_option [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_*.lib]
   }
-  read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
 
-# Partition timing views, slow corner
-read_liberty $::env(RXDL_SLICE_LIB)
-read_liberty $::env(RXDL_QUEUE_LIB)
+  # Partition timing views of the same corner
+  foreach view [list $::env(RXDL_SLICE_LIB) $::env(RXDL_QUEUE_LIB)] {
+    read_liberty {*}$corner_option [string map [list _slow.lib _$timing_corner.lib] $view]
+  }
+}
 
 # ======================================================================
 # Constraints and parasitics
@@ -57,6 +66,43 @@ proc read_constraints {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Cells of no region that lie in a fence, repair buffers and the gates
+# between the stations and the partition pins, join that fence. The
+# legalizer would otherwise push them out of the station row into the
+# channels and margins, far from their drivers.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach fence [$region getBoundaries] {
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} { break }
+    }
+  }
+  puts "fences: $joined cells joined the fence they lie in"
+}
+
+proc report_stage {name} {
+  set report $::stage_dir/timing.rpt
+  report_worst_slack -max                                         > $report
+  report_tns                                                     >> $report
+  report_checks -path_delay max -group_path_count 10 -format end >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+  report_design_area                                             >> $report
+  puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+    $name [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
 # Every stage ends with its database and a DEF for sign-off and pictures
 proc write_stage {} {
   write_db  $::stage_dir/rxdl.odb
@@ -78,3 +124,12 @@ set plan(margin)        6.0
 set plan(halo)          1.08
 set plan(site_width)    0.054
 set plan(row_height)    0.270
+
+# ======================================================================
+# Repair and routing
+# ======================================================================
+
+# Hold margin of repair, for the 4 to 6 ps that flat timing reads worse
+# than the views, and the worst slack that detailed routing may start from
+set plan(hold_margin)       10
+set plan(route_slack_floor) 35

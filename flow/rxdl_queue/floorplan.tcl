@@ -90,7 +90,8 @@ foreach inst [$block getInsts] {
   set lane_left [expr {$core_margin + $lane * $lane_width + ($lane_width - $group_width) / 2}]
   set x [expr {$lane_left + [lindex $offsets $class]}]
   set orientation [expr {$class % 2 == 0 ? "MY" : "R0"}]
-  place_macro -macro_name $name -location [list $x $row_y] -orientation $orientation
+  place_macro -macro_name $name -location [list [macro_track_x $x $macro_width $orientation] $row_y] \
+    -orientation $orientation
   $inst setPlacementStatus FIRM
   incr placed
 }

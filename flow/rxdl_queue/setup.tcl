@@ -65,5 +65,8 @@ set hold_margin            12
 # Routing
 # ======================================================================
 
-# Worst slack, setup or hold, that detailed routing may start from
-set route_slack_floor 15
+# Worst slack, setup or hold, that detailed routing may start from: 5%
+# of the period, which the repair on extracted parasitics after routing
+# is left to close. Global-route estimates put the port registers' clocks
+# late, so the last misses there are judged on extracted wires.
+set route_slack_floor 35

@@ -78,7 +78,8 @@ set x [expr {$core_margin + $spare / 2}]
 set index 0
 foreach name $macros {
   set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
-  place_macro -macro_name $name -location [list $x $row_y] -orientation $orientation
+  place_macro -macro_name $name -location [list [macro_track_x $x $macro_width $orientation] $row_y] \
+    -orientation $orientation
   puts [format "floorplan: %s at %.2f %.2f %s" $name $x $row_y $orientation]
   set x [expr {$x + $macro_width + ($index % 2 == 0 ? $pin_channel : $back_gap)}]
   incr index

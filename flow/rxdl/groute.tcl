@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------
+# groute.tcl
+# Top repair on the built tree and global route
+# ----------------------------------------------------------------------
+
+set timing_corners {slow fast}
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ======================================================================
+# Repair on the tree
+# ======================================================================
+
+set_opt_config -area_per_period 10
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $plan(hold_margin)
+join_fences
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute_before
+
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $plan(hold_margin)
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_stage
+report_stage groute
+if {[worst_slack -max] < -$plan(route_slack_floor) || [worst_slack -min] < -$plan(route_slack_floor)} {
+  error "groute: slack [worst_slack -max] ps setup, [worst_slack -min] ps hold, beyond the floor of $plan(route_slack_floor) ps"
+}

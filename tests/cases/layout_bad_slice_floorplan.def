@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------
+# layout_bad_slice_floorplan.def
+# Link slice at the floorplan, sized above the target
+# ----------------------------------------------------------------------
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rxdl_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2160 540 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 40 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 270 FS DO 40 BY 1 STEP 54 0 ;
+
+COMPONENTS 9 ;
+    - data_reg_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - data_reg_1 DFFHQNx1_ASAP7_75t_R + PLACED ( 1080 0 ) N ;
+    - data_buf_0 BUFx2_ASAP7_75t_R + PLACED ( 0 270 ) FS ;
+    - data_buf_1 BUFx2_ASAP7_75t_R + PLACED ( 270 270 ) FS ;
+    - data_inv_0 INVx1_ASAP7_75t_R + PLACED ( 540 270 ) FS ;
+    - data_inv_1 INVx1_ASAP7_75t_R + PLACED ( 702 270 ) FS ;
+    - data_inv_2 INVx1_ASAP7_75t_R + PLACED ( 864 270 ) FS ;
+    - data_inv_3 INVx1_ASAP7_75t_R + PLACED ( 1026 270 ) FS ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1890 0 ) N ;
+END COMPONENTS
+
+END DESIGN
