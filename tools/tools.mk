@@ -27,8 +27,11 @@ synthesis_summary = grep -h "FLOW-040" $(1) || true
 # $(call lint,TOP,SOURCES,MODELS)
 lint = $(SYNTHESIS_TOOL) lint --top $(1) $(foreach model,$(3),-v $(model)) $(2)
 
+# Hooks that replace plain steps of the flow with the layout tool's own
+LAYOUT_HOOKS     := tools/hooks/routed.tcl
+
 # $(call layout,SCRIPT,LOG)
-layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit -log $(2) $(1) > /dev/null
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit -log $(2) $(1) > /dev/null
 
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3)

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# routed.tcl
+# Layout tool options for extraction and repair after routing
+# ----------------------------------------------------------------------
+
+# A short left by the router stops the tool's extraction of the whole
+# block. Router violations are counted and listed on their own, so the
+# extraction goes on past them.
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+}
+
+# Without -few_cells, setup repair before routing sizes every cell of the
+# block together, and a miss of a picosecond sent 26,017 nets of the
+# slice back to the router
+proc repair_routed {} {
+  repair_timing -setup -few_cells -skip_last_gasp
+  repair_timing -hold -hold_margin $::hold_margin
+}
