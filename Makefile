@@ -92,9 +92,9 @@ $$(eval $$(call layout_stage,$(1),floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl,$$($(
 $$(eval $$(call layout_stage,$(1),place,$(FLOW_DIR)/$(1)/place.tcl,$$($(1)_DIR)/floorplan/$(1).odb,$$($(1)_DIR)/flow.sdc))
 $$(eval $$(call layout_stage,$(1),clock,$(FLOW_DIR)/$(1)/clock.tcl,$$($(1)_DIR)/place/$(1).odb,$$($(1)_DIR)/flow.sdc))
 $$(eval $$(call layout_stage,$(1),groute,$(FLOW_DIR)/common/groute.tcl,$$($(1)_DIR)/clock/$(1).odb,$$($(1)_DIR)/flow.sdc))
-$$(eval $$(call layout_stage,$(1),route,$(FLOW_DIR)/common/route.tcl,$$($(1)_DIR)/groute/$(1).odb,$$($(1)_DIR)/flow.sdc))
-$$(eval $$(call layout_stage,$(1),eco,$(FLOW_DIR)/$(1)/eco.tcl,$$($(1)_DIR)/route/$(1).odb,$$($(1)_DIR)/flow.sdc,$(FLOW_DIR)/common/eco.tcl))
-$$(eval $$(call layout_stage,$(1),final,$(FLOW_DIR)/common/final.tcl,$$($(1)_DIR)/eco/$(1).odb,$$($(1)_DIR)/flow.sdc))
+$$(eval $$(call layout_stage,$(1),route,$(FLOW_DIR)/common/route.tcl,$$($(1)_DIR)/groute/$(1).odb,$$($(1)_DIR)/flow.sdc,$(FLOW_DIR)/common/router.tcl $$(LAYOUT_HOOKS)))
+$$(eval $$(call layout_stage,$(1),eco,$(FLOW_DIR)/$(1)/eco.tcl,$$($(1)_DIR)/route/$(1).odb,$$($(1)_DIR)/flow.sdc,$(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/router.tcl $$(LAYOUT_HOOKS)))
+$$(eval $$(call layout_stage,$(1),final,$(FLOW_DIR)/common/final.tcl,$$($(1)_DIR)/eco/$(1).odb,$$($(1)_DIR)/flow.sdc,$(FLOW_DIR)/common/router.tcl $$(LAYOUT_HOOKS)))
 
 # Layout stream of the final DEF with the cells' layouts. The register
 # files have no layout and stay empty cells. The technology file is a
@@ -112,7 +112,7 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb
 VIEW_STAGE ?= final
 $$($(1)_DIR)/views/stamp: FORCE $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc $(COMMON_FLOW) $(FLOW_DIR)/common/views.tcl
+	@$(STAMP) $$@ $$($(1)_DIR)/$$(VIEW_STAGE)/$(1).odb $$($(1)_DIR)/model.sdc $(COMMON_FLOW) $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/router.tcl $(LAYOUT_HOOKS)
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/stamp
 	@echo "views: $(1)"

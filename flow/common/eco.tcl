@@ -3,6 +3,8 @@
 # Repair round on a routed partition database
 # ----------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/common/router.tcl
+
 # Cells and their places, to find what a repair touched
 proc placement_snapshot {} {
   set snapshot [dict create]
@@ -29,28 +31,28 @@ proc touched_nets {snapshot} {
 }
 
 # Timing repair on extracted parasitics, then the touched nets are
-# routed again. Wires of untouched nets stay as they are.
+# routed again. Wires of untouched nets stay as they are, and nothing is
+# routed when the repair changed nothing.
 proc eco_repair_round {top_layer} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  extract_routed
   report_stage eco_before
 
   set snapshot [placement_snapshot]
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_routed
   detailed_placement
   check_placement -verbose
 
   set nets [touched_nets $snapshot]
+  puts "eco: [llength $nets] nets of new, resized or moved cells"
+  if {![llength $nets]} {
+    global_route -end_incremental
+    return
+  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: [llength $nets] nets of new, resized or moved cells routed again"
   global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
-
-  detailed_route \
-    -bottom_routing_layer M1 \
-    -top_routing_layer $top_layer \
-    -output_drc $::stage_dir/drc.rpt
+  route_until_clean M1 $top_layer $::stage_dir/drc.rpt 16
 }

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/router.tcl
 
 read_db $::env(INPUT)
 
@@ -22,5 +23,5 @@ write_stage
 # ======================================================================
 
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stage_dir/$level.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_spef $stage_dir/$level.spef

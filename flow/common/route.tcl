@@ -6,6 +6,7 @@
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/router.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 
 read_db $::env(INPUT)
@@ -19,10 +20,7 @@ apply_routing_layers
 # Detailed route
 # ======================================================================
 
-detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M5 \
-  -output_drc $stage_dir/drc.rpt
+route_until_clean M1 M5 $stage_dir/drc.rpt 16
 
 # ======================================================================
 # Antennas
@@ -36,7 +34,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # ======================================================================
 
 write_stage
-apply_parasitics
+extract_routed
 report_stage route
 report_clock_figures $stage_dir/clock.rpt
 report_hold_share $stage_dir/hold.rpt

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common router.tcl]
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -23,5 +24,5 @@ check_placement -verbose
 
 write_stage
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stage_dir/rxdl.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_spef $stage_dir/rxdl.spef

@@ -5,6 +5,7 @@
 
 set timing_corners {slow fast}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common router.tcl]
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -15,10 +16,7 @@ set_propagated_clock [all_clocks]
 # Detailed route
 # ======================================================================
 
-detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
-  -output_drc $stage_dir/drc.rpt
+route_until_clean M1 M7 $stage_dir/drc.rpt 16
 
 check_antennas -report_file $stage_dir/antenna.rpt
 
@@ -27,6 +25,6 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # ======================================================================
 
 write_stage
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 report_stage route
 report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/timing.rpt

@@ -55,7 +55,7 @@ $(RXDL_NETLIST): $(RXDL_DIR)/synth/stamp
 define rxdl_stage
 $(RXDL_DIR)/$(1)/stamp: FORCE $(2) $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ $(2) $(RXDL_VIEWS) $(RXDL_SDC) flow/common/scan.tcl flow/rxdl/setup.tcl flow/rxdl/$(1).tcl
+	@$(STAMP) $$@ $(2) $(RXDL_VIEWS) $(RXDL_SDC) flow/common/scan.tcl flow/common/router.tcl $(LAYOUT_HOOKS) flow/rxdl/setup.tcl flow/rxdl/$(1).tcl
 
 $(RXDL_DIR)/$(1)/rxdl.odb: $(RXDL_DIR)/$(1)/stamp
 	@echo "$(1): rxdl"

@@ -28,7 +28,7 @@ eco_repair_round M5
 # ======================================================================
 
 write_stage
-apply_parasitics
+extract_routed
 report_stage eco
 report_clock_figures $stage_dir/clock.rpt
 report_hold_share $stage_dir/hold.rpt

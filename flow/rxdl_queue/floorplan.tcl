@@ -181,8 +181,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set_io_pin_constraint -group -order -pin_names $scan_pins
 
+# Pins keep three tracks apart, so that the 256 bus pins of a lane
+# spread over its width. Packed at one track, they gathered in front of
+# the channel mouths and the router left its last violations there.
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 3 -min_distance_in_tracks
 
 write_stage
 report_stage floorplan

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# router.tcl
+# Repeated detailed route calls while they gain
+# ----------------------------------------------------------------------
+
+# Violations in a router report
+proc drc_count {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The router ends a call after a few rounds once it judges that the call
+# will not close, while a further call on its wires goes on from there.
+# Calls are repeated up to max_calls, until two in a row gain nothing.
+proc route_until_clean {bottom top report max_calls} {
+  set best -1
+  set idle 0
+  for {set call 1} {$call <= $max_calls} {incr call} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report
+    set count [drc_count $report]
+    puts "route: call $call leaves $count violations"
+    if {$count == 0} break
+    if {$best < 0 || $count < $best} {
+      set best $count
+      set idle 0
+    } elseif {[incr idle] >= 2} {
+      break
+    }
+  }
+  return $count
+}
+
+# ======================================================================
+# Extraction and repair of a routed database
+# ======================================================================
+
+# Plain defaults, which the tools folder may replace with the layout
+# tool's own options (LAYOUT_HOOKS)
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
+proc repair_routed {} {
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
