@@ -168,7 +168,9 @@ credits (section 5.1).
 
 Every output is a registered, one-cycle pulse unless stated otherwise.
 ``txN_ack_seq``, ``txN_replay_seq`` and ``txN_remote`` hold their last
-value between the pulses that load them.
+value between the pulses that load them. A core reset does not clear
+them, so after power-up and after a core reset their value is undefined
+until the first pulse that loads each of them.
 
 ===================  =====  ====  =========================================
 Port                 Width  Dir   Function

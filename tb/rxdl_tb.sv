@@ -233,6 +233,8 @@ module rxdl_tb;
   bit     class_sent          [LINKS][CLASSES];
   int     first_word_at       [CLASSES];
   int     first_word_latency  [CLASSES];
+  int     narrow_words        [CLASSES];
+  bit     port_used           [CLASSES];
 
   // Status history for ring reads
   logic [7:0] status_history [1024];
@@ -246,6 +248,8 @@ module rxdl_tb;
   int     ring_reset_pending = 0;
   int     ring_reset_left    = 6;
   bit     restart_on_release = 0;
+  bit     core_noise         = 0;
+  bit     ring_noise         = 0;
   bit     ring_frame_on_release = 0;
 
   // Watchdog
@@ -312,6 +316,7 @@ module rxdl_tb;
         class_sent[l][c] = 0;
     end
     for (int c = 0; c < CLASSES; c++) begin
+      port_used[c] = 0;
       fabric[c].reset();
       class_words[c].reset(at - 12, at + 40);
       open_link[c] = -1;
@@ -496,6 +501,8 @@ module rxdl_tb;
 
     class_words[c].add(at);
     words_at_pins[c]++;
+    if (slots < 3)
+      narrow_words[c]++;
     for (int s = 0; s < slots; s++) begin
       Packet p;
       int    position;
@@ -620,6 +627,19 @@ module rxdl_tb;
         end
     end
 
+    // A core reset clears the word fields of every class port until its
+    // first word
+    if (at >= reset_low_at + 12) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (fab_valid[c] === 1'b1)
+          port_used[c] = 1;
+        else if (!port_used[c] && {fab_data[c], fab_parity[c], fab_slot_valid[c], fab_sop[c],
+                                   fab_eop[c], fab_link[c]} !== '0)
+          fail($sformatf("cycle %0d fab%0d word fields %b %b %b %0d not cleared by core reset", at, c,
+                         fab_slot_valid[c], fab_sop[c], fab_eop[c], fab_link[c]));
+      end
+    end
+
     // Class ports
     for (int c = 0; c < CLASSES; c++) begin
       bit ready;
@@ -669,6 +689,21 @@ module rxdl_tb;
           foreach (g.packets[i])
             expect_packets[g.packets[i].cls][l].push_back(g.packets[i]);
         end
+      end
+    end
+
+    // Random inputs while the power-up reset is held
+    if (core_noise) begin
+      if (rst_n === 1'b1)
+        core_noise = 0;
+      else begin
+        for (int l = 0; l < LINKS; l++) begin
+          pcs_valid[l] <= 1'($urandom);
+          pcs_kind[l]  <= 8'($urandom);
+          pcs_data[l]  <= random_transfer_data();
+        end
+        for (int c = 0; c < CLASSES; c++)
+          fab_credit[c] <= 1'($urandom);
       end
     end
 
@@ -856,6 +891,10 @@ module rxdl_tb;
     hop.role  = HOP_PASS;
     hop.frame = null;
     hop.out_data = hop.data;
+    if (ring_noise && ring_rst_n !== 1'b1)
+      hop.valid = 1'($urandom);
+    else
+      ring_noise = 0;
     if (ring_reset_left > 0 || ring_reset_pending > 0)
       return hop;
     if (ring_cycle < ring_high_at + 4 && !(ring_frame_on_release && ring_send_position == 0))
@@ -1182,8 +1221,10 @@ module rxdl_tb;
     far[l].length_max  = length_max;
     far[l].group_min   = group_min;
     far[l].group_max   = group_max;
-    far[l].gap_percent = gap;
-    far[l].enabled     = 1;
+    far[l].gap_percent   = gap;
+    far[l].group_packets = 0;
+    far[l].group_gap     = 0;
+    far[l].enabled       = 1;
   endtask
 
   function automatic Packet make_packet(int l, int cls, int flits);
@@ -1351,7 +1392,8 @@ module rxdl_tb;
     far[2].corrupt_count       = 1;
     far[2].ignore_replay_count = 1;
     wait_cycles(200);
-    far[3].malform_count = 1;
+    far[3].malform_count  = 1;
+    far[2].overlong_count = 1;
     wait_cycles(150);
     far[0].corrupt_count        = 1;
     far[0].corrupt_replay_count = 1;
@@ -1498,10 +1540,14 @@ module rxdl_tb;
   // and the far ends keep no credit of the class. The links take turns,
   // because a class passed between waiting links moves one word per grant.
   // The fabric then takes words at half rate, so that the exit queue runs
-  // with gaps in its credits.
+  // with gaps in its credits. Last, link 0 sends packets of one to three
+  // flits four cycles apart, so that each closes a short word, and keeps
+  // the class queue full behind a quarter-rate fabric until more than 128
+  // of these words have been written through its rows.
   task automatic fill_phase(int c);
     int weights [CLASSES];
     int held;
+    int words;
     for (int k = 0; k < CLASSES; k++)
       weights[k] = (k == c);
     fabric[c].stalled = 1;
@@ -1529,7 +1575,24 @@ module rxdl_tb;
     wait_cycles(400);
     fabric[c].stalled = 0;
     drain(1500);
+
+    // Short words through every row of the class queue
+    for (int k = 0; k < CLASSES; k++)
+      weights[k] = (k == c);
+    fabric[c].stalled = 1;
+    set_traffic(0, weights, 1, 3, 1, 1, 0);
+    far[0].group_packets = 1;
+    far[0].group_gap     = 3;
+    narrow_words[c]      = 0;
+    words                = words_at_pins[c];
+    wait_cycles(400);
+    fabric[c].consume_percent = 25;
+    fabric[c].stalled         = 0;
+    wait_cycles(400);
     fabric[c].consume_percent = 100;
+    drain(1500);
+    $display("class %0d words of one or two flits %0d of %0d", c, narrow_words[c],
+             words_at_pins[c] - words);
   endtask
 
   task automatic test_single(int flits, string figure, int minimum);
@@ -1612,6 +1675,37 @@ module rxdl_tb;
 
     // Pool lending, one link and class at a time
     lending_phase();
+    idle_return_phase();
+  endtask
+
+  // Link 2 fills class 1 behind a stalled fabric and then goes idle, so
+  // that its far end gives its excess back. The words it left in the class
+  // queue must then free their credits into the pool, and link 2 gets back
+  // no more than its reserve while the queue drains.
+  task automatic idle_return_phase();
+    int weights [CLASSES];
+    int returned;
+    int words;
+    weights = '{0, 1, 0, 0};
+    fabric[1].stalled = 1;
+    set_traffic(2, weights, 4, 4, 8, 8, 0);
+    wait_cycles(250);
+    far[2].enabled = 0;
+    while (!far[2].idle())
+      @(posedge clk);
+    while (cycle - far[2].last_header[1] < GIVEBACK_IDLE + 60)
+      @(posedge clk);
+    fabric[1].stalled = 0;
+    returned = credits_returned[2][1];
+    words    = words_at_pins[1];
+    wait_cycles(400);
+    returned = credits_returned[2][1] - returned;
+    $display("link 2 idle in class 1, %0d words freed, %0d credits returned", words_at_pins[1] - words,
+             returned);
+    if (returned > CLASS_RESERVE)
+      fail($sformatf("cycle %0d idle link 2 got back %0d class 1 credits", cycle, returned));
+    drain(800);
+    check_credits_home();
   endtask
 
   task automatic test_ring();
@@ -1787,6 +1881,17 @@ module rxdl_tb;
       wait_ring(12);
       ring_read('h010, value);
     end
+
+    // Core reset in mid-traffic with the reset synchronizers bypassed
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, 1, 17, 2, 6, 10);
+    wait_cycles(200);
+    test_mode = 1'b1;
+    core_reset(16);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_init();
+    ring_read('h011, value);
     for (int l = 0; l < LINKS; l++)
       set_traffic(l, weights, 1, 17, 2, 6, 10);
     wait_cycles(300);
@@ -1838,6 +1943,14 @@ module rxdl_tb;
     if ($value$plusargs("seed=%d", seed))
       ;
     void'($urandom(seed));
+
+    // The random start holds both power-up resets for their minimum lengths
+    if (test_name == "random_start") begin
+      core_noise      = 1;
+      ring_noise      = 1;
+      core_reset_left = 16;
+      ring_reset_left = 4;
+    end
     crc_build_table();
     if (!crc_self_test())
       fail("CRC-32/MPEG-2 check value wrong");

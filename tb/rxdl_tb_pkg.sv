@@ -23,6 +23,7 @@ package rxdl_tb_pkg;
   localparam int          REPLAY_REPEAT = 64;
   localparam int          RELEASE_GAP   = 4;
   localparam int          HOLD_LIMIT    = 32;
+  localparam int          LONG_GROUP    = 10;
   localparam logic [31:0] CRC_POLY      = 32'h04C1_1DB7;
 
   localparam logic [1:0]  KIND_IDLE     = 2'd0;
@@ -147,8 +148,8 @@ package rxdl_tb_pkg;
     int           seq;
     bit           init;
     int           transfers;
-    logic [7:0]   kind [8];
-    logic [511:0] data [8];
+    logic [7:0]   kind [LONG_GROUP];
+    logic [511:0] data [LONG_GROUP];
     Packet        packets [$];
     logic [15:0]  giveback;
     logic [63:0]  remote;
@@ -159,7 +160,7 @@ package rxdl_tb_pkg;
       transfers = 0;
       giveback  = '0;
       remote    = '0;
-      for (int t = 0; t < 8; t++) begin
+      for (int t = 0; t < LONG_GROUP; t++) begin
         kind[t] = '0;
         data[t] = '0;
       end
@@ -185,7 +186,7 @@ package rxdl_tb_pkg;
       other.transfers = transfers;
       other.giveback  = giveback;
       other.remote    = remote;
-      for (int t = 0; t < 8; t++) begin
+      for (int t = 0; t < LONG_GROUP; t++) begin
         other.kind[t] = kind[t];
         other.data[t] = data[t];
       end
@@ -265,6 +266,8 @@ package rxdl_tb_pkg;
     int        group_min;
     int        group_max;
     int        gap_percent;
+    int        group_packets;
+    int        group_gap;
     Packet     script [$];
     bit        starved;
     int        held_since;
@@ -272,6 +275,7 @@ package rxdl_tb_pkg;
     // Error injection, each counting down over transmissions
     int        corrupt_count;
     int        malform_count;
+    int        overlong_count;
     int        lose_count;
     int        ignore_replay_count;
     int        corrupt_replay_count;
@@ -311,6 +315,7 @@ package rxdl_tb_pkg;
 
     int        lost_total;
     int        last_sent;
+    int        last_launch;
 
     function new(int link);
       this.link            = link;
@@ -321,10 +326,13 @@ package rxdl_tb_pkg;
       group_min            = 8;
       group_max            = 8;
       gap_percent          = 0;
+      group_packets        = 0;
+      group_gap            = 0;
       starved              = 0;
       held_since           = -1;
       corrupt_count        = 0;
       malform_count        = 0;
+      overlong_count       = 0;
       lose_count           = 0;
       ignore_replay_count  = 0;
       corrupt_replay_count = 0;
@@ -347,6 +355,7 @@ package rxdl_tb_pkg;
       replays_ignored      = 0;
       lost_total           = 0;
       last_sent            = 0;
+      last_launch          = 0;
       hold_credits         = HOLD_CREDITS;
       for (int c = 0; c < CLASSES; c++) begin
         class_weight[c]  = (c == link) ? 1 : 0;
@@ -536,6 +545,8 @@ package rxdl_tb_pkg;
       forever begin
         Packet p;
         int    flits;
+        if (group_packets > 0 && packets.size() >= group_packets)
+          break;
         p = next_packet(0);
         if (p == null && !(starved && packets.size() > 0 && may_hold))
           break;
@@ -633,6 +644,25 @@ package rxdl_tb_pkg;
       return bad;
     endfunction
 
+    // Transmitted copy whose control flit moves to a tenth transfer, with
+    // idle transfers before it and a correct CRC
+    function Group overlong(Group g);
+      Group bad;
+      int   last;
+      bad  = g.copy();
+      last = g.transfers - 1;
+      bad.kind[last][7:6] = KIND_IDLE;
+      for (int t = last + 1; t < LONG_GROUP; t++) begin
+        bad.kind[t] = '0;
+        bad.data[t] = random_transfer_data();
+      end
+      bad.kind[LONG_GROUP-1][7:6]        = KIND_CONTROL;
+      bad.data[LONG_GROUP-1][384 +: 128] = g.data[last][384 +: 128];
+      bad.transfers                      = LONG_GROUP;
+      bad.seal();
+      return bad;
+    endfunction
+
     // One transfer per cycle
     function transfer_t next_transfer(int now);
       transfer_t result;
@@ -660,7 +690,7 @@ package rxdl_tb_pkg;
             launch(now);
           end
         end else begin
-          if (pending == null && !chance(gap_percent))
+          if (pending == null && !chance(gap_percent) && now - last_launch > group_gap)
             pending = form_group(now);
           if (pending != null && hold_credits >= pending.transfers) begin
             replay_buffer.push_back(pending);
@@ -672,6 +702,9 @@ package rxdl_tb_pkg;
             end else if (malform_count > 0) begin
               malform_count--;
               on_wire = malformed(on_wire);
+            end else if (overlong_count > 0 && hold_credits >= LONG_GROUP) begin
+              overlong_count--;
+              on_wire = overlong(on_wire);
             end
             launch(now);
           end
@@ -694,6 +727,7 @@ package rxdl_tb_pkg;
 
     function void launch(int now);
       sent_t entry;
+      last_launch     = now;
       wire_position   = 0;
       wire_lost       = 0;
       if (lose_count > 0) begin
@@ -922,7 +956,7 @@ package rxdl_tb_pkg;
         uncertain = 1;
       if (kind_in[7:6] == KIND_CONTROL)
         verdict(now);
-      else if (kind.size() == 8) begin
+      else if (kind.size() == LONG_GROUP) begin
         fail($sformatf("link %0d stimulus formed a group without a control flit", link));
         kind.delete();
         data.delete();
@@ -947,6 +981,8 @@ package rxdl_tb_pkg;
       remaining = 0;
       crc       = 32'hFFFF_FFFF;
       n         = kind.size();
+      if (n > 8)
+        good = 0;
       for (int t = 0; t < n; t++)
         crc = crc_transfer(crc, kind[t], data[t], t == n - 1);
       control   = data[n-1][384 +: 128];
