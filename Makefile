@@ -13,6 +13,13 @@ PYTHON      ?= python3
 STAMP       := $(PYTHON) $(FLOW_DIR)/stamp.py
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LAYOUTS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+# LEF views that the layout stream reads with the DEF: the technology,
+# the cells and the register files. Without the cell views it places
+# stand-in cells whose origins miss the layouts'.
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+stream_lefs   = $(foreach lef,$(1),<lef-files>$(lef)</lef-files>)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -98,10 +105,10 @@ $$(eval $$(call layout_stage,$(1),final,$(FLOW_DIR)/common/final.tcl,$$($(1)_DIR
 
 # Layout stream of the final DEF with the cells' layouts. The register
 # files have no layout and stay empty cells. The technology file is a
-# run-time copy whose LEF path is absolute, since a relative one counts
+# run-time copy whose LEF paths are absolute, since relative ones count
 # from the DEF's folder and the stream would lose its vias.
 $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files>|' \
+	sed 's|<lef-files>.*</lef-files>|$$(call stream_lefs,$$(STREAM_LEFS))|' \
 	  $$(PLATFORM_DIR)/KLayout/asap7.lyt > $$(@D)/asap7.lyt
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def \
 	  -rd in_files="$$(CELL_LAYOUTS)" -rd seal_file= -rd layer_map= -rd out_file=$$@ \
@@ -164,10 +171,11 @@ synth: $(foreach level,$(PARTITIONS),synth-$(level))
 place: $(foreach level,$(PARTITIONS),place-$(level))
 views: $(foreach level,$(PARTITIONS),views-$(level))
 
-# CI takes the partitions through placement, writes their views and
-# holds their constraints and taps to the limits. The top's make include
-# adds its own steps to CI_TARGETS.
-ci-flow: place views
+# CI takes the partitions through routing to their layout streams,
+# writes their views from the final databases and holds their
+# constraints and taps to the limits. The top's make include adds its
+# own steps to CI_TARGETS.
+ci-flow: views $(foreach level,$(PARTITIONS),gds-$(level))
 ci-early: $(foreach level,$(PARTITIONS),early-$(level))
 ci: ci-flow ci-early $(CI_TARGETS)
 

@@ -117,8 +117,18 @@ flat-timing:
 	  > $(CHECKS_DIR)/flat_timing.rpt; \
 	cat $(CHECKS_DIR)/flat_timing.rpt; exit $$status
 
+# Router violations and slack of every level's final database, against
+# the open items in signoff/pending (keys route_LEVEL)
+.PHONY: check-route
+check-route: $(BUILD)/rxdl_slice/final/rxdl_slice.odb $(BUILD)/rxdl_queue/final/rxdl_queue.odb \
+             $(BUILD)/rxdl/final/rxdl.odb
+	$(PYTHON) scripts/check_route.py --pending signoff/pending \
+	  --level rxdl_slice $(BUILD)/rxdl_slice/final/figures.txt \
+	  --level rxdl_queue $(BUILD)/rxdl_queue/final/figures.txt \
+	  --level rxdl $(BUILD)/rxdl/final/figures.txt
+
 .PHONY: checks
-checks: check-utilization check-channels check-slvt check-hold-share check-ir-budget check-clock flat-timing
+checks: check-route check-utilization check-channels check-slvt check-hold-share check-ir-budget check-clock flat-timing
 
 # ======================================================================
 # Failing cases
@@ -126,7 +136,7 @@ checks: check-utilization check-channels check-slvt check-hold-share check-ir-bu
 
 CHECK_CASES := tests/cases
 
-.PHONY: checks-bad check-utilization-bad check-channels-bad check-slvt-bad check-hold-share-bad \
+.PHONY: checks-bad check-route-bad check-utilization-bad check-channels-bad check-slvt-bad check-hold-share-bad \
         check-ir-budget-bad check-clock-bad flat-timing-bad
 
 check-utilization-bad:
@@ -184,7 +194,13 @@ flat-timing-bad:
 	  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_bad.run.log) || code=$$?; \
 	  head -3 $(CHECKS_DIR)/flat_timing_bad.rpt; exit $${code:-0})
 
-checks-bad: check-utilization-bad check-channels-bad check-slvt-bad check-hold-share-bad \
+check-route-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,$(CHECKS_DIR)/route_bad.log,^FAIL rxdl_slice: clean and met.*still listed,\
+	  $(PYTHON) scripts/check_route.py --pending $(CHECK_CASES)/route_bad_pending \
+	  --level rxdl_queue $(CHECK_CASES)/route_bad_figures.txt --level rxdl_slice $(CHECK_CASES)/route_clean_figures.txt)
+
+checks-bad: check-route-bad check-utilization-bad check-channels-bad check-slvt-bad check-hold-share-bad \
             check-ir-budget-bad check-clock-bad flat-timing-bad
 
 CI_TARGETS += checks-bad

@@ -11,11 +11,10 @@ EQUIV_LEVELS  := rxdl_slice rxdl_queue rxdl
 EQUIV_BUDGET  := 300
 EQUIV_THREADS := $(TOOL_THREADS)
 
-# Latest stage that CI lays out at each level. Set a level to final once
-# its routed database is built in CI.
-EQUIV_STAGE_rxdl_slice ?= clock
-EQUIV_STAGE_rxdl_queue ?= clock
-EQUIV_STAGE_rxdl       ?= place
+# Latest stage that CI lays out at each level
+EQUIV_STAGE_rxdl_slice ?= final
+EQUIV_STAGE_rxdl_queue ?= final
+EQUIV_STAGE_rxdl       ?= final
 
 EQUIV_RTL_rxdl_slice    = $(rxdl_slice_RTL)
 EQUIV_RTL_rxdl_queue    = $(rxdl_queue_RTL)

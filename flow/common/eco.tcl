@@ -47,6 +47,7 @@ proc eco_repair_round {top_layer} {
   puts "eco: [llength $nets] nets of new, resized or moved cells"
   if {![llength $nets]} {
     global_route -end_incremental
+    file copy -force [file join [file dirname $::env(INPUT)] drc.rpt] $::stage_dir/drc.rpt
     return
   }
   foreach net $nets {

@@ -50,3 +50,15 @@ proc repair_routed {} {
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
+
+# ======================================================================
+# Figures for the route check
+# ======================================================================
+
+proc write_route_figures {file report} {
+  set channel [open $file w]
+  puts $channel [format "violations %d" [drc_count $report]]
+  puts $channel [format "setup_slack_ps %.1f" [worst_slack -max]]
+  puts $channel [format "hold_slack_ps %.1f" [worst_slack -min]]
+  close $channel
+}

@@ -80,7 +80,7 @@ $(eval $(call rxdl_stage,final,$(RXDL_DIR)/route/rxdl.odb))
 RXDL_PARTITION_GDS := build/rxdl_slice/final/rxdl_slice.gds build/rxdl_queue/final/rxdl_queue.gds
 
 $(RXDL_DIR)/final/rxdl.gds: $(RXDL_DIR)/final/rxdl.odb $(RXDL_PARTITION_GDS)
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files>|' \
+	sed 's|<lef-files>.*</lef-files>|$(call stream_lefs,$(STREAM_LEFS) $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF))|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rxdl -rd in_def=$(@D)/rxdl.def \
 	  -rd in_files="$(CELL_LAYOUTS) $(RXDL_PARTITION_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
@@ -140,15 +140,15 @@ check-floorplan-bad:
 # CI
 # ======================================================================
 
-# The bench and its mutants run first, on every level, before any
-# layout is built
+# The bench, its mutants and its coverage run first, on every level,
+# before any layout is built
 BENCH_CONFIGS = rxdl_slice rxdl_queue rxdl
 
 .PHONY: ci-bench $(addprefix ci-bench-,$(BENCH_CONFIGS))
 ci-bench: $(addprefix ci-bench-,$(BENCH_CONFIGS))
 $(addprefix ci-bench-,$(BENCH_CONFIGS)): ci-bench-%:
-	signoff run signoff/$*.toml -j $(TOOL_THREADS) --only lock,design,bench,mutants --out build/signoff/ci-bench-$*
+	signoff run signoff/$*.toml -j $(TOOL_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench-$*
 
 ci: ci-bench
 
-CI_TARGETS += synth-rxdl place-rxdl early-rxdl check-floorplan-rxdl check-floorplan-bad
+CI_TARGETS += gds-rxdl early-rxdl check-floorplan-rxdl check-floorplan-bad check-route
