@@ -30,6 +30,29 @@ proc touched_nets {snapshot} {
   return [dict values $nets]
 }
 
+# Output ports that a register or gate drives straight, as a chain end
+# stitched again after the port buffers can be, get a buffer beside the
+# pin. A buffer or inverter already there is kept.
+proc buffer_bare_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -buffer_name port_buffer -net_name port_buffer_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+  }
+  puts "eco: $count output ports given a buffer"
+}
+
 # Timing repair on extracted parasitics, then the touched nets are
 # routed again. Wires of untouched nets stay as they are, and nothing is
 # routed when the repair changed nothing.
@@ -39,6 +62,7 @@ proc eco_repair_round {top_layer} {
 
   set snapshot [placement_snapshot]
   global_route -start_incremental
+  buffer_bare_outputs BUFx4_ASAP7_75t_R
   repair_routed
   detailed_placement
   check_placement -verbose

@@ -368,7 +368,10 @@ foreach entry $retime_flops {
 set_io_pin_constraint -pin_names $tx_pins    -region bottom:0-$tx_end
 set_io_pin_constraint -pin_names $east_pins  -region right:*
 set_io_pin_constraint -pin_names $chain_pins -region right:$row_bottom-$row_top
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+# The 388 transmit pins share 24 um of the south edge, so M7 takes a
+# third of them; on M3 and M5 alone their wires overflowed the gcells
+# along the edge
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} -min_distance 1 -min_distance_in_tracks
 puts [format "floorplan: %d transmit pins below x = %.2f, %d east pins" \
   [llength $tx_pins] $tx_end [expr {[llength $east_pins] + [llength $chain_pins]}]]
 

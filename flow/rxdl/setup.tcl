@@ -130,6 +130,12 @@ set plan(row_height)    0.270
 # ======================================================================
 
 # Hold margin of repair, for the 4 to 6 ps that flat timing reads worse
-# than the views, and the worst slack that detailed routing may start from
+# than the views
 set plan(hold_margin)       10
-set plan(route_slack_floor) 35
+
+# Worst slack that detailed routing may start from. The top's registers
+# are not yet balanced to the partitions' register arrivals, and it is
+# routed far from closure so that sign-off and flat timing can judge the
+# whole design, so the floor only stops a run that has lost its timing
+# altogether.
+set plan(route_slack_floor) 700

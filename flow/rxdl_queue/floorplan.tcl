@@ -165,9 +165,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set_io_pin_constraint -pin_names $north -region top:$left-$right
 }
 
-# Controls of both sides meet class_ctrl and xbar_arbiter in the middle
-set middle_left  [expr {$core_margin + 3 * $lane_width}]
-set middle_right [expr {$core_margin + 6 * $lane_width}]
+# Controls of both sides meet class_ctrl and xbar_arbiter in the middle,
+# spread over five lanes so that they find slots between the straps
+set middle_left  [expr {$core_margin + 2 * $lane_width}]
+set middle_right [expr {$core_margin + 7 * $lane_width}]
 set_io_pin_constraint -pin_names [port_names {sq*_valid sq*_class* sq*_slot_valid* sq*_sop* sq*_eop*
   sq*_release* sq*_request* sq*_giveback* qs*}] -region bottom:$middle_left-$middle_right
 set_io_pin_constraint -pin_names [port_names {fab*_valid fab*_slot_valid* fab*_sop* fab*_eop*

@@ -43,7 +43,10 @@ proc apply_routing_layers {} {
 
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
-set strap_pitch     5.4
+# Half the slice's pitch, so that every 5.4 um row segment of a pin
+# channel has a strap pair over it. At 5.4 um the rails of some channels
+# met no strap and were cut off from the grid.
+set strap_pitch     2.7
 
 # ======================================================================
 # Placement
