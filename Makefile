@@ -164,7 +164,7 @@ help:
 	@echo "         eco-LEVEL final-LEVEL gds-LEVEL views-LEVEL early-LEVEL signoff-timing-LEVEL"
 	@echo "         lint-LEVEL clean-LEVEL"
 	@echo "         equiv-LEVEL equiv-bad-rxdl_queue equiv"
-	@echo "         synth place views ci ci-flow ci-early tool-versions"
+	@echo "         synth place views ci ci-flow ci-early signoff checks tool-versions"
 	@echo "levels:  $(PARTITIONS)"
 
 synth: $(foreach level,$(PARTITIONS),synth-$(level))
@@ -181,5 +181,14 @@ ci: ci-flow ci-early $(CI_TARGETS)
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# Every level from its sources to GDS, each signed off whole in turn, and
+# the project's own checks. It stays out of CI, and a failure is the
+# next work.
+.PHONY: signoff
+signoff: $(foreach level,$(PARTITIONS),gds-$(level)) views gds-rxdl
+	@status=0; for level in rxdl_slice rxdl_queue rxdl; do \
+	  signoff run signoff/$$level.toml -j $(TOOL_THREADS) || status=1; \
+	done; $(MAKE) checks || status=1; exit $$status
 
 FORCE:

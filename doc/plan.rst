@@ -574,29 +574,35 @@ Data enters on the south edge and leaves on the north edge. It is a
 slicing floorplan of two tiers, in the sense of *Floor planning by
 slicing trees and geometric programming (Vietnamese)*, with the slices
 in the south tier and the queue partition in the north tier. The
-partition sizes below are first sizes, which are set at RTL freeze from
-the first synthesis and the 63% partition utilization. The channels,
-columns and margins are fixed inputs of the floorplan, and
-*Barberry-RXDL top floorplan* derives the die from them and the
-partition outlines.
+partition outlines follow from the synthesized netlists at the 63%
+partition utilization (section 8.2), and the channels, columns and
+margins are fixed inputs of the floorplan. *Barberry-RXDL top
+floorplan* derives the die from them.
+
+The RTL is frozen, and the outline below is derived from the frozen
+netlists. The table gives each region with its size.
 
 =======================  =====================================================  ======================
 Region                   Place                                                  Size
 =======================  =====================================================  ======================
-Slices 0 to 3            South tier, west to east, each above its own PCS pins  108 x 150 um each
-Channels between slices  Plain top channels                                     10.044 um (at most 12)
-Station row              Between the tiers, full width                          12.15 um
-Queue partition          North tier, full width of the slice tier               462 x 58 um
-West column              West end, transmit-side registers                      12 um wide
-East column              East end, ring node, ring and test pins                14 um wide
-South and north margins  Port stubs                                             6 um
+Slices 0 to 3            South tier, west to east, each above its own PCS pins  115.290 x 159.300 um
+Channels between slices  Plain top channels                                     11.556 to 11.988 um
+Station row              Between the tiers, full width                          13.500 um
+Queue partition          North tier, over the slice tier                        519.264 x 67.500 um
+West column              West end, transmit-side registers                      about 23 um wide
+East column              East end, ring node, ring and test pins                about 14 um wide
+South and north margins  Port stubs                                             6.48 um and 6.21 um
 =======================  =====================================================  ======================
 
-The floorplan run on abstracts of these first sizes gives a die of
-488.214 x 232.740 um, an aspect ratio of 2.10, with a keep-out of
-1.08 um around each partition and the edges rounded to sites and rows
-(*Barberry-RXDL top floorplan*, section 2). These figures are estimates
-until the partitions' own abstracts replace the first sizes.
+Each partition's core is sized from its synthesized cells, the growth of
+its flops to scan flops and its macros at 63% (slice core 113.13 x
+157.14 um, queue core 517.10 x 65.34 um), with a 1.08 um margin round
+the core. Partition origins lie on a grid of 0.432 um in x and 2.16 um
+in y, so that their pins fall on the top's M4 and M5 tracks, and the
+channels take what is left of the queue's width up to their limit,
+less one origin step. The die that results is 545.346 x 252.990 um,
+137,966 um2, an aspect ratio of 2.16, with a keep-out of 1.08 um around
+each partition.
 
 8.2 Area from utilization
 -------------------------

@@ -19,7 +19,6 @@ figure that the run did not reach.
 
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 Run         Level       Stage      WNS (ps)    TNS (ps)  Hold      Overflow     DRC    Area (um2)
-.. placeholder
 clock-1     rxdl_slice  clock      -6.2        -8.2      -8.2      -            -      not recorded
 clock-1     rxdl_queue  clock      -125.9      -31,480   +10.6     -            -      not recorded
 clock-2     rxdl_slice  clock      -42.6       -102.4    met       -            -      10,400
@@ -29,6 +28,12 @@ clock-3     rxdl_queue  clock      -24.5       -616.1    met       -            
 groute-1    rxdl_slice  groute     -           -         -         276 edges    -      -
 groute-1    rxdl_queue  groute     -62.6       -7,905    +0.9      none         -      -
 groute-1    rxdl_slice  place      -           -         -         -            -      -
+groute-2    rxdl_slice  groute     -2.9        -2.9      -         none         -      -
+groute-2    rxdl_queue  groute     +3.4        0.0       -         none         -      -
+route-1     rxdl_slice  final      -4.1        -         +1.4      -            0      10,192
+route-1     rxdl_queue  final      +1.9        -         +11.2     -            0      13,112
+top-1       rxdl        groute     -           -         -         99 edges     -      3,536
+signoff-1   rxdl_slice  sign-off   +13.0       -         +1.2      -            pass   10,192
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1. Run htree-1 built the top's H-tree

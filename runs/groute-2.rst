@@ -43,7 +43,7 @@ Figure                         groute-1        groute-2
 =============================  ==============  ==============
 Slice overflow                 276 edges       none
 Slice worst slack              not reached     -2.9 ps
-Queue worst slack              -62.6 ps        +12.3 ps
+Queue worst slack              -62.6 ps        +3.4 ps
 Queue register file lead       55.9 ps         18.6 ps
 Queue skew over all sinks      77.9 ps         37.2 ps
 =============================  ==============  ==============

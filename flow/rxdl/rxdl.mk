@@ -22,6 +22,10 @@ RXDL_SLICE_LIB := build/rxdl_slice/views/rxdl_slice_slow.lib
 RXDL_QUEUE_LIB := build/rxdl_queue/views/rxdl_queue_slow.lib
 RXDL_SLICE_DEF := build/rxdl_slice/place/rxdl_slice.def
 RXDL_QUEUE_DEF := build/rxdl_queue/place/rxdl_queue.def
+# A stage's DEF is written with its database
+$(RXDL_SLICE_DEF): build/rxdl_slice/place/rxdl_slice.odb ;
+$(RXDL_QUEUE_DEF): build/rxdl_queue/place/rxdl_queue.odb ;
+
 RXDL_VIEWS     := $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF) $(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB) \
                   $(subst _slow.lib,_fast.lib,$(RXDL_SLICE_LIB) $(RXDL_QUEUE_LIB))
 
