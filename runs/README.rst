@@ -34,6 +34,7 @@ route-1     rxdl_slice  final      -4.1        -         +1.4      -            
 route-1     rxdl_queue  final      +1.9        -         +11.2     -            0      13,112
 top-1       rxdl        groute     -           -         -         99 edges     -      3,536
 signoff-1   rxdl_slice  sign-off   +13.0       -         +1.2      -            pass   10,192
+signoff-1   rxdl_queue  sign-off   +23.1       -         +11.0     -            pass   13,112
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1. Run htree-1 built the top's H-tree

@@ -78,3 +78,19 @@ Router violations after        0               see runs table
 The slice's hold misses were all at register file data inputs, which
 the typical-only view holds to 50 ps at every corner, so these figures
 are estimates.
+
+4 Sign-off
+==========
+
+Run signoff-1 ran the sign-off command whole on both routed partitions.
+The slice passed 24 checks (DRC, LVS, slack at +13.0 ps setup and
++1.2 ps hold, clocks, gate simulation and equivalence among them) and
+failed on its static drop (1.30% VDD, 1.26% VSS against 1.0%, an
+estimate on the register files' 2 mW), on one unbuffered scan output
+and on the missing run record. The queue partition passed 25 checks
+(slack +23.1 ps setup, +11.0 ps hold, IR drop within 1.0%) and failed
+on three slew pins, its unread slot-0 marks and the run record. The
+slice's first layout stream failed LVS on every cell until the stream
+read the cell views. The slice was signed off on the database before
+its change-order round buffered its scan output, and the queue before
+that round's port rule was narrowed to bare ports.

@@ -113,3 +113,14 @@ load_ff    = 5.0
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------
+# Inputs that the logic does not read
+# ----------------------------------------------------------------------
+
+# A word fills its slots from slot 0, so slot 0 of a valid word always
+# holds a flit and the lanes take it from sqN_valid
+[[allow]]
+what   = "unread_input"
+names  = ["sq0_slot_valid[0]", "sq1_slot_valid[0]", "sq2_slot_valid[0]", "sq3_slot_valid[0]"]
+reason = "slot 0 of a valid word always holds a flit (word slots fill from slot 0), so sqN_valid stands for it"
