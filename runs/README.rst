@@ -33,6 +33,7 @@ groute-2    rxdl_queue  groute     +3.4        0.0       -         none         
 route-1     rxdl_slice  final      -4.1        -         +1.4      -            0      10,192
 route-1     rxdl_queue  final      +1.9        -         +11.2     -            0      13,112
 top-1       rxdl        groute     -           -         -         99 edges     -      3,536
+groute-3    rxdl_slice  groute     -55.2       -3,260    +12.3     -            -      -
 signoff-1   rxdl_slice  sign-off   +13.0       -         +1.2      -            pass   10,192
 signoff-1   rxdl_queue  sign-off   +23.1       -         +11.0     -            pass   13,112
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
