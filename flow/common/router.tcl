@@ -42,7 +42,10 @@ proc extract_routed {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
+# Slew and capacitance keep a margin, because sign-off's extraction of
+# the routed wires reads up to a tenth above the flow's
 proc repair_routed {} {
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::hold_margin
 }
