@@ -14,6 +14,7 @@ proc extract_routed {} {
 # block together, and a miss of a picosecond sent 26,017 nets of the
 # slice back to the router
 proc repair_routed {} {
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -few_cells -skip_last_gasp
   repair_timing -hold -hold_margin $::hold_margin
 }
