@@ -1336,6 +1336,69 @@ module rxdl_tb;
     drain(600);
   endtask
 
+  // Directed group once the link is free and holds the class credits
+  task automatic send_layout(int l, Packet packets[$], int offsets[$], int transfers);
+    forever begin
+      int need [CLASSES];
+      bit ready;
+      ready = far[l].on_wire == null && far[l].pending == null;
+      for (int c = 0; c < CLASSES; c++)
+        need[c] = 0;
+      foreach (packets[p])
+        need[packets[p].cls] += packets[p].words();
+      for (int c = 0; c < CLASSES; c++)
+        if (far[l].class_credits[c] < need[c])
+          ready = 0;
+      if (ready)
+        break;
+      @(posedge clk);
+    end
+    far[l].queue_layout(packets, offsets, transfers);
+
+    // The classes count as in use. Otherwise the far end gives its lent
+    // credits back in a stream of control-only groups.
+    foreach (packets[p])
+      far[l].last_header[packets[p].cls] = cycle;
+  endtask
+
+  // Slice output queue held full
+  //
+  // The first four transfers of each group hold three flits of class c and
+  // a short packet of another class. The three short words take the
+  // slice's word port while class c fills a word every cycle, so the class
+  // c output queue fills and the hold buffer read must wait for room. The
+  // class turns every round, and the transfers that follow carry no flit
+  // of it until its queue has drained.
+  task automatic crowd_phase(int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      Packet packets [$];
+      int    offsets [$];
+      int    c;
+      int    other [3];
+      c = r % CLASSES;
+      for (int k = 0; k < 3; k++)
+        other[k] = (c + 1 + k) % CLASSES;
+
+      // Lone packet of class c
+      packets = '{make_packet(0, c, 1)};
+      offsets = '{0};
+      send_layout(0, packets, offsets, 1);
+
+      // Crowding group
+      packets = '{make_packet(0, other[0], 1), make_packet(0, c, 6), make_packet(0, other[0], 1),
+                  make_packet(0, c, 3), make_packet(0, other[1], 1), make_packet(0, c, 3),
+                  make_packet(0, other[2], 1), make_packet(0, c, 15)};
+      offsets = '{0, 1, 7, 8, 11, 12, 15, 16};
+      send_layout(0, packets, offsets, 8);
+
+      // Gap that lets the reads catch up, short of the idle release
+      while (far[0].on_wire != null || far[0].pending != null)
+        @(posedge clk);
+      wait_cycles(5);
+    end
+    drain(1000);
+  endtask
+
   task automatic test_workload();
     int weights [CLASSES];
     int start [LINKS];
@@ -1483,6 +1546,7 @@ module rxdl_tb;
     end
     release_phase();
     burst_phase();
+    crowd_phase(64);
     check_credits_home();
   endtask
 
