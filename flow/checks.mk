@@ -117,14 +117,15 @@ flat-timing:
 	  > $(CHECKS_DIR)/flat_timing.rpt; \
 	cat $(CHECKS_DIR)/flat_timing.rpt; exit $$status
 
-# Router violations and slack of every routed level's final database,
-# against the open items in signoff/pending (keys route_LEVEL). The top
-# joins once its global route closes.
+# Router violations and slack of every level's final database, against
+# the open items in signoff/pending (keys route_LEVEL)
 .PHONY: check-route
-check-route: $(BUILD)/rxdl_slice/final/rxdl_slice.odb $(BUILD)/rxdl_queue/final/rxdl_queue.odb
+check-route: $(BUILD)/rxdl_slice/final/rxdl_slice.odb $(BUILD)/rxdl_queue/final/rxdl_queue.odb \
+             $(BUILD)/rxdl/final/rxdl.odb
 	$(PYTHON) scripts/check_route.py --pending signoff/pending \
 	  --level rxdl_slice $(BUILD)/rxdl_slice/final/figures.txt \
-	  --level rxdl_queue $(BUILD)/rxdl_queue/final/figures.txt
+	  --level rxdl_queue $(BUILD)/rxdl_queue/final/figures.txt \
+	  --level rxdl $(BUILD)/rxdl/final/figures.txt
 
 .PHONY: checks
 checks: check-route check-utilization check-channels check-slvt check-hold-share check-ir-budget check-clock flat-timing

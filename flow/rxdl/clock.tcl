@@ -109,9 +109,10 @@ set row_group [lindex $row_group 0]
 
 # A buffer is made, wired from its input net to a new output net, and
 # placed at a point in um; those in the station row join its fence
-proc tree_buffer {name input x y {in_row 1}} {
+proc tree_buffer {name input x y {in_row 1} {master ""}} {
   global block buffer_master row_group
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  set master [expr {$master eq "" ? $buffer_master : [[ord::get_db] findMaster $master]}]
+  set inst [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -145,12 +146,70 @@ foreach inst $slices {
 }
 [$queue findITerm clk] connect $branch
 
-# The top's registers hang from a buffer beside the root
-set top_net [tree_buffer clk_tree_top $root $root_x $row_y]
+# The top's registers lie along the station row and in the two columns.
+# They are cut into clusters, spans of the row and of the east column
+# and the west column whole. Each cluster gets a buffer at its centre,
+# which drives leaf buffers of up to plan(leaf_sinks) registers each, in
+# order along the cluster's longer side. The tree builder made these
+# clusters five levels and 270 ps deep, and one tree over half the die
+# ten levels and 400 ps.
+set west_edge [expr {[[[lindex $slices 0] getBBox] xMin] - $plan(halo) * $dbu}]
+set east_edge [expr {[[[lindex $slices 3] getBBox] xMax] + $plan(halo) * $dbu}]
+set span [expr {$plan(cluster_span) * $dbu}]
+set clusters [dict create]
 foreach iterm $top_sinks {
-  $iterm connect $top_net
+  lassign [pin_centre $iterm] x y
+  if {$x < $west_edge} {
+    set cluster west_column
+  } elseif {$x > $east_edge} {
+    set cluster east_[expr {int($y / $span)}]
+  } else {
+    set cluster row_[expr {int(($x - $west_edge) / $span)}]
+  }
+  dict lappend clusters $cluster [list $iterm $x $y]
 }
 
+# Each side of the root has a buffer beside its branch buffer, which
+# drives the cluster buffers of that side
+set side_net(west) [tree_buffer clk_tree_top_west $west $west_x $row_y 1 $plan(cluster_buffer)]
+set side_net(east) [tree_buffer clk_tree_top_east $east $east_x $row_y 1 $plan(cluster_buffer)]
+
+proc centre {entries} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    lassign $entry - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+
+dict for {cluster entries} $clusters {
+  lassign [centre $entries] x y
+  set side [expr {$x < $root_x ? "west" : "east"}]
+  set net [tree_buffer clk_tree_cluster_$cluster $side_net($side) $x $y 0 $plan(cluster_buffer)]
+
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set entries [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set leaves 0
+  for {set first 0} {$first < [llength $entries]} {incr first $plan(leaf_sinks)} {
+    set group [lrange $entries $first [expr {$first + $plan(leaf_sinks) - 1}]]
+    lassign [centre $group] leaf_x leaf_y
+    set leaf [tree_buffer clk_tree_leaf_${cluster}_$leaves $net $leaf_x $leaf_y 0]
+    foreach entry $group {
+      [lindex $entry 0] connect $leaf
+    }
+    incr leaves
+  }
+  puts [format "clock: cluster %-12s %5d registers on %2d leaves, buffer at %.1f %.1f um, %s side" \
+    $cluster [llength $entries] $leaves [um $x] [um $y] $side]
+}
+
+join_fences
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clk_tree_* [$inst getName]]} {
@@ -159,12 +218,10 @@ foreach inst [$block getInsts] {
 }
 
 # ======================================================================
-# Trees of the top's registers
+# Ring clock tree
 # ======================================================================
 
-# Only the listed nets get a tree, so that the H-tree above them is not
-# buffered again
-clock_tree_synthesis -clk_nets {clk_tree_top_out ring_clk} \
+clock_tree_synthesis -clk_nets ring_clk \
   -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 detailed_placement
@@ -183,6 +240,16 @@ foreach name [concat [lmap inst $slices {$inst getName}] [$queue getName]] {
 }
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "clock: tap spread %.2f ps" $spread]
+
+# ======================================================================
+# Top register delay
+# ======================================================================
+
+balance_register_clusters -placement
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_latency > $stage_dir/latency.rpt
 
 write_stage

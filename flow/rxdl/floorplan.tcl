@@ -225,14 +225,26 @@ foreach inst $slices {
   incr index
 }
 
-# The sq stations take the rest of the row
+# The sq stations and the gates between them and the queue partition's
+# pins take the rest of the row. Left out of it, those gates were placed
+# in the north margin, 70 um beyond the pins that they drive.
 set fence(station_row) {}
 foreach {x1 x2} [concat $tier_x $windows $east_x] {
   lappend fence(station_row) [list $x1 $row_bottom $x2 $row_top]
 }
 set members(station_row) {*u_sq_station*}
+set cone {}
+foreach iterm [$queue getITerms] {
+  if {[string match sq* [[$iterm getMTerm] getName]]} {
+    lappend cone {*}[driver_cone $iterm 4]
+  }
+}
+set cones(station_row) [lsort -unique $cone]
 
-set fence(west_column) [list [list 0 0 [expr {$slice_x0 - $plan(halo)}] $die_height]]
+# The transmit registers stay above the south margin, which is left to
+# the transmit pins and the inverters that drive them. Packed into the
+# pins' own gcells, their nets detoured to 39 fF at global route.
+set fence(west_column) [list [list 0 $slice_y [expr {$slice_x0 - $plan(halo)}] $die_height]]
 set members(west_column) {*u_tx_station*}
 
 set fence(east_column) [list [list [expr {$east_x + $plan(halo)}] 0 $die_width $die_height]]
@@ -366,12 +378,22 @@ foreach entry $retime_flops {
 }
 
 set_io_pin_constraint -pin_names $tx_pins    -region bottom:0-$tx_end
+
+# The transmit pins keep off the top's M5 strap pairs, whose via stacks
+# to the bottom rail shorted eight of them (run top-2)
+set strap_exclusions {}
+set pair_width [expr {2 * $plan(strap_width) + $plan(strap_spacing)}]
+for {set x $plan(strap_offset)} {$x < $tx_end} {set x [expr {$x + $plan(strap_pitch)}]} {
+  lappend strap_exclusions -exclude [format "bottom:%.3f-%.3f" [expr {max(0.0, $x - 0.15)}] \
+    [expr {$x + $pair_width + 0.15}]]
+}
 set_io_pin_constraint -pin_names $east_pins  -region right:*
 set_io_pin_constraint -pin_names $chain_pins -region right:$row_bottom-$row_top
 # The 388 transmit pins share 24 um of the south edge, so M7 takes a
 # third of them; on M3 and M5 alone their wires overflowed the gcells
 # along the edge
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} -min_distance 1 -min_distance_in_tracks \
+  {*}$strap_exclusions
 puts [format "floorplan: %d transmit pins below x = %.2f, %d east pins" \
   [llength $tx_pins] $tx_end [expr {[llength $east_pins] + [llength $chain_pins]}]]
 

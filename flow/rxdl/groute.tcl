@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 
 set_opt_config -area_per_period 10
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $plan(hold_margin)
 join_fences
@@ -32,6 +33,7 @@ estimate_parasitics -global_routing
 report_stage groute_before
 
 global_route -start_incremental
+balance_register_clusters -global_routing
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $plan(hold_margin)
 join_fences

@@ -53,7 +53,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # M5 straps feed the rails of the channels, columns, station row and
 # margins. Over the partitions the core grid leaves M5 to them.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $plan(strap_width) -spacing $plan(strap_spacing) \
+  -pitch $plan(strap_pitch) -offset $plan(strap_offset)
 
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -spacing 3.4 -offset 2.0 \
   -extend_to_boundary
@@ -65,8 +66,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # Default via arrays on V6 and V8 break the spacing rules, so the cut
-# pitch of those stacks is set by hand.
-add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+# pitch of those stacks is set by hand. Split cuts left 32 nm wide M6
+# and M7 pieces 8 nm apart, which the router's check counted 605,073
+# times (run top-2).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ======================================================================
@@ -77,7 +80,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # M8 straps that cross over them.
 define_pdn_grid -name partitions -macro -cells {rxdl_slice rxdl_queue} \
   -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 
@@ -85,10 +88,15 @@ pdngen
 # Bump pads
 # ======================================================================
 
+# Each bump is a pad of M9 metal over its strap, under a pin of the same
+# size. A pin with no metal under it is not drawn in the layout.
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {round($pad_size / 2.0 * $dbu)}]
 set sources(VDD) {}
 set sources(VSS) {}
+foreach net_name {VDD VSS} {
+  set pads($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+}
 for {set i -$reach_x} {$i <= $reach_x} {incr i} {
   for {set j -$reach_y} {$j <= $reach_y} {incr j} {
     if {($i % 2 == 0) != ($j % 2 == 0)} { continue }
@@ -108,6 +116,8 @@ for {set i -$reach_x} {$i <= $reach_x} {incr i} {
     set cy [expr {round($y * $dbu)}]
     odb::dbBox_create $bpin $m9 [expr {$cx - $half}] [expr {$cy - $half}] \
       [expr {$cx + $half}] [expr {$cy + $half}]
+    odb::dbSBox_create $pads($net_name) $m9 [expr {$cx - $half}] [expr {$cy - $half}] \
+      [expr {$cx + $half}] [expr {$cy + $half}] STRIPE
     $bpin setPlacementStatus FIRM
     lappend sources($net_name) [format {["M9", %.3f, %.3f]} $x $y]
   }

@@ -9,64 +9,157 @@ read_db $::env(INPUT)
 read_constraints
 
 # ======================================================================
-# Global placement
+# Global placement, stations under the queue partition's pins
 # ======================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The block pin that a register drives, through buffers and inverters,
+# and the cells on the way: {pin cell...}, or an empty list
+proc driven_block_pin {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set next [$load getInst]
+      if {[$next isBlock]} { return [list $load] }
+      if {$depth > 0 && [regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+        set found [driven_block_pin $next [expr {$depth - 1}]]
+        if {[llength $found]} { return [concat $found [list $next]] }
+      }
+    }
+  }
+  return {}
+}
+
+# An sq station's hop to the queue has the short side of the budget
+# (150 ps), and the queue takes every link's bus across all its lanes,
+# so each station register and the inverter behind it are put under the
+# queue pin that they drive, at the height that the placer chose. It
+# had left them above their own slice, up to 335 um from their pins.
+# The paths are traced on the netlist before placement, and the cells
+# are moved once the placer has spread the rest.
+set queue_master [[$block findInst u_queue] getMaster]
+set station_moves {}
+foreach inst [$block getInsts] {
+  if {![string match *u_sq_station* [$inst getName]]} { continue }
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} { continue }
+  set path [driven_block_pin $inst 2]
+  if {![llength $path] || [[[lindex $path 0] getInst] getMaster] ne $queue_master} { continue }
+  set box [[lindex $path 0] getBBox]
+  lappend station_moves [expr {([$box xMin] + [$box xMax]) / 2}] [concat [list $inst] [lrange $path 1 end]]
+}
 
 # The top's cells fill only a small part of its rows, so the target
 # density is set for short wires inside the fences, not for the die.
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
+foreach {x cells} $station_moves {
+  foreach cell $cells {
+    $cell setLocation $x [lindex [$cell getLocation] 1]
+  }
+}
+puts "place: [expr {[llength $station_moves] / 2}] station registers under their queue pins"
+
 # ======================================================================
 # Scan chains
 # ======================================================================
 
-set block [ord::get_db_block]
-
 # Manhattan distance from a flop entry {inst x y} to a port
-proc distance {entry port} {
+proc port_distance {entry port} {
   set box [[[ord::get_db_block] findBTerm $port] getBBox]
   lassign $entry - x y
   return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
 }
 
-# Flops are cut into bands from south to north. A chain runs west along
-# the lower half of its band and back east along the upper half, and
-# then takes the flop nearest each of its ports as its first and last.
-# No chain may end on a synchronizer's first stage, whose output would
-# then leave the synchronizer.
+# Order of a flop along the die: up the west column, east along the
+# station row, then down the east column
+set west_edge [[[$block findInst u_slice0] getBBox] xMin]
+set east_edge [[[$block findInst u_slice3] getBBox] xMax]
+proc die_order {entry} {
+  global west_edge east_edge
+  lassign $entry - x y
+  if {$x < $west_edge} { return [list 0 $y] }
+  if {$x > $east_edge} { return [list 2 [expr {-$y}]] }
+  return [list 1 $x]
+}
+
+# A scan hop longer than plan(scan_hop) um gets a buffer beside the flop
+# that drives it, so that the flop's functional net does not carry the
+# long wire. Returns the net that the next scan input takes.
+proc scan_hop {net driver x y} {
+  global plan dbu block
+  if {$driver eq "" || abs($x - [lindex $driver 1]) + abs($y - [lindex $driver 2]) <= $plan(scan_hop) * $dbu} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $plan(scan_hop_buffer)] \
+    scan_hop_[[lindex $driver 0] getId]]
+  set output [odb::dbNet_create $block scan_hop_[[lindex $driver 0] getId]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [lindex $driver 1] [lindex $driver 2]
+  $buffer setPlacementStatus PLACED
+  incr ::scan_hops
+  return $output
+}
+
+# Flops are ordered along the die and dealt to the chains in turn, so
+# that every chain runs the whole length and has flops near its ports at
+# the east edge beside the station row. A chain cut from one stretch of
+# the row ended 400 um from its scan_out port (-128.8 ps). No chain may
+# end on a synchronizer's first stage, whose output would then leave the
+# synchronizer.
+set scan_hops 0
 proc stitch_chains {flops first_chain chain_count} {
   set block [ord::get_db_block]
-  set flops [lsort -integer -index 2 $flops]
+  set flops [lsort -command {apply {{a b} {
+    set key_a [die_order $a]
+    set key_b [die_order $b]
+    if {[lindex $key_a 0] != [lindex $key_b 0]} { return [expr {[lindex $key_a 0] - [lindex $key_b 0]}] }
+    return [expr {[lindex $key_a 1] < [lindex $key_b 1] ? -1 : ([lindex $key_a 1] > [lindex $key_b 1] ? 1 : 0)}]
+  }}} $flops]
   set total [llength $flops]
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [expr {$first_chain + $index}]
-    set band [lrange $flops [expr {$index * $total / $chain_count}] \
-      [expr {($index + 1) * $total / $chain_count - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set order [concat \
-      [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-      [lsort -integer -index 1 [lrange $band $half end]]]
+    set dealt {}
+    for {set at $index} {$at < $total} {incr at $chain_count} {
+      lappend dealt [lindex $flops $at]
+    }
 
+    # The chain runs out west on every other flop and back east on the
+    # rest, so that both its ends lie at the east end
+    set order {}
+    for {set at [expr {[llength $dealt] - 1}]} {$at >= 0} {incr at -2} {
+      lappend order [lindex $dealt $at]
+    }
+    for {set at [expr {[llength $dealt] % 2 ? 1 : 0}]} {$at < [llength $dealt]} {incr at 2} {
+      lappend order [lindex $dealt $at]
+    }
     set scan_in  "scan_in\[$chain\]"
     set scan_out "scan_out\[$chain\]"
-    set nearest [lindex [lsort -integer -index 0 [lmap entry $order {
-      list [distance $entry $scan_in] $entry}]] 0 1]
+
+    # The flops nearest the ports go first and last, so that the port
+    # paths stay short; the hops to them get a buffer like any long hop
+    set nearest [lindex [lsort -real -index 0 [lmap entry $order {
+      list [port_distance $entry $scan_in] $entry}]] 0 1]
     set order [linsert [lsearch -all -inline -not -exact $order $nearest] 0 $nearest]
     set ends [lmap entry $order {
       if {[string match *_sync.first_stage* [[lindex $entry 0] getName]]} { continue }
-      list [distance $entry $scan_out] $entry
+      list [port_distance $entry $scan_out] $entry
     }]
-    set nearest [lindex [lsort -integer -index 0 $ends] 0 1]
+    set nearest [lindex [lsort -real -index 0 $ends] 0 1]
     set order [concat [lsearch -all -inline -not -exact $order $nearest] [list $nearest]]
-
     set port [$block findBTerm $scan_in]
     set previous [$port getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block $scan_in]
       $port connect $previous
     }
+    set driver ""
     foreach entry $order {
-      set inst [lindex $entry 0]
+      lassign $entry inst x y
+      set previous [scan_hop $previous $driver $x $y]
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
       set previous [$output getNet]
@@ -74,10 +167,13 @@ proc stitch_chains {flops first_chain chain_count} {
         set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
         $output connect $previous
       }
+      set driver $entry
     }
 
     # The port leaves its tie cell, which goes once it drives nothing
     set port [$block findBTerm $scan_out]
+    lassign [$port getFirstPinLocation] found port_x port_y
+    set previous [scan_hop $previous $driver $port_x $port_y]
     set tie_net [$port getNet]
     $port disconnect
     $port connect $previous
@@ -109,6 +205,7 @@ foreach inst [$block getInsts] {
 # Chains 40 to 43 take the clk flops and chain 44 the ring_clk flops
 stitch_chains [dict get $flops clk] 40 4
 stitch_chains [dict get $flops ring_clk] 44 1
+puts "scan: $scan_hops long hops given a buffer"
 
 # ======================================================================
 # Repair and legalization

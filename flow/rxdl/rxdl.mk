@@ -52,14 +52,14 @@ $(RXDL_NETLIST): $(RXDL_DIR)/synth/stamp
 # Layout stages
 # ======================================================================
 
-# $(call rxdl_stage,STAGE,INPUT)
+# $(call rxdl_stage,STAGE,INPUT,OTHER_SCRIPTS)
 # A stage reads INPUT and writes build/rxdl/STAGE/rxdl.odb and rxdl.def.
-# Its stamp covers the input, the views, the constraints and both
+# Its stamp covers the input, the views, the constraints and the
 # scripts, so that a stage is redone only for a changed content.
 define rxdl_stage
 $(RXDL_DIR)/$(1)/stamp: FORCE $(2) $(RXDL_SLICE_LEF) $(RXDL_QUEUE_LEF)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ $(2) $(RXDL_VIEWS) $(RXDL_SDC) flow/common/scan.tcl flow/common/router.tcl $(LAYOUT_HOOKS) flow/rxdl/setup.tcl flow/rxdl/$(1).tcl
+	@$(STAMP) $$@ $(2) $(RXDL_VIEWS) $(RXDL_SDC) flow/common/scan.tcl flow/common/router.tcl $(LAYOUT_HOOKS) flow/rxdl/setup.tcl flow/rxdl/$(1).tcl $(3)
 
 $(RXDL_DIR)/$(1)/rxdl.odb: $(RXDL_DIR)/$(1)/stamp
 	@echo "$(1): rxdl"
@@ -78,7 +78,8 @@ $(eval $(call rxdl_stage,place,$(RXDL_DIR)/pdn/rxdl.odb))
 $(eval $(call rxdl_stage,clock,$(RXDL_DIR)/place/rxdl.odb))
 $(eval $(call rxdl_stage,groute,$(RXDL_DIR)/clock/rxdl.odb))
 $(eval $(call rxdl_stage,route,$(RXDL_DIR)/groute/rxdl.odb))
-$(eval $(call rxdl_stage,final,$(RXDL_DIR)/route/rxdl.odb))
+$(eval $(call rxdl_stage,eco,$(RXDL_DIR)/route/rxdl.odb,flow/common/eco.tcl))
+$(eval $(call rxdl_stage,final,$(RXDL_DIR)/eco/rxdl.odb))
 
 # Layout stream of the top with the cells' and the partitions' layouts
 RXDL_PARTITION_GDS := build/rxdl_slice/final/rxdl_slice.gds build/rxdl_queue/final/rxdl_queue.gds
@@ -155,6 +156,6 @@ $(addprefix ci-bench-,$(BENCH_CONFIGS)): ci-bench-%:
 
 ci: ci-bench
 
-# The top is taken through its clock tree: its global route after the
-# tree's repair still overflows at the transmit pins
-CI_TARGETS += clock-rxdl early-rxdl check-floorplan-rxdl check-floorplan-bad check-route
+# The top is taken through detailed routing and its change-order round
+# to its final database
+CI_TARGETS += final-rxdl early-rxdl check-floorplan-rxdl check-floorplan-bad check-route

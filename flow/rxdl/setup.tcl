@@ -92,6 +92,82 @@ proc join_fences {} {
   puts "fences: $joined cells joined the fence they lie in"
 }
 
+# ======================================================================
+# Top register clusters
+# ======================================================================
+
+# The partitions' registers lie their own insertion target behind the
+# taps. Delay buffers go in ahead of each register cluster's buffer,
+# which keeps driving its leaves, until the cluster's register mean
+# reaches that arrival less half a buffer, or come out until it falls to
+# that arrival and half a buffer, so that the stations launch and
+# capture with the partitions' registers. The clock stage balances on
+# placement estimates and the global-route stage again on the routes,
+# which put the taps and the clusters about 70 ps later.
+proc cluster_clock_pins {cluster} {
+  set pins {}
+  foreach iterm [[[$cluster findITerm Y] getNet] getITerms] {
+    set leaf [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clk_tree_leaf_* [$leaf getName]]} { continue }
+    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_register_clusters {parasitics} {
+  global plan
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics $parasitics
+  set taps [get_pins {u_slice*/clk u_queue/clk}]
+  set target [expr {[mean_arrival $taps] + $plan(partition_insertion)}]
+  set clusters [lmap inst [$block getInsts] {
+    expr {[string match clk_tree_cluster_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach cluster $clusters {
+    set name [$cluster getName]
+    set pins [cluster_clock_pins $cluster]
+    lassign [$cluster getLocation] x y
+    set added 0
+    set removed 0
+    for {set step 0} {$step < $plan(delay_limit)} {incr step} {
+      set mean [mean_arrival $pins]
+      set input [$cluster findITerm A]
+      set driver [[[$input getNet] getFirstOutput] getInst]
+      if {$mean < $target - $plan(delay_step) / 2.0 && !$removed} {
+        insert_buffer -load_pins [get_pins $name/A] -buffer_cell $plan(delay_buffer) \
+          -buffer_name clk_tree_delay_[string range $name 17 end] \
+          -net_name clk_tree_delay_[string range $name 17 end]_net \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($step % 4)}]]
+        incr added
+      } elseif {$mean > $target + $plan(delay_step) / 2.0 && !$added && [string match clk_tree_delay_* [$driver getName]]} {
+        remove_buffers [$driver getName]
+        incr removed
+      } else {
+        break
+      }
+      estimate_parasitics $parasitics
+    }
+    puts [format "clock: %-28s %2d delay buffers in, %2d out, register mean %.1f ps against %.1f ps" \
+      $name $added $removed $mean $target]
+  }
+  join_fences
+  detailed_placement
+  estimate_parasitics $parasitics
+}
+
 proc report_stage {name} {
   set report $::stage_dir/timing.rpt
   report_worst_slack -max                                         > $report
@@ -114,7 +190,7 @@ proc write_stage {} {
 # ======================================================================
 
 # Channel widths in um, as derived in the floorplan document
-set plan(west_column)  12.0
+set plan(west_column)  24.0
 set plan(east_column)  14.0
 set plan(channel)      10.0
 set plan(channel_max)  12.0
@@ -124,6 +200,43 @@ set plan(margin)        6.0
 set plan(halo)          1.08
 set plan(site_width)    0.054
 set plan(row_height)    0.270
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+# M5 straps of the top's own rows, a VDD and VSS pair in each pitch
+set plan(strap_width)   0.12
+set plan(strap_spacing) 0.072
+set plan(strap_pitch)   5.4
+set plan(strap_offset)  0.3
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+# Longest scan hop in um that a flop drives itself, and the buffer that
+# takes a longer one
+set plan(scan_hop)        40
+set plan(scan_hop_buffer) BUFx4_ASAP7_75t_R
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Register mean behind the clock pin of every partition, the insertion
+# target of their clock stage
+set plan(partition_insertion) 320
+# Delay buffers at the root of each register cluster's tree, and the
+# delay of one at the slow corner in ps
+set plan(delay_buffer)        BUFx4_ASAP7_75t_R
+set plan(delay_step)          24
+set plan(delay_limit)         24
+# Register clusters of the top: spans of the station row and of the east
+# column, the buffer that drives each, and the registers of one leaf
+set plan(cluster_span)        80
+set plan(cluster_buffer)      BUFx16f_ASAP7_75t_R
+set plan(leaf_sinks)          16
 
 # ======================================================================
 # Repair and routing

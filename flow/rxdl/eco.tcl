@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Top repair round on the routed database
+# ----------------------------------------------------------------------
+
+set timing_corners {slow fast}
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common eco.tcl]
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set ::hold_margin $plan(hold_margin)
+
+# Hold endpoints that the repair leaves, such as scan inputs straight
+# from the top's ports, get one delay buffer at the endpoint in each
+# pass, where their setup slack can take it
+set hold_pad_buffer BUFx2_ASAP7_75t_R
+set hold_pad_setup  30
+proc pad_hold_endpoints {buffer_cell passes} {
+  set padded 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] < $::hold_pad_setup} { continue }
+      insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
+        -buffer_name hold_eco -net_name hold_eco_net
+      incr count
+    }
+    incr padded $count
+    if {$count == 0} { break }
+  }
+  puts "eco: $padded delay buffers at hold endpoints"
+}
+
+# ======================================================================
+# Repair on extracted parasitics
+# ======================================================================
+
+extract_routed
+report_stage eco_before
+
+set snapshot [placement_snapshot]
+global_route -start_incremental
+repair_routed
+pad_hold_endpoints $hold_pad_buffer 6
+join_fences
+detailed_placement
+check_placement -verbose
+
+set nets [touched_nets $snapshot]
+puts "eco: [llength $nets] nets of new, resized or moved cells"
+if {[llength $nets]} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+  route_until_clean M1 M7 $stage_dir/drc.rpt 16
+} else {
+  global_route -end_incremental
+  file copy -force [file join [file dirname $::env(INPUT)] drc.rpt] $stage_dir/drc.rpt
+}
+
+# ======================================================================
+# Results
+# ======================================================================
+
+write_stage
+extract_routed
+report_stage eco
+report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/timing.rpt
