@@ -42,7 +42,7 @@ channel widths below are the only fixed inputs. They are given in
 ==================  ========  ============================================
 Region              Width     Contents
 ==================  ========  ============================================
-West column         12 um     Transmit-side registers, ``txN_*`` pins
+West column         24 um     Transmit-side registers, ``txN_*`` pins
 Slice channel       10 um     Plain channel, at most 12 um
 East column         14 um     Ring node, ring and test pins
 Station row         12 um     Stations of the ``sq`` and ``qs`` buses
@@ -114,9 +114,10 @@ Region            Instances                                  Extent
 ================  =========================================  ==========================================
 qs_station_N      ``g_station[N].u_qs_station*`` and the     10.8 um of the station row, centred over
                   gates from it to slice N's ``qs_*`` pins   slice N's ``qs_grant`` and ``qs_yield`` pins
-station_row       ``*u_sq_station*``                         Slice tier width between keep-outs, less
-                                                             the four ``qs`` windows
-west_column       ``*u_tx_station*``                         West of slice 0's keep-out
+station_row       ``*u_sq_station*`` and the gates from it   Slice tier width between keep-outs, less
+                  to the queue partition's ``sqN_*`` pins    the four ``qs`` windows
+west_column       ``*u_tx_station*``                         West of slice 0's keep-out, above the
+                                                             south margin
 east_column       ``u_ring_node*``, ``scan_retime_*``        East of the slice tier's keep-out
 ================  =========================================  ==========================================
 
@@ -128,6 +129,15 @@ has over 200 ps to spare, so each station is placed over its slice's
 pins and the long wire is put on the queue side. In run place-2 each
 window held 20 station flops and 20 inverters, the station row 2,460
 cells, the west column 388 and the east column 1,044.
+
+The ``sq`` stations are placed the other way round. Their hop to the
+queue partition has the short side of the budget (150 ps), and the queue
+takes every link's bus across all nine lanes, so each ``sq`` station
+register and the inverter behind it are moved under the queue pin that
+they drive once the placer has spread the rest, at the height that it
+chose. In run top-2 the station row then held 4,920 cells with those
+gates. The transmit registers stay above the south margin, which is
+left to the transmit pins and the inverters that drive them.
 
 After repair and before legalization, every cell of no region whose
 placed centre lies in a fence joins that fence (4,041 cells in run
@@ -174,7 +184,8 @@ the chain's retiming flop there (section 7).
 In run place-1 4,456 ports were placed at their partition pins. The south
 edge carried 2,473 pins (2,246 on M5, 226 on M3, ``clk`` on M7), the
 north edge 2,372 (all on M5) and the east edge 131 (87 on M4, 44 on
-M6). The transmit pins occupy the south edge up to x = 28.97 um.
+M6). The transmit pins occupy the south edge up to x = 28.97 um. With
+the west column at 24 um (run top-2) they occupy it up to x = 36.87 um.
 
 5 Power grid
 ============

@@ -589,7 +589,7 @@ Slices 0 to 3            South tier, west to east, each above its own PCS pins  
 Channels between slices  Plain top channels                                     11.556 to 11.988 um
 Station row              Between the tiers, full width                          13.500 um
 Queue partition          North tier, over the slice tier                        519.264 x 67.500 um
-West column              West end, transmit-side registers                      about 23 um wide
+West column              West end, transmit-side registers                      about 35 um wide
 East column              East end, ring node, ring and test pins                about 14 um wide
 South and north margins  Port stubs                                             6.48 um and 6.21 um
 =======================  =====================================================  ======================
@@ -600,9 +600,14 @@ its flops to scan flops and its macros at 63% (slice core 113.13 x
 the core. Partition origins lie on a grid of 0.432 um in x and 2.16 um
 in y, so that their pins fall on the top's M4 and M5 tracks, and the
 channels take what is left of the queue's width up to their limit,
-less one origin step. The die that results is 545.346 x 252.990 um,
-137,966 um2, an aspect ratio of 2.16, with a keep-out of 1.08 um around
+less one origin step. The die that results is 557.334 x 252.990 um,
+141,000 um2, an aspect ratio of 2.20, with a keep-out of 1.08 um around
 each partition.
+
+The west column was first 12 um wide. At that width the transmit pins
+shared 24.8 um of the south edge and overflowed the first global route
+of the top (run top-1), and at 24 um they take 36.9 um of it and route
+without overflow (run top-2).
 
 8.2 Area from utilization
 -------------------------
@@ -688,7 +693,7 @@ North  ``fabC_*`` (593 for each port)                           2,372
 East   ring, ``ring_clk``, resets, test controls, 45 + 45 scan  131
 =====  =======================================================  =====
 
-The 388 transmit-side pins need more edge than the 12 um of the west
+The 388 transmit-side pins need more edge than the 24 um of the west
 column, so they run from the west corner up to the PCS pins of slice 0.
 *Barberry-RXDL top floorplan* (section 4) gives the placement rule and
 the layers of each pin group.
@@ -782,7 +787,11 @@ to their own minimum. The early macro clock meets part of the macros'
 input hold of 50 ps, and hold-fix buffers meet the rest. That hold
 figure comes from the typical-only macro view, which is used at every
 corner, and is an estimate. The top's own registers hang from the
-H-tree's branch points with the same insertion target.
+H-tree's branch points with the same insertion target, in twelve
+clusters along the station row and the two columns. Each cluster has a
+buffer at its centre and leaf buffers of up to 16 registers, and delay
+buffers ahead of the cluster buffer bring its register mean to the tap
+arrival plus the partitions' insertion target (run top-2).
 
 10 Power
 ========
