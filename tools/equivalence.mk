@@ -14,7 +14,7 @@ EQUIV_THREADS := $(TOOL_THREADS)
 # Latest stage that CI lays out at each level
 EQUIV_STAGE_rxdl_slice ?= final
 EQUIV_STAGE_rxdl_queue ?= final
-EQUIV_STAGE_rxdl       ?= clock
+EQUIV_STAGE_rxdl       ?= final
 
 EQUIV_RTL_rxdl_slice    = $(rxdl_slice_RTL)
 EQUIV_RTL_rxdl_queue    = $(rxdl_queue_RTL)
