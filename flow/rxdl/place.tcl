@@ -95,7 +95,7 @@ proc scan_hop {net driver x y} {
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $plan(scan_hop_buffer)] \
     scan_hop_[[lindex $driver 0] getId]]
-  set output [odb::dbNet_create $block scan_hop_[[lindex $driver 0] getId]]
+  set output [odb::dbNet_create $block scan_hop_[[lindex $driver 0] getId]_net]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $buffer setLocation [lindex $driver 1] [lindex $driver 2]
