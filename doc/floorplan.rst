@@ -45,7 +45,7 @@ Region              Width     Contents
 West column         24 um     Transmit-side registers, ``txN_*`` pins
 Slice channel       10 um     Plain channel, at most 12 um
 East column         14 um     Ring node, ring and test pins
-Station row         12 um     Stations of the ``sq`` and ``qs`` buses
+Station row         14 um     Stations of the ``sq`` and ``qs`` buses
 South margin        6 um      Port stubs from the PCS pins
 North margin        6 um      Port stubs to the fabric pins
 Keep-out            1.08 um   Around each partition, four rows or 20 sites
@@ -63,21 +63,20 @@ slice origins are rounded up and would otherwise open a channel to
 12.042 um.
 
 The table below gives the result of ``make floorplan-rxdl`` on the
-abstracts that the partitions' placement stages write (slice
-114.210 x 158.220 um, queue partition 518.292 x 66.960 um). The queue
-partition is wider than four slices and three channels at their limit,
-so the slice tier is centred under it with 12.744 um to spare at each
-end.
+abstracts of the routed partitions (slice 115.290 x 159.300 um, queue
+partition 519.264 x 67.500 um) in run top-2. The queue partition is
+wider than four slices and three channels at their limit, so the slice
+tier is centred under it with 11.664 um to spare at each end.
 
 ===========================  ==================================
 Quantity                     Value
 ===========================  ==================================
-Slice tier                   4 x 114.210 + 3 x 11.988 um
-Queue tier                   518.292 um
-Die                          544.374 x 249.750 um
+Slice tier                   4 x 115.290 + 3 x 11.556 um
+Queue tier                   519.264 um
+Die                          557.334 x 255.150 um
 Aspect ratio                 2.18
-Slice channel                11.988 um
-Station row                  12.15 um (164.43 to 176.58)
+Slice channel                11.556 um
+Station row                  13.50 um (166.86 to 180.36)
 ===========================  ==================================
 
 The aspect ratio follows from the partitions and is not a free variable,

@@ -587,7 +587,7 @@ Region                   Place                                                  
 =======================  =====================================================  ======================
 Slices 0 to 3            South tier, west to east, each above its own PCS pins  115.290 x 159.300 um
 Channels between slices  Plain top channels                                     11.556 to 11.988 um
-Station row              Between the tiers, full width                          13.500 um
+Station row              Between the tiers, full width                          15.660 um
 Queue partition          North tier, over the slice tier                        519.264 x 67.500 um
 West column              West end, transmit-side registers                      about 35 um wide
 East column              East end, ring node, ring and test pins                about 14 um wide
@@ -600,14 +600,16 @@ its flops to scan flops and its macros at 63% (slice core 113.13 x
 the core. Partition origins lie on a grid of 0.432 um in x and 2.16 um
 in y, so that their pins fall on the top's M4 and M5 tracks, and the
 channels take what is left of the queue's width up to their limit,
-less one origin step. The die that results is 557.334 x 252.990 um,
-141,000 um2, an aspect ratio of 2.20, with a keep-out of 1.08 um around
+less one origin step. The die that results is 557.334 x 255.150 um,
+142,204 um2, an aspect ratio of 2.18, with a keep-out of 1.08 um around
 each partition.
 
 The west column was first 12 um wide. At that width the transmit pins
 shared 24.8 um of the south edge and overflowed the first global route
 of the top (run top-1), and at 24 um they take 36.9 um of it and route
-without overflow (run top-2).
+without overflow (run top-2). The station row was then made 2.16 um
+taller, which keeps the aspect ratio at 2.18 and gives the row, where
+the global route was most crowded, more room.
 
 8.2 Area from utilization
 -------------------------

@@ -34,6 +34,12 @@ route-1     rxdl_slice  final      -4.1        -         +1.4      -            
 route-1     rxdl_queue  final      +1.9        -         +11.2     -            0      13,112
 top-1       rxdl        groute     -           -         -         99 edges     -      3,536
 groute-3    rxdl_slice  groute     -55.2       -3,260    +12.3     -            -      -
+route-2     rxdl_slice  final      -4.1        -         +1.4      -            0      10,192
+route-2     rxdl_queue  final      +1.9        -         +11.2     -            0      13,111
+signoff-2   rxdl_slice  sign-off   +12.5       -         +2.0      -            pass   10,192
+signoff-2   rxdl_queue  sign-off   +23.4       -         +11.0     -            pass   13,111
+top-2 a     rxdl        groute     -327.1      -88,228   -130.5    none         -      -
+top-2 j     rxdl        groute     -34.9       -97       -80.4     none         -      -
 signoff-1   rxdl_slice  sign-off   +13.0       -         +1.2      -            pass   10,192
 signoff-1   rxdl_queue  sign-off   +23.1       -         +11.0     -            pass   13,112
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============

@@ -194,7 +194,7 @@ set plan(west_column)  24.0
 set plan(east_column)  14.0
 set plan(channel)      10.0
 set plan(channel_max)  12.0
-set plan(station_row)  12.0
+set plan(station_row)  14.0
 set plan(qs_window)    10.8
 set plan(margin)        6.0
 set plan(halo)          1.08
