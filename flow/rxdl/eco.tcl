@@ -35,11 +35,21 @@ proc pad_hold_endpoints {buffer_cell passes} {
   puts "eco: $padded delay buffers at hold endpoints"
 }
 
+# Extracted parasitics of the routed top, read back for timing at both
+# corners. The extraction alone leaves timing without wires.
+proc annotate_routed {} {
+  extract_routed
+  write_spef $::stage_dir/rxdl.spef
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $::stage_dir/rxdl.spef
+  }
+}
+
 # ======================================================================
 # Repair on extracted parasitics
 # ======================================================================
 
-extract_routed
+annotate_routed
 report_stage eco_before
 
 set snapshot [placement_snapshot]
@@ -69,6 +79,6 @@ if {[llength $nets]} {
 # ======================================================================
 
 write_stage
-extract_routed
+annotate_routed
 report_stage eco
 report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/timing.rpt
