@@ -11,7 +11,6 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set ::hold_margin $plan(hold_margin)
 
 # Hold endpoints that the repair leaves, such as scan inputs straight
 # from the top's ports, get one delay buffer at the endpoint in each
@@ -52,9 +51,12 @@ proc annotate_routed {} {
 annotate_routed
 report_stage eco_before
 
+# Hold alone is repaired. The partitions' round, with slew and setup
+# repair, touched 12,110 of the top's nets and left 13,000 router
+# violations in the crowded middle of the station row.
 set snapshot [placement_snapshot]
 global_route -start_incremental
-repair_routed
+repair_timing -hold -hold_margin $plan(hold_margin)
 pad_hold_endpoints $hold_pad_buffer 6
 join_fences
 detailed_placement
