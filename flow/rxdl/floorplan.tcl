@@ -155,6 +155,9 @@ foreach inst [concat $slices [list $queue]] {
     set output [odb::dbNet_create $block scan_retime_${chain}_q]
     $port disconnect
     $port connect $output
+    # The net keeps the port's name otherwise, and a netlist then reads
+    # the partition pin and the flop as two drivers of the port
+    $chain_net rename scan_retime_${chain}_d
     [$flop findITerm D] connect $chain_net
     [$flop findITerm CLK] connect $clk_net
     [$flop findITerm Q] connect $output

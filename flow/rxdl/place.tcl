@@ -170,19 +170,23 @@ proc stitch_chains {flops first_chain chain_count} {
       set driver $entry
     }
 
-    # The port leaves its tie cell, which goes once it drives nothing
+    # The port leaves its tie cell, which goes once it drives nothing,
+    # with any buffer between them. A buffer left behind drives a net of
+    # the port's name, which a netlist reads as a second driver.
     set port [$block findBTerm $scan_out]
     lassign [$port getFirstPinLocation] found port_x port_y
     set previous [scan_hop $previous $driver $port_x $port_y]
     set tie_net [$port getNet]
     $port disconnect
     $port connect $previous
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-      set ties [lmap iterm [$tie_net getITerms] {$iterm getInst}]
-      if {[llength $ties] == 1 && [string match TIE* [[[lindex $ties 0] getMaster] getName]]} {
-        odb::dbNet_destroy $tie_net
-        odb::dbInst_destroy [lindex $ties 0]
-      }
+    while {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      if {![regexp {^(TIE|BUF)} [[$tie getMaster] getName]]} { break }
+      set input [$tie findITerm A]
+      set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+      set tie_net $next
     }
     puts [format "scan: chain %d has %d flops, from %s to %s" $chain [llength $order] \
       [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]

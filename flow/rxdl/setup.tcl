@@ -69,27 +69,41 @@ proc read_constraints {} {
 # Cells of no region that lie in a fence, repair buffers and the gates
 # between the stations and the partition pins, join that fence. The
 # legalizer would otherwise push them out of the station row into the
-# channels and margins, far from their drivers.
+# channels and margins, far from their drivers. A cell joins by its
+# centre and is moved wholly inside, since the legalizer left one across
+# the west column's edge.
 proc join_fences {} {
   set block [ord::get_db_block]
   set joined 0
+  set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
+    if {[$inst isBlock] || [$inst isFixed]} { continue }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region [$block getRegions] {
+    set group [$inst getGroup]
+    set regions [expr {$group eq "NULL" ? [$block getRegions] : [list [$group getRegion]]}]
+    foreach region $regions {
       foreach fence [$region getBoundaries] {
-        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-          [lindex [$region getGroups] 0] addInst $inst
+        if {$x < [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} { continue }
+        if {$group eq "NULL"} {
+          set group [lindex [$region getGroups] 0]
+          $group addInst $inst
           incr joined
-          break
         }
+        lassign [$inst getLocation] left bottom
+        set inside_left   [expr {min(max($left, [$fence xMin]), [$fence xMax] - [$box dx])}]
+        set inside_bottom [expr {min(max($bottom, [$fence yMin]), [$fence yMax] - [$box dy])}]
+        if {$inside_left != $left || $inside_bottom != $bottom} {
+          $inst setLocation $inside_left $inside_bottom
+          incr moved
+        }
+        break
       }
-      if {[$inst getGroup] ne "NULL"} { break }
+      if {$group ne "NULL"} { break }
     }
   }
-  puts "fences: $joined cells joined the fence they lie in"
+  puts "fences: $joined cells joined the fence they lie in, $moved moved wholly inside"
 }
 
 # ======================================================================
