@@ -57,3 +57,41 @@ name = "rxdl_queue"
 lef  = "build/rxdl_queue/views/rxdl_queue.lef"
 gds  = "build/rxdl_queue/final/rxdl_queue.gds"
 lib  = { slow = "build/rxdl_queue/views/rxdl_queue_slow.lib", typical = "build/rxdl_queue/views/rxdl_queue_typical.lib", fast = "build/rxdl_queue/views/rxdl_queue_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# Register ring handshake between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_bridge.cross_ack", "u_ring_node.u_bridge.cross_request"]
+reason = "request and acknowledge of the ring bridge's four-phase handshake, each through a two-stage synchronizer"
+
+# Access fields and read data, held while the handshake runs
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_bridge.cross_read_data", "u_ring_node.u_bridge.cross_write",
+          "u_ring_node.u_bridge.cross_write_data", "u_ring_node.u_bridge.cross_address"]
+to     = ["u_ring_node.u_bridge.response_data", "u_ring_node.u_bridge.access_write",
+          "u_ring_node.u_bridge.access_data", "u_ring_node.u_bridge.access_address"]
+reason = "held stable from before the request until after the acknowledge, and taken only on the synchronized request or acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_reset_ctrl.u_ring_reset_sync.first_stage_n", "u_reset_ctrl.u_ring_reset_sync.second_stage_n"]
+reason = "asynchronous assertion, release through two stages on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_core_reset_sync.first_stage_n", "u_reset_ctrl.u_core_reset_sync.second_stage_n"]
+reason = "asynchronous assertion, release through two stages on clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.core_rst_root"]
+reason = "test-mode bypass of the core reset synchronizer; functional mode holds test_mode at 0, so the raw reset does not reach the register there"
