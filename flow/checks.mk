@@ -41,10 +41,11 @@ FLAT_MODES   := func shift
 # Make functions
 # ======================================================================
 
-# $(call flat_env,TOP_SPEF_DIR,SLICE_SPEF_DIR,QUEUE_SPEF_DIR,CORNER)
-# Each SPEF folder holds CORNER.spef
-flat_env = FLAT_CORNER=$(4) \
-  FLAT_TOP_SPEF=$(1)/$(4).spef FLAT_SLICE_SPEF=$(2)/$(4).spef FLAT_QUEUE_SPEF=$(3)/$(4).spef
+# $(call flat_env,TOP_SPEF_DIR,SLICE_SPEF_DIR,QUEUE_SPEF_DIR,CORNER,SPEF_NAME)
+# Sign-off's parasitics folders hold SS.spef for the slow corner and
+# FF.spef for the fast one
+flat_env = FLAT_CORNER=$(4) FLAT_TOP_SPEF=$(1)/$(5).spef \
+  FLAT_SLICE_SPEF=$(2)/$(5).spef FLAT_QUEUE_SPEF=$(3)/$(5).spef
 
 FLAT_NETLISTS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_QUEUE_NETLIST=$(FLAT_QUEUE_NETLIST)
@@ -93,7 +94,7 @@ check-ir-budget:
 check-clock:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/clock.rpt; $(FLAT_NETLISTS) FLAT_SDC=constraints/rxdl.func.sdc FLAT_REPORT=$(CHECKS_DIR)/clock.rpt \
-	  $(call flat_env,$(FLAT_TOP_SPEF_DIR),$(FLAT_SLICE_SPEF_DIR),$(FLAT_QUEUE_SPEF_DIR),slow) \
+	  $(call flat_env,$(FLAT_TOP_SPEF_DIR),$(FLAT_SLICE_SPEF_DIR),$(FLAT_QUEUE_SPEF_DIR),slow,SS) \
 	  $(call layout,scripts/clock_figures.tcl,$(CHECKS_DIR)/clock.log) || status=$$?; \
 	  grep -h "^clock:" $(CHECKS_DIR)/clock.log || tail -20 $(CHECKS_DIR)/clock.log; \
 	  cat $(CHECKS_DIR)/clock.rpt 2>/dev/null; exit $${status:-0}
@@ -104,8 +105,9 @@ flat-timing:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  run=$(CHECKS_DIR)/flat.$$mode.$$corner; rm -f $$run.rpt; \
+	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  $(FLAT_NETLISTS) FLAT_MODE=$$mode FLAT_SDC=constraints/rxdl.$$mode.sdc FLAT_REPORT=$$run.rpt \
-	    $(call flat_env,$(FLAT_TOP_SPEF_DIR),$(FLAT_SLICE_SPEF_DIR),$(FLAT_QUEUE_SPEF_DIR),$$corner) \
+	    $(call flat_env,$(FLAT_TOP_SPEF_DIR),$(FLAT_SLICE_SPEF_DIR),$(FLAT_QUEUE_SPEF_DIR),$$corner,$$spef) \
 	    $(call layout,scripts/flat_timing.tcl,$$run.log) || status=1; \
 	  grep -h "^flat:" $$run.log || tail -20 $$run.log; \
 	done; done; \
