@@ -40,6 +40,8 @@ signoff-2   rxdl_slice  sign-off   +12.5       -         +2.0      -            
 signoff-2   rxdl_queue  sign-off   +23.4       -         +11.0     -            pass   13,111
 top-2 a     rxdl        groute     -327.1      -88,228   -130.5    none         -      -
 top-2 j     rxdl        groute     -34.9       -97       -80.4     none         -      -
+top-2       rxdl        final      -26.8       -13,769   +8.0      none         0      -
+signoff-2   rxdl        sign-off   pass        -         pass      -            -      -
 signoff-1   rxdl_slice  sign-off   +13.0       -         +1.2      -            pass   10,192
 signoff-1   rxdl_queue  sign-off   +23.1       -         +11.0     -            pass   13,112
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============

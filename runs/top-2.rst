@@ -84,7 +84,116 @@ the four chains in turn, and each chain runs out west on every other
 flop and back east on the rest. Any hop over 40 um gets a buffer beside
 its driving flop, so that no functional net carries a long scan wire.
 
-4 Remaining misses at global route
+4 Routing and change-order round
+================================
+
+The first detailed route of the top ended each router call with
+605,078 markers although its iterations had reached 2. The router's
+check at the end of a call, and a check of the power grid stage alone,
+counted the M6 and M7 pieces that split cuts had left in the via stacks
+from M5 to M8, 32 nm wide and 8 nm apart (241,967 end-of-line keep-out,
+241,967 spacing and 120,982 end-of-line spacing markers), 149 bump pins
+with no metal under them, and 8 shorts where transmit pins met the via
+stacks of the M5 strap pairs at the bottom rail. The stacks now take a
+fixed cut pitch of 0.078 um, every bump is a 16 um M9 pad under its pin,
+and the transmit pins keep off the strap pairs. The power grid stage
+then checks with no marker.
+
+The timing of the route stage read -75.8 ps and -121,535 ps of total
+negative slack, with no wire on any net: the extraction reaches timing
+only through a written and read SPEF. The change-order round of the top
+now reads its SPEF back at both corners, and on it the routed top
+stood at -4.9 ps setup and -37.4 ps hold. With the partitions' repair
+(slew and capacitance with margins, setup and hold) the round touched
+12,110 nets and left 13,000 router markers in the middle of the
+station row after seven calls; repairing hold alone touched 5,811 nets
+and routed clean in one call.
+
+.. code-block:: text
+
+   eco_before: worst slack -4.9 ps, total negative slack -13.5 ps, worst hold slack -37.4 ps
+   eco: 5811 nets of new, resized or moved cells
+   route: call 1 leaves 0 violations
+   eco: worst slack -4.9 ps, total negative slack -13.6 ps, worst hold slack 2.6 ps
+
+The final database of that run had no router violation, -5.1 ps setup
+and +2.6 ps hold on its extraction. Its first sign-off run stopped the
+netlist reader on a cell and a net of one name (the scan hop buffers),
+and the next found two drivers on every ``scan_out`` port, where the
+partition chains' old port nets and the top chains' tie buffers kept
+the port's name, and one repair buffer left across the west column's
+edge. All three are fixed in the scripts, and the top was laid out
+again from its floorplan.
+
+5 Final top and sign-off
+========================
+
+The top laid out again with those fixes routed to 191 router markers
+after four calls, and its change-order round, which repaired 1,419 hold
+endpoints and touched 8,104 nets, routed clean in three. The final
+database has no router violation, -26.8 ps setup at the fabric outputs
+and +8.0 ps hold on the flow's extraction. Its layout stream holds the
+partitions' layouts.
+
+The sign-off command ran whole on it. The items that it had reported
+when this record was written are given below; a check that is not
+named had not reported.
+
+.. code-block:: text
+
+   PASS  size, structure, design, equiv, grid, slack (42 of 42), corners, routing, power, coverage, macros
+   FAIL  placement    fail legal: check_placement: region placement (1): rebuffer30
+   FAIL  crossings    fail unlisted/func: 81 crossings with no [[crossing]] entry
+   FAIL  electrical   fail slew/func/SS: 50 pins over; worst rebuffer68/A 0.9945 ns (at most 0.32)
+                      fail port_buffers: 52 ports meet logic with no buffer or pad between
+   FAIL  ir           fail drop/VDD: 4.1663 % (at most 2), 29.2 mV at hold19968 (314.253, 255.15)
+
+The crossings are now listed with their schemes and reasons, and a run
+of that check alone on the same layout passes (7 of 7 items). The
+region failure comes from the west column's fence, which runs the full
+height of the die and overlaps the first box of the station row's
+fence; the fix, starting the station row at the west column's edge, was
+not made in this run.
+
+6 Flat timing and clock figures
+===============================
+
+Flat timing read the three levels' final netlists from sign-off with
+its SS and FF parasitics (``make flat-timing``), and the clock figures
+the same at SS (``make check-clock``).
+
+=======  ======  ==========  ===========  =========  ==========  ===========
+Mode     Corner  Setup WNS   Setup TNS    Hold WNS   Hold TNS    Unannotated
+=======  ======  ==========  ===========  =========  ==========  ===========
+func     slow    -156.6 ps   -217,011 ps  -23.6 ps   -575 ps     58
+shift    slow    +4,821 ps   0            -23.6 ps   -575 ps     58
+func     fast    +51.7 ps    0            -33.0 ps   -4,968 ps   58
+shift    fast    +5,353 ps   0            -33.0 ps   -4,968 ps   58
+=======  ======  ==========  ===========  =========  ==========  ===========
+
+The worst setup paths end at the fabric outputs, which leave the queue
+partition through chains of hold buffers that the top's repair added
+against the partition's fast view; on the flat netlists those buffers
+cost the paths their setup. The worst hold paths end at the partitions'
+``scan_out`` ports. 58 drivers inside the queue partition, its input
+and output buffers among them, have no parasitics in its sign-off SPEF.
+
+===========================  ==========  ======
+Clock figure                 Measured    Limit
+===========================  ==========  ======
+Insertion delay, late        643.0 ps    650 ps
+Tap window                   9.0 ps      10 ps
+Skew in the queue partition  58.5 ps     60 ps
+Skew in each slice           81.9 ps     60 ps
+Skew across the design       123.5 ps    120 ps
+===========================  ==========  ======
+
+The slices' skew includes their register files, two of which are
+clocked about 60 ps ahead of the register mean. Across the design the
+top's registers arrive from 475.8 ps and the queue partition's up to
+599.3 ps.
+
+7 Remaining misses at global route
 ==================================
 
 .. code-block:: text
