@@ -136,17 +136,21 @@ and +8.0 ps hold on the flow's extraction. Its layout stream holds the
 partitions' layouts.
 
 The sign-off command ran whole on it. The items that it had reported
-when this record was written are given below; a check that is not
-named had not reported.
+when this record was written are given below. Its DRC, which the
+command runs in 292 windows of the merged layout, and its mutant and
+record checks had not reported, and the run was ended with the
+session.
 
 .. code-block:: text
 
-   PASS  size, structure, design, equiv, grid, slack (42 of 42), corners, routing, power, coverage, macros
+   PASS  size, structure, design, equiv, rtl, bench, grid, parasitics, slack (42 of 42), corners, routing,
+         power, coverage, macros, gatesim, exceptions, constrained, sdc, lvs
    FAIL  placement    fail legal: check_placement: region placement (1): rebuffer30
    FAIL  crossings    fail unlisted/func: 81 crossings with no [[crossing]] entry
    FAIL  electrical   fail slew/func/SS: 50 pins over; worst rebuffer68/A 0.9945 ns (at most 0.32)
                       fail port_buffers: 52 ports meet logic with no buffer or pad between
    FAIL  ir           fail drop/VDD: 4.1663 % (at most 2), 29.2 mV at hold19968 (314.253, 255.15)
+   FAIL  clocks       fail slew/func/TT: 102.04 ps (at most 60), u_reset_ctrl.core_rst_leaf[9]$_DFF_P_/CLK; 10 of 4022 pins over
 
 The crossings are now listed with their schemes and reasons, and a run
 of that check alone on the same layout passes (7 of 7 items). The
