@@ -3,9 +3,9 @@
 .. Partitions rebuilt with slew repair after routing, signed off again
 .. ----------------------------------------------------------------------
 
-==============================================
+================================================
 route-2: partitions rebuilt and signed off again
-==============================================
+================================================
 
 1 Cause and fix
 ===============
