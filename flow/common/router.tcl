@@ -42,6 +42,10 @@ proc extract_routed {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
+proc extract_handoff {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
 # Slew and capacitance keep a margin, because sign-off's extraction of
 # the routed wires reads up to a tenth above the flow's
 proc repair_routed {} {

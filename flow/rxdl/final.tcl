@@ -30,7 +30,7 @@ write_stage
 # ======================================================================
 
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stage_dir/rxdl.v
-extract_routed
+extract_handoff
 write_spef $stage_dir/rxdl.spef
 
 # ======================================================================
