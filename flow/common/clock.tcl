@@ -132,8 +132,27 @@ proc attach_macro_clocks {pins min_lead max_lead} {
     if {$best_miss > 0.0} { incr outside }
   }
   estimate_parasitics -placement
+
+  # Where every nearby source leads by too much, delay buffers go in
+  # ahead of the register file's own buffer until its lead falls into
+  # the window. Two of the slice's register files had been left 60 ps
+  # ahead of the register mean, which alone broke the partition's skew.
+  set delayed 0
+  dict for {inst entry} $buffers {
+    lassign $entry input iterm x y
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set buffer_name [[$input getInst] getName]
+    for {set step 0} {$step < 8} {incr step} {
+      if {$mean - [slow_arrival $pin] <= $max_lead} break
+      insert_buffer -load_pins [get_pins $buffer_name/A] -buffer_cell $::clock_pad_buffer \
+        -buffer_name clock_macro_delay -net_name clock_macro_delay_net \
+        -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu + 0.27 * $step}]]
+      estimate_parasitics -placement
+      incr delayed
+    }
+  }
   puts "clock: [dict size $buffers] register files on buffers of their own, $moved moved to another\
-    source, $outside of them outside the lead window"
+    source, $outside of them outside the lead window, $delayed delay buffers ahead of them"
 }
 
 # ======================================================================
