@@ -46,7 +46,8 @@ signoff-1   rxdl_slice  sign-off   +13.0       -         +1.2      -            
 signoff-1   rxdl_queue  sign-off   +23.1       -         +11.0     -            pass   13,112
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
-Bench runs are recorded in bench-1. Run htree-1 built the top's H-tree
+Bench runs are recorded in bench-1, and the slice's surviving mutants
+in mutants-1. Run htree-1 built the top's H-tree
 on the partitions' clock-stage views; its five tap arrivals at the slow
 corner on placement parasitics are 229.3, 229.0, 232.1, 232.0 and
 235.2 ps (slices 0 to 3, queue), a spread of 6.1 ps, and the top's own
