@@ -12,11 +12,13 @@ mutants-1: the six survivors of the slice
 
 The sign-off command ran its lock, design, bench and mutant checks on
 the link slice at four cores, with the testbench of the top level as it
-stands. The verdicts of the main draw match those of the previous
-report of this check. The summary lines were::
+stands. It ran twice, before and after the pending row of the check was
+rewritten, with the same verdicts. The verdicts of the main draw match
+those of the previous report of this check. The second run's summary
+lines were::
 
-    PASS  bench        13 of 13 items passed, 129 s
-    OPEN  mutants      1 of 2 items passed, 380 s
+    PASS  bench        13 of 13 items passed, 110 s
+    OPEN  mutants      1 of 2 items passed, 364 s
             fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
 
 The control draw passed its own bar at 18 of 20 (90%, one set aside),
