@@ -9,6 +9,12 @@ source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/rxdl_queue/setup.tcl
 
+# The routed round reads the extracted wires, so its hold margin keeps
+# only the 4 to 6 ps by which flat timing reads hold worse than the
+# partition alone. At the margin of the earlier stages (12 ps), the
+# queue's round put in 1,790 buffers to lift nine endpoints by 1.3 ps.
+set hold_margin 8
+
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
