@@ -53,6 +53,69 @@ proc buffer_bare_outputs {buffer_cell} {
   puts "eco: $count output ports given a buffer"
 }
 
+# Buffers and inverters that drive nothing are removed, up their
+# inputs, and the nets that fed them are returned for routing again.
+# Repairs and the second scan stitch had left a few in each partition,
+# which flat timing counted as drivers with no parasitics.
+proc remove_dead_cells {} {
+  set block [ord::get_db_block]
+  set fed {}
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} { continue }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { continue }
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads} { continue }
+        odb::dbNet_destroy $net
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input ne "NULL"} { dict set fed [$input getName] 1 }
+      incr removed
+      set found 1
+    }
+  }
+  puts "eco: $removed cells that drove nothing removed"
+  return [lmap name [dict keys $fed] {
+    set net [$block findNet $name]
+    expr {$net eq "NULL" ? [continue] : $net}
+  }]
+}
+
+# Input ports that meet logic with no buffer get one beside the pin. A
+# scan input whose port buffer drove nothing after the second stitch is
+# one.
+proc buffer_bare_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -buffer_name port_buffer -net_name port_buffer_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+  }
+  puts "eco: $count input ports given a buffer"
+}
+
 # Timing repair on extracted parasitics, then the touched nets are
 # routed again. Wires of untouched nets stay as they are, and nothing is
 # routed when the repair changed nothing.
@@ -62,12 +125,14 @@ proc eco_repair_round {top_layer} {
 
   set snapshot [placement_snapshot]
   global_route -start_incremental
+  set fed_nets [remove_dead_cells]
+  buffer_bare_inputs BUFx4_ASAP7_75t_R
   buffer_bare_outputs BUFx4_ASAP7_75t_R
   repair_routed
   detailed_placement
   check_placement -verbose
 
-  set nets [touched_nets $snapshot]
+  set nets [lsort -unique [concat [touched_nets $snapshot] $fed_nets]]
   puts "eco: [llength $nets] nets of new, resized or moved cells"
   if {![llength $nets]} {
     global_route -end_incremental
