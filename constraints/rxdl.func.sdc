@@ -113,3 +113,10 @@ set_input_delay {*}$core -min 0   $scan_inputs
 
 set_output_delay {*}$core -max 390 $scan_outputs
 set_output_delay {*}$core -min 0   $scan_outputs
+
+# Chains 0 to 39 enter the partitions, whose timing views keep the setup
+# arcs of their scan inputs although scan_en is held at 0 here. No
+# register takes a scan input in this mode: the equivalence proof of
+# each final netlist against the RTL, which reads no scan input, holds
+# scan_en at 0. Hold stays checked.
+set_false_path -setup -from [lrange $scan_inputs 0 39]
