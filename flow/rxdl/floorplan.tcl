@@ -230,9 +230,11 @@ foreach inst $slices {
 
 # The sq stations and the gates between them and the queue partition's
 # pins take the rest of the row. Left out of it, those gates were placed
-# in the north margin, 70 um beyond the pins that they drive.
+# in the north margin, 70 um beyond the pins that they drive. The row
+# starts where the west column's fence ends, since a cell in the overlap
+# of two fences lies in a region that is not its own.
 set fence(station_row) {}
-foreach {x1 x2} [concat $tier_x $windows $east_x] {
+foreach {x1 x2} [concat [expr {$slice_x0 - $plan(halo)}] $windows $east_x] {
   lappend fence(station_row) [list $x1 $row_bottom $x2 $row_top]
 }
 set members(station_row) {*u_sq_station*}
