@@ -58,9 +58,16 @@ add_pdn_stripe -grid top -layer M5 -width $plan(strap_width) -spacing $plan(stra
 
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -spacing 3.4 -offset 2.0 \
   -extend_to_boundary
-set m9_offset [expr {$west_x - 0.8}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40.0 -spacing 18.4 \
-  -offset $m9_offset -starts_with $starts_with -extend_to_boundary
+# Three M9 straps of 2 um run under each bump column, within the pad's
+# 16 um. One strap of 1.6 um carried the station row's current 20 um to
+# its bump and read 2.77% of drop on VSS (run top-2). The kit bars M9
+# over 2 um wide (M9.W.5).
+set m9_width  2.0
+set m9_shifts {-5.04 0.0 5.04}
+foreach shift $m9_shifts {
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch 40.0 -spacing [expr {20.0 - $m9_width}] \
+    -offset [expr {$west_x + $shift}] -starts_with $starts_with -extend_to_boundary
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -88,13 +95,24 @@ pdngen
 # Bump pads
 # ======================================================================
 
-# Each bump is a pad of M9 metal over its strap, under a pin of the same
-# size. A pin with no metal under it is not drawn in the layout.
+# Each bump lands on the M9 straps under its column, and a pin covers
+# each strap for the length of the 16 um pad. The kit's rule M9.W.5 bars
+# wider M9, which a drawn pad of 16 um square had broken at every bump.
+# Each pin gets a shape of its own over its strap, since the router's
+# check takes a pin on the grid's stripe alone as not drawn.
 set m9 [[ord::get_db_tech] findLayer M9]
-set half [expr {round($pad_size / 2.0 * $dbu)}]
+set half_length [expr {round($pad_size / 2.0 * $dbu)}]
 set sources(VDD) {}
 set sources(VSS) {}
 foreach net_name {VDD VSS} {
+  set m9_straps($net_name) {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend m9_straps($net_name) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
   set pads($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
 for {set i -$reach_x} {$i <= $reach_x} {incr i} {
@@ -111,14 +129,20 @@ for {set i -$reach_x} {$i <= $reach_x} {incr i} {
       $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
       $bterm setSpecial
     }
-    set bpin [odb::dbBPin_create $bterm]
     set cx [expr {round($x * $dbu)}]
     set cy [expr {round($y * $dbu)}]
-    odb::dbBox_create $bpin $m9 [expr {$cx - $half}] [expr {$cy - $half}] \
-      [expr {$cx + $half}] [expr {$cy + $half}]
-    odb::dbSBox_create $pads($net_name) $m9 [expr {$cx - $half}] [expr {$cy - $half}] \
-      [expr {$cx + $half}] [expr {$cy + $half}] STRIPE
-    $bpin setPlacementStatus FIRM
+    set straps 0
+    foreach strap $m9_straps($net_name) {
+      lassign $strap left right
+      if {$right < $cx - $half_length || $left > $cx + $half_length} { continue }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 $left [expr {$cy - $half_length}] $right [expr {$cy + $half_length}]
+      odb::dbSBox_create $pads($net_name) $m9 $left [expr {$cy - $half_length}] $right \
+        [expr {$cy + $half_length}] STRIPE
+      $bpin setPlacementStatus FIRM
+      incr straps
+    }
+    if {!$straps} { error "pdn: no M9 strap of $net_name under the bump at $x $y um" }
     lappend sources($net_name) [format {["M9", %.3f, %.3f]} $x $y]
   }
 }
