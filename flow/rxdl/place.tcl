@@ -212,14 +212,47 @@ stitch_chains [dict get $flops ring_clk] 44 1
 puts "scan: $scan_hops long hops given a buffer"
 
 # ======================================================================
+# Input port buffers
+# ======================================================================
+
+# An input that reaches the top's own logic gets a buffer beside its pin.
+# Those wired straight to a partition pin meet the partition's own port
+# buffer.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getName] in {clk ring_clk}} { continue }
+  set net [$port getNet]
+  if {$net eq "NULL"} { continue }
+  set top_loads 0
+  foreach iterm [$net getITerms] {
+    if {![[$iterm getInst] isBlock]} { incr top_loads }
+  }
+  if {!$top_loads} { continue }
+  lassign [$port getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell $plan(port_buffer) \
+    -buffer_name port_buffer -net_name port_buffer_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr port_buffers
+}
+puts "place: $port_buffers input ports given a buffer"
+
+# ======================================================================
 # Repair and legalization
 # ======================================================================
 
 # The top's rows are mostly empty, so repair may spend area for slack
 set_opt_config -area_per_period 10
 
+# Repair leaves a net under case analysis unbuffered, which had left the
+# scan enable's 3,800 loads on a fanout tree with up to 0.99 ns of slew
+# at the station registers. Its case analysis and test mode's are lifted
+# for the slew and load repair alone, and kept for timing, so that shift
+# paths are not timed at the functional period.
 estimate_parasitics -placement
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
 repair_design
+set_case_analysis 0 $mode_ports
 repair_timing -setup -repair_tns 100
 
 join_fences
