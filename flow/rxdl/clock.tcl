@@ -185,19 +185,45 @@ proc centre {entries} {
   return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
 }
 
+# Leaf groups are cut across their longer side until each holds at most
+# the leaf's registers, at the widest gap where one is wider than
+# plan(leaf_gap) and in halves otherwise. Cut in one order along the
+# cluster, a leaf had taken reset registers at the south edge with
+# station registers 160 um away, and its slew reached 102 ps.
+proc leaf_groups {entries limit gap} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= $limit && max($width, $height) <= $gap} { return [list $entries] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set entries [lsort -real -index $axis $entries]
+
+  set widest 0
+  set cut 0
+  for {set index 1} {$index < [llength $entries]} {incr index} {
+    set step [expr {[lindex $entries $index $axis] - [lindex $entries [expr {$index - 1}] $axis]}]
+    if {$step > $widest} {
+      set widest $step
+      set cut $index
+    }
+  }
+  if {$widest <= $gap} {
+    if {[llength $entries] <= $limit} { return [list $entries] }
+    set leaves [expr {([llength $entries] + $limit - 1) / $limit}]
+    set cut [expr {($leaves + 1) / 2 * $limit}]
+  }
+  return [concat [leaf_groups [lrange $entries 0 [expr {$cut - 1}]] $limit $gap] \
+    [leaf_groups [lrange $entries $cut end] $limit $gap]]
+}
+
 dict for {cluster entries} $clusters {
   lassign [centre $entries] x y
   set side [expr {$x < $root_x ? "west" : "east"}]
   set net [tree_buffer clk_tree_cluster_$cluster $side_net($side) $x $y 0 $plan(cluster_buffer)]
 
-  set xs [lmap entry $entries {lindex $entry 1}]
-  set ys [lmap entry $entries {lindex $entry 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set entries [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
   set leaves 0
-  for {set first 0} {$first < [llength $entries]} {incr first $plan(leaf_sinks)} {
-    set group [lrange $entries $first [expr {$first + $plan(leaf_sinks) - 1}]]
+  foreach group [leaf_groups $entries $plan(leaf_sinks) [expr {$plan(leaf_gap) * $dbu}]] {
     lassign [centre $group] leaf_x leaf_y
     set leaf [tree_buffer clk_tree_leaf_${cluster}_$leaves $net $leaf_x $leaf_y 0]
     foreach entry $group {
