@@ -34,35 +34,44 @@ proc pad_hold_endpoints {buffer_cell passes} {
   puts "eco: $padded delay buffers at hold endpoints"
 }
 
-# Extracted parasitics of the routed top, read back for timing at both
-# corners. The extraction alone leaves timing without wires.
-proc annotate_routed {} {
-  extract_routed
-  write_spef $::stage_dir/rxdl.spef
-  foreach corner $::timing_corners {
-    read_spef -corner $corner $::stage_dir/rxdl.spef
+# Input nets of the register clusters' buffers and their delay buffers,
+# which a removed delay buffer changes without moving a cell
+proc cluster_input_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_tree_(cluster|delay)_} [$inst getName]]} {
+      lappend nets [[$inst findITerm A] getNet]
+    }
   }
+  return $nets
 }
 
 # ======================================================================
-# Repair on extracted parasitics
+# Clock balance and hold repair on extracted parasitics
 # ======================================================================
 
-annotate_routed
+extract_routed
 report_stage eco_before
+
+# The register clusters are balanced once more on the extracted wires,
+# on which the routed top had read its registers 46 ps ahead of the
+# partitions' at the slow corner, and 80 ps at the fast one in flat
+# timing
+set snapshot [placement_snapshot]
+global_route -start_incremental
+set fed_nets [remove_dead_cells]
+balance_register_clusters routed
 
 # Hold alone is repaired. The partitions' round, with slew and setup
 # repair, touched 12,110 of the top's nets and left 13,000 router
 # violations in the crowded middle of the station row.
-set snapshot [placement_snapshot]
-global_route -start_incremental
-repair_timing -hold -hold_margin $plan(hold_margin)
+repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
 join_fences
 detailed_placement
 check_placement -verbose
 
-set nets [touched_nets $snapshot]
+set nets [lsort -unique [concat [touched_nets $snapshot] [cluster_input_nets] $fed_nets]]
 puts "eco: [llength $nets] nets of new, resized or moved cells"
 if {[llength $nets]} {
   foreach net $nets {
@@ -81,6 +90,6 @@ if {[llength $nets]} {
 # ======================================================================
 
 write_stage
-annotate_routed
+extract_routed
 report_stage eco
 report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/timing.rpt

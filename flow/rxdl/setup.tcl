@@ -116,8 +116,9 @@ proc join_fences {} {
 # reaches that arrival less half a buffer, or come out until it falls to
 # that arrival and half a buffer, so that the stations launch and
 # capture with the partitions' registers. The clock stage balances on
-# placement estimates and the global-route stage again on the routes,
-# which put the taps and the clusters about 70 ps later.
+# placement estimates, the global-route stage on the routes, which put
+# the taps and the clusters about 70 ps later, and the change-order
+# stage on the extracted wires ("routed", which keeps the annotation).
 proc cluster_clock_pins {cluster} {
   set pins {}
   foreach iterm [[[$cluster findITerm Y] getNet] getITerms] {
@@ -140,11 +141,15 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+proc refresh_parasitics {parasitics} {
+  if {$parasitics ne "routed"} { estimate_parasitics $parasitics }
+}
+
 proc balance_register_clusters {parasitics} {
   global plan
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics $parasitics
+  refresh_parasitics $parasitics
   set taps [get_pins {u_slice*/clk u_queue/clk}]
   set target [expr {[mean_arrival $taps] + $plan(partition_insertion)}]
   set clusters [lmap inst [$block getInsts] {
@@ -172,14 +177,14 @@ proc balance_register_clusters {parasitics} {
       } else {
         break
       }
-      estimate_parasitics $parasitics
+      refresh_parasitics $parasitics
     }
     puts [format "clock: %-28s %2d delay buffers in, %2d out, register mean %.1f ps against %.1f ps" \
       $name $added $removed $mean $target]
   }
   join_fences
   detailed_placement
-  estimate_parasitics $parasitics
+  refresh_parasitics $parasitics
 }
 
 proc report_stage {name} {
@@ -226,6 +231,12 @@ set plan(strap_pitch)   5.4
 set plan(strap_offset)  0.3
 
 # ======================================================================
+# Ports
+# ======================================================================
+
+set plan(port_buffer)     BUFx4_ASAP7_75t_R
+
+# ======================================================================
 # Scan
 # ======================================================================
 
@@ -251,6 +262,7 @@ set plan(delay_limit)         24
 set plan(cluster_span)        80
 set plan(cluster_buffer)      BUFx16f_ASAP7_75t_R
 set plan(leaf_sinks)          16
+set plan(leaf_gap)            20
 
 # ======================================================================
 # Repair and routing
@@ -259,6 +271,11 @@ set plan(leaf_sinks)          16
 # Hold margin of repair, for the 4 to 6 ps that flat timing reads worse
 # than the views
 set plan(hold_margin)       10
+# Cap of hold buffers against the top's own instances, in percent. The
+# top has few cells of its own against the 2,048 PCS inputs of the
+# slices that need hold at the fast corner, and the default cap of a
+# fifth stopped repair at 5,402 buffers with 2,224 ends still short.
+set plan(hold_buffer_percent) 60
 
 # Worst slack that detailed routing may start from. The top's registers
 # are not yet balanced to the partitions' register arrivals, and it is
