@@ -136,7 +136,10 @@ chains are stitched again in leaf order, and the constraints are read
 again so that the port budgets count from the mean register arrival.
 Hold is repaired with the slow and fast corners loaded and a margin of
 12 ps, which covers the 4 to 6 ps that flat timing loses against a
-partition timed alone.
+partition timed alone. The change-order round after routing reads the
+extracted wires and keeps 8 ps. A register file whose nearby clock nets
+all lead by more than 30 ps gets delay buffers ahead of its own clock
+buffer (run route-3).
 
 The figures below are those of run clock-3 at the slow corner, on
 placement estimates, midway between early and late arrival.
@@ -156,3 +159,25 @@ The queue partition's insertion delay of 357 ps lies above the planned
 are open. The slice's gates drive register groups of several hundred
 flops through trees of their own and so stand well ahead of the
 leaves, which its enables meet with slack.
+
+7 Exceptions
+============
+
+The constraints hold the exceptions below, each with its reason beside
+it in the constraint file.
+
+==============================  ======  ===================================================
+Exception                       Level   Reason
+==============================  ======  ===================================================
+Maximum delay of one core       top     Crossings between ``clk`` and ``ring_clk`` pass
+period, no hold check                   through synchronizers, and a request and its data
+                                        must arrive within one cycle of each other.
+Maximum delay of one core       top     The resets assert asynchronously at their
+period from the reset ports,            synchronizers.
+no hold check
+No setup check from             top     The partitions' timing views keep the setup arcs of
+``scan_in[0]`` to                       their scan inputs although ``scan_en`` is held at 0
+``scan_in[39]`` in mode                 in this mode. The equivalence proof of each final
+``func``                                netlist against the RTL, which reads no scan input,
+                                        holds ``scan_en`` at 0.
+==============================  ======  ===================================================
