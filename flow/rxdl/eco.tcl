@@ -46,6 +46,41 @@ proc cluster_input_nets {} {
   return $nets
 }
 
+# Hold buffers ahead of an end that misses setup are taken out, nearest
+# the end first, while the end keeps the hold margin. The repair had put
+# up to five buffers ahead of a PCS input that needed one, and the
+# input then missed setup by 47 ps.
+proc trim_hold_chains {margin} {
+  set block [ord::get_db_block]
+  set nets {}
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    while {1} {
+      set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL"} { break }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} { break }
+      set buffer [$driver getInst]
+      if {![string match hold* [$buffer getName]]} { break }
+      set name [$buffer getName]
+      set input  [get_pins $name/A]
+      set output [get_pins $name/Y]
+      set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {[get_property $pin slack_min] - $delay < $margin} { break }
+      lappend nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+      remove_buffers $name
+      incr trimmed
+    }
+  }
+  puts "eco: $trimmed hold buffers taken out ahead of setup misses"
+  return [lmap name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    expr {$net eq "NULL" ? [continue] : $net}
+  }]
+}
+
 # ======================================================================
 # Clock balance and hold repair on extracted parasitics
 # ======================================================================
@@ -67,6 +102,7 @@ balance_register_clusters routed
 # violations in the crowded middle of the station row.
 repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
+lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
 join_fences
 detailed_placement
 check_placement -verbose
