@@ -77,6 +77,15 @@ to     = ["u_ring_node.u_bridge.response_data", "u_ring_node.u_bridge.access_wri
           "u_ring_node.u_bridge.access_data", "u_ring_node.u_bridge.access_address"]
 reason = "held stable from before the request until after the acknowledge, and taken only on the synchronized request or acknowledge"
 
+# Partition scan inputs, which the functional constraints time for hold
+# alone
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_queue.scan_in", "u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held at 0 in this mode, so no register takes a partition's scan input; the equivalence proof of each final netlist holds scan_en at 0 against an RTL that reads no scan input"
+
 # Resets
 [[crossing]]
 scheme = "reset"
