@@ -1,0 +1,84 @@
+.. ----------------------------------------------------------------------
+.. top-3.rst
+.. Top rebuilt on views with wires, for its sign-off misses
+.. ----------------------------------------------------------------------
+
+=================================================
+top-3: the top rebuilt on views with wires
+=================================================
+
+1 Starting point
+================
+
+The routed top of run top-2 passed sign-off's slack on the partitions'
+views, but those views had been written with no wires (run route-3),
+and flat timing missed setup by 156.6 ps at the fabric outputs. Its
+sign-off run failed on placement, slew, port buffers, clock slew and IR
+drop, and its DRC had not reported. Each miss was traced before this
+run:
+
+- Slew of 0.99 ns at the station registers' scan enable. Held constant
+  by case analysis, the scan enable's 3,800 loads had been left on a
+  fanout tree with no slew repair (``rebuffer30``, a BUFx3, drove 12
+  pins over 500 um).
+- 52 input ports with no buffer. The top buffered none of its inputs.
+- Clock slew of 102 ps at the reset registers. A leaf cut in one order
+  along its cluster took reset registers at the south edge with station
+  registers 160 um away.
+- Placement. The station row's fence began inside the west column's.
+- The drawn 16 um bump pads. The deck's rule M9.W.5 bars M9 wider than
+  2 um, so every bump would have failed DRC. The drop of 2.77% on VSS
+  in the station row lay in the single 1.6 um M9 strap between its M8
+  strap and the bump 20 um away. The drop of 4.17% on VDD lay under the
+  chains of hold buffers at the fabric outputs on the north edge.
+
+2 Trials
+========
+
+All trials ran on the rebuilt partitions of run route-3 and were judged
+at global route, at the slow corner for setup and both corners for hold.
+
+====  ==========================================================  =========  =========  ============
+Step  Change                                                      WNS (ps)   Hold (ps)  Hold buffers
+====  ==========================================================  =========  =========  ============
+a     All fixes of section 1, constraints without case analysis   -49.8      +10.0      7,780
+      in the layout (on an earlier rebuild of the partitions)
+b     Case analysis kept for timing and lifted for slew repair    -140.5     +10.0      5,092
+c     No setup check from the partitions' scan inputs             -1.1       -27.9      5,460
+d     Hold buffer cap of 60% of the top's instances               -1.1       +10.2      8,589
+====  ==========================================================  =========  =========  ============
+
+Step a timed the scan shift paths at the functional period and routed
+with 1,434 violations, all at the station row's M5 strap stacks between
+x = 200 and 400 um. Step b showed the cause of the scan-input misses:
+the partitions' views keep the setup arcs of their scan inputs although
+the scan enable is held at 0, so the top timed chains 0 to 39 from the
+east-edge ports to the far slices at 709 ps. Step c stopped hold repair
+at its default cap of a fifth of the top's instances, with 2,224 ends
+short, nearly all of them the slices' PCS inputs. Those need hold at
+the fast corner because the top's reference register arrives a few
+picoseconds after the slice's own capture.
+
+3 Routing and change orders
+===========================
+
+Step d routed to no violation in seven router calls (504, 217, 112, 29,
+29, 5, 0) at -38.2 ps. The change-order stage balanced the register
+clusters again on the extracted wires (one delay buffer into ten of
+the twelve clusters) and repaired hold. The repair had padded PCS
+inputs with up to five buffers where one was needed, so those inputs
+missed setup by up to 47 ps. A scripted step now takes hold buffers out
+ahead of each setup miss, nearest the end first, while the end keeps
+its 10 ps hold margin. It took out 2,078 buffers.
+
+======================  ============  ============
+Figure                  top-2 final   top-3 final
+======================  ============  ============
+Setup slack, flow       -26.8 ps      -11.7 ps
+Setup TNS, flow         -13,769 ps    -16.1 ps (eco)
+Hold slack, flow        +8.0 ps       +9.5 ps
+Router violations       0             0
+Input port buffers      0             60
+======================  ============  ============
+
+The remaining setup misses lie at ``u_slice1/pcs_data``, 10 to 12 ps.
