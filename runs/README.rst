@@ -44,6 +44,15 @@ top-2       rxdl        final      -26.8       -13,769   +8.0      none         
 signoff-2   rxdl        sign-off   pass        -         pass      -            -      -
 signoff-1   rxdl_slice  sign-off   +13.0       -         +1.2      -            pass   10,192
 signoff-1   rxdl_queue  sign-off   +23.1       -         +11.0     -            pass   13,112
+route-3     rxdl_slice  final      -0.1        -         +12.3     -            0      10,231
+route-3     rxdl_queue  final      +2.5        -         +11.2     -            0      13,231
+signoff-3   rxdl_slice  sign-off   +11.4       -         +11.9     -            1      10,231
+signoff-3   rxdl_queue  sign-off   +23.4       -         +11.0     -            pass   13,231
+top-3 b     rxdl        groute     -140.5      -1,471    +10.0     none         -      -
+top-3 c     rxdl        groute     -1.1        -3.2      -27.9     none         -      -
+top-3 d     rxdl        groute     -1.1        -3.2      +10.2     none         -      -
+top-3       rxdl        route      -38.2       -12,078   -6.5      -            0      -
+top-3       rxdl        final      -11.7       -150.0    +9.5      -            0      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1, and the slice's surviving mutants

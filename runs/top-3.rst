@@ -75,7 +75,7 @@ its 10 ps hold margin. It took out 2,078 buffers.
 Figure                  top-2 final   top-3 final
 ======================  ============  ============
 Setup slack, flow       -26.8 ps      -11.7 ps
-Setup TNS, flow         -13,769 ps    -16.1 ps (eco)
+Setup TNS, flow         -13,769 ps    -150.0 ps
 Hold slack, flow        +8.0 ps       +9.5 ps
 Router violations       0             0
 Input port buffers      0             60
