@@ -81,6 +81,112 @@ proc trim_hold_chains {margin} {
   }]
 }
 
+# A buffer of the scan enable's tree beside a clock tree buffer, fed
+# from the net given
+proc enable_buffer {name input driver master} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# The scan enable is buffered again along the register clock tree: a
+# buffer beside each leaf drives that leaf's scan enable pins, one beside
+# each cluster buffer drives its leaves' buffers, and one beside each
+# side buffer drives its clusters. Repair had built a fanout tree whose
+# nets each ran across the whole die, with 2.6 ns of slew at the station
+# registers (run top-3). Ring clock registers get one buffer of their own.
+proc rebuild_scan_enable {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set root_inst "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[string match port_buffer* [[$iterm getInst] getName]]} { set root_inst [$iterm getInst] }
+  }
+  if {$root_inst eq "NULL"} { error "eco: scan_en has no port buffer" }
+  $root_inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+  set root_net [[$root_inst findITerm Y] getNet]
+
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$inst isBlock]} { continue }
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set leaf [expr {$leaf eq "NULL" ? "none" : [$leaf getInst]}]
+    if {$leaf eq "none" || ![string match clk_tree_leaf_* [$leaf getName]]} { set leaf ring }
+    dict lappend leaves $leaf $enable
+  }
+
+  set side_nets [dict create]
+  set cluster_nets [dict create]
+  set count 0
+  dict for {leaf enables} $leaves {
+    if {$leaf eq "ring"} {
+      set parent $root_net
+      set place $root_inst
+    } else {
+      set cluster [[[$leaf findITerm A] getNet] getFirstOutput]
+      set cluster [$cluster getInst]
+      if {![dict exists $cluster_nets $cluster]} {
+        set side $cluster
+        while {![string match clk_tree_top_* [$side getName]]} {
+          set side [[[[$side findITerm A] getNet] getFirstOutput] getInst]
+        }
+        if {![dict exists $side_nets $side]} {
+          dict set side_nets $side [enable_buffer scan_en_[$side getName] $root_net $side BUFx16f_ASAP7_75t_R]
+          incr count
+        }
+        dict set cluster_nets $cluster [enable_buffer scan_en_[$cluster getName] \
+          [dict get $side_nets $side] $cluster BUFx12f_ASAP7_75t_R]
+        incr count
+      }
+      set parent [dict get $cluster_nets $cluster]
+      set place $leaf
+    }
+    set name [expr {$leaf eq "ring" ? "scan_en_ring" : "scan_en_[$leaf getName]"}]
+    set net [enable_buffer $name $parent $place BUFx4_ASAP7_75t_R]
+    incr count
+    foreach enable $enables {
+      $enable disconnect
+      $enable connect $net
+    }
+  }
+  puts "eco: scan enable rebuilt with $count buffers for [dict size $leaves] leaves"
+}
+
+# Ports that meet a partition's input or other logic with no buffer
+# between get one beside the pin. Outputs that a partition drives keep
+# the partition's own port buffer alone: a second one at the top cost
+# the fabric outputs 25 to 40 ps of their 319 ps and missed setup by up
+# to 39.7 ps (run top-3).
+proc buffer_bare_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getName] in {clk ring_clk}} { continue }
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} { continue }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} { set buffered 1 }
+    }
+    if {$buffered} { continue }
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -buffer_name port_buffer -net_name port_buffer_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+  }
+  puts "eco: $count bare ports given a buffer"
+}
+
 # ======================================================================
 # Clock balance and hold repair on extracted parasitics
 # ======================================================================
@@ -103,6 +209,9 @@ balance_register_clusters routed
 repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
 lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
+buffer_bare_ports $plan(port_buffer)
+rebuild_scan_enable
+lappend fed_nets {*}[remove_dead_cells]
 join_fences
 detailed_placement
 check_placement -verbose
