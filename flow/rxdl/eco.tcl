@@ -113,22 +113,29 @@ proc rebuild_scan_enable {} {
   set root_net [[$root_inst findITerm Y] getNet]
 
   set leaves [dict create]
+  set partition_pins {}
   foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend partition_pins [$inst findITerm scan_en]
+      continue
+    }
     set enable [$inst findITerm SE]
-    if {$enable eq "NULL" || [$inst isBlock]} { continue }
+    if {$enable eq "NULL"} { continue }
     set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
-    set leaf [expr {$leaf eq "NULL" ? "none" : [$leaf getInst]}]
-    if {$leaf eq "none" || ![string match clk_tree_leaf_* [$leaf getName]]} { set leaf ring }
-    dict lappend leaves $leaf $enable
+    if {$leaf eq "NULL"} { error "eco: [$inst getName] has no clock driver" }
+    dict lappend leaves [$leaf getInst] $enable
   }
 
+  # Ring clock registers hang from a buffer at the port, each of their
+  # leaves with a buffer of its own
+  set ring_net [enable_buffer scan_en_ring $root_net $root_inst BUFx16f_ASAP7_75t_R]
   set side_nets [dict create]
   set cluster_nets [dict create]
-  set count 0
+  set count 1
   dict for {leaf enables} $leaves {
-    if {$leaf eq "ring"} {
-      set parent $root_net
-      set place $root_inst
+    if {![string match clk_tree_leaf_* [$leaf getName]]} {
+      set parent $ring_net
+      set place $leaf
     } else {
       set cluster [[[$leaf findITerm A] getNet] getFirstOutput]
       set cluster [$cluster getInst]
@@ -141,22 +148,54 @@ proc rebuild_scan_enable {} {
           dict set side_nets $side [enable_buffer scan_en_[$side getName] $root_net $side BUFx16f_ASAP7_75t_R]
           incr count
         }
+        # The east column's clusters lie beside the port, far from their
+        # side buffer in the middle of the die
+        set source [expr {[string match clk_tree_cluster_east_* [$cluster getName]] ? \
+          $root_net : [dict get $side_nets $side]}]
         dict set cluster_nets $cluster [enable_buffer scan_en_[$cluster getName] \
-          [dict get $side_nets $side] $cluster BUFx12f_ASAP7_75t_R]
+          $source $cluster BUFx12f_ASAP7_75t_R]
         incr count
       }
       set parent [dict get $cluster_nets $cluster]
       set place $leaf
     }
-    set name [expr {$leaf eq "ring" ? "scan_en_ring" : "scan_en_[$leaf getName]"}]
-    set net [enable_buffer $name $parent $place BUFx4_ASAP7_75t_R]
+    set net [enable_buffer scan_en_[$leaf getName] $parent $place BUFx4_ASAP7_75t_R]
     incr count
     foreach enable $enables {
       $enable disconnect
       $enable connect $net
     }
   }
-  puts "eco: scan enable rebuilt with $count buffers for [dict size $leaves] leaves"
+
+  # Each partition's scan enable pin gets a buffer beside it, fed from
+  # the nearest side buffer's net or the port's
+  set sources [list [list $root_inst $root_net]]
+  dict for {side net} $side_nets { lappend sources [list $side $net] }
+  foreach pin $partition_pins {
+    lassign [$pin getAvgXY] found x y
+    set best {}
+    set best_distance 1e12
+    foreach source $sources {
+      lassign [[lindex $source 0] getLocation] source_x source_y
+      set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [lindex $source 1]
+      }
+    }
+    set name scan_en_[[$pin getInst] getName]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $best
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    $pin disconnect
+    $pin connect $output
+    incr count
+  }
+  puts "eco: scan enable rebuilt with $count buffers for [dict size $leaves] leaves and\
+    [llength $partition_pins] partitions"
 }
 
 # Ports that meet a partition's input or other logic with no buffer
