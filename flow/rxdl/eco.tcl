@@ -95,6 +95,30 @@ proc enable_buffer {name input driver master} {
   return $output
 }
 
+# Repeaters every enable_hop um on the way from one buffer to another,
+# since the port's buffer at the east edge reached the side buffers in
+# the middle of the die with 1.2 ns of slew
+set enable_hop 80
+proc enable_repeaters {name input from to} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  set hops [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($::enable_hop * $dbu)))}]
+  set net $input
+  for {set hop 1} {$hop < $hops} {incr hop} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${name}_hop_$hop]
+    set output [odb::dbNet_create $block ${name}_hop_${hop}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $hop / double($hops))}] \
+      [expr {round($y0 + ($y1 - $y0) * $hop / double($hops))}]
+    $inst setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
 # The scan enable is buffered again along the register clock tree: a
 # buffer beside each leaf drives that leaf's scan enable pins, one beside
 # each cluster buffer drives its leaves' buffers, and one beside each
@@ -145,7 +169,8 @@ proc rebuild_scan_enable {} {
           set side [[[[$side findITerm A] getNet] getFirstOutput] getInst]
         }
         if {![dict exists $side_nets $side]} {
-          dict set side_nets $side [enable_buffer scan_en_[$side getName] $root_net $side BUFx16f_ASAP7_75t_R]
+          set feed [enable_repeaters scan_en_[$side getName] $root_net $root_inst $side]
+          dict set side_nets $side [enable_buffer scan_en_[$side getName] $feed $side BUFx16f_ASAP7_75t_R]
           incr count
         }
         # The east column's clusters lie beside the port, far from their
