@@ -82,3 +82,61 @@ Input port buffers      0             60
 ======================  ============  ============
 
 The remaining setup misses lie at ``u_slice1/pcs_data``, 10 to 12 ps.
+
+4 Sign-off and further change orders
+====================================
+
+The first sign-off run of the final top (the change-order stage as in
+section 3) found 629 slew pins, worst 2.61 ns at the station registers'
+scan enable, and 1,716 ports with no buffer, the fabric outputs among
+them, which had met the queue partition's pins through hold buffers.
+Repair had built the scan enable's tree with nets that each ran across
+the whole die. The change-order stage now rebuilds the scan enable along
+the register clock tree (a buffer beside each leaf, cluster and side
+buffer, repeaters every 80 um from the port, one buffer for each ring
+clock leaf and each partition pin, 296 buffers in all) and removes the
+old tree whole. Ports that meet logic with no buffer get one (28). A
+buffer at each fabric output was tried and taken back: it cost those
+outputs up to 39.7 ps of setup on a 390 ps output budget.
+
+The last run reports the following lines.
+
+.. code-block:: text
+
+   fail slew/func/SS: 6 pins over; worst rebuffer12297/A 0.3794 ns (at most 0.32)
+   fail port_buffers: 1688 ports meet logic with no buffer or pad between: fab0_data[0] ...
+   fail setup/func/SS: -0.011819 ns, pcs1_data[481] to u_slice1/pcs_data[481]; 37 of 12629 endpoints miss
+   fail hold/func/FF: -0.005808 ns, g_station[1].u_sq_station.data_out[134]$_DFF_P_/QN to u_queue/sq1_data[134]
+   fail drop/VDD: 7.4983 % (at most 2), 52.5 mV at hold33807 (313.335, 255.15)
+   fail drop/VSS: 6.7249 % (at most 2), 47.1 mV at u_slice3 (471.828, 86.13)
+
+The drop now counts each partition's power from its own sign-off run,
+0.95 W in all, against 0.04 W of the top's own cells in run top-2. The
+nearest VDD bumps lie 47.5 um from the north and south edges. The hold
+miss into the queue is 15.6 ps worse than the flow's own extraction
+reads.
+
+The project's own checks on the routed top gave the figures below.
+
+======================================  ======================  ==========
+Check                                   Figure                  Limit
+======================================  ======================  ==========
+Flat setup, func, SS                    -38.8 ps                met
+Flat hold, func, FF                     -13.7 ps                met
+Insertion delay, SS                     652.8 ps                650 ps
+Skew in slice, queue                    37.3 ps, 58.6 ps        60 ps
+Skew across the design                  100.3 ps                120 ps
+Tap window                              6.4 ps                  10 ps
+Hold buffers, share of cell area        5.46%                   7%
+SLVT share                              8.4%                    35%
+======================================  ======================  ==========
+
+Flat timing still finds five tie cells of the partitions without
+parasitics, where it found 58 drivers in run top-2.
+
+5 Not done
+==========
+
+The bump lattice and the top's grid were not rebuilt for the drop, and
+the misses at slice 1's PCS inputs and the queue's sq inputs were not
+worked on further in this run.
