@@ -110,6 +110,20 @@ The last run reports the following lines.
    fail drop/VDD: 7.4983 % (at most 2), 52.5 mV at hold33807 (313.335, 255.15)
    fail drop/VSS: 6.7249 % (at most 2), 47.1 mV at u_slice3 (471.828, 86.13)
 
+The same run gave the top's first whole DRC result, 292 of its 1,456
+windows, with LVS, equivalence, routing and gate simulation passing.
+
+.. code-block:: text
+
+   fail rule/M6.W.2: 1414 of 'Max. vertical width of M6 : 640nm' at (275.89, 167.37) ...
+   fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...' at (538.90, 155.38) ...
+   fail rule/V7.M7.EN.1: 423 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+   SIGNOFF FAIL rxdl (not signed off): 23 passed; failed: drc, slack, clocks, levels; open: ir, electrical, record
+
+The M6 and V7 markers lie at the via stacks from the top's M5 straps to
+its M8 straps, whose M6 pads pdngen sizes to the 1.6 um M8 strap. The
+clocks failure is a pending row that no longer fails, since removed.
+
 The drop now counts each partition's power from its own sign-off run,
 0.95 W in all, against 0.04 W of the top's own cells in run top-2. The
 nearest VDD bumps lie 47.5 um from the north and south edges. The hold
