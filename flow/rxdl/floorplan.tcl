@@ -98,6 +98,20 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" \
 source $platform_dir/openRoad/make_tracks.tcl
 read_constraints
 
+# The rails of the first and last rows lie on the die edge, where no
+# strap can take a via to them. Cells in those rows were fed along
+# 0.018 um rails from far away and read 52 mV of drop (run top-3), so
+# the two rows are left without sites.
+set edge_rows 0
+foreach site_row [$block getRows] {
+  set site_row_y [lindex [$site_row getOrigin] 1]
+  if {$site_row_y == 0 || $site_row_y == [to_dbu [expr {$die_height - $row}]]} {
+    odb::dbRow_destroy $site_row
+    incr edge_rows
+  }
+}
+puts "floorplan: $edge_rows rows on the die edge removed"
+
 puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "floorplan: slice %.3f x %.3f, queue %.3f x %.3f, channel %.3f" \
   $slice_width $slice_height $queue_width $queue_height $channel]

@@ -56,7 +56,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $plan(strap_width) -spacing $plan(strap_spacing) \
   -pitch $plan(strap_pitch) -offset $plan(strap_offset)
 
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -spacing 3.4 -offset 2.0 \
+# M8 straps are 0.544 um wide, since each M5 to M8 via stack takes an
+# M6 pad as tall as the strap and M6 allows 0.64 um across its length.
+# Straps of 1.6 um broke that at every stack, and their V7 arrays had
+# no M7 enclosure at the ends (run top-3). Three times as many narrow
+# straps keep the M8 cover at 32% and triple the stacks.
+add_pdn_stripe -grid top -layer M8 -width 0.544 -pitch 3.4 -spacing 1.156 -offset 1.0 \
   -extend_to_boundary
 # Three M9 straps of 2 um run under each bump column, within the pad's
 # 16 um. One strap of 1.6 um carried the station row's current 20 um to
