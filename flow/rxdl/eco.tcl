@@ -17,14 +17,15 @@ set_propagated_clock [all_clocks]
 # pass, where their setup slack can take it
 set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_setup  30
-proc pad_hold_endpoints {buffer_cell passes {slack_limit 0} {partition_pins 0}} {
+proc pad_hold_endpoints {buffer_cell passes {slack_limit 0} {partition_pins 0} {setup_floor ""}} {
+  if {$setup_floor eq ""} { set setup_floor $::hold_pad_setup }
   set block [ord::get_db_block]
   set padded 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set count 0
     foreach path [find_timing_paths -path_delay min -slack_max $slack_limit -group_path_count 5000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      if {[get_property $pin slack_max] < $::hold_pad_setup} { continue }
+      if {[get_property $pin slack_max] < $setup_floor} { continue }
       if {$partition_pins} {
         set iterm [$block findITerm [get_full_name $pin]]
         if {$iterm eq "NULL" || ![[$iterm getInst] isBlock]} { continue }
@@ -84,6 +85,36 @@ proc trim_hold_chains {margin} {
     set net [$block findNet $name]
     expr {$net eq "NULL" ? [continue] : $net}
   }]
+}
+
+# Hold buffers between the PCS ports and the slices take the SLVT cell
+# of the same size. Their slow-corner delay is 1.54 times the fast one,
+# against 1.81 for RVT, so the same hold delay at the fast corner costs
+# less setup at the slow one, where these inputs missed by up to 11.8 ps
+# (run top-3).
+proc swap_pcs_hold_chains {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach port [$block getBTerms] {
+    if {![string match pcs* [$port getName]]} { continue }
+    set net [$port getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {[$inst isBlock]} { break }
+      set name [[$inst getMaster] getName]
+      if {[string match hold* [$inst getName]] && [string match *_ASAP7_75t_R $name]} {
+        set master [[ord::get_db] findMaster [string map {_ASAP7_75t_R _ASAP7_75t_SL} $name]]
+        if {$master ne "NULL"} {
+          $inst swapMaster $master
+          incr swapped
+        }
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} { break }
+      set net [$output getNet]
+    }
+  }
+  puts "eco: $swapped hold buffers of the PCS inputs swapped to SLVT"
 }
 
 # A buffer of the scan enable's tree beside a clock tree buffer, fed
@@ -278,6 +309,8 @@ balance_register_clusters routed
 repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
 pad_hold_endpoints $hold_pad_buffer 3 $plan(partition_hold_margin) 1
+swap_pcs_hold_chains
+pad_hold_endpoints BUFx2_ASAP7_75t_SL 4 $plan(hold_margin) 1 -1000
 lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
 buffer_bare_ports $plan(port_buffer)
 rebuild_scan_enable
