@@ -199,8 +199,8 @@ Layer  Width        Pitch per net     Use
 M1     0.018 um     Rows              Rails of the top's rows
 M2     0.018 um     Rows              Rails, joined to M1
 M5     0.12 um      5.4 um            Straps over the top's rows only
-M8     1.6 um       10 um             Mesh, VDD and VSS 5 um apart
-M9     1.6 um       40 um             Mesh, one strap under each bump column
+M8     0.544 um     3.4 um            Mesh, VDD and VSS 1.7 um apart
+M9     3 x 2 um     40 um             Three straps under each bump column
 Pads   16 x 16 um   40 um             Bumps on M9, VSS offset by 20 um
 =====  ===========  ================  ==========================================
 
@@ -208,6 +208,13 @@ The M8 straps are joined by via stacks to the partitions' M5 straps
 below them and to the top's M5 straps, which are joined to the rails.
 Because the default via arrays of V6 and V8 break spacing rules, the
 stacks are cut at a pitch of 0.078 um on V6 and V7 and 0.114 um on V8.
+Each stack from M5 to M8 takes an M6 pad as tall as the M8 strap, and
+M6 allows at most 0.64 um across its length, so the M8 straps are
+0.544 um wide. With 1.6 um straps every stack broke that rule, and its
+V7 array reached the ends of its M7 pad (run top-3). The narrow straps
+at a third of the pitch keep the M8 cover at 32% and give three times
+as many stacks. The first and last rows of the die are removed, because
+their rails lie on the die edge where no strap can take a via to them.
 The bumps lie on a 20 um lattice centred on the die, VDD on the even
 columns of the even rows and VSS on the odd columns of the odd rows. The
 run placed 65 VDD and 84 VSS bumps. ``pdn.tcl`` writes their centres to
@@ -215,7 +222,8 @@ run placed 65 VDD and 84 VSS bumps. ``pdn.tcl`` writes their centres to
 sign-off drop analysis.
 
 Of the 3% static drop, 2.0% is the top's share, against 1.0% inside each
-partition. The drop analysis has not yet been run on this grid.
+partition. The results of the drop analysis are given in the README for
+each run.
 
 6 Clock tree
 ============

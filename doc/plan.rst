@@ -803,9 +803,9 @@ macros, and their power pins are the M5 straps. The top has a mesh on M8
 and M9 over the whole die, joined to the partitions' M5 straps and to
 the channels by via stacks, so that M6 and M7 stay free for signals and
 the H-tree. The top is fed from bumps on a 40 um grid for each rail,
-with VDD and VSS offset by 20 um. Each bump lands on its 1.6 um M9
-strap, and its pin covers the strap for the 16 um length of the pad.
-These pins are the power sources of the analysis. A drawn pad of 16 um
+with VDD and VSS offset by 20 um. Each bump lands on the three 2 um M9
+straps under its column, and its pins cover those straps for the 16 um
+length of the pad. These pins are the power sources of the analysis. A drawn pad of 16 um
 would break the kit's maximum width of M9. Each SRAM is modelled
 at 2 mW, 144 mW for the 72 macros.
 
