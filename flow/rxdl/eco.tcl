@@ -117,6 +117,52 @@ proc swap_pcs_hold_chains {} {
   puts "eco: $swapped hold buffers of the PCS inputs swapped to SLVT"
 }
 
+# Inverters and buffers that drive a signal pin over the slew limit are
+# sized up within their family, with no new cells. Repair by buffering
+# had touched 12,110 nets of the top and left 13,000 router violations
+# (run top-3), and six pins stayed over the limit, the worst at 379 ps.
+set upsize_steps {
+  INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+  BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24
+}
+proc upsize_slow_drivers {passes} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set report $::stage_dir/slew_violators.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set drivers [dict create]
+    while {[gets $handle line] >= 0} {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} { continue }
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { continue }
+      dict set drivers [$driver getInst] 1
+    }
+    close $handle
+    set count 0
+    foreach inst [dict keys $drivers] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_.*)$} $master -> size flavor]} { continue }
+      set index [lsearch -exact $::upsize_steps $size]
+      if {$index < 0} { continue }
+      set next [lindex $::upsize_steps [expr {$index + 1}]]
+      if {$next eq "" || [string range $next 0 2] ne [string range $size 0 2]} { continue }
+      set bigger [[ord::get_db] findMaster $next$flavor]
+      if {$bigger eq "NULL"} { continue }
+      $inst swapMaster $bigger
+      incr count
+    }
+    incr total $count
+    if {$count == 0} { break }
+  }
+  puts "eco: $total drivers of slew or load misses sized up"
+}
+
 # A buffer of the scan enable's tree beside a clock tree buffer, fed
 # from the net given
 proc enable_buffer {name input driver master} {
@@ -314,6 +360,7 @@ pad_hold_endpoints BUFx2_ASAP7_75t_SL 4 $plan(hold_margin) 1 -1000
 lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
 buffer_bare_ports $plan(port_buffer)
 rebuild_scan_enable
+upsize_slow_drivers 3
 lappend fed_nets {*}[remove_dead_cells]
 join_fences
 detailed_placement
