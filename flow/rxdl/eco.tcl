@@ -30,7 +30,13 @@ proc pad_hold_endpoints {buffer_cell passes {slack_limit 0} {partition_pins 0} {
         set iterm [$block findITerm [get_full_name $pin]]
         if {$iterm eq "NULL" || ![[$iterm getInst] isBlock]} { continue }
       }
-      insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
+      set location {}
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm ne "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { set location [list -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]] }
+      }
+      insert_buffer -load_pins $pin -buffer_cell $buffer_cell {*}$location \
         -buffer_name hold_eco -net_name hold_eco_net
       incr count
     }
@@ -125,25 +131,37 @@ set upsize_steps {
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
   BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24
 }
-proc upsize_slow_drivers {passes} {
+proc upsize_slow_drivers {passes {path_slew ""}} {
   set block [ord::get_db_block]
   set total 0
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set report $::stage_dir/slew_violators.rpt
-    report_check_types -max_slew -max_capacitance -violators > $report
-    set handle [open $report]
     set drivers [dict create]
-    while {[gets $handle line] >= 0} {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} { continue }
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL"} { continue }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} { continue }
-      dict set drivers [$driver getInst] 1
+    if {$path_slew eq ""} {
+      set report $::stage_dir/slew_violators.rpt
+      report_check_types -max_slew -max_capacitance -violators > $report
+      set handle [open $report]
+      while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} { continue }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { continue }
+        dict set drivers [$driver getInst] 1
+      }
+      close $handle
+    } else {
+      # Drivers on setup misses whose output slew exceeds path_slew
+      foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $path_slew} { continue }
+          set iterm [$block findITerm [get_full_name $pin]]
+          if {$iterm ne "NULL"} { dict set drivers [$iterm getInst] 1 }
+        }
+      }
     }
-    close $handle
     set count 0
     foreach inst [dict keys $drivers] {
       set master [[$inst getMaster] getName]
@@ -340,11 +358,17 @@ proc buffer_bare_ports {buffer_cell} {
 extract_routed
 report_stage eco_before
 
+# The SLVT swap keeps footprint and pins, so its wires stay as they are
+swap_pcs_hold_chains
+set snapshot [placement_snapshot]
+
+# Drivers of setup misses are sized up while the extracted wires hold
+upsize_slow_drivers 2 150
+
 # The register clusters are balanced once more on the extracted wires,
 # on which the routed top had read its registers 46 ps ahead of the
 # partitions' at the slow corner, and 80 ps at the fast one in flat
 # timing
-set snapshot [placement_snapshot]
 global_route -start_incremental
 set fed_nets [remove_dead_cells]
 balance_register_clusters routed
@@ -355,7 +379,6 @@ balance_register_clusters routed
 repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
 pad_hold_endpoints $hold_pad_buffer 3 $plan(partition_hold_margin) 1
-swap_pcs_hold_chains
 pad_hold_endpoints BUFx2_ASAP7_75t_SL 4 $plan(hold_margin) 1 -1000
 lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
 buffer_bare_ports $plan(port_buffer)
