@@ -283,6 +283,14 @@ transmitter starts with 64 hold credits and spends one for every
 transfer. ``txN_hold_credit`` pulses once for every entry read out. A
 transfer that arrives with the buffer full fails its group.
 
+The entries are interchangeable. A sequence of groups sent to an idle
+link gives the same ``txN_hold_credit`` pulses and the same words on
+the class ports, in the same cycles counted from its first transfer,
+whichever entries it is written to, provided that the link's last word
+before it was of the same class (section 9.1). A link is idle here when
+every entry is read out, every packet it has sent is delivered and its
+classes are released, and the other links are idle too.
+
 5.2 Class credits
 -----------------
 
@@ -398,6 +406,11 @@ leaves the ring forwarding frames, and requests to core registers are
 answered with the error status. A request already raised when the core
 leaves reset is ignored.
 
+Traffic before a core reset leaves no trace after it. The same inputs
+on the PCS and class ports, in the same cycles after the release, give
+the same ``txN`` and ``fabC`` outputs as after power-up, except the
+held values of section 3.3 before their first pulse.
+
 8.2 Ring reset
 --------------
 
@@ -450,6 +463,10 @@ evt_replay           1      out   Pulse: a replay request was sent
 evt_init_done        1      out   Level: link initialization complete
 evt_replay_wait      1      out   Level: in the replay wait
 ===================  =====  ====  =========================================
+
+The slice sends at most one word a cycle on ``sq_*``. Owned classes that
+hold a word are served round robin in rising class order, starting from
+the class after the one whose word was sent last.
 
 9.2 Queue partition ``rxdl_queue``
 ----------------------------------

@@ -1399,6 +1399,143 @@ module rxdl_tb;
     drain(1000);
   endtask
 
+  // Link 0 idle, with its hold credits home and its classes released.
+  // The classes count as in use meanwhile, so that no giveback group goes
+  // out and moves the hold buffer entries of the next run.
+  task automatic wait_link0_idle();
+    int start;
+    bit idle;
+    start = cycle;
+    forever begin
+      idle = far[0].idle() && far[0].on_wire == null && far[0].hold_credits == HOLD_CREDITS &&
+             ref_rx[0].acks.size() == 0 && all_delivered() && cycle - far[0].last_sent > 40;
+      for (int c = 0; c < CLASSES; c++) begin
+        far[0].last_header[c] = cycle;
+        if (far[0].class_credits[c] < CLASS_RESERVE)
+          idle = 0;
+      end
+      if (idle)
+        break;
+      if (cycle - start > 2000) begin
+        fail($sformatf("cycle %0d link 0 not idle", cycle));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Directed groups back to back on an idle link 0. The layout gives each
+  // group as a string of classes, one 1-flit packet a slot, with spaces
+  // between groups, and "-" for a group with only the control flit.
+  // The timeline lists the cycles of link 0's hold credits and of the
+  // words on the class ports, counted from the first group.
+  task automatic run_layout(string layout, output string timeline);
+    string groups [$];
+    string group;
+    int    start;
+    int    next;
+    int    transfers;
+    int    pulses;
+
+    // Groups of the layout
+    group = "";
+    for (int i = 0; i <= layout.len(); i++) begin
+      if (i == layout.len() || layout.substr(i, i) == " ") begin
+        if (group != "")
+          groups.push_back(group);
+        group = "";
+      end else
+        group = {group, layout.substr(i, i)};
+    end
+
+    wait_link0_idle();
+    start     = cycle;
+    next      = 0;
+    transfers = 0;
+    pulses    = 0;
+    timeline  = "";
+    while (next < groups.size() || pulses < transfers || !all_delivered()) begin
+      if (next < groups.size() && far[0].pending == null) begin
+        Packet packets [$];
+        int    offsets [$];
+        int    need [CLASSES];
+        bit    ready;
+        for (int c = 0; c < CLASSES; c++)
+          need[c] = 0;
+        if (groups[next] != "-")
+          for (int i = 0; i < groups[next].len(); i++) begin
+            packets.push_back(make_packet(0, groups[next].substr(i, i).atoi(), 1));
+            offsets.push_back(i);
+            need[packets[i].cls]++;
+          end
+
+        // Sent once the far end holds the class credits
+        ready = 1;
+        for (int c = 0; c < CLASSES; c++)
+          if (far[0].class_credits[c] < need[c])
+            ready = 0;
+        if (ready) begin
+          far[0].queue_layout(packets, offsets, packets.size() / 4 + 1);
+          transfers += packets.size() / 4 + 1;
+          next++;
+        end
+      end
+      for (int c = 0; c < CLASSES; c++)
+        far[0].last_header[c] = cycle;
+      @(posedge clk);
+
+      if (tx_hold_credit[0] === 1'b1) begin
+        pulses++;
+        timeline = {timeline, $sformatf(" h%0d", cycle - start)};
+      end
+      for (int c = 0; c < CLASSES; c++)
+        if (fab_valid[c] === 1'b1)
+          timeline = {timeline, $sformatf(" w%0d:%0d", c, cycle - start)};
+      if (cycle - start > 1000) begin
+        fail($sformatf("cycle %0d layout '%s' not delivered", cycle, layout));
+        break;
+      end
+    end
+  endtask
+
+  // Same layout from every hold buffer entry
+  //
+  // The group waits for four class grants, so its first transfers are read
+  // in parts and later ones back to back. With classes counted modulo 4,
+  // the third transfer completes a word in class k and one in class k + 3
+  // together. The word port sends the class k + 3 word first, because the
+  // run before ended on class k + 2, so the slice's class k output queue
+  // has no room while the sixth transfer, which holds no class k flit, is
+  // read. The closing group moves the entries on by nine a run, so 64 runs
+  // start at every entry.
+  task automatic entry_phase();
+    string base;
+    string layout;
+    string first;
+    string timeline;
+    base = "0123301233003011302211220123012 -";
+    for (int k = 0; k < CLASSES; k++) begin
+      layout = base;
+      for (int i = 0; i < layout.len(); i++)
+        if (layout[i] >= "0" && layout[i] <= "3")
+          layout[i] = 8'("0" + (layout[i] - "0" + k) % CLASSES);
+      drain(1000);
+      run_layout(layout, first);
+      run_layout(layout, first);
+      for (int r = 0; r < HOLD_CREDITS; r++) begin
+        run_layout(layout, timeline);
+        if (timeline != first) begin
+          fail($sformatf("cycle %0d run %0d of layout %s gave%s, expected%s", cycle, r, layout,
+                         timeline, first));
+          break;
+        end
+      end
+    end
+
+    // Giveback groups of the far end, ahead of the credit checks
+    wait_cycles(GIVEBACK_IDLE + 10);
+  endtask
+
   task automatic test_workload();
     int weights [CLASSES];
     int start [LINKS];
@@ -1547,6 +1684,7 @@ module rxdl_tb;
     release_phase();
     burst_phase();
     crowd_phase(64);
+    entry_phase();
     check_credits_home();
   endtask
 
@@ -1853,6 +1991,31 @@ module rxdl_tb;
     read_all_registers();
   endtask
 
+  // Same layout after a core reset that follows a word of class 3 and
+  // after one that follows a word of class 0. The group needs two class
+  // grants before its words are packed, so words of classes 0 and 1 wait
+  // together in the slice and the word port's order after reset shows.
+  task automatic history_phase();
+    string first;
+    string timeline;
+    int    last [2];
+    last = '{3, 0};
+    foreach (last[r]) begin
+      drain(1000);
+      send_alone(make_packet(0, last[r], 1));
+      drain(300);
+      core_reset(16);
+      wait_init();
+      run_layout("010", timeline);
+      if (r == 0)
+        first = timeline;
+      else if (timeline != first)
+        fail($sformatf("cycle %0d layout after a reset that followed class %0d gave%s, after class %0d%s",
+                       cycle, last[r], timeline, last[0], first));
+    end
+    wait_cycles(GIVEBACK_IDLE + 10);
+  endtask
+
   task automatic test_resets();
     int          weights [CLASSES];
     logic [31:0] value;
@@ -1960,6 +2123,7 @@ module rxdl_tb;
       set_traffic(l, weights, 1, 17, 2, 6, 10);
     wait_cycles(300);
     drain(1500);
+    history_phase();
     check_credits_home();
     read_all_registers();
   endtask
