@@ -17,24 +17,20 @@ set_propagated_clock [all_clocks]
 # pass, where their setup slack can take it
 set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_setup  30
-proc pad_hold_endpoints {buffer_cell passes {slack_limit 0} {partition_pins 0} {setup_floor ""}} {
-  if {$setup_floor eq ""} { set setup_floor $::hold_pad_setup }
+proc pad_hold_endpoints {buffer_cell passes} {
   set block [ord::get_db_block]
   set padded 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set count 0
-    foreach path [find_timing_paths -path_delay min -slack_max $slack_limit -group_path_count 5000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      if {[get_property $pin slack_max] < $setup_floor} { continue }
-      if {$partition_pins} {
-        set iterm [$block findITerm [get_full_name $pin]]
-        if {$iterm eq "NULL" || ![[$iterm getInst] isBlock]} { continue }
-      }
+      if {[get_property $pin slack_max] < $::hold_pad_setup} { continue }
       set location {}
       set iterm [$block findITerm [get_full_name $pin]]
       if {$iterm ne "NULL"} {
         lassign [$iterm getAvgXY] found x y
-        if {$found} { set location [list -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]] }
+        set dbu [$block getDbUnitsPerMicron]
+        if {$found} { set location [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]] }
       }
       insert_buffer -load_pins $pin -buffer_cell $buffer_cell {*}$location \
         -buffer_name hold_eco -net_name hold_eco_net
@@ -378,8 +374,6 @@ balance_register_clusters routed
 # violations in the crowded middle of the station row.
 repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
-pad_hold_endpoints $hold_pad_buffer 3 $plan(partition_hold_margin) 1
-pad_hold_endpoints BUFx2_ASAP7_75t_SL 4 $plan(hold_margin) 1 -1000
 lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
 buffer_bare_ports $plan(port_buffer)
 rebuild_scan_enable

@@ -271,11 +271,6 @@ set plan(leaf_gap)            20
 # Hold margin of repair, for the 4 to 6 ps that flat timing reads worse
 # than the views
 set plan(hold_margin)       10
-# Hold margin at the partitions' input pins. Sign-off read the queue's
-# inputs 15.6 ps worse at the fast corner than the flow did (run top-3),
-# where the queue's clock pin sees 87 ps of slew from the long branch
-# wire and its view's hold times grow with that slew.
-set plan(partition_hold_margin) 26
 # Cap of hold buffers against the top's own instances, in percent. The
 # top has few cells of its own against the 2,048 PCS inputs of the
 # slices that need hold at the fast corner, and the default cap of a
