@@ -53,10 +53,17 @@ top-3 c     rxdl        groute     -1.1        -3.2      -27.9     none         
 top-3 d     rxdl        groute     -1.1        -3.2      +10.2     none         -      -
 top-3       rxdl        route      -38.2       -12,078   -6.5      -            0      -
 top-3       rxdl        final      -11.7       -150.0    +9.5      -            0      -
+signoff-4   rxdl_slice  sign-off   +11.4       -         +11.9     -            1      10,231
+signoff-4   rxdl_queue  sign-off   +23.4       -         +11.0     -            pass   13,231
+top-4       rxdl        groute     -84.5       -344.4    +10.1     none         -      -
+top-4       rxdl        route      -58.0       -98.3     +9.1      -            0      -
+top-4 a     rxdl        final      -91.0       -15,862   -3.7      -            0      -
+top-4 b     rxdl        final      -152.8      -13,392   -3.7      -            0      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1, and the slice's surviving mutants
-in mutants-1. Run htree-1 built the top's H-tree
+in mutants-1 and mutants-2. Runs signoff-4 and the top's sign-off run
+of this rebuild are recorded in top-4. Run htree-1 built the top's H-tree
 on the partitions' clock-stage views; its five tap arrivals at the slow
 corner on placement parasitics are 229.3, 229.0, 232.1, 232.0 and
 235.2 ps (slices 0 to 3, queue), a spread of 6.1 ps, and the top's own
