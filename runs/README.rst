@@ -59,6 +59,8 @@ top-4       rxdl        groute     -84.5       -344.4    +10.1     none         
 top-4       rxdl        route      -58.0       -98.3     +9.1      -            0      -
 top-4 a     rxdl        final      -91.0       -15,862   -3.7      -            0      -
 top-4 b     rxdl        final      -152.8      -13,392   -3.7      -            0      -
+top-4       rxdl        final      -24.1       -14,213   -4.7      -            0      -
+top-4       rxdl        sign-off   -6.8        -8.8      -3.3      -            -      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1, and the slice's surviving mutants
