@@ -118,7 +118,21 @@ Slew, SS                 6 pins, 0.379 ns            2 pins, 0.337 ns
 Port buffers             1,688 fabric ports          896 fabric ports
 Drop, VDD                7.50% (52.5 mV)             4.02% (28.1 mV, u_slice1)
 Drop, VSS                6.72% (47.1 mV)             4.03% (28.2 mV, u_slice3)
+DRC M6.W.2               1,414 markers               none
+DRC V7.M7.EN.1           423 markers                 none
+DRC V0.M1.AUX.3          2 markers                   3 markers
 =======================  ==========================  ==========================
+
+DRC drew 292 of the die's 1,456 windows in both runs. Its summary
+lines were::
+
+    FAIL  drc          3 of 6 items passed, 3310 s
+            fail pending/rule/M6.W.2: nothing fails under the pending row rxdl:drc:rule/M6.W.2: remove the row
+            fail pending/rule/V7.M7.EN.1: nothing fails under the pending row rxdl:drc:rule/V7.M7.EN.1: remove the row
+
+Both rows were removed. LVS passed (7 of 7 items). The run ended with
+SIGNOFF FAIL on DRC, only because of those two rows, and OPEN on drop,
+slack, slew, port buffers, levels and record.
 
 Gate simulation passed with the testbench of run mutants-2, so the
 deadlock test's entry phase passes on the top's netlists, though it
