@@ -138,9 +138,14 @@ Gate simulation passed with the testbench of run mutants-2, so the
 deadlock test's entry phase passes on the top's netlists, though it
 fails on the queue's synthesized netlist alone. The project's own
 checks on this database read 9.0% SLVT over 343,480 cells and hold
-buffers at 5.76% of cell area. The clock figures and flat timing read
-sign-off's parasitics, which the running command had removed, and were
-not measured on this run.
+buffers at 5.76% of cell area. Run after sign-off on its parasitics,
+they read an insertion delay of 653.2 ps, skew of 87.8 ps across the
+design and a tap window of 11.5 ps, over its 10 ps limit: the west
+slices' taps (251.5 and 252.5 ps) now arrive about 10 ps after the east
+ones (241.1 and 243.5 ps), against 6.4 ps in run top-3, which has not
+been traced. Flat timing reads -7.7 ps of setup in the ring node's
+counter 18 and -17.2 ps of hold at scan outputs 40 to 43. The levels'
+drops add up to 5.33%.
 
 The partitions were not rebuilt. The slice's whole run (signoff-4)
 passed every check but its drop (1.30% and 1.26%), its one DRC marker
