@@ -30,7 +30,7 @@ V7 cuts by 11 nm at each end.
 
 The drop was traced with the layout tool's own analysis on the routed
 top-3 database, with the grid drawn again for each variant and the
-power of sign-off's report (``tools/scripts/drop_estimate.tcl``). That
+power of sign-off's report (a script since replaced, run drop-1). That
 analysis read 9.83% on VDD and 2.00% on VSS for the grid as built, so
 it differs from sign-off's, which read 46.5 mV on VSS at the slices
 where it reads 7.5. It was used only to rank the variants below. With
