@@ -119,6 +119,42 @@ proc swap_pcs_hold_chains {} {
   puts "eco: $swapped hold buffers of the PCS inputs swapped to SLVT"
 }
 
+# Cells on the paths that miss setup, or meet it by less than the
+# margin, take the SLVT cell of the same size, which keeps footprint and
+# pins. Sizing alone left the ring node's error counters 6.8 ps short at
+# sign-off (run top-4), and the top holds 9% SLVT against its 35% limit.
+# Hold buffers and the clock tree keep their cells.
+proc swap_setup_paths {margin passes} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} { continue }
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} { continue }
+        set inst [$iterm getInst]
+        if {[$inst isBlock] || [regexp {^(hold|clk_tree)} [$inst getName]]} { continue }
+        dict set cells $inst 1
+      }
+    }
+    set count 0
+    foreach inst [dict keys $cells] {
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name -> base]} { continue }
+      set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$fast eq "NULL"} { continue }
+      $inst swapMaster $fast
+      incr count
+    }
+    incr total $count
+    if {$count == 0} { break }
+  }
+  puts "eco: $total cells on setup paths swapped to SLVT"
+}
+
 # Inverters and buffers that drive a signal pin over the slew limit are
 # sized up within their family, with no new cells. Repair by buffering
 # had touched 12,110 nets of the top and left 13,000 router violations
@@ -319,12 +355,14 @@ proc rebuild_scan_enable {} {
     [llength $partition_pins] partitions"
 }
 
-# Ports that meet a partition's input or other logic with no buffer
-# between get one beside the pin. Outputs that a partition drives keep
-# the partition's own port buffer alone: a second one at the top cost
-# the fabric outputs 25 to 40 ps of their 319 ps and missed setup by up
-# to 39.7 ps (run top-3).
-proc buffer_bare_ports {buffer_cell} {
+# Ports with no buffer between them and a partition's pin or other logic
+# get one beside the pin. Outputs that a partition drives through its
+# own port buffer take an SLVT buffer, since an RVT BUFx4 there cost the
+# fabric outputs 25 to 40 ps of their 319 ps and missed setup by up to
+# 39.7 ps (run top-3). On the placement estimate an SLVT BUFx6f cost
+# them at most 22.6 ps, and none fell below the worst fabric output,
+# which sign-off read at +42.7 ps (run top-4).
+proc buffer_bare_ports {buffer_cell partition_buffer_cell} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set count 0
@@ -333,13 +371,14 @@ proc buffer_bare_ports {buffer_cell} {
     set net [$port getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} { continue }
     set buffered 0
+    set cell $buffer_cell
     foreach iterm [$net getITerms] {
       if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
-      if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} { set buffered 1 }
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} { set cell $partition_buffer_cell }
     }
     if {$buffered} { continue }
     lassign [$port getFirstPinLocation] found x y
-    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+    insert_buffer -net [$net getName] -buffer_cell $cell \
       -buffer_name port_buffer -net_name port_buffer_net \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr count
@@ -356,6 +395,11 @@ report_stage eco_before
 
 # The SLVT swap keeps footprint and pins, so its wires stay as they are
 swap_pcs_hold_chains
+
+# Paths within 15 ps of setup take SLVT cells. This round's own
+# extraction read the ring node's counter at -12.4 ps where sign-off
+# read -6.8 ps (run top-4).
+swap_setup_paths 15 3
 set snapshot [placement_snapshot]
 
 # Drivers of setup misses are sized up while the extracted wires hold
@@ -375,7 +419,7 @@ balance_register_clusters routed
 repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
 lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
-buffer_bare_ports $plan(port_buffer)
+buffer_bare_ports $plan(port_buffer) BUFx6f_ASAP7_75t_SL
 rebuild_scan_enable
 upsize_slow_drivers 3
 lappend fed_nets {*}[remove_dead_cells]
