@@ -155,6 +155,25 @@ proc swap_setup_paths {margin passes} {
   puts "eco: $total cells on setup paths swapped to SLVT"
 }
 
+# Registers whose output slew exceeds the limit given, in ps, take the
+# SLVT cell too. A station register with 195 ps on its output into 12 fF
+# missed the queue's pin by 0.4 ps at sign-off (run top-5).
+proc swap_slow_registers {slew} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(S?DF[A-Z]*x[0-9]+)_ASAP7_75t_[RL]$} $name -> base]} { continue }
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    if {[get_property [get_pins [$inst getName]/QN] slew_max] < $slew} { continue }
+    set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$fast eq "NULL"} { continue }
+    $inst swapMaster $fast
+    incr count
+  }
+  puts "eco: $count registers with slow outputs swapped to SLVT"
+}
+
 # Inverters and buffers that drive a signal pin over the slew limit are
 # sized up within their family, with no new cells. Repair by buffering
 # had touched 12,110 nets of the top and left 13,000 router violations
@@ -370,12 +389,22 @@ proc buffer_bare_ports {buffer_cell partition_buffer_cell} {
     if {[$port getSigType] ne "SIGNAL" || [$port getName] in {clk ring_clk}} { continue }
     set net [$port getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} { continue }
-    set buffered 0
+    # A port is buffered when a buffer or inverter is its one load or
+    # its driver. An inverter beside other loads leaves the port bare,
+    # as ring_rst_n and test_mode were (run top-5).
     set cell $buffer_cell
+    set loads {}
+    set buffered 0
     foreach iterm [$net getITerms] {
-      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
-      if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} { set cell $partition_buffer_cell }
+      set buffer [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
+      if {[$iterm isOutputSignal]} {
+        if {$buffer} { set buffered 1 }
+        if {[[$iterm getInst] isBlock]} { set cell $partition_buffer_cell }
+      } else {
+        lappend loads $buffer
+      }
     }
+    if {$loads eq {1}} { set buffered 1 }
     if {$buffered} { continue }
     lassign [$port getFirstPinLocation] found x y
     insert_buffer -net [$net getName] -buffer_cell $cell \
@@ -400,6 +429,7 @@ swap_pcs_hold_chains
 # extraction read the ring node's counter at -12.4 ps where sign-off
 # read -6.8 ps (run top-4).
 swap_setup_paths 15 3
+swap_slow_registers 150
 set snapshot [placement_snapshot]
 
 # Drivers of setup misses are sized up while the extracted wires hold
