@@ -174,6 +174,29 @@ proc swap_slow_registers {slew} {
   puts "eco: $count registers with slow outputs swapped to SLVT"
 }
 
+# The H-tree's root and the branch buffer of the later slice pair take
+# SLVT, which keeps footprint and wires. Routed, the west taps arrived
+# about 10 ps after the east ones, a window of 11.5 ps against 10, and
+# the latest register 653.2 ps after the clock pin against 650 (run
+# top-4).
+proc speed_up_tree {} {
+  set block [ord::get_db_block]
+  set arrival [dict create]
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    dict set arrival $slice [get_property [get_pins $slice/clk] arrival_max_rise]
+  }
+  set west [expr {([dict get $arrival u_slice0] + [dict get $arrival u_slice1]) / 2.0}]
+  set east [expr {([dict get $arrival u_slice2] + [dict get $arrival u_slice3]) / 2.0}]
+  set buffers {clk_tree_root}
+  if {$west > $east} { lappend buffers clk_tree_west } else { lappend buffers clk_tree_east }
+  foreach name $buffers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]]
+  }
+  puts [format "eco: west taps %.1f ps, east %.1f ps; %s swapped to SLVT" $west $east [join $buffers " and "]]
+}
+
 # Inverters and buffers that drive a signal pin over the slew limit are
 # sized up within their family, with no new cells. Repair by buffering
 # had touched 12,110 nets of the top and left 13,000 router violations
@@ -430,6 +453,7 @@ swap_pcs_hold_chains
 # read -6.8 ps (run top-4).
 swap_setup_paths 15 3
 swap_slow_registers 150
+speed_up_tree
 set snapshot [placement_snapshot]
 
 # Drivers of setup misses are sized up while the extracted wires hold
