@@ -17,6 +17,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# Straps of a partition's own
+if {[llength [info procs partition_straps]]} { partition_straps }
+
 # The register files' M4 supply rails take vias from the straps above
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} \
   -halo "$macro_halo $macro_halo $macro_halo $macro_halo" -default

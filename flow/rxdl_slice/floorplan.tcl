@@ -133,6 +133,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Power grid
 # ======================================================================
 
+# Register file straps
+# The drop analysis takes each register file's power in at the middle of
+# its M4 supply rails, which the regular straps cross up to 2.7 um away;
+# the slice read 1.30% there (run signoff-3). A strap pair of the core
+# grid therefore runs over the middle of every register file, VDD
+# centred on it. Like every M5 strap it spans the slice and is a pin.
+# pdngen draws no pair where a regular strap already lies there.
+proc partition_straps {} {
+  global macros block dbu core_margin
+  foreach name $macros {
+    set box [[$block findInst $name] getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1000.0 \
+      -offset [expr {$centre - 0.06 - $core_margin}] -starts_with POWER -number_of_straps 2 \
+      -extend_to_boundary
+  }
+}
+
 source $::env(FLOW_DIR)/common/grid.tcl
 
 # ======================================================================
