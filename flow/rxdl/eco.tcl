@@ -174,27 +174,40 @@ proc swap_slow_registers {slew} {
   puts "eco: $count registers with slow outputs swapped to SLVT"
 }
 
-# The H-tree's root and the branch buffer of the later slice pair take
-# SLVT, which keeps footprint and wires. Routed, the west taps arrived
-# about 10 ps after the east ones, a window of 11.5 ps against 10, and
-# the latest register 653.2 ps after the clock pin against 650 (run
-# top-4).
+# The H-tree's root takes SLVT, which keeps footprint and wires: the
+# latest register arrived 653.2 ps after the clock pin against 650 (run
+# top-4). The branch buffer of the later slice pair takes whichever of
+# its own, the LVT and the SLVT cell leaves the two pairs' taps closest.
+# Routed, the west taps arrived about 10 ps after the east ones (run
+# top-4), and with an SLVT west buffer 24 ps before them (run top-5).
+proc slice_tap_gap {} {
+  set arrivals {}
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    lappend arrivals [get_property [get_pins $slice/clk] arrival_max_rise]
+  }
+  lassign $arrivals slice0 slice1 slice2 slice3
+  return [expr {($slice0 + $slice1 - $slice2 - $slice3) / 2.0}]
+}
 proc speed_up_tree {} {
   set block [ord::get_db_block]
-  set arrival [dict create]
-  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-    dict set arrival $slice [get_property [get_pins $slice/clk] arrival_max_rise]
+  set root [$block findInst clk_tree_root]
+  $root swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RL]$} [[$root getMaster] getName] _ASAP7_75t_SL]]
+  set gap [slice_tap_gap]
+  set branch [$block findInst [expr {$gap > 0 ? "clk_tree_west" : "clk_tree_east"}]]
+  set base [regsub {_ASAP7_75t_[A-Z]+$} [[$branch getMaster] getName] ""]
+  set best [[$branch getMaster] getName]
+  set best_gap $gap
+  foreach flavor {L SL} {
+    $branch swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavor]
+    set trial [slice_tap_gap]
+    if {abs($trial) < abs($best_gap)} {
+      set best ${base}_ASAP7_75t_$flavor
+      set best_gap $trial
+    }
   }
-  set west [expr {([dict get $arrival u_slice0] + [dict get $arrival u_slice1]) / 2.0}]
-  set east [expr {([dict get $arrival u_slice2] + [dict get $arrival u_slice3]) / 2.0}]
-  set buffers {clk_tree_root}
-  if {$west > $east} { lappend buffers clk_tree_west } else { lappend buffers clk_tree_east }
-  foreach name $buffers {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]]
-  }
-  puts [format "eco: west taps %.1f ps, east %.1f ps; %s swapped to SLVT" $west $east [join $buffers " and "]]
+  $branch swapMaster [[ord::get_db] findMaster $best]
+  puts [format "eco: west slice taps %+.1f ps after the east ones; %s takes %s, %+.1f ps" \
+    $gap [$branch getName] $best $best_gap]
 }
 
 # Inverters and buffers that drive a signal pin over the slew limit are
