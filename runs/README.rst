@@ -61,10 +61,23 @@ top-4 a     rxdl        final      -91.0       -15,862   -3.7      -            
 top-4 b     rxdl        final      -152.8      -13,392   -3.7      -            0      -
 top-4       rxdl        final      -24.1       -14,213   -4.7      -            0      -
 top-4       rxdl        sign-off   -6.8        -8.8      -3.3      -            -      -
+top-5       rxdl        final      -26.2       -6,911    -3.0      -            0      -
+top-5       rxdl        sign-off   +15.6       -         -1.4      -            -      -
+signoff-5   rxdl_queue  sign-off   +23.4       -         +11.0     -            pass   13,231
+signoff-5   rxdl_slice  groute     -           -         -         none         -      -
+signoff-5   rxdl_slice  final      -6.5        -         +11.4     -            0      10,175
+signoff-5   rxdl_slice  sign-off   +8.2        -         +11.0     -            pass   10,175
+top-6       rxdl        groute     -41.2       -423.9    -         none         -      -
+top-6       rxdl        route      -29.7       -238.9    -3.0      -            918    -
+top-6       rxdl        final      -14.3       -5,345    +10.5     -            0      -
+top-6       rxdl        sign-off   +7.8        -         +9.6      -            -      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1, and the slice's surviving mutants
-in mutants-1 and mutants-2. Runs signoff-4 and the top's sign-off run
+in mutants-1 and mutants-2. Run drop-1 traced the top's static drop,
+run gatesim-queue the deadlock test on the queue's netlist, and
+signoff-5 the slice's register file straps and the partitions' whole
+runs that followed. Runs signoff-4 and the top's sign-off run
 of this rebuild are recorded in top-4. Run htree-1 built the top's H-tree
 on the partitions' clock-stage views; its five tap arrivals at the slow
 corner on placement parasitics are 229.3, 229.0, 232.1, 232.0 and
