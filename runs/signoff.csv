@@ -8,19 +8,19 @@ rxdl,bench_single17_rate_pct,100
 rxdl,bench_single1_rate_pct,40
 rxdl,bench_single_class_rate_pct,100
 rxdl,bench_stall_other_class_rate_pct,100
-rxdl,cell_area_um2,3944.97
+rxdl,cell_area_um2,4298.64
 rxdl,core_area_um2,141903
 rxdl,die_area_um2,142204
 rxdl,excepted_endpoints,560
 rxdl,exceptions,16
-rxdl,hold_slack_ns,-0.001413
+rxdl,hold_slack_ns,0.009588
 rxdl,max_delays_ns,10.709
 rxdl,period_ns,0.709
-rxdl,power_mw,543.042
-rxdl,setup_slack_ns,0.015649
-rxdl,synth_cells,11139
+rxdl,power_mw,38.6022
+rxdl,setup_slack_ns,0.007831
+rxdl,synth_cells,11173
 rxdl,timed_endpoints,30942
-rxdl,wire_length_um,826781
+rxdl,wire_length_um,809073
 rxdl_queue,bench_ack_latency_cycles,6
 rxdl_queue,bench_cycles,6167
 rxdl_queue,bench_first_word_latency_cycles,20

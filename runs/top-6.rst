@@ -68,3 +68,31 @@ run had judged the GDS that the rebuild replaced. The analysis therefore
 gave both partitions no power, where run top-5 gave them 0.13 W and
 0.41 W. The drop must be read again once both partitions' runs are
 current.
+
+The run drew two V0.M1.AUX.3 markers, at (539.00, 81.14) um in the
+east column and (322.57, 15.79) um over slice 2, and passed LVS. The
+levels check found no whole run of either partition that had judged its
+current GDS, since both were running again. The slice's second whole
+run then ended with SIGNOFF PASS (drop 0.86% and 0.62%).
+
+3 Clock and flat timing
+=======================
+
+The project's clock and flat-timing scripts were run on this run's
+parasitics with those of the slice's second whole run and of the
+queue's run then in progress.
+
+==========================  ==========  ==========  ==========
+Figure                      top-5       top-6       Limit
+==========================  ==========  ==========  ==========
+Insertion delay (ps)        623.3       616.6       650
+Tap window (ps)             27.5        2.6         10
+Skew, all sinks (ps)        118.6       80.1        120
+Flat setup, SS (ps)         -8.6        -2.5        0
+Flat hold, FF (ps)          -4.9        +9.2        0
+==========================  ==========  ==========  ==========
+
+The taps arrive at 208.4 to 211.0 ps. The flat setup misses lie at
+fabric outputs, which the partitions' views read with 36.7 ps to spare.
+Both scripts still fail on five tie cells inside the partitions that
+have no parasitics.
