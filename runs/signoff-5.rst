@@ -55,3 +55,9 @@ setup +23.4 ps, hold +11.0 ps, drop 0.44%, 412.6 mW. Its mutant check
 caught all but two of the drawn mutants, which are listed by the run
 (a stuck input-loaded flag of lane 7 and a stuck control reset in the
 class credit counter).
+
+The slice's first whole run on the four-thread build passed every
+check but DRC, where its open item for the V0.M1.AUX.3 marker of run
+signoff-3 covered nothing in the 39 windows drawn. With that item
+removed, its second whole run ended with SIGNOFF PASS: setup +8.2 ps,
+hold +11.0 ps, drop 0.86% and 0.62%, 126.0 mW.
