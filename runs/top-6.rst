@@ -96,3 +96,14 @@ The taps arrive at 208.4 to 211.0 ps. The flat setup misses lie at
 fabric outputs, which the partitions' views read with 36.7 ps to spare.
 Both scripts still fail on five tie cells inside the partitions that
 have no parasitics.
+
+4 Drop
+======
+
+Once both partitions' whole runs had ended, the sign-off command's
+power, drop and levels checks were run again on the top alone. Each
+slice counted with its own run's 126 mW and the queue with 412.6 mW,
+955 mW in all. The drop read 3.21% on VDD (22.5 mV, at slice 0) and
+3.39% on VSS (23.7 mV, at slice 3), against 4.02% and 4.03% in run
+top-5, so the register file straps took about 5 mV off the slices'
+nodes. The levels check passed for both partitions.
