@@ -70,7 +70,8 @@ gave both partitions no power, where run top-5 gave them 0.13 W and
 current.
 
 The run ended with SIGNOFF FAIL: its open items for setup, hold, drop,
-port buffers and record covered nothing any more and were removed, and
+port buffers and record covered nothing any more and were removed (the
+drop is listed again with the figures of section 4), and
 slew, DRC and levels stayed open. The run drew two V0.M1.AUX.3 markers, at (539.00, 81.14) um in the
 east column and (322.57, 15.79) um over slice 2, and passed LVS. The
 levels check found no whole run of either partition that had judged its
