@@ -12,15 +12,23 @@
 # repair rounds, the stage reports and the partitions' timing views had
 # seen no wires, and the queue's clock-to-output arcs came out 115 ps
 # short.
+#
+# The tool's current extraction engine reads 11 to 12% more capacitance
+# per net than sign-off's on the same rules, 21% more per length on M2.
+# Its older engine with the context cut to the adjacent layers reads
+# within 3.4% in the median on all three levels (run extract-1).
 proc extract_routed {} {
+  set_extraction_version e6c046fa
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults \
-    -for_timing
+    -context_depth 1 -for_timing
 }
 
 # The hand-off SPEF keeps its coupling capacitances, which -for_timing
 # leaves out
 proc extract_handoff {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+  set_extraction_version e6c046fa
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults \
+    -context_depth 1
 }
 
 # Without -few_cells, setup repair before routing sizes every cell of the
