@@ -731,6 +731,7 @@ module rxdl_tb;
     logic [15:0] upper;
     bit          abandoned;
     bit          overlapped;
+    int          gap_after;
 
     function new(int op, int hops, int address, logic [31:0] value);
       this.op      = op;
@@ -745,6 +746,7 @@ module rxdl_tb;
       upper        = '0;
       abandoned    = 0;
       overlapped   = 0;
+      gap_after    = -1;
     endfunction
   endclass
 
@@ -757,17 +759,19 @@ module rxdl_tb;
     RingFrame    frame;
   endclass
 
-  localparam int HOP_PASS     = 0;
-  localparam int HOP_RESPONSE = 1;
-  localparam int HOP_UPPER    = 2;
-  localparam int HOP_LOWER    = 3;
-  localparam int RING_LATENCY = 8;
+  localparam int HOP_PASS        = 0;
+  localparam int HOP_RESPONSE    = 1;
+  localparam int HOP_UPPER       = 2;
+  localparam int HOP_LOWER       = 3;
+  localparam int RING_LATENCY    = 8;
+  localparam int REQUEST_SPACING = 10;
 
   RingFrame    ring_queue [$];
   RingFrame    ring_pending [$];
   RingHop      ring_history [$];
   int          ring_send_position = 0;
   int          ring_gap = 0;
+  int          ring_last_consumed = -1000;
   bit          ring_up = 0;
   int          ring_low_at = 0;
   int          ring_high_at = 1000000;
@@ -919,8 +923,13 @@ module rxdl_tb;
       bit       consumed;
       f        = ring_queue[0];
       consumed = f.op < 2 && f.hops == 0;
-      if (consumed && ring_send_position == 0 && ring_pending.size() > 0)
+      // Only a request closer than the minimum spacing to the last one may
+      // be refused
+      if (consumed && ring_send_position == 0 && ring_pending.size() > 0 &&
+          ring_cycle - ring_last_consumed < REQUEST_SPACING)
         f.overlapped = 1;
+      if (consumed && ring_send_position == 0)
+        ring_last_consumed = ring_cycle;
       hop.valid = 1;
       hop.first = ring_send_position == 0;
       case (ring_send_position)
@@ -947,7 +956,7 @@ module rxdl_tb;
           ring_pending.push_back(f);
         else
           f.done = 1;
-        ring_gap = pick(0, 2);
+        ring_gap = f.gap_after >= 0 ? f.gap_after : pick(0, 2);
       end
     end
     return hop;
@@ -1910,6 +1919,24 @@ module rxdl_tb;
     check_credits_home();
   endtask
 
+  // Request pairs with headers exactly the minimum spacing apart, over
+  // the phases of ring_clk against clk. Neither may be refused.
+  task automatic spacing_phase();
+    RingFrame first;
+    RingFrame second;
+    ring_serialize = 0;
+    for (int i = 0; i < 24; i++) begin
+      wait_ring(i % 4);
+      first           = ring_access(i % 2, 0, 'h012, 32'(i));
+      first.gap_after = REQUEST_SPACING - 3;
+      second          = ring_access(0, 0, 'h010 + i % 3, 32'(i));
+      ring_wait(second);
+      ring_wait(first);
+      wait_ring(4);
+    end
+    ring_serialize = 1;
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     RingFrame    frames [$];
@@ -1989,6 +2016,7 @@ module rxdl_tb;
     ring_read('h000, value);
     ring_read('h014, value);
     read_all_registers();
+    spacing_phase();
   endtask
 
   // Same layout after a core reset that follows a word of class 3 and

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // xcheck_tb.sv
-// Known control outputs after reset, four-state
+// Known outputs and gated registers after reset
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -16,6 +16,11 @@ module xcheck_tb;
   // asynchronous and a synchronizer may need a cycle more to see it.
   localparam int CORE_RESET_CYCLES = 16 + 1;
   localparam int RING_RESET_CYCLES = 4 + 1;
+
+  // The core reset takes three clk edges to reach the partitions, so
+  // their gates pass clk from the fourth reset cycle on. The check of
+  // the gate clocks starts two cycles later.
+  localparam int GATE_OPEN_CYCLE   = 6;
 
   localparam int CHECK_CYCLES      = 1200;
   localparam int GATED_CYCLES      = 200;
@@ -229,14 +234,24 @@ module xcheck_tb;
   bit    core_checking = 1'b0;
   bit    ring_checking = 1'b0;
   bit    failed        = 1'b0;
+  bit    reported [string];
   string phase         = "first reset";
   int    release_at    = 0;
 
+  // Every name is reported once, at its first failure, so that a fault
+  // case can look for the line of its own probe.
+  task automatic report(string name, string text);
+    failed = 1'b1;
+    if (!reported.exists(name)) begin
+      reported[name] = 1'b1;
+      $display("XCHECK FAIL %s %s", name, text);
+    end
+  endtask
+
   task automatic check_port(bit unknown, string name);
-    if (unknown && !failed) begin
-      failed = 1'b1;
-      $display("XCHECK FAIL %s unknown at clk cycle %0d (%0d after the %s)",
-               name, cycle, cycle - release_at, phase);
+    if (unknown) begin
+      report(name, $sformatf("unknown at clk cycle %0d (%0d after the %s)",
+                             cycle, cycle - release_at, phase));
     end
   endtask
 
@@ -270,11 +285,13 @@ module xcheck_tb;
     end
   end
 
-  // Partition control outputs
+  // Partition outputs
   //
   // The partitions are hardened on their own, so their control ports must
   // be known as well. A register behind a clock gate shows here first,
   // because the stations and the valid bits mask it from the top pins.
+  // The data ports sq_data, tx_remote and fab0_data come straight from
+  // gated registers.
 `define XCHECK_SLICE(N) \
       check_port($isunknown(dut.u_slice``N.sq_valid),          $sformatf("u_slice%0d.sq_valid", N)); \
       check_port($isunknown(dut.u_slice``N.sq_class),          $sformatf("u_slice%0d.sq_class", N)); \
@@ -290,7 +307,9 @@ module xcheck_tb;
       check_port($isunknown(dut.u_slice``N.evt_seq_error),     $sformatf("u_slice%0d.evt_seq_error", N)); \
       check_port($isunknown(dut.u_slice``N.evt_replay),        $sformatf("u_slice%0d.evt_replay", N)); \
       check_port($isunknown(dut.u_slice``N.evt_init_done),     $sformatf("u_slice%0d.evt_init_done", N)); \
-      check_port($isunknown(dut.u_slice``N.evt_replay_wait),   $sformatf("u_slice%0d.evt_replay_wait", N));
+      check_port($isunknown(dut.u_slice``N.evt_replay_wait),   $sformatf("u_slice%0d.evt_replay_wait", N)); \
+      check_port($isunknown(dut.u_slice``N.sq_data),           $sformatf("u_slice%0d.sq_data", N)); \
+      check_port($isunknown(dut.u_slice``N.tx_remote),         $sformatf("u_slice%0d.tx_remote", N));
 
 `define XCHECK_QUEUE(N) \
       check_port($isunknown(dut.u_queue.qs``N``_grant),        $sformatf("u_queue.qs%0d_grant", N)); \
@@ -308,21 +327,195 @@ module xcheck_tb;
       `XCHECK_QUEUE(2)
       `XCHECK_QUEUE(3)
       check_port($isunknown(dut.u_queue.evt_word), "u_queue.evt_word");
+      check_port($isunknown(dut.u_queue.fab0_data), "u_queue.fab0_data");
     end
   end
 
 `undef XCHECK_SLICE
 `undef XCHECK_QUEUE
 
+  // ====================================================================
+  // Clock gates
+  // ====================================================================
+
+  // One register behind each gate is checked with the control outputs.
+  // The gates of the hold buffer's read data and of the queue lanes' exit
+  // entries load register file data, which stays unknown until written.
+  // The realign carry data and the slice output queue words are known
+  // after the first unknown clock edge in the RTL, which loads known data
+  // or takes no branch on an unknown select. The clock output of these
+  // four gates is checked instead. It must pulse in every reset cycle
+  // from GATE_OPEN_CYCLE on.
+  //
+  // The final netlists keep the flop and gate names of the RTL. Their
+  // flops have only an inverted output.
+`ifdef XCHECK_NETLIST
+`define XCHECK_FLOP(flop) (flop.QN)
+`else
+`define XCHECK_FLOP(flop) (flop)
+`endif
+
+  logic [3:0] slice_mark_clock;
+  logic [3:0] slice_carry_clock;
+  logic [3:0] slice_entry;
+  logic [3:0] slice_lane_clock;
+  logic [3:0] slice_fields;
+  logic [3:0] slice_data_clock;
+  logic       queue_exit;
+  logic       queue_meta;
+  logic       queue_input;
+  logic       queue_write;
+  logic       queue_entry_clock;
+
+`ifdef XCHECK_NETLIST
+  assign slice_mark_clock[0]  = dut.u_slice0.\u_word_sender.u_mark_gate.u_icg .GCLK;
+  assign slice_mark_clock[1]  = dut.u_slice1.\u_word_sender.u_mark_gate.u_icg .GCLK;
+  assign slice_mark_clock[2]  = dut.u_slice2.\u_word_sender.u_mark_gate.u_icg .GCLK;
+  assign slice_mark_clock[3]  = dut.u_slice3.\u_word_sender.u_mark_gate.u_icg .GCLK;
+  assign slice_carry_clock[0] = dut.u_slice0.\u_realign.g_class[0].u_carry_gate.u_icg .GCLK;
+  assign slice_carry_clock[1] = dut.u_slice1.\u_realign.g_class[0].u_carry_gate.u_icg .GCLK;
+  assign slice_carry_clock[2] = dut.u_slice2.\u_realign.g_class[0].u_carry_gate.u_icg .GCLK;
+  assign slice_carry_clock[3] = dut.u_slice3.\u_realign.g_class[0].u_carry_gate.u_icg .GCLK;
+  assign slice_entry[0]       = `XCHECK_FLOP(dut.u_slice0.\g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0]$_DFF_P_ );
+  assign slice_entry[1]       = `XCHECK_FLOP(dut.u_slice1.\g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0]$_DFF_P_ );
+  assign slice_entry[2]       = `XCHECK_FLOP(dut.u_slice2.\g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0]$_DFF_P_ );
+  assign slice_entry[3]       = `XCHECK_FLOP(dut.u_slice3.\g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0]$_DFF_P_ );
+  assign slice_lane_clock[0]  = dut.u_slice0.\g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg .GCLK;
+  assign slice_lane_clock[1]  = dut.u_slice1.\g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg .GCLK;
+  assign slice_lane_clock[2]  = dut.u_slice2.\g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg .GCLK;
+  assign slice_lane_clock[3]  = dut.u_slice3.\g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg .GCLK;
+  assign slice_fields[0]      = `XCHECK_FLOP(dut.u_slice0.\u_seq_check.verdict_seq[0]$_DFF_P_ );
+  assign slice_fields[1]      = `XCHECK_FLOP(dut.u_slice1.\u_seq_check.verdict_seq[0]$_DFF_P_ );
+  assign slice_fields[2]      = `XCHECK_FLOP(dut.u_slice2.\u_seq_check.verdict_seq[0]$_DFF_P_ );
+  assign slice_fields[3]      = `XCHECK_FLOP(dut.u_slice3.\u_seq_check.verdict_seq[0]$_DFF_P_ );
+  assign slice_data_clock[0]  = dut.u_slice0.\u_hold_buffer.u_data_gate.u_icg .GCLK;
+  assign slice_data_clock[1]  = dut.u_slice1.\u_hold_buffer.u_data_gate.u_icg .GCLK;
+  assign slice_data_clock[2]  = dut.u_slice2.\u_hold_buffer.u_data_gate.u_icg .GCLK;
+  assign slice_data_clock[3]  = dut.u_slice3.\u_hold_buffer.u_data_gate.u_icg .GCLK;
+  assign queue_exit           = `XCHECK_FLOP(dut.u_queue.\g_class[0].u_ctrl.g_entry[0].entry[0]$_DFF_P_ );
+  assign queue_meta           = `XCHECK_FLOP(dut.u_queue.\g_class[0].u_ctrl.u_meta_store.g_row[0].row[0]$_DFF_P_ );
+  assign queue_input          = `XCHECK_FLOP(dut.u_queue.\g_lane[0].u_lane.g_class[0].input_word[0]$_DFF_P_ );
+  assign queue_write          = `XCHECK_FLOP(dut.u_queue.\g_lane[0].u_lane.g_class[0].write_word[0]$_DFF_P_ );
+  assign queue_entry_clock    = dut.u_queue.\g_lane[0].u_lane.g_class[0].g_entry[0].u_entry_gate.u_icg .GCLK;
+`else
+  assign slice_mark_clock[0]  = dut.u_slice0.u_word_sender.u_mark_gate.u_icg.GCLK;
+  assign slice_mark_clock[1]  = dut.u_slice1.u_word_sender.u_mark_gate.u_icg.GCLK;
+  assign slice_mark_clock[2]  = dut.u_slice2.u_word_sender.u_mark_gate.u_icg.GCLK;
+  assign slice_mark_clock[3]  = dut.u_slice3.u_word_sender.u_mark_gate.u_icg.GCLK;
+  assign slice_carry_clock[0] = dut.u_slice0.u_realign.g_class[0].u_carry_gate.u_icg.GCLK;
+  assign slice_carry_clock[1] = dut.u_slice1.u_realign.g_class[0].u_carry_gate.u_icg.GCLK;
+  assign slice_carry_clock[2] = dut.u_slice2.u_realign.g_class[0].u_carry_gate.u_icg.GCLK;
+  assign slice_carry_clock[3] = dut.u_slice3.u_realign.g_class[0].u_carry_gate.u_icg.GCLK;
+  assign slice_entry[0]       = dut.u_slice0.g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0];
+  assign slice_entry[1]       = dut.u_slice1.g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0];
+  assign slice_entry[2]       = dut.u_slice2.g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0];
+  assign slice_entry[3]       = dut.u_slice3.g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0];
+  assign slice_lane_clock[0]  = dut.u_slice0.g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg.GCLK;
+  assign slice_lane_clock[1]  = dut.u_slice1.g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg.GCLK;
+  assign slice_lane_clock[2]  = dut.u_slice2.g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg.GCLK;
+  assign slice_lane_clock[3]  = dut.u_slice3.g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate.u_icg.GCLK;
+  assign slice_fields[0]      = dut.u_slice0.u_seq_check.verdict_seq[0];
+  assign slice_fields[1]      = dut.u_slice1.u_seq_check.verdict_seq[0];
+  assign slice_fields[2]      = dut.u_slice2.u_seq_check.verdict_seq[0];
+  assign slice_fields[3]      = dut.u_slice3.u_seq_check.verdict_seq[0];
+  assign slice_data_clock[0]  = dut.u_slice0.u_hold_buffer.u_data_gate.u_icg.GCLK;
+  assign slice_data_clock[1]  = dut.u_slice1.u_hold_buffer.u_data_gate.u_icg.GCLK;
+  assign slice_data_clock[2]  = dut.u_slice2.u_hold_buffer.u_data_gate.u_icg.GCLK;
+  assign slice_data_clock[3]  = dut.u_slice3.u_hold_buffer.u_data_gate.u_icg.GCLK;
+  assign queue_exit           = dut.u_queue.g_class[0].u_ctrl.g_entry[0].entry[0];
+  assign queue_meta           = dut.u_queue.g_class[0].u_ctrl.u_meta_store.g_row[0].row[0];
+  assign queue_input          = dut.u_queue.g_lane[0].u_lane.g_class[0].input_word[0];
+  assign queue_write          = dut.u_queue.g_lane[0].u_lane.g_class[0].write_word[0];
+  assign queue_entry_clock    = dut.u_queue.g_lane[0].u_lane.g_class[0].g_entry[0].u_entry_gate.u_icg.GCLK;
+`endif
+
+`undef XCHECK_FLOP
+
+  // Gated registers
+  //
+  // The mark gate of the word sender is seen at sq_class and its lane
+  // gates at sq_data, the remote gate at tx_remote and the queue lanes'
+  // output gates at fab0_data. These ports are checked with the other
+  // partition outputs after reset and with the registers at the start.
+  task automatic check_gated_registers(bit after_reset);
+    for (int n = 0; n < LINKS; n++) begin
+      check_gated(slice_entry[n],  $sformatf("u_slice%0d.g_queue[0].u_class_out_queue.g_entry[0].slot_valid[0]", n), after_reset);
+      check_gated(slice_fields[n], $sformatf("u_slice%0d.u_seq_check.verdict_seq[0]", n), after_reset);
+    end
+    check_gated(queue_exit,  "u_queue.g_class[0].u_ctrl.g_entry[0].entry[0]", after_reset);
+    check_gated(queue_meta,  "u_queue.g_class[0].u_ctrl.u_meta_store.g_row[0].row[0]", after_reset);
+    check_gated(queue_input, "u_queue.g_lane[0].u_lane.g_class[0].input_word[0]", after_reset);
+    check_gated(queue_write, "u_queue.g_lane[0].u_lane.g_class[0].write_word[0]", after_reset);
+  endtask
+
+  task automatic check_gated(logic value, string name, bit after_reset);
+    if (after_reset) begin
+      check_port($isunknown(value), name);
+    end else begin
+      check_start($isunknown(value), name);
+    end
+  endtask
+
+  // Before reset reaches the partitions every probe must be unknown, or
+  // it would pass whether the gate opens or not.
+  task automatic check_start(bit unknown, string name);
+    if (!unknown) begin
+      report(name, $sformatf("known at clk cycle %0d before reset reached it", cycle));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (core_checking) begin
+      check_gated_registers(1'b1);
+    end
+  end
+
+  // Gate clocks in reset
+  //
+  // Sampled in the high phase of clk, where an open gate passes it.
+  int reset_cycle = 0;
+
+  always @(posedge clk) begin
+    reset_cycle <= rst_n ? 0 : reset_cycle + 1;
+  end
+
+  task automatic check_open(logic gclk, string name);
+    if (gclk !== 1'b1) begin
+      report(name, $sformatf("closed in reset at clk cycle %0d (reset cycle %0d of the %s)",
+                             cycle, reset_cycle, phase));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    #0.1;
+    if (!rst_n && reset_cycle >= GATE_OPEN_CYCLE) begin
+      for (int n = 0; n < LINKS; n++) begin
+        check_open(slice_carry_clock[n], $sformatf("u_slice%0d.u_realign.g_class[0].u_carry_gate", n));
+        check_open(slice_data_clock[n],  $sformatf("u_slice%0d.u_hold_buffer.u_data_gate", n));
+        check_open(slice_lane_clock[n],  $sformatf("u_slice%0d.g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate", n));
+      end
+      check_open(queue_entry_clock, "u_queue.g_lane[0].u_lane.g_class[0].g_entry[0].u_entry_gate");
+    end
+  end
+
   // A start without unknowns would make every later check vacuous. The
   // reset takes three clk edges to reach the leaves, so the transmit
-  // outputs must still be unknown after the first edge.
+  // outputs and the gated registers must still be unknown after the
+  // first edge.
   initial begin
     @(negedge clk);
-    if (!$isunknown(tx_ack_valid[0])) begin
-      failed = 1'b1;
-      $display("XCHECK FAIL tx_ack_valid0 known at clk cycle %0d before reset reached it", cycle);
-    end
+    check_start($isunknown(tx_ack_valid[0]), "tx_ack_valid0");
+    check_gated_registers(1'b0);
+`define XCHECK_START(N) \
+    check_start($isunknown(dut.u_slice``N.sq_class),  $sformatf("u_slice%0d.sq_class", N)); \
+    check_start($isunknown(dut.u_slice``N.sq_data),   $sformatf("u_slice%0d.sq_data", N)); \
+    check_start($isunknown(dut.u_slice``N.tx_remote), $sformatf("u_slice%0d.tx_remote", N));
+    `XCHECK_START(0)
+    `XCHECK_START(1)
+    `XCHECK_START(2)
+    `XCHECK_START(3)
+`undef XCHECK_START
+    check_start($isunknown(dut.u_queue.fab0_data), "u_queue.fab0_data");
   end
 
   // ====================================================================
@@ -352,11 +545,9 @@ module xcheck_tb;
   endtask
 
   // The second reset is meant to find the gates closed
-  task automatic check_closed(logic enable_latch, string name);
-    if (enable_latch !== 1'b0 && !failed) begin
-      failed = 1'b1;
-      $display("XCHECK FAIL %s not closed at clk cycle %0d before the second reset",
-               name, cycle);
+  task automatic check_closed(logic gclk, string name);
+    if (gclk !== 1'b0) begin
+      report(name, $sformatf("not closed at clk cycle %0d before the second reset", cycle));
     end
   endtask
 
@@ -373,11 +564,15 @@ module xcheck_tb;
     phase = "idle run";
     release_at = cycle;
     repeat (GATED_CYCLES) @(posedge clk);
+    #0.1;
+    for (int n = 0; n < LINKS; n++) begin
+      check_closed(slice_mark_clock[n],  $sformatf("u_slice%0d.u_word_sender.u_mark_gate", n));
+      check_closed(slice_carry_clock[n], $sformatf("u_slice%0d.u_realign.g_class[0].u_carry_gate", n));
+      check_closed(slice_data_clock[n],  $sformatf("u_slice%0d.u_hold_buffer.u_data_gate", n));
+      check_closed(slice_lane_clock[n],  $sformatf("u_slice%0d.g_queue[0].u_class_out_queue.g_entry[0].g_lane[0].u_lane_gate", n));
+    end
+    check_closed(queue_entry_clock, "u_queue.g_lane[0].u_lane.g_class[0].g_entry[0].u_entry_gate");
     @(negedge clk);
-    check_closed(dut.u_slice0.u_word_sender.u_mark_gate.u_icg.enable_latch, "u_slice0 word gate");
-    check_closed(dut.u_slice1.u_word_sender.u_mark_gate.u_icg.enable_latch, "u_slice1 word gate");
-    check_closed(dut.u_slice2.u_word_sender.u_mark_gate.u_icg.enable_latch, "u_slice2 word gate");
-    check_closed(dut.u_slice3.u_word_sender.u_mark_gate.u_icg.enable_latch, "u_slice3 word gate");
     phase = "second reset";
     hold_resets();
     $display("XCHECK second reset released at clk cycle %0d", release_at);
