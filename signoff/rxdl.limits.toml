@@ -110,3 +110,11 @@ max    = 10
 [[goal]]
 figure = "bench_first_word_latency_cycles"
 max    = 22
+
+# ------------------------------------------------------------------
+# Outline at 63% partition utilization, frozen RTL
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 142300

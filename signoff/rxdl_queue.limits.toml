@@ -32,3 +32,11 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# ------------------------------------------------------------------
+# Outline at 63% utilization, frozen RTL
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 35100
