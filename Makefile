@@ -23,9 +23,11 @@ stream_lefs   = $(foreach lef,$(1),<lef-files>$(lef)</lef-files>)
 
 include tools/tools.mk
 include tools/sim.mk
+-include tools/scan.mk
 -include model/model.mk
 -include flow/rxdl/rxdl.mk
 include flow/checks.mk
+-include flow/handoff.mk
 
 PARTITIONS  := rxdl_slice rxdl_queue
 
@@ -164,6 +166,7 @@ help:
 	@echo "         eco-LEVEL final-LEVEL gds-LEVEL views-LEVEL early-LEVEL signoff-timing-LEVEL"
 	@echo "         lint-LEVEL clean-LEVEL"
 	@echo "         equiv-LEVEL equiv-bad-rxdl_queue equiv"
+	@echo "         scan-shift scan-shift-bad xcheck xcheck-netlist handoff handoff-LEVEL handoff-ports pictures"
 	@echo "         synth place views ci ci-flow ci-early signoff checks tool-versions"
 	@echo "levels:  $(PARTITIONS)"
 

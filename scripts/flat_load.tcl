@@ -8,8 +8,6 @@ set lib_dir      $platform_dir/lib/NLDM
 set corner       $::env(FLAT_CORNER)
 set corner_code  [dict get {slow SS fast FF} $corner]
 
-set_thread_count 4
-
 # ======================================================================
 # Libraries
 # ======================================================================

@@ -53,10 +53,12 @@ proc buffer_bare_outputs {buffer_cell} {
   puts "eco: $count output ports given a buffer"
 }
 
-# Buffers and inverters that drive nothing are removed, up their
-# inputs, and the nets that fed them are returned for routing again.
-# Repairs and the second scan stitch had left a few in each partition,
-# which flat timing counted as drivers with no parasitics.
+# Buffers, inverters and tie cells that drive nothing are removed, up
+# their inputs, and the nets that fed them are returned for routing
+# again. Repairs and the second scan stitch had left a few in each
+# partition, which flat timing counted as drivers with no parasitics,
+# and a tie cell whose buffers went here was left on a net with no load
+# and no wire (run flat-1).
 proc remove_dead_cells {} {
   set block [ord::get_db_block]
   set fed {}
@@ -65,8 +67,13 @@ proc remove_dead_cells {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} { continue }
-      set output [$inst findITerm Y]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|TIE)} $master] || [$inst isFixed]} { continue }
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+      }
+      if {$output eq "NULL"} { continue }
       set net [$output getNet]
       if {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} { continue }
@@ -77,7 +84,7 @@ proc remove_dead_cells {} {
         if {$loads} { continue }
         odb::dbNet_destroy $net
       }
-      set input [[$inst findITerm A] getNet]
+      set input [expr {[string match TIE* $master] ? "NULL" : [[$inst findITerm A] getNet]}]
       odb::dbInst_destroy $inst
       if {$input ne "NULL"} { dict set fed [$input getName] 1 }
       incr removed

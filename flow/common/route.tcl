@@ -20,6 +20,9 @@ apply_routing_layers
 # Detailed route
 # ======================================================================
 
+# The partitions keep M1 for routing. With M2 as the lowest layer the
+# queue's dense pin places had more nets than tracks and 2,986
+# violations stayed after two calls (run top-7).
 route_until_clean M1 M5 $stage_dir/drc.rpt 16
 
 # ======================================================================

@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] construct.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common eco.tcl]
 
 read_db $::env(INPUT)
 read_constraints
@@ -258,6 +260,7 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+speed_up_tree
 set arrivals {}
 foreach name [concat [lmap inst $slices {$inst getName}] [$queue getName]] {
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
@@ -272,6 +275,13 @@ puts [format "clock: tap spread %.2f ps" $spread]
 # ======================================================================
 
 balance_register_clusters -placement
+
+# ======================================================================
+# Scan enable tree
+# ======================================================================
+
+rebuild_scan_enable
+remove_dead_cells
 join_fences
 detailed_placement
 estimate_parasitics -placement

@@ -24,9 +24,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump lattice
 # ======================================================================
 
-# Bumps sit on a 20 um lattice centred on the die. VDD takes the even
-# columns of even rows and VSS the odd columns of odd rows, so each rail
-# has a 40 um grid and the two are offset by 20 um in both directions.
+# Bumps sit on a 20 um lattice centred on the die, on its even rows, VDD
+# in the even columns and VSS in the odd ones, so each rail has a 40 um
+# grid and the two are offset by 20 um along the rows. With VSS on the
+# odd rows its nearest bumps lay 18.5 um from the slices' centre row,
+# where the drop analysis takes their current in, and M9 carried 6.0 mV
+# of the slices' 23.7 mV (run drop-2).
 set bump_pitch 20.0
 set pad_size   16.0
 set die        [$block getDieArea]
@@ -122,7 +125,7 @@ foreach net_name {VDD VSS} {
 }
 for {set i -$reach_x} {$i <= $reach_x} {incr i} {
   for {set j -$reach_y} {$j <= $reach_y} {incr j} {
-    if {($i % 2 == 0) != ($j % 2 == 0)} { continue }
+    if {$j % 2 != 0} { continue }
     set net_name [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
     set x [expr {$centre_x + $i * $bump_pitch}]
     set y [expr {$centre_y + $j * $bump_pitch}]

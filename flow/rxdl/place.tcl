@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] construct.tcl]
 
 read_db $::env(INPUT)
 read_constraints
@@ -254,6 +255,17 @@ unset_case_analysis $mode_ports
 repair_design
 set_case_analysis 0 $mode_ports
 repair_timing -setup -repair_tns 100
+
+# Every other port gets its buffer once repair has run, so that the
+# SLVT buffers at the partitions' outputs keep their size. Repair had
+# turned them into LVT BUFx2 cells and missed the fabric outputs by
+# 27 ps at global route.
+buffer_bare_ports $plan(port_buffer) BUFx6f_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx6f_ASAP7_75t_SL"} {
+    $inst setDoNotTouch 1
+  }
+}
 
 join_fences
 

@@ -16,7 +16,17 @@ set_propagated_clock [all_clocks]
 # Detailed route
 # ======================================================================
 
-route_until_clean M1 M7 $stage_dir/drc.rpt 16
+# M1 is left to the cells' own pins. Jumpers that the router drew on M1
+# across a cell broke V0.M1.AUX.3 beside the cell's V0 (run top-6).
+set violations [route_until_clean M2 M7 $stage_dir/drc.rpt 16]
+
+# Markers that the calls leave are mended by the router's own clean-up,
+# and the report is written again from what is left
+if {$violations > 0} {
+  finish_route
+  detailed_route -check_only -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $stage_dir/drc.rpt
+  puts "route: [drc_count $stage_dir/drc.rpt] violations after the clean-up"
+}
 
 check_antennas -report_file $stage_dir/antenna.rpt
 

@@ -74,8 +74,8 @@ endef
 
 $(eval $(call rxdl_stage,floorplan,$(RXDL_NETLIST)))
 $(eval $(call rxdl_stage,pdn,$(RXDL_DIR)/floorplan/rxdl.odb))
-$(eval $(call rxdl_stage,place,$(RXDL_DIR)/pdn/rxdl.odb))
-$(eval $(call rxdl_stage,clock,$(RXDL_DIR)/place/rxdl.odb))
+$(eval $(call rxdl_stage,place,$(RXDL_DIR)/pdn/rxdl.odb,flow/rxdl/construct.tcl))
+$(eval $(call rxdl_stage,clock,$(RXDL_DIR)/place/rxdl.odb,flow/rxdl/construct.tcl flow/common/eco.tcl))
 $(eval $(call rxdl_stage,groute,$(RXDL_DIR)/clock/rxdl.odb))
 $(eval $(call rxdl_stage,route,$(RXDL_DIR)/groute/rxdl.odb))
 $(eval $(call rxdl_stage,eco,$(RXDL_DIR)/route/rxdl.odb,flow/common/eco.tcl))

@@ -64,6 +64,38 @@ proc read_constraints {} {
 
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
   set_routing_layers -signal M2-M7 -clock M4-M7
+  relieve_pin_edges
+}
+
+# The links' buses cross the die on M6 over the strip of each partition
+# next to the station row, where their own pins rise on M5. Global route
+# filled those strips to 123% of what the router fills with ease, and
+# the router left 690 to 918 violations there (run top-6 and its
+# rebuild). Cut there, the capacity sends the crossings further over the
+# partitions, and what passes 115% fell from 418 tracks to 16.
+set plan(edge_strip_slice)  10.8
+set plan(edge_strip_queue)  5.4
+set plan(edge_strip_m6)     0.4
+set plan(edge_strip_m7)     0.2
+proc relieve_pin_edges {} {
+  global plan
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} { continue }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    if {[[$inst getMaster] getName] eq "rxdl_queue"} {
+      set y1 [expr {[$box yMin] / double($dbu)}]
+      set y2 [expr {$y1 + $plan(edge_strip_queue)}]
+    } else {
+      set y2 [expr {[$box yMax] / double($dbu) + $plan(halo)}]
+      set y1 [expr {$y2 - $plan(halo) - $plan(edge_strip_slice)}]
+    }
+    set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment $plan(edge_strip_m6)
+    set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M7 -adjustment $plan(edge_strip_m7)
+  }
 }
 
 # Cells of no region that lie in a fence, repair buffers and the gates
@@ -224,10 +256,13 @@ set plan(row_height)    0.270
 # Power grid
 # ======================================================================
 
-# M5 straps of the top's own rows, a VDD and VSS pair in each pitch
+# M5 straps of the top's own rows, a VDD and VSS pair in each pitch.
+# At 5.4 um their rail stacks held 615 of the 918 router violations in
+# the station row (run top-6). At 10.8 um a rail of the top's rows drops
+# under 0.2 mV between two stacks.
 set plan(strap_width)   0.12
 set plan(strap_spacing) 0.072
-set plan(strap_pitch)   5.4
+set plan(strap_pitch)   10.8
 set plan(strap_offset)  0.3
 
 # ======================================================================

@@ -29,6 +29,25 @@ set_dont_use $dont_use_cells
 
 eco_repair_round M5
 
+# A short between two signal nets at one of the queue's dense pin places
+# outlasted three calls of the round (run top-7). The nets of any marker
+# left lose their wires and are routed again from new guides.
+set report $stage_dir/drc.rpt
+if {[file exists $report] && [drc_count $report] > 0} {
+  set channel [open $report]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+  close $channel
+  global_route -start_incremental
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  route_until_clean M1 M5 $report 4
+}
+
 # ======================================================================
 # Results
 # ======================================================================
