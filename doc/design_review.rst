@@ -11,7 +11,8 @@ The plan (*Barberry-RXDL implementation plan*) was reviewed against the
 requirements by working concrete cases through it, and every fault shown
 by a failing case was fixed. Rows R11 to R16 come from a second pass
 over the changed plan, and R17 was found while the replay path was being
-fixed.
+fixed. Rows R21 to R29 come from reading the routed design's reports
+during closure.
 
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | ID   | Failing case                           | Severity | Fix                                | Covering test or run       |
@@ -173,4 +174,57 @@ fixed.
 |      | in it held a grant, so A0 never ended  |          |                                    |                            |
 |      | and link 0 could not release class 1.  |          |                                    |                            |
 |      | Link 1 stopped the same way.           |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R21  | The queue's fabric outputs meet their  | moderate | Hold buffers on output ports that  | Runs flat-1, extract-1,    |
+|      | 390 ps budget in the sign-off timer    |          | miss setup are trimmed in the      | handoff-1, top-7           |
+|      | and miss it by about 30 ps in the      |          | change-order round, through the    |                            |
+|      | layout tool, on the same parasitics.   |          | port's own buffer. The budget's    |                            |
+|      | The two timers read the budget's       |          | reading stays open.                |                            |
+|      | reference register at its late and its |          |                                    |                            |
+|      | early arrival.                         |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R22  | Two ring requests whose headers are 9  | minor    | None. The RTL is frozen, and the   | Run mutants-3 (probe); no  |
+|      | ring_clk cycles apart are both         |          | case is listed as open.            | bench test, since it would |
+|      | answered normally, where the interface |          |                                    | fail on the frozen RTL     |
+|      | specification (section 10.1) refuses   |          |                                    |                            |
+|      | the second of two requests closer than |          |                                    |                            |
+|      | 10 cycles.                             |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R23  | The four-state check saw a lost reset  | moderate | One register or gate clock is      | make xcheck-fault, xcheck- |
+|      | force at 2 of the 14 clock gate sites, |          | observed behind every site, on the | netlist-fault (run         |
+|      | because the registers behind the       |          | RTL and the final netlists, with   | xcheck-1)                  |
+|      | others are masked before any port.     |          | one fault case per site.           |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R24  | The top's detailed route kept 690 to   | moderate | Global route capacity on M6 and M7 | Run top-7                  |
+|      | 918 violations in the strips of the    |          | is cut over those strips, and the  |                            |
+|      | partitions beside the station row,     |          | top's M5 strap pairs are spread to |                            |
+|      | where the links' buses crossed on M6   |          | 10.8 um.                           |                            |
+|      | over the partitions' own M5 pins.      |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R25  | Built at the clock stage, the scan     | moderate | Every buffer of the tree is kept   | Run top-7 (trial b and     |
+|      | enable tree was sized down by repair,  |          | from resizing.                     | build)                     |
+|      | which sees the enable as a constant,   |          |                                    |                            |
+|      | to 1.2 ns of slew at the station       |          |                                    |                            |
+|      | registers.                             |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R26  | A tie cell whose buffers were removed  | minor    | Dead tie cells are removed with    | Run flat-1, top-7          |
+|      | as dead stayed on a net with no load   |          | dead buffers.                      |                            |
+|      | and no wire, which flat timing counted |          |                                    |                            |
+|      | as unannotated.                        |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R27  | Router jumpers on M1 crossed cells     | minor    | M2 is the lowest routing layer at  | Run top-7                  |
+|      | beside their own V0 and broke          |          | every level.                       |                            |
+|      | V0.M1.AUX.3.                           |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R28  | Slice outputs with a BUFx2 port buffer | minor    | The round buffers such a net       | Run top-7                  |
+|      | drove long top wires into a BUFx12f,   |          | beside the partition's pin and     |                            |
+|      | over the slew limit at SS, and the     |          | works to 0.28 ns.                  |                            |
+|      | change-order round could not size the  |          |                                    |                            |
+|      | partition's driver.                    |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R29  | The drop analysis takes a partition's  | serious  | Supply pads on the partitions'     | Runs drop-2, top-7         |
+|      | current in at one node per pin box.    |          | straps under the top's M8 straps   |                            |
+|      | The slices' 0.12 um straps fed each    |          | near their centre rows, each a pin |                            |
+|      | node through one V5 column, and the    |          | box, and both rails' bumps on the  |                            |
+|      | top read 3.39%.                        |          | same rows.                         |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+

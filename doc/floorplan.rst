@@ -186,6 +186,17 @@ north edge 2,372 (all on M5) and the east edge 131 (87 on M4, 44 on
 M6). The transmit pins occupy the south edge up to x = 28.97 um. With
 the west column at 24 um (run top-2) they occupy it up to x = 36.87 um.
 
+The links' buses cross the die on M6 over the partitions, and global
+route puts them as close to the station row as it can, in the strips
+of the partitions where their own pins rise on M5. Those strips reached
+123% of what the router fills with ease, and the router left 690 to
+918 violations there (run top-6 and the trials of run top-7). Global
+route capacity is therefore cut by 40% on M6 and 20% on M7 over a
+10.8 um strip along each slice's north edge and a 5.4 um strip along
+the queue's south edge, which sends the crossings further over the
+partitions. On the same placement, what passed 115% fell from 418
+tracks to 16, and the top routed with no violation in one call.
+
 5 Power grid
 ============
 
@@ -198,10 +209,10 @@ Layer  Width        Pitch per net     Use
 =====  ===========  ================  ==========================================
 M1     0.018 um     Rows              Rails of the top's rows
 M2     0.018 um     Rows              Rails, joined to M1
-M5     0.12 um      5.4 um            Straps over the top's rows only
+M5     0.12 um      10.8 um           Straps over the top's rows only
 M8     0.544 um     3.4 um            Mesh, VDD and VSS 1.7 um apart
 M9     3 x 2 um     40 um             Three straps under each bump column
-Pads   16 x 16 um   40 um             Bumps on M9, VSS offset by 20 um
+Pads   16 x 16 um   40 um             Bumps on M9, VSS 20 um east of VDD
 =====  ===========  ================  ==========================================
 
 The M8 straps are joined by via stacks to the partitions' M5 straps
@@ -215,15 +226,84 @@ V7 array reached the ends of its M7 pad (run top-3). The narrow straps
 at a third of the pitch keep the M8 cover at 32% and give three times
 as many stacks. The first and last rows of the die are removed, because
 their rails lie on the die edge where no strap can take a via to them.
-The bumps lie on a 20 um lattice centred on the die, VDD on the even
-columns of the even rows and VSS on the odd columns of the odd rows. The
-run placed 65 VDD and 84 VSS bumps. ``pdn.tcl`` writes their centres to
+The bumps lie on the even rows of a 20 um lattice centred on the die,
+VDD on the even columns and VSS on the odd ones, so both rails have a
+row 1.5 um from the slices' centre row, where the drop analysis takes
+the slices' current in (section 5.1). Run top-7 placed 65 VDD and 70
+VSS bumps, where VSS on the odd rows (84 bumps) had its nearest row
+18.5 um from the slices' centre row. The top's M5 strap pairs stand
+10.8 um apart. A rail of the top's rows then drops under 0.2 mV between
+two stacks, and the stacks of the 5.4 um pitch had held 615 of the 918
+router violations in the station row (run top-6). ``pdn.tcl`` writes their centres to
 ``power_sources.toml`` in the stage folder, as the feed points of the
 sign-off drop analysis.
 
 Of the 3% static drop, 2.0% is the top's share, against 1.0% inside each
 partition. The results of the drop analysis are given in the README for
 each run.
+
+5.1 Static drop at the slices
+-----------------------------
+
+The sign-off drop analysis gives each partition supply pin one
+terminal node, placed at the mean of its pin boxes' centres, and joins
+it without resistance to one node per pin box, at the box's centre or
+at the grid node nearest to it. The partition's whole current is drawn
+from that terminal and divides among the box nodes as the grid's
+conductance sets it. A slice pin has 28 straps of three boxes each (the
+strap over the slice's full height and a 0.024 um stub at each end), so
+its 180.0 mA per rail (126.0 mW at 0.7 V) enters the top at 84 nodes,
+at slice y = 0.012, 79.65 and 159.288 um (top y = 6.492, 86.13 and
+165.768 um). Every box node of a slice therefore reads the slice's
+figure. The table below gives the current that the VSS straps of
+u_slice3 take.
+
+=================================  ===========  ============  ===========
+Strap position                     Centre node  Both ends     Whole strap
+=================================  ===========  ============  ===========
+Next to a VSS M9 column            4.5-5.8 mA   4.3-4.9 mA    8.7-10.7 mA
+Midway between two columns         1.7-2.1 mA   2.0-2.3 mA    3.8-4.4 mA
+Average of 28 straps               3.2 mA       3.2 mA        6.4 mA
+=================================  ===========  ============  ===========
+
+The table after the next paragraph splits the drop along the path from
+a centre node to its bump, for the strap next to an M9 column, which
+takes the most current. The stacks are the only path from a 0.12 um slice
+strap to M8 and have one column of 7 cuts (V5 1.69 ohm, V6 and V7 1.17
+ohm each). VSS has an M8 strap over the centre row, so its centre
+current meets a stack at once but has 18.5 um of M9 to the nearest VSS
+bump row. VDD meets the nearest M8 straps 1.6 um away on the 0.12 um
+strap (0.463 ohm per square) but has a VDD bump row 1.5 um from the
+centre row.
+
+=================================  ========  ========  ========  ========  ========  ========
+Segment                            VDD ohm   VDD mA    VDD mV    VSS ohm   VSS mA    VSS mV
+=================================  ========  ========  ========  ========  ========  ========
+M5 from the centre node to stack   5.15      2.5       13.0      1.20      2.8       3.4
+V5 into the stack                  2.1       2.0       4.2       1.49      3.6       5.3
+V6 and V7                          2.34      2.0       4.7       2.33      3.6       8.3
+M8 and V8 to the M9 straps         0.26      2.0       0.5       0.17      3.6       0.6
+M9 to the bump pad                 --        --        0.0       0.70      8.6       6.0
+Sum                                                    22.4                          23.6
+Analysis (worst slice)                                 22.5                          23.7
+=================================  ========  ========  ========  ========  ========  ========
+
+The M5 and V5 resistances are those that the analysis's own nodes
+give (V5 and the landing under it are split among several nodes). The
+M9 row is one column of three 2 um straps over 10.4 um, whose current
+follows from its drop. The stack and the M5 between node and stack hold
+22 of the 22.5 mV on VDD and 17 of the 23.7 mV on VSS, and M9 holds the
+rest of VSS. The figures are those of the worst slice (u_slice0 on VDD,
+u_slice3 on VSS) in run drop-2, read with probes of no power on the
+grid and estimated in OpenROAD on the database of run top-6.
+
+The VSS bumps were moved onto the VDD rows, which takes the M9 share
+off VSS (estimated 21.2 mV, run drop-2). Pads that widen each slice
+strap to 0.312 um under the stacks near the centre row, each a pin box
+of its own, were estimated at 9.9 mV and 7.5 mV, but the router's check
+counts a strap widened into a pad as a non-rectangular M5 shape, so
+they were not kept (run top-7). The stack and the M5 segment of a
+0.12 um strap therefore stay the limit of the top's drop at the slices.
 
 6 Clock tree
 ============

@@ -11,63 +11,286 @@ Barberry-RXDL integration notes
 =======
 
 Barberry-RXDL is delivered as one hard block, the top level ``rxdl``
-with its four link slices and its queue partition. An accelerator
-carries four of these blocks, sixteen links in all. The outline is a
-rectangle of about 2:1 with its long edges south and north. The
-floorplan run on the first partition sizes gives 488.214 x 232.740 um
-(*Barberry-RXDL top floorplan*, section 2), and the outline is set at
-RTL freeze (*Barberry-RXDL implementation plan*, section 8). Data enters
-on the south edge and leaves on the north edge. The block routes signals
-on M1 to M7 and has its power mesh on M8 and M9, so chip signals must
-not be routed across it.
+with its four link slices and its queue partition inside. The chip
+places four of these blocks for its sixteen links. The outline is
+557.334 x 255.150 um, with its long edges south and north. Data enters
+on the south edge and leaves on the north edge, the register ring and
+the test controls use the east edge, and the west edge has no pins.
 
-2 Pins
+.. image:: pictures/rxdl_top.png
+   :width: 700
+
+The picture shows the routed top of run top-7: the four slices in the
+south tier and the queue partition across the north tier (grey) with
+their register files (blue), the station row and the west and east
+columns (hatched), the H-tree on M6 and M7 (red), the buses that cross
+the station row on M6 and M7 (light blue), and the pins by interface
+along the edges. Pictures of one slice and of the queue partition are
+in the same folder (``rxdl_slice.png``, ``rxdl_queue.png``).
+
+Every figure below names the run that made it. Figures that rest on the
+register files' typical-only timing and power models are marked as
+estimates. The block is not signed off, and section 11 lists what is
+still open.
+
+2 Deliverables
+==============
+
+``make handoff`` writes the views of every level from its final
+database into ``build/handoff/LEVEL`` (``HANDOFF_DIR`` moves it), and
+``make handoff-LEVEL`` those of one level. It reads the final databases
+and their layout streams and never builds them, so ``make gds-LEVEL``
+must have run first. A missing stream, netlist or SPEF, or one older
+than its database, stops the target. The files of each level are given
+in the table below. ``make handoff-ports`` adds the port timing of
+section 9.2 in ``ports``, and ``make pictures`` the layout pictures in
+``pictures``.
+
+==============================  ===============================================
+File                            Content
+==============================  ===============================================
+``LEVEL.gds``                   Layout stream of the final stage. The register
+                                files are empty cells, since the kit has no
+                                layout of them.
+``LEVEL.lef``                   Abstract. Every layer from M1 to M9 is blocked
+                                over the whole outline.
+``LEVEL_slow.lib``,             Timing model at SS, TT and FF, each written in a
+``LEVEL_typical.lib``,          session that had that corner alone loaded, in
+``LEVEL_fast.lib``              mode ``func``
+``LEVEL.v``                     Netlist without tap, fill and decap cells
+``LEVEL.spef``                  Parasitics of the final stage
+``LEVEL_slow.spef`` and so on   Links to ``LEVEL.spef``
+``LEVEL.func.sdc``,             Constraints of each mode
+``LEVEL.shift.sdc``
+==============================  ===============================================
+
+The top's views come from a session with the top's final database and
+the partitions' own hand-off Liberty of the same corner. The
+partitions' views are identical, byte for byte, to those that the top
+was built on (run handoff-1).
+
+The kit's extraction rules hold one corner, so one extraction stands
+for all three timing corners. The timing models are written from
+constraints without the ``set_driving_cell`` lines, because a driving
+cell would be counted into every arc. Their delay arcs carry no derate
+and their setup and hold arcs carry the block's 5% derate. The chip's
+timing must therefore derate the block's delay arcs by 5% like those of
+any cell, and must not derate its check arcs again. Timed at the pins,
+an output shares no clock path with the block's reference register, so
+the clock reconvergence credit of the block's own session (8.9 ps on
+the transmit outputs) is lost, and the model reads the fabric and
+transmit outputs 9 to 10 ps worse than that session (run handoff-1).
+
+The constraints set every port budget against the mean clock arrival
+at the block's registers, with the procedure ``at_mean_arrival`` of the
+sign-off command's SDC helper, which the chip's timing session must
+source as well.
+
+3 Pins
 ======
 
-The pins lie on three edges, as listed below. The west edge has none.
+All signal pins lie on the edges, as given in the tables of this
+section, with positions measured along the edge from the south-west
+corner. The block's LEF gives every pin exactly, and the order within
+each group below is the one that pin placement chose, so it follows no
+bit order.
 
-=====  ============================================================
-Edge   Pins
-=====  ============================================================
-South  ``pcsN_*`` under slice N, ``clk`` at the middle of the edge,
-       ``txN_*`` from the west corner
-North  ``fabC_*``, interleaved by lane
-East   ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``rst_n``,
-       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-=====  ============================================================
+3.1 South edge
+--------------
 
-The fabric class ports are interleaved by lane along the north edge,
-because the crossbar inside the block is built in nine lanes. Lane k,
-numbered from 0 at the west to 8 at the east, carries data bits 64k+63
-to 64k of all four ports, and lane 8 carries their parity. The fabric
-side must gather each port's lanes again in its own routing. The order
-of the pins inside a lane and the place of the control pins (valid, slot
-marks, link, ready and credit) are given by the block's LEF.
+The south edge carries the transmit ports at its west end, the four
+PCS interfaces under their slices and the clock. Every PCS pin is on M5
+at a pitch of 0.048 um or a multiple of it.
 
-The 388 transmit-side pins run along the south edge from the west corner
-up to the PCS pins of slice 0. The PCS pins of link N lie under slice N,
-so the four PCS interfaces should arrive side by side in link order.
+==============  =====  =========  ============  ===================================
+Pins            Count  Layers     From x (um)   Order from the west
+==============  =====  =========  ============  ===================================
+``txN_*``       388    M3, M5,    2.2 to 36.1   All four links mixed, 176 pins on
+                       M7                       M3, 123 on M5 and 89 on M7
+``pcs0_*``      521    M5         37.9 to       ``data[63:0]``, ``data[127:64]``,
+                                  125.1         ``data[191:128]``, ``kind`` and
+                                                ``valid``, then ``data[255:192]``
+                                                up to ``data[511:448]``
+``pcs1_*``      521    M5         164.9 to      As ``pcs0_*``
+                                  252.2
+``clk``         1      M7         284.0
+``pcs2_*``      521    M5         291.9 to      As ``pcs0_*``
+                                  379.2
+``pcs3_*``      521    M5         418.5 to      As ``pcs0_*``
+                                  505.7
+==============  =====  =========  ============  ===================================
 
-3 Clocks
+The PCS interfaces arrive side by side in link order, each under its
+own slice and with its 64-bit groups in the order above.
+
+3.2 North edge
+--------------
+
+The north edge carries the four fabric class ports, 593 pins each, all
+on M5 at a pitch of 0.144 um or a multiple of it. They are interleaved
+by lane, because the crossbar inside the block is built in nine lanes.
+Lane k carries ``data[64k+63:64k]`` of all four ports, and lane 8
+carries their ``parity``. The fabric side must gather each port's lanes
+again in its own routing. The lanes lie as given below.
+
+======  ================  ======  ================
+Lane    From x (um)       Lane    From x (um)
+======  ================  ======  ================
+0       26.2 to 82.7      5       312.6 to 369.9
+1       82.8 to 140.1     6       370.1 to 427.4
+2       140.3 to 197.6    7       427.5 to 484.4
+3       197.7 to 254.9    8       485.0 to 541.0
+4       258.9 to 311.6
+======  ================  ======  ================
+
+The control pins of every port (``valid``, ``slot_valid``, ``sop``,
+``eop``, ``link``, ``ready`` and ``credit``) lie among the pins of
+lanes 3 to 5, in the middle of the edge. Those of ports 0 and 1 lie at
+x = 242.2 to 300.5 um and those of ports 2 and 3 at x = 312.2 to
+355.7 um.
+
+3.3 East edge
+-------------
+
+The east edge carries the ring, the resets and the test controls on M4
+and M6, as given below.
+
+============================  =======  ==============================
+Pins                          Layers   From y (um)
+============================  =======  ==============================
+``scan_in[31:0]``,            M4, M6   90.6 to 92.4
+``scan_out[31:24]``
+``ring_in_*``                 M4, M6   92.2 to 111.1
+``ring_clk``                  M4       110.7
+``ring_out_*``                M4, M6   118.4 to 145.1
+``scan_en``                   M4       140.3
+``test_mode``                 M4       155.5
+``ring_rst_n``, ``rst_n``     M6       155.5 to 155.8
+``scan_out[23:0]``,           M4, M6   163.1 to 180.4
+``scan_in[44:40]``,
+``scan_out[44:40]``
+``scan_in[39:32]``,           M4, M6   236.3 to 238.3
+``scan_out[39:32]``
+============================  =======  ==============================
+
+4 Power
+=======
+
+4.1 Bumps
+---------
+
+The block's supplies are VDD and VSS at 0.70 V. Both rails end in
+bump pads on M9, on a lattice of 20 um centred on the die at
+(278.64, 127.60) um, on its even rows. Each rail has a 40 um grid, and
+the two are offset by 20 um along the rows. A pad is 16 um square and is drawn as
+three 2 um M9 straps at -5.04, 0 and +5.04 um from its centre, since
+the kit bars M9 wider than 2 um. Each strap piece is a pin of the rail.
+The pads of run top-7 are placed as given below (``flow/rxdl/pdn.tcl``).
+
+=====  =====  ============================  ===========================
+Rail   Pads   Pad centres, x (um)           Pad centres, y (um)
+=====  =====  ============================  ===========================
+VDD    65     38.64 to 518.64, every 40     47.6 to 207.6, every 40
+VSS    70     18.64 to 538.64, every 40     47.6 to 207.6, every 40
+=====  =====  ============================  ===========================
+
+Below the pads, M9 straps run under every bump column and M8 straps of
+0.544 um run across the block at a pitch of 3.4 um. The partitions'
+power pins are their M5 straps, joined to the M8 straps that cross
+them.
+
+4.2 Power and drop
+------------------
+
+The block draws the power below in the testbench's sustained workload
+(all four links at full rate, each in a class of its own), at the
+typical corner in mode ``func``. The same current flows in both rails.
+These figures are estimates, because the partitions' power holds that
+of their register files, which have a typical model only.
+
+===================  ===========  ==========  ================
+Part                 Power (mW)   Run         Current per rail
+===================  ===========  ==========  ================
+Each slice           126.0        top-7
+Queue partition      412.6        top-7
+Top's own logic      35.4         top-7
+Block                952.1        top-7       1.36 A
+===================  ===========  ==========  ================
+
+The static drop inside the block, counted from ideal supplies at the
+bumps, is given below. The drops of the levels add, so the block takes
+4.07% of the chip's budget on VDD and 3.38% on VSS, against the 3% that
+the specification allots to it (1.0% in each partition and 2.0% in the
+top). The drop of the package and the bumps comes on top of it.
+
+======  ==============================  =========  ======  =================
+Rail    Top                             Slice      Block   Runs
+======  ==============================  =========  ======  =================
+VDD     3.21% (22.5 mV), at slice 0     0.86%      4.07%   top-7
+VSS     2.76% (19.3 mV), at slice 3     0.62%      3.38%   top-7
+Budget  2.0%                            1.0%       3.0%
+======  ==============================  =========  ======  =================
+
+The project's own budget check adds the worst rail of each level and
+reads 4.07% per rail (run top-7).
+
+5 Clocks
 ========
 
-The block's clocks enter as below.
+5.1 Core clock
+--------------
 
-============  ========================  ========  =====  =======================================
-Clock         Entry                     func      shift  Note
-============  ========================  ========  =====  =======================================
-``clk``       middle of the south edge  0.709 ns  10 ns  Insertion delay to the sinks planned at
-                                                         550 ps, at most 650 ps
-``ring_clk``  east edge                 4.0 ns    10 ns  Asynchronous to ``clk``
-============  ========================  ========  =====  =======================================
+``clk`` enters on M7 at x = 283.984 um on the south edge and runs at
+709 ps in mode ``func`` and 10 ns in mode ``shift``. A scripted H-tree
+on M6 and M7 takes it to one tap per partition and to the top's own
+register clusters. The flat figures of run top-7 at the slow corner,
+midway between early and late arrival, are given below.
 
-The port budgets of section 10 count from the mean clock arrival at the
-block's port registers. The chip clock tree should therefore treat the
-block as one sink whose insertion delay is the planned 550 ps, and
-balance it against the PCS, the transmit link layer and the fabric.
+===============================  ==================  ============
+Figure                           Value               Limit
+===============================  ==================  ============
+Taps of the five partitions      196.3 to 198.6 ps
+Tap window                       2.3 ps              10 ps
+Top's registers                  460.4 to 541.9 ps
+Partitions' registers            492.5 to 558.8 ps
+Skew over all 85,154 sinks       98.4 ps             120 ps
+Insertion delay, late            600.2 ps            650 ps
+===============================  ==================  ============
 
-4 Resets
+The port budgets of section 9 count from the mean clock arrival at the
+block's registers. The chip's clock tree must balance the block as one
+sink against the PCS, the transmit link layer and the fabric, with the
+latency that the top's views session reads from the pin to the
+register nearest that mean (run handoff-1), as given below.
+
+=========  ========================  ==============================
+Corner     Mean register arrival     Reference register, early to
+                                     late arrival
+=========  ========================  ==============================
+SS         489.7 ps                  455.4 to 524.1 ps
+TT         367.3 ps                  342.5 to 392.1 ps
+FF         296.1 ps                  275.7 to 316.5 ps
+=========  ========================  ==============================
+
+The reference register is a station register of the ``sq`` buses at
+every corner (in ``g_station[0]`` at SS and ``g_station[1]`` at TT and
+FF). This mean is taken over the top's own registers, since the partitions
+are timing views in that session. A flat session takes it over every
+register of the block and reads it about 40 ps later at SS (flat late
+arrival of its reference 568.5 ps, run handoff-1). The budgets of
+section 9 at the pins use the figures above.
+
+5.2 Ring clock
+--------------
+
+``ring_clk`` enters on M4 at y = 110.7 um on the east edge, runs at 4 ns
+in mode ``func`` and 10 ns in mode ``shift``, and is asynchronous to
+``clk``. Its 252 registers sit in the ring node of the east column. Their
+mean arrival is 76.7 ps at SS and 42.6 ps at FF (run handoff-1). Every
+crossing between the two clocks passes a synchronizer, and its data
+path is held to one core period.
+
+6 Resets
 ========
 
 Both resets are asynchronous, active low and synchronized inside the
@@ -77,35 +300,43 @@ interface specification*, section 8).
 +----------------+--------------------+----------------------------------------------+
 | Reset          | Minimum low time   | Effect of this reset alone                   |
 +================+====================+==============================================+
-| ``rst_n``      | 16 ``clk`` cycles  | Clears the core. The ring keeps forwarding   |
-|                |                    | frames and answers requests to core          |
-|                |                    | registers with the error status. Each link   |
-|                |                    | reinitializes against its far end (section   |
-|                |                    | 6).                                          |
+| ``rst_n``      | 16 ``clk`` cycles  | Clears the ``clk`` logic. The ring           |
+|                | (11.3 ns)          | keeps forwarding frames and answers requests |
+|                |                    | to core registers with the error status.     |
+|                |                    | Each link then initializes against its far   |
+|                |                    | end (section 7).                             |
 +----------------+--------------------+----------------------------------------------+
-| ``ring_rst_n`` | 4 ``ring_clk``     | Clears the ring node. Frames inside the node |
-|                | cycles             | are lost, and traffic and counters are not   |
-|                |                    | disturbed.                                   |
+| ``ring_rst_n`` | 4 ``ring_clk``     | Clears the ring node's ``ring_clk``          |
+|                | cycles (16 ns)     | registers. Frames inside the node are lost,  |
+|                |                    | and traffic and counters go on.              |
 +----------------+--------------------+----------------------------------------------+
 
-The fabric must be reset together with ``rst_n``. The far end of each
-link need not be. With ``test_mode`` high the reset synchronizers are
-bypassed, and ``rst_n`` and ``ring_rst_n`` reach the logic directly.
+The core reset asserts three ``clk`` edges after ``rst_n`` falls and is
+released five edges after it rises, at every partition and at the
+top's own logic in the same cycle. Either reset can be applied alone or
+together with the other. The fabric must be reset together with
+``rst_n``, and the far end of each link need not be. The held values of
+``txN_ack_seq``, ``txN_replay_seq`` and ``txN_remote`` are undefined
+after power-up and after a core reset until their first pulse
+(*Barberry-RXDL interface specification*, section 3.3). With
+``test_mode`` high the reset synchronizers are bypassed, and ``rst_n``
+and ``ring_rst_n`` reach the logic directly.
 
-5 Fabric class ports
-====================
-
-``fabC_ready`` is high while class port C is out of reset. The fabric
-must return its initial credits only after it sees ``fabC_ready`` high,
-because a credit that arrives while ``fabC_ready`` is low is lost. The
+``fabC_ready`` is low while class port C is in reset and rises on the
+sixth ``clk`` edge after ``rst_n`` rises, one edge after the queue
+partition leaves reset, without waiting for link initialization. The
 port starts with no credits, sends a word only while it holds one and
-spends one per word. For a word per cycle the fabric's initial credits
-must cover its own round trip from ``fabC_valid`` to the use of the
-returned credit. The block's own part of that loop is its credit input
-register and its fabric output register.
+spends one per word. The fabric returns its initial credits only after
+it sees ``fabC_ready`` high, because a credit that arrives while
+``fabC_ready`` is low is lost. The port counts
+credits in 8 bits, so the fabric must never have more than 255
+outstanding. For a word per cycle the initial credits must cover the
+fabric's own round trip from ``fabC_valid`` to its ``fabC_credit`` and
+the block's three registers of that loop (credit input, credit count
+and the fabric output register).
 
-6 Link initialization and the far transmitter
-=============================================
+7 Links and the far transmitter
+===============================
 
 After a core reset each slice holds ``txN_init_req`` high and discards
 every group until a good group with init set and sequence number 0
@@ -124,7 +355,9 @@ below (*Barberry-RXDL implementation plan*, sections 6 and 7).
 - A packet never spans two replay groups. A group is ended early when
   the next packet does not fit.
 - The outside round trip, from a credit at the ``txN`` pins to its use
-  at the PCS pins, is at most 24 cycles.
+  at the PCS pins, is at most 24 cycles. The block's 64 hold credits
+  and its class credit pool are sized for that round trip
+  (*Barberry-RXDL interface specification*, section 5.4).
 - On a replay request it closes the group in progress, resends from the
   requested group and restores the hold credits of every transfer sent
   since it last sent that group. Resent packets spend no class credits.
@@ -133,65 +366,150 @@ below (*Barberry-RXDL implementation plan*, sections 6 and 7).
   per group. When it has nothing else to send, it carries them in a
   group of one transfer that holds only the control flit.
 
-7 Register ring
-===============
-
 The ring enters and leaves on the east edge in 16-bit hops on
-``ring_clk``. A frame is three hops, and the hops field of its header
-counts the nodes still to pass before the target (*Barberry-RXDL
-interface specification*, section 10.1). The node forwards every hop
-with a fixed latency of 8 ``ring_clk`` cycles. It lowers hops by one in
-a request that it passes, consumes a request whose hops is 0 and sends
-the response on in the same three hops. Responses pass other nodes
-unchanged. On a ring of the four blocks the first block after the ring
-master is reached with hops 0, the next with 1 and so on, and a frame
-takes 32 ``ring_clk`` cycles through the four nodes, besides the
-master's own latency and the wires between blocks.
+``ring_clk``, with a fixed latency of 8 ``ring_clk`` cycles through the
+node (*Barberry-RXDL interface specification*, section 10.1). On a ring
+of the four blocks the first block after the ring master is reached
+with hops 0, the next with 1 and so on.
 
 8 Scan
 ======
 
-The block has 45 scan chains, with ``scan_in`` and ``scan_out`` 45 bits
-wide. They shift with ``scan_en`` high and both clocks at 10 ns. No
-chain mixes clocks. The chains are assigned to the bits as below, and
-their lengths are those of the hand-off netlist.
+The block has 45 scan chains at its pins, with ``scan_in`` and
+``scan_out`` 45 bits wide. They shift with ``scan_en`` high, at 100 MHz
+(10 ns) on both clocks, and no chain mixes clocks. ``test_mode`` high
+bypasses the reset synchronizers so that the tester controls the
+resets. Both must be low in mode ``func``. The chains are traced in the
+final layout as given below (run scan-1), where a retiming flop of the
+top ends each partition chain.
 
-========  ============  ============
-Bits      Level         Clock
-========  ============  ============
-0 to 7    ``u_slice0``  ``clk``
-8 to 15   ``u_slice1``  ``clk``
-16 to 23  ``u_slice2``  ``clk``
-24 to 31  ``u_slice3``  ``clk``
-32 to 39  ``u_queue``   ``clk``
-40 to 43  top           ``clk``
-44        top           ``ring_clk``
-========  ============  ============
+==========  ============  ============  ==========================
+Bits        Level         Clock         Length (flops)
+==========  ============  ============  ==========================
+0 to 31     slices 0 to   ``clk``       1,849, and 1,850 on 7, 15,
+            3, 8 each                   23 and 31
+32 to 39    ``u_queue``   ``clk``       2,772 on 32 and 36, else
+                                        2,773
+40 to 43    top           ``clk``       932, 932, 931, 931
+44          top           ``ring_clk``  252
+==========  ============  ============  ==========================
 
-9 Power
-=======
+A chain of 2,773 flops shifts in 27.7 us at 100 MHz. Chains 7, 15, 23,
+31, 32, 36, 42 and 43 invert their data.
 
-The block is fed from bumps on a 40 um grid for each rail, with VDD and
-VSS offset by 20 um, and each bump is a 16 um pad on M9. The static IR
-drop inside the block is held to 3% per rail, counted from the bumps,
-with 1.0% inside each partition and 2.0% in the top. The drop of the
-package and bumps comes on top of it. Each of the 72 SRAM macros is
-modelled at 2 mW in that analysis.
+9 Port timing
+=============
 
-10 Port timing
-==============
+9.1 Budgets
+-----------
 
-The budgets below hold in mode ``func``. They count from the mean clock
-arrival at the block's port registers, with a ``BUFx2_ASAP7_75t_R``
-driver and a 5 fF load on every port. Every input and output is
-registered right behind its pin. In mode ``shift`` every port has 40% of
-10 ns.
+The budgets below are the specification's for mode ``func``. They count
+from the mean clock arrival at the block's registers, with a
+``BUFx2_ASAP7_75t_R`` driver and a 5 fF load on every port, and every
+``-min`` delay is 0. In mode ``shift`` every port has 40% of 10 ns.
 
-=============================  ========================  ============
-Ports                          Input delay               Output delay
-=============================  ========================  ============
-``pcsN_*``                     250 ps
-``fabC_*``                     250 ps (``fabC_credit``)  390 ps
-``txN_*``                                                320 ps
-``ring_in_*``, ``ring_out_*``  40% of 4 ns               40% of 4 ns
-=============================  ========================  ============
+=============================  ==============  ==============
+Ports                          Input delay     Output delay
+=============================  ==============  ==============
+``pcsN_*``                     250 ps
+``fabC_credit``                250 ps
+``fabC_*`` outputs                             390 ps
+``txN_*``                                      320 ps
+``ring_in_*``, ``ring_out_*``  1,600 ps        1,600 ps
+=============================  ==============  ==============
+
+Moved to the clock pin with the reference arrivals of section 5.1, the
+budgets give the delays below, relative to the clock edge at the pin
+(run handoff-1). An input's latest arrival counts from the late
+reference and its earliest from the early one, and an output's
+required time the other way round.
+
+======  ==============  ================  ==============  ==============
+Corner  Inputs, max     Inputs, min       ``fabC``        ``txN``
+                                          outputs, max    outputs, max
+======  ==============  ================  ==============  ==============
+SS      774.1 ps        455.4 ps          -65.4 ps        -135.4 ps
+FF      566.5 ps        275.7 ps          114.3 ps        44.3 ps
+======  ==============  ================  ==============  ==============
+
+9.2 Slack at the pins
+---------------------
+
+``make handoff-ports`` times the top's Liberty in a wrapper at these
+pin delays, with the chip's 5% derate on its delay arcs, and times the
+hand-off netlists and parasitics flat at the same pins. The worst slack
+of each interface at SS in mode ``func`` is given below, from the
+layouts of run top-7.
+
+==================  ==============  ==============  ==============  ==============
+Ports               Setup,          Setup,          Hold,           Hold,
+                    Liberty         flat            Liberty         flat
+==================  ==============  ==============  ==============  ==============
+``pcsN_*``          81.5 ps         81.7 ps         98.5 ps         98.4 ps
+``fabC_credit``     60.9 ps         61.1 ps         143.0 ps        142.8 ps
+``ring_in_*``       2,232.9 ps      2,233.1 ps      42.1 ps         42.0 ps
+``txN_*``           65.5 ps         66.6 ps         97.7 ps         97.8 ps
+``fabC_*`` outputs  -4.0 ps         -3.0 ps         61.9 ps         62.5 ps
+``ring_out_*``      1,808.2 ps      2,181.2 ps      90.8 ps         90.8 ps
+==================  ==============  ==============  ==============  ==============
+
+At FF every setup slack is above 109 ps and the smallest hold slacks
+are 21.6 ps at the PCS pins and 13.1 ps at ``ring_in_*`` in the
+Liberty (21.5 and 13.0 ps flat). The fabric outputs miss their budget
+at SS by 4.0 ps, and section 11 gives the figures of the other timing
+runs. The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read about
+370 ps above the flat paths at SS, which is pessimistic and not
+traced. In mode ``shift`` the flat timing of run top-7 meets setup by
+4,962.8 ps and hold by 28.9 ps at SS, and by 5,404.2 ps and 5.6 ps at
+FF, over all paths.
+
+10 Routing over the block
+=========================
+
+The block routes signals on M2 to M7, of which the partitions use M2 to
+M5 and the top M6 and M7 for its H-tree and buses. M8 and M9 carry the
+block's power mesh over the whole outline. The chip may therefore
+route nothing over the block on any layer, and the abstract blocks M1
+to M9 over the outline. The chip's power reaches the block only at the
+bump pads of section 4.1. Signals must meet the pins at the edges on
+the pins' own layers.
+
+11 Known limitations
+====================
+
+The items below are open, each with its measured figure and the run
+that made it. The design is not signed off.
+
+- The fabric outputs miss their 390 ps budget at SS by 4.0 ps in the
+  top's Liberty and 3.0 ps flat on the hand-off parasitics, measured at
+  the pins against the reference of section 5.1. Flat timing, which
+  counts from the mean arrival of all registers, meets them by 27.2 ps,
+  and the sign-off command reads the top on the partitions' views with
+  +14.4 ps of setup in all (run top-7).
+- The Liberty's delay arcs must be derated by the chip, and its
+  ``ring_out_*`` arcs read about 370 ps pessimistic at SS (runs
+  handoff-1 and top-7).
+- With every link sending in every class, each class carries about 20%
+  of words, because each packet of another link needs a new grant (run
+  bench-1). The specification bounds only one link in one class.
+- Timing into and out of the register files and the block's power rest
+  on the register files' typical-only models and are estimates. Their
+  GDS cells are empty.
+- The top's sign-off run fails on three items: the ports rst_n,
+  ring_rst_n and test_mode have no port buffer, one pin reads 0.328 ns
+  of slew against 0.32 ns, and the slice's timing view gives its clock
+  pin a minimum period 0.19 ps above 709 ps (run top-7).
+- The static drop of the top is 3.21% on VDD and 2.76% on VSS against
+  its 2.0% share, and with the slice's 0.86% the block takes 4.07% per
+  rail against 3.0% (run top-7).
+- One DRC marker of rule V0.M1.AUX.3 lies in slice 2 at (322.57, 15.79)
+  um, on a router jumper on M1 beside a cell's own V0 (run top-7).
+- The flow's own timing reads the final slice at -5.8 ps of setup,
+  where the sign-off command reads +2.0 ps, because the layout tool
+  reads the port budgets' reference register at its early arrival (runs
+  extract-1 and top-7).
+- The ring node answers a request 9 ``ring_clk`` cycles after the last
+  one without error, where the interface specification refuses requests
+  closer than 10 cycles (run mutants-3).
+- The scan check shifts every chain but simulates no capture through
+  the functional logic (run scan-1).

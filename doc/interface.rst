@@ -355,6 +355,13 @@ request. A link requests the classes of its accepted packets in stream order,
 and requests the class of a packet only once the packet before it holds
 its grant. At most one request per link is outstanding.
 
+Ownership passes at packet boundaries only, so a class that every link
+sends in changes owner after nearly every packet. Each packet of another
+link then waits for a release and a new grant. With every link sending
+in every class, each class carries about 20% of words (run bench-1).
+This specification bounds the rate of one link in one class only
+(section 5.4).
+
 6.2 Packing and flush
 ---------------------
 

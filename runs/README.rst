@@ -71,18 +71,40 @@ top-6       rxdl        groute     -41.2       -423.9    -         none         
 top-6       rxdl        route      -29.7       -238.9    -3.0      -            918    -
 top-6       rxdl        final      -14.3       -5,345    +10.5     -            0      -
 top-6       rxdl        sign-off   +7.8        -         +9.6      -            -      -
+extract-1   rxdl_slice  final      -5.6        -5.6      +11.0     -            -      -
+extract-1   rxdl        final      -17.7       -8,496    +8.7      -            -      -
+top-7 a     rxdl        route      -           -         -         -            689    -
+top-7 b     rxdl        route      -6.9        -7.8      -0.6      -            0      -
+top-7 c     rxdl        final      -37.0       -23,850   +4.8      -            0      -
+top-7       rxdl_slice  final      -5.8        -6.3      +11.0     -            0      10,180
+top-7       rxdl_queue  final      +5.1        0.0       +11.0     -            0      13,239
+top-7       rxdl        groute     -23.7       -34.2     +10.5     none         -      -
+top-7       rxdl        route      -1.8        -16.7     +0.1      -            0      -
+top-7       rxdl        final      +2.4        0.0       +11.1     -            0      3,921
+top-7       rxdl_slice  sign-off   +2.0        -         +11.0     -            pass   10,180
+top-7       rxdl_queue  sign-off   +22.5       -         +11.0     -            pass   13,239
+top-7       rxdl        sign-off   +14.4       -         +10.7     -            1      3,921
+top-7 d     rxdl        final      -13.6       -13.6     +9.5      -            0      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
-Bench runs are recorded in bench-1, and the slice's surviving mutants
-in mutants-1 and mutants-2. Run drop-1 traced the top's static drop,
-run gatesim-queue the deadlock test on the queue's netlist, and
-signoff-5 the slice's register file straps and the partitions' whole
-runs that followed. Runs signoff-4 and the top's sign-off run
-of this rebuild are recorded in top-4. Run htree-1 built the top's H-tree
-on the partitions' clock-stage views; its five tap arrivals at the slow
-corner on placement parasitics are 229.3, 229.0, 232.1, 232.0 and
-235.2 ps (slices 0 to 3, queue), a spread of 6.1 ps, and the top's own
-registers arrive at up to 596 ps, which is not yet balanced against the
-partitions' registers. Its slack was not reported. The second slice row of groute-1 is the attempt with partial
-blockages over the pin channels, which stopped in placement. No run
-has reached detailed routing, so no router DRC count exists yet.
+Bench runs are recorded in bench-1, and the surviving mutants in
+mutants-1 to mutants-3. Run drop-1 traced the top's static drop and run
+drop-2 broke it down along its path and estimated the supply pads and
+bump rows that the partitions and the top then took. Run gatesim-queue
+traced the deadlock test on the queue's netlist, and signoff-5 the
+slice's register file straps and the partitions' whole runs that
+followed. Runs signoff-4 and the top's sign-off run of that rebuild are
+recorded in top-4. Run scan-1 shifted every chain of the three final
+netlists, run xcheck-1 ran the four-state reset check on the RTL and the
+final netlists at every clock gate, run flat-1 compared flat timing at
+the fabric outputs with the partitions' views, run extract-1 compared
+the flow's extraction with sign-off's, and run handoff-1 built the
+hand-off views and checked the top's timing view against flat timing.
+Run top-7 rebuilt every level with the closure changes; its
+lettered rows are trials of the top on the partitions of run top-6 (a
+to c) and of run top-7 (d). Run htree-1 built the top's H-tree on the partitions' clock-stage
+views; its five tap arrivals at the slow corner on placement parasitics
+are 229.3, 229.0, 232.1, 232.0 and 235.2 ps (slices 0 to 3, queue), a
+spread of 6.1 ps. The second slice row of groute-1 is the attempt with
+partial blockages over the pin channels, which stopped in placement.
+The DRC column counts the router's violations at the end of the stage.

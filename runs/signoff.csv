@@ -8,19 +8,19 @@ rxdl,bench_single17_rate_pct,100
 rxdl,bench_single1_rate_pct,40
 rxdl,bench_single_class_rate_pct,100
 rxdl,bench_stall_other_class_rate_pct,100
-rxdl,cell_area_um2,4298.64
+rxdl,cell_area_um2,3920.91
 rxdl,core_area_um2,141903
 rxdl,die_area_um2,142204
-rxdl,excepted_endpoints,560
+rxdl,excepted_endpoints,562
 rxdl,exceptions,16
-rxdl,hold_slack_ns,0.009588
+rxdl,hold_slack_ns,0.010712
 rxdl,max_delays_ns,10.709
 rxdl,period_ns,0.709
-rxdl,power_mw,38.6022
-rxdl,setup_slack_ns,0.007831
-rxdl,synth_cells,11173
-rxdl,timed_endpoints,30942
-rxdl,wire_length_um,809073
+rxdl,power_mw,952.132
+rxdl,setup_slack_ns,0.014351
+rxdl,synth_cells,10978
+rxdl,timed_endpoints,30943
+rxdl,wire_length_um,792118
 rxdl_queue,bench_ack_latency_cycles,6
 rxdl_queue,bench_cycles,6167
 rxdl_queue,bench_first_word_latency_cycles,20
@@ -30,18 +30,18 @@ rxdl_queue,bench_single17_rate_pct,100
 rxdl_queue,bench_single1_rate_pct,40
 rxdl_queue,bench_single_class_rate_pct,100
 rxdl_queue,bench_stall_other_class_rate_pct,100
-rxdl_queue,cell_area_um2,13230.7
+rxdl_queue,cell_area_um2,13238.7
 rxdl_queue,core_area_um2,33787.6
 rxdl_queue,die_area_um2,35050.3
 rxdl_queue,excepted_endpoints,0
 rxdl_queue,exceptions,2
-rxdl_queue,hold_slack_ns,0.010962
+rxdl_queue,hold_slack_ns,0.010965
 rxdl_queue,period_ns,0.709
-rxdl_queue,power_mw,412.597
-rxdl_queue,setup_slack_ns,0.023413
+rxdl_queue,power_mw,412.632
+rxdl_queue,setup_slack_ns,0.022488
 rxdl_queue,synth_cells,51536
 rxdl_queue,timed_endpoints,100856
-rxdl_queue,wire_length_um,774128
+rxdl_queue,wire_length_um,774626
 rxdl_slice,bench_ack_latency_cycles,6
 rxdl_slice,bench_cycles,6167
 rxdl_slice,bench_first_word_latency_cycles,20
@@ -51,15 +51,15 @@ rxdl_slice,bench_single17_rate_pct,100
 rxdl_slice,bench_single1_rate_pct,40
 rxdl_slice,bench_single_class_rate_pct,100
 rxdl_slice,bench_stall_other_class_rate_pct,100
-rxdl_slice,cell_area_um2,10175.4
+rxdl_slice,cell_area_um2,10180.1
 rxdl_slice,core_area_um2,17777.2
 rxdl_slice,die_area_um2,18365.7
 rxdl_slice,excepted_endpoints,0
 rxdl_slice,exceptions,2
 rxdl_slice,hold_slack_ns,0.011006
 rxdl_slice,period_ns,0.709
-rxdl_slice,power_mw,126.01
-rxdl_slice,setup_slack_ns,0.008187
+rxdl_slice,power_mw,126.038
+rxdl_slice,setup_slack_ns,0.002049
 rxdl_slice,synth_cells,47199
 rxdl_slice,timed_endpoints,62222
-rxdl_slice,wire_length_um,637347
+rxdl_slice,wire_length_um,637650
