@@ -35,7 +35,8 @@ proc extract_handoff {} {
 # block together, and a miss of a picosecond sent 26,017 nets of the
 # slice back to the router
 proc repair_routed {} {
+  set setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
   repair_design -slew_margin 15 -cap_margin 10
-  repair_timing -setup -few_cells -skip_last_gasp
+  repair_timing -setup -few_cells -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin $::hold_margin
 }
