@@ -47,10 +47,12 @@ proc extract_handoff {} {
 }
 
 # Slew and capacitance keep a margin, because sign-off's extraction of
-# the routed wires reads up to a tenth above the flow's
+# the routed wires reads up to a tenth above the flow's. A level's round
+# may set ::setup_margin (ps) for setup slack to keep in hand.
 proc repair_routed {} {
+  set setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
   repair_design -slew_margin 15 -cap_margin 10
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -repair_tns 100 -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin $::hold_margin
 }
 

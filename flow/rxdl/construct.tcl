@@ -229,3 +229,22 @@ proc buffer_bare_ports {buffer_cell partition_buffer_cell} {
   }
   puts "place: $count bare ports given a buffer"
 }
+
+# The port buffer that each named input port drives is kept from repair.
+# A port with no buffer of its own is an error.
+proc keep_port_buffers {ports} {
+  set block [ord::get_db_block]
+  foreach name $ports {
+    set net [[$block findBTerm $name] getNet]
+    set kept 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match port_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+    if {$kept != 1} { error "place: $name drives $kept port buffers, not one" }
+  }
+  puts "place: port buffers of [join $ports {, }] kept from repair"
+}

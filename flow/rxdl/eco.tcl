@@ -155,6 +155,7 @@ proc swap_setup_paths {margin passes} {
     }
     set count 0
     foreach inst [dict keys $cells] {
+      if {[$inst isDoNotTouch]} { continue }
       set name [[$inst getMaster] getName]
       if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name -> base]} { continue }
       set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
@@ -196,6 +197,23 @@ set upsize_steps {
   BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24
 }
 set partition_pin_buffer BUFx6f_ASAP7_75t_SL
+
+# The point, in database units, just outside the halo of the partition
+# whose pin is given, across the partition's edge nearest the pin
+proc pin_outside_halo {iterm} {
+  global plan
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set reach [expr {round(($plan(halo) + 2 * $plan(row_height)) * $dbu)}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $reach}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $reach}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $reach}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $reach}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
 proc upsize_slow_drivers {passes {path_slew ""}} {
   set block [ord::get_db_block]
   set total 0
@@ -234,6 +252,7 @@ proc upsize_slow_drivers {passes {path_slew ""}} {
     }
     set count 0
     foreach inst [dict keys $drivers] {
+      if {[$inst isDoNotTouch]} { continue }
       set master [[$inst getMaster] getName]
       if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_.*)$} $master -> size flavor]} { continue }
       set index [lsearch -exact $::upsize_steps $size]
@@ -246,10 +265,13 @@ proc upsize_slow_drivers {passes {path_slew ""}} {
       incr count
     }
     # A partition's own output buffer cannot be sized from here, so its
-    # net gets a buffer beside the pin
+    # net gets a buffer just outside the partition's halo, across the
+    # edge nearest the pin. Put at the pin, inside the halo, the
+    # legalizer had moved one 10 um along the edge into a channel, and
+    # its input stayed over the limit (run top-7).
     set dbu [$block getDbUnitsPerMicron]
     dict for {name driver} $partition_nets {
-      lassign [$driver getAvgXY] found x y
+      lassign [pin_outside_halo $driver] x y
       insert_buffer -net $name -buffer_cell $::partition_pin_buffer \
         -buffer_name slew_buffer -net_name slew_buffer_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

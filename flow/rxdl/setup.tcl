@@ -271,6 +271,11 @@ set plan(strap_offset)  0.3
 
 set plan(port_buffer)     BUFx4_ASAP7_75t_R
 
+# Inputs with no path timed at the clock, whose port buffers repair
+# leaves alone: the two resets, which enter reset synchronizers, and
+# the test mode, a constant in every mode
+set plan(static_ports)    {rst_n ring_rst_n test_mode}
+
 # ======================================================================
 # Scan
 # ======================================================================

@@ -15,6 +15,12 @@ source $::env(FLOW_DIR)/rxdl_slice/setup.tcl
 # queue's round put in 1,790 buffers to lift nine endpoints by 1.3 ps.
 set hold_margin 8
 
+# The slice's timing view takes its clock pin's minimum period from the
+# flow's own reading of the slice's worst register path, which gave
+# 709.19 ps against the 709 ps clock and failed the top's minimum period
+# check (run top-7), so setup repair keeps 6 ps in hand.
+set setup_margin 6
+
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
