@@ -230,21 +230,24 @@ proc buffer_bare_ports {buffer_cell partition_buffer_cell} {
   puts "place: $count bare ports given a buffer"
 }
 
-# The port buffer that each named input port drives is kept from repair.
-# A port with no buffer of its own is an error.
-proc keep_port_buffers {ports} {
+# The one buffer or inverter that each named input port drives is kept
+# from repair. A port that meets anything else gets a buffer beside its
+# pin first.
+proc keep_port_buffers {ports buffer_cell} {
   set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   foreach name $ports {
-    set net [[$block findBTerm $name] getNet]
-    set kept 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match port_buffer* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr kept
-      }
+    set port [$block findBTerm $name]
+    set loads [[$port getNet] getITerms]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lassign [$port getFirstPinLocation] found x y
+      insert_buffer -net [[$port getNet] getName] -buffer_cell $buffer_cell \
+        -buffer_name port_buffer -net_name port_buffer_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set inst [[lindex [[$port getNet] getITerms] 0] getInst]
     }
-    if {$kept != 1} { error "place: $name drives $kept port buffers, not one" }
+    $inst setDoNotTouch 1
+    puts "place: $name keeps [$inst getName] ([[$inst getMaster] getName])"
   }
-  puts "place: port buffers of [join $ports {, }] kept from repair"
 }

@@ -54,15 +54,16 @@ proc cluster_input_nets {} {
   return $nets
 }
 
-# Hold buffers ahead of an end that misses setup are taken out, nearest
-# the end first, while the end keeps the hold margin. The repair had put
+# Hold buffers ahead of an end that misses setup or meets it by less
+# than the target are taken out, nearest the end first, while the end
+# keeps the hold margin. The repair had put
 # up to five buffers ahead of a PCS input that needed one, and the
 # input then missed setup by 47 ps.
-proc trim_hold_chains {margin} {
+proc trim_hold_chains {margin setup_target} {
   set block [ord::get_db_block]
   set nets {}
   set trimmed 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     # An output port's path ends at the port, and its chain may lie ahead
     # of the port's own buffer, which the walk passes
@@ -79,7 +80,18 @@ proc trim_hold_chains {margin} {
         set net [[$buffer findITerm A] getNet]
         continue
       }
-      if {![string match hold* $name]} { break }
+      # Inverters and buffers on the way are passed too, on nets with
+      # one load only
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads != 1} { break }
+      if {![string match hold* $name]} {
+        if {![regexp {^(BUF|INV)} [[$buffer getMaster] getName]] || [incr steps] > 20} { break }
+        set net [[$buffer findITerm A] getNet]
+        continue
+      }
       set input  [get_pins $name/A]
       set output [get_pins $name/Y]
       set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
@@ -214,7 +226,7 @@ proc pin_outside_halo {iterm} {
     [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $reach}]]]
   return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
-proc upsize_slow_drivers {passes {path_slew ""}} {
+proc upsize_slow_drivers {passes {path_slew ""} {window 0}} {
   set block [ord::get_db_block]
   set total 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -240,8 +252,9 @@ proc upsize_slow_drivers {passes {path_slew ""}} {
       }
       close $handle
     } else {
-      # Drivers on setup misses whose output slew exceeds path_slew
-      foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+      # Drivers on paths within the window of setup whose output slew
+      # exceeds path_slew
+      foreach path [find_timing_paths -path_delay max -slack_max $window -group_path_count 5000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
           set pin [get_property $point pin]
           if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $path_slew} { continue }
@@ -293,15 +306,15 @@ report_stage eco_before
 # The SLVT swap keeps footprint and pins, so its wires stay as they are
 swap_pcs_hold_chains
 
-# Paths within 15 ps of setup take SLVT cells. This round's own
-# extraction read the ring node's counter at -12.4 ps where sign-off
-# read -6.8 ps (run top-4).
-swap_setup_paths 15 3
+# Paths within 30 ps of setup take SLVT cells, and their slow drivers
+# are sized up while the extracted wires hold. This round's extraction
+# read a station's path into the queue at +23.0 ps where sign-off read
+# -0.2 ps, 17 ps of it in the clock tree's long wires (run top-8).
+set setup_window 30
+swap_setup_paths $setup_window 3
 swap_slow_registers 150
 set snapshot [placement_snapshot]
-
-# Drivers of setup misses are sized up while the extracted wires hold
-upsize_slow_drivers 2 150
+upsize_slow_drivers 2 150 $setup_window
 
 # The register clusters are balanced once more on the extracted wires,
 # on which the routed top had read its registers 46 ps ahead of the
@@ -316,7 +329,11 @@ balance_register_clusters routed
 # violations in the crowded middle of the station row.
 repair_timing -hold -hold_margin $plan(hold_margin) -max_buffer_percent $plan(hold_buffer_percent)
 pad_hold_endpoints $hold_pad_buffer 6
-lappend fed_nets {*}[trim_hold_chains $plan(hold_margin)]
+# Ends within the window lose hold buffers too. A station's path into
+# the queue, with 345 ps of hold, had kept one (run top-8). The drivers
+# that take the buffers' loads are sized up again.
+lappend fed_nets {*}[trim_hold_chains $plan(hold_margin) $setup_window]
+upsize_slow_drivers 2 150 $setup_window
 # Sign-off's extraction read the slew of long nets up to a seventh above
 # this round's, and four pins over the limit that the round had passed
 # (run top-6), so the last passes work to 0.28 ns

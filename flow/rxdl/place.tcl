@@ -270,7 +270,7 @@ foreach inst [$block getInsts] {
 # The resets and test mode carry no timed path at the clock, and later
 # repair took their port buffers out and left the ports bare at
 # sign-off (run top-7), so their buffers are kept from repair too
-keep_port_buffers $plan(static_ports)
+keep_port_buffers $plan(static_ports) $plan(port_buffer)
 
 join_fences
 
