@@ -11,7 +11,7 @@ The plan (*Barberry-RXDL implementation plan*) was reviewed against the
 requirements by working concrete cases through it, and every fault shown
 by a failing case was fixed. Rows R11 to R16 come from a second pass
 over the changed plan, and R17 was found while the replay path was being
-fixed. Rows R21 to R29 come from reading the routed design's reports
+fixed. Rows R21 to R32 come from reading the routed design's reports
 during closure.
 
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
@@ -212,19 +212,40 @@ during closure.
 |      | and no wire, which flat timing counted |          |                                    |                            |
 |      | as unannotated.                        |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R27  | Router jumpers on M1 crossed cells     | minor    | M2 is the lowest routing layer at  | Run top-7                  |
-|      | beside their own V0 and broke          |          | every level.                       |                            |
-|      | V0.M1.AUX.3.                           |          |                                    |                            |
+| R27  | Router jumpers on M1 crossed cells     | minor    | M2 is the top's lowest routing     | Runs top-7, top-8          |
+|      | beside their own V0 and broke          |          | layer. The partitions keep M1,     |                            |
+|      | V0.M1.AUX.3.                           |          | since without it neither routed    |                            |
+|      |                                        |          | clean, and one marker in a slice   |                            |
+|      |                                        |          | stays open.                        |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R28  | Slice outputs with a BUFx2 port buffer | minor    | The round buffers such a net       | Run top-7                  |
-|      | drove long top wires into a BUFx12f,   |          | beside the partition's pin and     |                            |
+| R28  | Slice outputs with a BUFx2 port buffer | minor    | The round buffers such a net just  | Runs top-7, top-8          |
+|      | drove long top wires into a BUFx12f,   |          | outside the partition's halo and   |                            |
 |      | over the slew limit at SS, and the     |          | works to 0.28 ns.                  |                            |
 |      | change-order round could not size the  |          |                                    |                            |
 |      | partition's driver.                    |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R29  | The drop analysis takes a partition's  | serious  | Supply pads on the partitions'     | Runs drop-2, top-7         |
-|      | current in at one node per pin box.    |          | straps under the top's M8 straps   |                            |
-|      | The slices' 0.12 um straps fed each    |          | near their centre rows, each a pin |                            |
-|      | node through one V5 column, and the    |          | box, and both rails' bumps on the  |                            |
-|      | top read 3.39%.                        |          | same rows.                         |                            |
+| R29  | The drop analysis takes a partition's  | serious  | Both rails' bumps lie on the same  | Runs drop-2, top-7, top-8  |
+|      | current in at one node per pin box.    |          | rows, which took VSS to 2.76%.     |                            |
+|      | The slices' 0.12 um straps fed each    |          | Supply pads on the slices' straps  |                            |
+|      | node through one V5 column, and the    |          | broke the router's rectangle rule  |                            |
+|      | top read 3.39%.                        |          | on M5 and were taken back. VDD     |                            |
+|      |                                        |          | stays open at 3.21%.               |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R30  | The top's change-order round read a    | moderate | The round swaps cells to SLVT,     | Run top-8                  |
+|      | station's path into the queue at       |          | sizes up slow drivers and trims    |                            |
+|      | +23.0 ps where sign-off read -0.2 ps,  |          | hold buffers on every path within  |                            |
+|      | 17 ps of it in the H-tree's long       |          | 30 ps of setup.                    |                            |
+|      | wires, and kept a hold buffer with     |          |                                    |                            |
+|      | 345 ps of hold slack on it.            |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R31  | Repair after placement removed the     | minor    | The buffer that each of these      | Run top-8                  |
+|      | port buffers of rst_n, ring_rst_n and  |          | ports drives is kept from repair.  |                            |
+|      | test_mode, which have no path timed at |          |                                    |                            |
+|      | the clock, and left the ports bare.    |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R32  | The slice's timing view gave its clock | minor    | The slice's round keeps 6 ps of    | Run top-8                  |
+|      | pin a minimum period 0.19 ps over the  |          | setup in hand.                     |                            |
+|      | 709 ps clock, so the top failed its    |          |                                    |                            |
+|      | minimum period check at all four       |          |                                    |                            |
+|      | slices.                                |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+

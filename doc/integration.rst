@@ -20,7 +20,7 @@ the test controls use the east edge, and the west edge has no pins.
 .. image:: pictures/rxdl_top.png
    :width: 700
 
-The picture shows the routed top of run top-7: the four slices in the
+The picture shows the routed top of run top-8: the four slices in the
 south tier and the queue partition across the north tier (grey) with
 their register files (blue), the station row and the west and east
 columns (hatched), the H-tree on M6 and M7 (red), the buses that cross
@@ -185,7 +185,7 @@ bump pads on M9, on a lattice of 20 um centred on the die at
 the two are offset by 20 um along the rows. A pad is 16 um square and is drawn as
 three 2 um M9 straps at -5.04, 0 and +5.04 um from its centre, since
 the kit bars M9 wider than 2 um. Each strap piece is a pin of the rail.
-The pads of run top-7 are placed as given below (``flow/rxdl/pdn.tcl``).
+The pads of run top-8 are placed as given below (``flow/rxdl/pdn.tcl``).
 
 =====  =====  ============================  ===========================
 Rail   Pads   Pad centres, x (um)           Pad centres, y (um)
@@ -211,10 +211,10 @@ of their register files, which have a typical model only.
 ===================  ===========  ==========  ================
 Part                 Power (mW)   Run         Current per rail
 ===================  ===========  ==========  ================
-Each slice           126.0        top-7
-Queue partition      412.6        top-7
-Top's own logic      35.4         top-7
-Block                952.1        top-7       1.36 A
+Each slice           126.0        top-8
+Queue partition      412.6        top-8
+Top's own logic      38.4         top-8
+Block                955.2        top-8       1.36 A
 ===================  ===========  ==========  ================
 
 The static drop inside the block, counted from ideal supplies at the
@@ -226,13 +226,13 @@ top). The drop of the package and the bumps comes on top of it.
 ======  ==============================  =========  ======  =================
 Rail    Top                             Slice      Block   Runs
 ======  ==============================  =========  ======  =================
-VDD     3.21% (22.5 mV), at slice 0     0.86%      4.07%   top-7
-VSS     2.76% (19.3 mV), at slice 3     0.62%      3.38%   top-7
+VDD     3.21% (22.5 mV), at slice 0     0.86%      4.07%   top-7, top-8
+VSS     2.76% (19.3 mV), at slice 3     0.62%      3.38%   top-7, top-8
 Budget  2.0%                            1.0%       3.0%
 ======  ==============================  =========  ======  =================
 
 The project's own budget check adds the worst rail of each level and
-reads 4.07% per rail (run top-7).
+reads 4.07% per rail (run top-8).
 
 5 Clocks
 ========
@@ -243,18 +243,18 @@ reads 4.07% per rail (run top-7).
 ``clk`` enters on M7 at x = 283.984 um on the south edge and runs at
 709 ps in mode ``func`` and 10 ns in mode ``shift``. A scripted H-tree
 on M6 and M7 takes it to one tap per partition and to the top's own
-register clusters. The flat figures of run top-7 at the slow corner,
+register clusters. The flat figures of run top-8 at the slow corner,
 midway between early and late arrival, are given below.
 
 ===============================  ==================  ============
 Figure                           Value               Limit
 ===============================  ==================  ============
-Taps of the five partitions      196.3 to 198.6 ps
-Tap window                       2.3 ps              10 ps
-Top's registers                  460.4 to 541.9 ps
-Partitions' registers            492.5 to 558.8 ps
-Skew over all 85,154 sinks       98.4 ps             120 ps
-Insertion delay, late            600.2 ps            650 ps
+Taps of the five partitions      212.1 to 216.2 ps
+Tap window                       4.1 ps              10 ps
+Top's registers                  491.7 to 554.3 ps
+Partitions' registers            508.1 to 573.1 ps
+Skew over all 85,154 sinks       81.4 ps             120 ps
+Insertion delay, late            615.3 ps            650 ps
 ===============================  ==================  ============
 
 The port budgets of section 9 count from the mean clock arrival at the
@@ -439,28 +439,28 @@ FF      566.5 ps        275.7 ps          114.3 ps        44.3 ps
 pin delays, with the chip's 5% derate on its delay arcs, and times the
 hand-off netlists and parasitics flat at the same pins. The worst slack
 of each interface at SS in mode ``func`` is given below, from the
-layouts of run top-7.
+layouts of run top-8.
 
 ==================  ==============  ==============  ==============  ==============
 Ports               Setup,          Setup,          Hold,           Hold,
                     Liberty         flat            Liberty         flat
 ==================  ==============  ==============  ==============  ==============
-``pcsN_*``          81.5 ps         81.7 ps         98.5 ps         98.4 ps
-``fabC_credit``     60.9 ps         61.1 ps         143.0 ps        142.8 ps
-``ring_in_*``       2,232.9 ps      2,233.1 ps      42.1 ps         42.0 ps
-``txN_*``           65.5 ps         66.6 ps         97.7 ps         97.8 ps
-``fabC_*`` outputs  -4.0 ps         -3.0 ps         61.9 ps         62.5 ps
-``ring_out_*``      1,808.2 ps      2,181.2 ps      90.8 ps         90.8 ps
+``pcsN_*``          70.5 ps         70.6 ps         110.4 ps        110.2 ps
+``fabC_credit``     54.1 ps         54.3 ps         155.2 ps        155.1 ps
+``ring_in_*``       2,230.9 ps      2,231.1 ps      43.3 ps         43.2 ps
+``txN_*``           61.6 ps         62.7 ps         89.7 ps         89.8 ps
+``fabC_*`` outputs  -20.8 ps        -19.3 ps        57.8 ps         58.5 ps
+``ring_out_*``      1,804.5 ps      2,180.7 ps      89.1 ps         89.1 ps
 ==================  ==============  ==============  ==============  ==============
 
-At FF every setup slack is above 109 ps and the smallest hold slacks
-are 21.6 ps at the PCS pins and 13.1 ps at ``ring_in_*`` in the
-Liberty (21.5 and 13.0 ps flat). The fabric outputs miss their budget
-at SS by 4.0 ps, and section 11 gives the figures of the other timing
+At FF every setup slack is above 103 ps and the smallest hold slacks
+are 26.1 ps at the PCS pins and 12.5 ps at ``ring_in_*`` in the
+Liberty (26.0 and 12.4 ps flat). The fabric outputs miss their budget
+at SS by 20.8 ps, and section 11 gives the figures of the other timing
 runs. The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read about
-370 ps above the flat paths at SS, which is pessimistic and not
-traced. In mode ``shift`` the flat timing of run top-7 meets setup by
-4,962.8 ps and hold by 28.9 ps at SS, and by 5,404.2 ps and 5.6 ps at
+376 ps above the flat paths at SS, which is pessimistic and not
+traced. In mode ``shift`` the flat timing of run top-8 meets setup by
+4,705.6 ps and hold by 28.9 ps at SS, and by 5,292.4 ps and 7.4 ps at
 FF, over all paths.
 
 10 Routing over the block
@@ -480,34 +480,34 @@ the pins' own layers.
 The items below are open, each with its measured figure and the run
 that made it. The design is not signed off.
 
-- The fabric outputs miss their 390 ps budget at SS by 4.0 ps in the
-  top's Liberty and 3.0 ps flat on the hand-off parasitics, measured at
-  the pins against the reference of section 5.1. Flat timing, which
-  counts from the mean arrival of all registers, meets them by 27.2 ps,
-  and the sign-off command reads the top on the partitions' views with
-  +14.4 ps of setup in all (run top-7).
+- The fabric outputs miss their 390 ps budget at SS by 20.8 ps in the
+  top's Liberty and 19.3 ps flat on the hand-off parasitics, measured
+  at the pins against the reference of section 5.1. Flat timing, which
+  counts from the mean arrival of all registers, meets them by 24.2 ps
+  at the hand-off and by 0.04 ps on sign-off's parasitics, and the
+  sign-off command reads the top on the partitions' views with
+  +12.2 ps of setup in all (run top-8).
 - The Liberty's delay arcs must be derated by the chip, and its
-  ``ring_out_*`` arcs read about 370 ps pessimistic at SS (runs
-  handoff-1 and top-7).
+  ``ring_out_*`` arcs read about 376 ps pessimistic at SS (runs
+  handoff-1 and top-8).
 - With every link sending in every class, each class carries about 20%
   of words, because each packet of another link needs a new grant (run
   bench-1). The specification bounds only one link in one class.
 - Timing into and out of the register files and the block's power rest
   on the register files' typical-only models and are estimates. Their
   GDS cells are empty.
-- The top's sign-off run fails on three items: the ports rst_n,
-  ring_rst_n and test_mode have no port buffer, one pin reads 0.328 ns
-  of slew against 0.32 ns, and the slice's timing view gives its clock
-  pin a minimum period 0.19 ps above 709 ps (run top-7).
-- The static drop of the top is 3.21% on VDD and 2.76% on VSS against
-  its 2.0% share, and with the slice's 0.86% the block takes 4.07% per
-  rail against 3.0% (run top-7).
+- The slice's timing view gives its clock pin a minimum period of
+  708.997 ps, within 0.003 ps of the clock (run top-8).
+- The static drop of the top is 3.21% on VDD and 2.76% on VSS against its 2.0% share,
+  and with the slice's 0.86% the block takes 4.07% per rail
+  against 3.0% (run top-8).
 - One DRC marker of rule V0.M1.AUX.3 lies in slice 2 at (322.57, 15.79)
-  um, on a router jumper on M1 beside a cell's own V0 (run top-7).
-- The flow's own timing reads the final slice at -5.8 ps of setup,
-  where the sign-off command reads +2.0 ps, because the layout tool
+  um, on a router jumper and patch on M1 beside a cell's own V0 (runs
+  top-7 and top-8).
+- The flow's own timing reads the final slice at -5.9 ps of setup,
+  where the sign-off command reads +8.0 ps, because the layout tool
   reads the port budgets' reference register at its early arrival (runs
-  extract-1 and top-7).
+  extract-1 and top-8).
 - The ring node answers a request 9 ``ring_clk`` cycles after the last
   one without error, where the interface specification refuses requests
   closer than 10 cycles (run mutants-3).

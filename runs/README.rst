@@ -85,6 +85,16 @@ top-7       rxdl_slice  sign-off   +2.0        -         +11.0     -            
 top-7       rxdl_queue  sign-off   +22.5       -         +11.0     -            pass   13,239
 top-7       rxdl        sign-off   +14.4       -         +10.7     -            1      3,921
 top-7 d     rxdl        final      -13.6       -13.6     +9.5      -            0      -
+top-8       rxdl_slice  final      -5.9        -6.3      +11.0     -            0      10,180
+top-8       rxdl_queue  final      +5.1        0.0       +11.0     -            0      13,239
+top-8       rxdl        groute     -69.1       -259.2    +10.1     none         -      -
+top-8       rxdl        route      -32.6       -76.9     -34.7     -            0      -
+top-8 a     rxdl        final      -2.0        -38.1     +10.3     -            0      -
+top-8 b     rxdl        final      +5.7        0.0       +10.3     -            0      -
+top-8       rxdl        final      +5.7        0.0       +10.3     -            0      4,359
+top-8       rxdl_slice  sign-off   +8.0        -         +11.0     -            pass   10,180
+top-8       rxdl_queue  sign-off   +22.5       -         +11.0     -            pass   13,239
+top-8       rxdl        sign-off   +12.2       -         +10.2     -            1      4,359
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1, and the surviving mutants in
@@ -102,7 +112,10 @@ the flow's extraction with sign-off's, and run handoff-1 built the
 hand-off views and checked the top's timing view against flat timing.
 Run top-7 rebuilt every level with the closure changes; its
 lettered rows are trials of the top on the partitions of run top-6 (a
-to c) and of run top-7 (d). Run htree-1 built the top's H-tree on the partitions' clock-stage
+to c) and of run top-7 (d). Run top-8 rebuilt every level from an empty
+build folder; its lettered rows are the top's change-order round with
+a narrower setup window (a and b), on the same routed top as its own
+row. Run htree-1 built the top's H-tree on the partitions' clock-stage
 views; its five tap arrivals at the slow corner on placement parasitics
 are 229.3, 229.0, 232.1, 232.0 and 235.2 ps (slices 0 to 3, queue), a
 spread of 6.1 ps. The second slice row of groute-1 is the attempt with

@@ -8,19 +8,19 @@ rxdl,bench_single17_rate_pct,100
 rxdl,bench_single1_rate_pct,40
 rxdl,bench_single_class_rate_pct,100
 rxdl,bench_stall_other_class_rate_pct,100
-rxdl,cell_area_um2,3920.91
+rxdl,cell_area_um2,4358.98
 rxdl,core_area_um2,141903
 rxdl,die_area_um2,142204
-rxdl,excepted_endpoints,562
+rxdl,excepted_endpoints,560
 rxdl,exceptions,16
-rxdl,hold_slack_ns,0.010712
+rxdl,hold_slack_ns,0.010206
 rxdl,max_delays_ns,10.709
 rxdl,period_ns,0.709
-rxdl,power_mw,952.132
-rxdl,setup_slack_ns,0.014351
-rxdl,synth_cells,10978
-rxdl,timed_endpoints,30943
-rxdl,wire_length_um,792118
+rxdl,power_mw,955.192
+rxdl,setup_slack_ns,0.012163
+rxdl,synth_cells,10934
+rxdl,timed_endpoints,30942
+rxdl,wire_length_um,804061
 rxdl_queue,bench_ack_latency_cycles,6
 rxdl_queue,bench_cycles,6167
 rxdl_queue,bench_first_word_latency_cycles,20

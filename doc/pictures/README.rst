@@ -10,7 +10,7 @@ Layout pictures
 The pictures in this folder are generated files. ``rxdl_top.png``,
 ``rxdl_slice.png`` and ``rxdl_queue.png`` were drawn by
 ``scripts/layout_picture.py`` through ``make pictures`` from the final
-DEF of each level of run top-7, and copied here from
+DEF of each level of run top-8, and copied here from
 ``build/handoff/pictures``. The power grid is left out. The colours are
 given in the table below.
 
@@ -28,7 +28,3 @@ Edge marks          Pins by name: ``pcs`` blue, ``tx`` green,
                     ``evt`` teal, ``ring`` gold, ``clk`` red, the
                     rest dark grey
 ==================  ==============================================
-
-``rxdl_routed.png``, which the README shows, was drawn by the same
-script in its plain mode from the routed top on the partitions'
-abstracts (run top-6).
