@@ -119,6 +119,20 @@ flat-timing:
 	  > $(CHECKS_DIR)/flat_timing.rpt; \
 	cat $(CHECKS_DIR)/flat_timing.rpt; exit $$status
 
+# Worst flat slack through each partition boundary, setup at the slow
+# corner and hold at the fast one, for the as-built budgets
+.PHONY: boundary-slack
+boundary-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  run=$(CHECKS_DIR)/boundary.$$corner; rm -f $$run.rpt; \
+	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  $(FLAT_NETLISTS) FLAT_SDC=constraints/rxdl.func.sdc FLAT_REPORT=$$run.rpt \
+	    $(call flat_env,$(FLAT_TOP_SPEF_DIR),$(FLAT_SLICE_SPEF_DIR),$(FLAT_QUEUE_SPEF_DIR),$$corner,$$spef) \
+	    $(call layout,scripts/boundary_slack.tcl,$$run.log) || status=1; \
+	  grep -h "^boundary:" $$run.log || true; cat $$run.rpt 2>/dev/null || tail -20 $$run.log; \
+	done; exit $$status
+
 # Router violations and slack of every level's final database, against
 # the open items in signoff/pending (keys route_LEVEL)
 .PHONY: check-route
