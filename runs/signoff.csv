@@ -59,7 +59,7 @@ rxdl_slice,exceptions,2
 rxdl_slice,hold_slack_ns,0.011006
 rxdl_slice,period_ns,0.709
 rxdl_slice,power_mw,126.038
-rxdl_slice,setup_slack_ns,0.002049
+rxdl_slice,setup_slack_ns,0.008044
 rxdl_slice,synth_cells,47199
 rxdl_slice,timed_endpoints,62222
 rxdl_slice,wire_length_um,637650

@@ -168,7 +168,9 @@ The three failures of run top-7 pass. The drop is that of run top-7 to
 the tenth of a percent, since neither grid changed, and the DRC marker
 lies on the same jumper in slice 2 (section 3). The slice and queue
 runs were made without ``--record``, and their record checks passed
-against the figures of run top-7.
+against the figures of run top-7. Their slack figures were then
+written to runs/signoff.csv by ``--only slack --record`` runs on the
+same layouts (+8.0 and +22.5 ps of setup, +11.0 ps of hold).
 
 6 Own checks
 ============
