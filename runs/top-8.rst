@@ -123,7 +123,9 @@ Final hand-off WNS, hold (ps)          -5.9, +11.0     +5.1, +11.0     +5.7, +10
 
 From synthesis to both partitions' final databases took 36 minutes,
 and the top from placement to its layout stream 26 minutes, on top of
-its floorplan and grid.
+its floorplan and grid. CI from a clean checkout of commit 904d73e,
+which holds this flow, passed in 67 minutes with the top's sign-off run
+beside it, and its final stages read the same figures as the table.
 
 5 Sign-off
 ==========
