@@ -231,17 +231,18 @@ during closure.
 |      | top read 3.39%.                        |          | on M5 and were taken back. VDD     |                            |
 |      |                                        |          | stays open at 3.21%.               |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R30  | The top's change-order round read a    | moderate | The round swaps cells to SLVT,     | Run top-8                  |
-|      | station's path into the queue at       |          | sizes up slow drivers and trims    |                            |
-|      | +23.0 ps where sign-off read -0.2 ps,  |          | hold buffers on every path within  |                            |
-|      | 17 ps of it in the H-tree's long       |          | 30 ps of setup.                    |                            |
-|      | wires, and kept a hold buffer with     |          |                                    |                            |
-|      | 345 ps of hold slack on it.            |          |                                    |                            |
+| R30  | The extraction of the top's change-    | moderate | The round swaps cells to SLVT,     | Run top-8                  |
+|      | order round read a station's path into |          | sizes up slow drivers and trims    |                            |
+|      | the queue at +23.0 ps where sign-off   |          | hold buffers on every path within  |                            |
+|      | read -0.2 ps, 17 ps of it in the       |          | 30 ps of setup.                    |                            |
+|      | H-tree's long wires, and the round     |          |                                    |                            |
+|      | kept a hold buffer with 345 ps of hold |          |                                    |                            |
+|      | slack on it.                           |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | R31  | Repair after placement removed the     | minor    | The buffer that each of these      | Run top-8                  |
 |      | port buffers of rst_n, ring_rst_n and  |          | ports drives is kept from repair.  |                            |
-|      | test_mode, which have no path timed at |          |                                    |                            |
-|      | the clock, and left the ports bare.    |          |                                    |                            |
+|      | test_mode, which have no clocked port  |          |                                    |                            |
+|      | budget, and left the ports bare.       |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | R32  | The slice's timing view gave its clock | minor    | The slice's round keeps 6 ps of    | Run top-8                  |
 |      | pin a minimum period 0.19 ps over the  |          | setup in hand.                     |                            |

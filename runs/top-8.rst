@@ -56,15 +56,17 @@ Sign-off slew, port buffers,        pass             pass             pass
 minimum period
 ==================================  ===============  ===============  ===============
 
-Trial a met sign-off's setup by 0.03 ps at ``u_queue/sq2_valid``, behind
-a hold buffer that the round had left, since the round's own extraction
-read the path at +42.6 ps. Trial b trimmed hold buffers within 10 ps
-and passed single-load inverters and buffers on the way, and then
-missed by 0.22 ps at a station's path into the queue. The round read
-that path at +23.0 ps. The two readings of the path are below, in ps.
+Trial a met sign-off's setup by 0.03 ps at ``u_queue/sq2_valid``, the
+round's own worst end at +3.3 ps, behind a hold buffer that the round
+then trimmed only ahead of ends that missed. Trial b trimmed hold
+buffers within 10 ps and passed single-load inverters and buffers on
+the way, and then missed by 0.22 ps at a station's path into the
+queue. The flow's extraction, which the round uses, read that path on
+the final database of trial b at +23.0 ps. The two readings of the path
+are below, in ps.
 
 ============================  ==========  ==========
-Point                         Round       Sign-off
+Point                         Flow        Sign-off
 ============================  ==========  ==========
 Launch register clock         545.8       563.0
 Register to queue pin         336.0       351.5
