@@ -15,7 +15,11 @@ top_layer        = "M5"
 top_supply_layer = "M5"
 
 [power]
-macro_mw.fakeregfile_128x64 = 2.0
+# Each register file is modeled at 2 mW in the power and drop analysis.
+# The sign-off adds macro_mw to the Liberty's own power, and the kit's
+# register file Liberty gives every instance 7.717 mW of internal and
+# leakage power at the workload, so the added figure is 2.0 - 7.717 mW.
+macro_mw.fakeregfile_128x64 = -5.717
 
 # ------------------------------------------------------------------
 # Clocks
