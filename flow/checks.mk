@@ -143,8 +143,25 @@ check-route: $(BUILD)/rxdl_slice/final/rxdl_slice.odb $(BUILD)/rxdl_queue/final/
 	  --level rxdl_queue $(BUILD)/rxdl_queue/final/figures.txt \
 	  --level rxdl $(BUILD)/rxdl/final/figures.txt
 
+# Every check runs to its end whatever the others gave, and the target
+# fails if any of them failed. The scan shift and four-state checks of
+# the final netlists are among them.
+SIGNOFF_CHECKS := check-route check-utilization check-channels check-slvt check-hold-share check-ir-budget \
+                  check-clock flat-timing handoff-ports scan-shift xcheck xcheck-netlist
+
 .PHONY: checks
-checks: check-route check-utilization check-channels check-slvt check-hold-share check-ir-budget check-clock flat-timing
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "==== $$check PASS"; \
+	  else echo "==== $$check FAIL"; failed="$$failed $$check"; fi; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  case " $$failed " in *" $$check "*) echo "FAIL $$check";; *) echo "PASS $$check";; esac; \
+	done > $(CHECKS_DIR)/checks.rpt; \
+	cat $(CHECKS_DIR)/checks.rpt; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
 # ======================================================================
 # Failing cases
@@ -210,11 +227,19 @@ flat-timing-bad:
 	  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_bad.run.log) || code=$$?; \
 	  head -3 $(CHECKS_DIR)/flat_timing_bad.rpt; exit $${code:-0})
 
+# A listed level fails as well when it misses beyond the figures that
+# its item names, and when nothing fails under its item any more
 check-route-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,$(CHECKS_DIR)/route_bad.log,^FAIL rxdl_queue: 12 router violations.*not listed,\
 	  $(PYTHON) scripts/check_route.py --pending $(CHECK_CASES)/route_bad_pending \
 	  --level rxdl_queue $(CHECK_CASES)/route_bad_figures.txt --level rxdl_slice $(CHECK_CASES)/route_clean_figures.txt)
+	@$(call expect_failure,$(CHECKS_DIR)/route_worse.log,^FAIL rxdl_slice: 250 router violations.*beyond route_rxdl_slice,\
+	  $(PYTHON) scripts/check_route.py --pending $(CHECK_CASES)/route_listed_pending \
+	  --level rxdl_slice $(CHECK_CASES)/route_worse_figures.txt)
+	@$(call expect_failure,$(CHECKS_DIR)/route_stale.log,^FAIL rxdl_slice: clean and met.*must be removed,\
+	  $(PYTHON) scripts/check_route.py --pending $(CHECK_CASES)/route_listed_pending \
+	  --level rxdl_slice $(CHECK_CASES)/route_clean_figures.txt)
 
 checks-bad: check-route-bad check-utilization-bad check-channels-bad check-slvt-bad check-hold-share-bad \
             check-ir-budget-bad check-clock-bad flat-timing-bad

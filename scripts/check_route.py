@@ -5,9 +5,23 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 
 FIGURES = ("violations", "setup_slack_ps", "hold_slack_ps")
+
+# Figures that an open item names in its reason
+LISTED_PATTERNS = {
+    "violations": re.compile(r"\b(\d+) router violations?\b"),
+    "setup_slack_ps": re.compile(r"\bsetup slack (-\d+(?:\.\d+)?) ps\b"),
+    "hold_slack_ps": re.compile(r"\bhold slack (-\d+(?:\.\d+)?) ps\b"),
+}
+
+LABELS = {
+    "violations": "router violations",
+    "setup_slack_ps": "setup slack",
+    "hold_slack_ps": "hold slack",
+}
 
 
 def read_figures(path):
@@ -34,6 +48,66 @@ def open_items(path):
     return items
 
 
+def listed_figures(reason):
+    listed = {}
+    for name, pattern in LISTED_PATTERNS.items():
+        found = pattern.findall(reason)
+        if len(found) > 1:
+            raise ValueError(f"open item names {LABELS[name]} {len(found)} times: '{reason}'")
+        if found:
+            listed[name] = float(found[0])
+    return listed
+
+
+def describe(name, value):
+    if name == "violations":
+        return f"{value:.0f} router violations"
+    return f"{LABELS[name]} {value:.1f} ps"
+
+
+def misses_of(figures):
+    misses = {}
+    if figures["violations"] > 0:
+        misses["violations"] = figures["violations"]
+    for name in ("setup_slack_ps", "hold_slack_ps"):
+        if figures[name] < 0:
+            misses[name] = figures[name]
+    return misses
+
+
+# A miss is covered only by an item that names the same figure at a value
+# no better than the one measured now.
+def covered(name, value, listed):
+    if name not in listed:
+        return False
+    if name == "violations":
+        return value <= listed[name]
+    return value >= listed[name]
+
+
+def judge(level, figures, items):
+    key = f"route_{level}"
+    misses = misses_of(figures)
+    summary = ", ".join(describe(name, value) for name, value in misses.items()) or "clean and met"
+
+    if key not in items:
+        if misses:
+            return "FAIL", f"{summary}, not listed as {key}"
+        return "PASS", summary
+
+    listed = listed_figures(items[key])
+    if not listed:
+        return "FAIL", f"{summary}; {key} names no figure (setup slack, hold slack or router violations)"
+    if not misses:
+        return "FAIL", f"{summary}; {key} is listed with nothing failing under it and must be removed"
+
+    uncovered = [describe(name, value) for name, value in misses.items() if not covered(name, value, listed)]
+    if uncovered:
+        named = ", ".join(describe(name, value) for name, value in listed.items())
+        return "FAIL", f"{', '.join(uncovered)} beyond {key} ({named})"
+    return "OPEN", f"{summary} (listed as {key})"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Router violations and slack against the open items.")
     parser.add_argument("--pending", required=True, help="open items file")
@@ -44,25 +118,10 @@ def main():
         items = open_items(args.pending)
         failed = 0
         for level, path in args.level:
-            figures = read_figures(path)
-            misses = []
-            if figures["violations"] > 0:
-                misses.append(f"{figures['violations']:.0f} router violations")
-            if figures["setup_slack_ps"] < 0:
-                misses.append(f"setup slack {figures['setup_slack_ps']:.1f} ps")
-            if figures["hold_slack_ps"] < 0:
-                misses.append(f"hold slack {figures['hold_slack_ps']:.1f} ps")
-            key = f"route_{level}"
-            summary = ", ".join(misses) if misses else "clean and met"
-            if misses and key in items:
-                print(f"OPEN {level}: {summary} (listed as {key})")
-            elif misses:
-                print(f"FAIL {level}: {summary}, not listed as {key}")
+            verdict, text = judge(level, read_figures(path), items)
+            print(f"{verdict} {level}: {text}")
+            if verdict == "FAIL":
                 failed += 1
-            elif key in items:
-                print(f"PASS {level}: {summary}; {key} is listed and can be removed")
-            else:
-                print(f"PASS {level}: {summary}")
     except (OSError, ValueError) as error:
         print(f"ERROR {error}")
         return 2
