@@ -35,6 +35,9 @@ module ring_node
   // the rest carry the frame tags.
   localparam int LAST = RING_DELAY - 2;
 
+  // Least header spacing of two requests to the node
+  localparam int REQUEST_SPACING = 10;
+
   logic        input_valid;
   logic        input_first;
   logic [15:0] input_data;
@@ -59,7 +62,8 @@ module ring_node
   logic        header_forward;
   logic        header_for_node;
   logic        address_mapped;
-  logic        frame_in_flight;
+  logic [3:0]  busy_count;
+  logic        node_busy;
   logic        reserve;
   logic        hop_consumed;
   logic        hop_active;
@@ -139,16 +143,22 @@ module ring_node
                         | (header_address == 9'h012)
                         | (header_address[8:2] == 7'h05);
 
-  // One access at a time. The bridge and the response registers stay
-  // reserved until the last hop of the active frame has been answered.
-  always_comb begin
-    frame_in_flight = 1'b0;
-    for (int stage = 1; stage <= LAST; stage++) begin
-      frame_in_flight = frame_in_flight | stage_active[stage];
+  // A reserved header keeps the node busy for REQUEST_SPACING cycles
+  // from its arrival at ring_in, whatever becomes of its frame. The count
+  // starts one cycle late because the header is seen from the input
+  // register.
+  assign reserve   = header_for_node & address_mapped & ~bridge_busy & ~node_busy;
+  assign node_busy = busy_count != 4'd0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      busy_count <= 4'd0;
+    end else if (reserve) begin
+      busy_count <= 4'(REQUEST_SPACING - 1);
+    end else if (node_busy) begin
+      busy_count <= busy_count - 4'd1;
     end
   end
-
-  assign reserve = header_for_node & address_mapped & ~bridge_busy & ~frame_in_flight;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -227,21 +237,13 @@ module ring_node
   // Access launch
   // ------------------------------------------------------------------
 
-  // A read starts at its header. A write starts at its last hop, when
-  // the header and the upper data hop are one and two stages ahead.
-  always_comb begin
-    launch         = 1'b0;
-    launch_write   = 1'b0;
-    launch_address = header_address;
-    launch_data    = {stage_data[1], input_data};
-    if (reserve && !header_op[0]) begin
-      launch = 1'b1;
-    end else if (hop_position == HOP_LOW && frame_active && frame_write) begin
-      launch         = 1'b1;
-      launch_write   = 1'b1;
-      launch_address = stage_data[2][8:0];
-    end
-  end
+  // Reads and writes alike start at the last hop, so that a frame cut
+  // short never reaches the core and never clears a counter. The header
+  // and the upper data hop are then two and one stages ahead.
+  assign launch         = (hop_position == HOP_LOW) & frame_active;
+  assign launch_write   = frame_write;
+  assign launch_address = stage_data[2][8:0];
+  assign launch_data    = {stage_data[1], input_data};
 
   ring_bridge u_bridge (
     .ring_clk       (ring_clk),
