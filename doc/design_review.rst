@@ -183,12 +183,12 @@ during closure.
 |      | reference register at its late and its |          |                                    |                            |
 |      | early arrival.                         |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R22  | Two ring requests whose headers are 9  | minor    | None. The RTL is frozen, and the   | Run mutants-3 (probe); no  |
-|      | ring_clk cycles apart are both         |          | case is listed as open.            | bench test, since it would |
-|      | answered normally, where the interface |          |                                    | fail on the frozen RTL     |
-|      | specification (section 10.1) refuses   |          |                                    |                            |
-|      | the second of two requests closer than |          |                                    |                            |
-|      | 10 cycles.                             |          |                                    |                            |
+| R22  | Two ring requests whose headers are 9  | minor    | The node stays busy for 10         | ``+test=ring`` (ring       |
+|      | ring_clk cycles apart are both         |          | ring_clk cycles from the header of | spacing phase)             |
+|      | answered normally, where the interface |          | every request that reserves it,    |                            |
+|      | specification (section 10.1) refuses   |          | whatever its outcome, and a        |                            |
+|      | the second of two requests closer than |          | refused request leaves it as it    |                            |
+|      | 10 cycles.                             |          | was.                               |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | R23  | The four-state check saw a lost reset  | moderate | One register or gate clock is      | make xcheck-fault, xcheck- |
 |      | force at 2 of the 14 clock gate sites, |          | observed behind every site, on the | netlist-fault (run         |

@@ -508,8 +508,5 @@ that made it. The design is not signed off.
   where the sign-off command reads +8.0 ps, because the layout tool
   reads the port budgets' reference register at its early arrival (runs
   extract-1 and top-8).
-- The ring node answers a request 9 ``ring_clk`` cycles after the last
-  one without error, where the interface specification refuses requests
-  closer than 10 cycles (run mutants-3).
 - The scan check shifts every chain but simulates no capture through
   the functional logic (run scan-1).

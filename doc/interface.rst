@@ -513,17 +513,20 @@ Bits       Field       Meaning
 A frame's three hops arrive in consecutive cycles. A gap or a new
 first hop ends a frame early, and a request cut short is answered with
 the error status and not performed. The node forwards every hop with a
-fixed latency of 8 ``ring_clk`` cycles. A request with ``hops`` above 0 leaves with ``hops`` one lower.
-A request with ``hops = 0`` is consumed, and its response leaves in the
-same three hops: the op becomes the response op, the data hops carry
-the register's value for a read or repeat the written value for a
-write, and ``error`` is set when the address is not listed below, the
-core is in reset, the core did not answer within the node latency, or
-the node is still busy with an earlier request. With the error status
-the data hops pass unchanged. Two requests to one node must have their
-headers at least 10 ``ring_clk`` cycles apart, and the second of two
-closer requests is answered with the error status. Responses and hops
-with ``ring_in_valid`` low pass unchanged.
+fixed latency of 8 ``ring_clk`` cycles. A request with ``hops`` above 0
+leaves with ``hops`` one lower. A request with ``hops = 0`` is
+consumed, and its response leaves in the same three hops: the op
+becomes the response op, the data hops carry the register's value for a
+read or repeat the written value for a write, and ``error`` is set when
+the address is not listed below, the core is in reset, the core did not
+answer within the node latency, or the node is still busy with an
+earlier request. With the error status the data hops pass unchanged.
+Responses and hops with ``ring_in_valid`` low pass unchanged.
+
+Two requests to one node must have their headers at least 10
+``ring_clk`` cycles apart. A request to a listed address that finds the
+node idle makes it busy for 10 ``ring_clk`` cycles from its header,
+whatever its outcome. Other requests leave it as it was.
 
 10.2 Register map
 -----------------
