@@ -60,7 +60,8 @@ Bits       Field       Meaning
 
 A replay group is one to eight consecutive transfers. Its last transfer
 carries a control flit in slot 3, and no other slot of the group is a
-control flit. The control flit has the fields below.
+control flit. A group ends only at a control flit in slot 3. The control
+flit has the fields below.
 
 =========  ==========  ==========================================
 Bits       Field       Meaning
@@ -82,8 +83,8 @@ A group fails, and is discarded with every transfer in it, when any of
 the following holds:
 
 - the computed CRC differs from ``crc``,
-- a control flit stands in slot 0, 1 or 2,
-- a ninth transfer arrives without a control flit,
+- a control flit stands in slot 0, 1 or 2 (it does not end the group),
+- the group has more than eight transfers,
 - a packet is open at the control flit, or a data flit arrives with no
   open packet, or a header arrives inside an open packet,
 - the hold buffer has no free entry for one of its transfers.
