@@ -237,8 +237,8 @@ ring_out_data       16     out
 The slice tracks the expected sequence number ``E``. A good group with
 ``seq = E`` is accepted: its transfers are released in order toward the
 class ports, ``E`` advances by one, ``txN_ack_valid`` pulses with
-``txN_ack_seq = seq``, and ``txN_remote_valid`` pulses with the group's
-``remote`` field. The ack reaches the pins at most 10 cycles after the
+``txN_ack_seq = seq``, and ``txN_remote_valid`` pulses in the cycle of
+``txN_ack_valid`` with the group's ``remote`` field. The ack reaches the pins at most 10 cycles after the
 cycle in which the group's last transfer is at the PCS pins (6 cycles
 as planned).
 
