@@ -405,13 +405,13 @@ When the class queue already holds words, the bound does not apply.
 ``rst_n`` must be held low for at least 16 ``clk`` cycles. Its
 assertion takes effect asynchronously at the reset synchronizer, and
 its release is synchronized to ``clk`` and reaches every partition and
-the top's own logic in the same cycle. While the core is in reset, and
-until each slice's link initialization completes, no transfer is
-accepted, ``fabC_ready`` is low and no word is sent. ``fabC_ready``
+the top's own logic in the same cycle. While the core is in reset
+``fabC_ready`` is low, and until each slice's link initialization
+completes no transfer is accepted and no word is sent. ``fabC_ready``
 rises when the queue partition leaves reset and does not wait for link
 initialization. A core reset alone
-leaves the ring forwarding frames, and requests to core registers are
-answered with the error status. A request already raised when the core
+leaves the ring forwarding frames, and requests to core registers
+(section 10.2) are answered with the error status. A request already raised when the core
 leaves reset is ignored.
 
 Traffic before a core reset leaves no trace after it. The same inputs
@@ -529,7 +529,9 @@ with ``ring_in_valid`` low pass unchanged.
 10.2 Register map
 -----------------
 
-Counters are 32 bits wide, count events of the ``clk`` domain and stop
+Every register of the map is a core register, and ID and SCRATCH are
+refused during a core reset like the counters. Counters are 32 bits
+wide, count events of the ``clk`` domain and stop
 at 0xFFFFFFFF. A write to a counter clears it, whatever the data. An
 event in the cycle of a clear is counted after it, so the counter reads
 1. A read returns the counter's value in the ``clk`` cycle in which the
@@ -540,12 +542,15 @@ registers are answered without error and change nothing.
 Address      Name                 Type  Function
 ===========  ===================  ====  ======================================
 0x000+4N     LINKN_GROUPS         RC    Groups accepted on link N
-0x001+4N     LINKN_CRC_ERRORS     RC    Groups failed on link N
-0x002+4N     LINKN_SEQ_ERRORS     RC    Good groups with a wrong ``seq``
+0x001+4N     LINKN_CRC_ERRORS     RC    Groups failed on link N, during
+                                        link initialization too
+0x002+4N     LINKN_SEQ_ERRORS     RC    Good groups with a wrong ``seq``,
+                                        once link N is initialized
 0x003+4N     LINKN_REPLAYS        RC    Replay requests sent on link N
 0x010        ID                   RO    0x52584431
 0x011        STATUS               RO    Bit N: link N initialized;
                                         bit 4+N: link N in replay wait
-0x012        SCRATCH              RW    Reset value 0
+0x012        SCRATCH              RW    Cleared by a core reset, kept
+                                        through a ring reset
 0x014+C      CLASSC_WORDS         RC    Words sent on class port C
 ===========  ===================  ====  ======================================
