@@ -313,7 +313,9 @@ interface specification*, section 8).
 
 The core reset asserts three ``clk`` edges after ``rst_n`` falls and is
 released five edges after it rises, at every partition and at the
-top's own logic in the same cycle. Either reset can be applied alone or
+top's own logic in the same cycle. The ring node takes a hop at
+``ring_in`` from the third ``ring_clk`` edge after ``ring_rst_n`` rises,
+and hops before it are dropped. Either reset can be applied alone or
 together with the other. The fabric must be reset together with
 ``rst_n``, and the far end of each link need not be. The held values of
 ``txN_ack_seq``, ``txN_replay_seq`` and ``txN_remote`` are undefined

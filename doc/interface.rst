@@ -262,6 +262,8 @@ out toward the class ports, never for discarded ones.
 4.3 Link initialization
 -----------------------
 
+``txN_init_req`` is high while the core is in reset, from the fifth
+``clk`` edge after ``rst_n`` falls.
 After a core reset each slice holds ``txN_init_req`` high and discards
 every group until a good group with ``init = 1`` and ``seq = 0``
 arrives. That group is accepted, ``E`` becomes 1 and ``txN_init_req``
@@ -424,7 +426,9 @@ held values of section 3.3 before their first pulse.
 
 ``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles. It
 clears the ring node's ``ring_clk`` logic, and frames inside the node
-are lost. A ring reset alone leaves traffic running and the counters
+are lost. The node takes a hop at ``ring_in`` from the third
+``ring_clk`` edge after ``ring_rst_n`` rises, and hops before it are
+dropped. A ring reset alone leaves traffic running and the counters
 counting.
 
 8.3 Test controls
