@@ -348,7 +348,9 @@ it streams and releases it with its last word, at a packet end, when
 another link waits for that class, or after holding it idle for 16
 cycles. A link never releases a class while a packet of that class that
 holds its grant is not yet sent in full, and idle cycles are counted
-only while no such packet waits. The queue grants the next requesting link, round robin from the
+only while no such packet waits. While another link waits, the link's
+further packets of the class no longer take its grant, and it releases
+the class with the word that ends the last packet that holds it. The queue grants the next requesting link, round robin from the
 last owner, only after the release has arrived. Packets therefore never
 interleave in a class queue, and the words of one link's packets of one
 class leave in stream order.
@@ -371,8 +373,8 @@ This specification bounds the rate of one link in one class only
 Each link packs the accepted flits of each class into full words. A
 word is sent short, with fewer than four flits, only when its last flit
 ends a packet and no further flit of its class has been accepted, or
-when another link waits for the class and the word's last flit ends a
-packet. In that second case the link releases the class with that word.
+when another link waits for the class and the word's last flit ends the
+last packet that holds the grant. In that second case the link releases the class with that word.
 
 6.3 Order
 ---------

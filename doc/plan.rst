@@ -226,9 +226,10 @@ A word is closed short, with fewer than four flits, in two cases only.
 - Its last flit ends a packet and no further flit of its class has been
   released.
 - The queue partition signals a yield for the class (another link waits
-  for it). The word is then closed at the next packet end, even when
-  more flits of the class have been released, and the link releases the
-  class with that word.
+  for it). The link's further packets of the class then no longer take
+  its grant, and the word that ends the last packet holding the grant is
+  closed, even when more flits of the class have been released. The link
+  releases the class with that word.
 
 A packet of k flits is charged ceil(k/4) class credits. Words close only
 when full or at a packet end, and the packets between two closes pack
@@ -277,8 +278,9 @@ No circular wait can form between links, for the reasons below.
   class credits were all spent before its header was sent. Room in the
   class queue is reserved for it, so a started packet always completes.
 - Requests follow stream order, one at a time.
-- An owner that sees a yield closes its partial word at the next packet
-  end and releases the class with it. This frees a class whose partial
+- Under a yield the owner's further packets of the class no longer take
+  its grant, and the owner releases the class with the word that ends
+  the last packet that holds it. This frees a class whose partial
   word waits for flits queued behind another link's class, and a class
   in a stream where no word ends at a packet end.
 - An idle owner releases after 16 cycles, or at once on a yield.
