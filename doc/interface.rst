@@ -334,7 +334,8 @@ credit at the ``txN`` pins to the far transmitter's use of it at the
 PCS pins. At that round trip one link sustains a transfer per cycle in a
 single class for packets of two flits and more. A stream of 1-flit
 packets, which spends a class credit per flit, is limited by the class
-credits to about half of line rate.
+credits to about 55% of line rate in packet flits per cycle (line rate
+is 31 packet flits in eight transfers).
 
 6 Class ownership, packing and order
 ====================================

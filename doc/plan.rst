@@ -422,25 +422,31 @@ packet spread over several transfers holds its credits one cycle longer
 for each further transfer. A link alone in a class holds 104 credits.
 The table below gives the credits that a single-class stream needs in
 flight at one transfer per cycle, from these loops. The loop column is
-an upper estimate, and the rates are derived, not measured.
+an upper estimate. The rates of two flits and more are derived, not
+measured, and the 1-flit rate is simulated.
 
 ============  =================  ===================  =================  ============  =================  =========
 Packet flits  Packets per group  Transfers per group  Credits per cycle  Loop, cycles  Credits in flight  Rate
 ============  =================  ===================  =================  ============  =================  =========
-1             31                 8                    3.88               46            178                about 58%
+1             31                 8                    3.88               46            178                about 55%
 2             15                 8                    1.88               47            88                 full
 4             7                  8                    0.88               47            41                 full
 5             6                  8                    1.50               48            72                 full
 17            1                  5                    1.00               50            50                 full
 ============  =================  ===================  =================  ============  =================  =========
 
-A stream of 1-flit packets spends a class credit per flit and is held by
-its class credits to about half of line rate. Streams of two flits and
-more run at full rate. The 2-flit stream is the tightest. It needs 104
+A stream of 1-flit packets spends a class credit per flit. It is held
+by its class credits to about 55% of line rate at ``CLASS_ENTRIES`` 3,
+and by the refill loop of section 6.5 to about 34% at
+``CLASS_ENTRIES`` 1. The rate is counted in packet flits per cycle
+against 31 packet flits in eight transfers, at the outside round trip of
+24 cycles, with a far transmitter that sends a group as soon as it holds
+credits for it. Streams of two flits and more run at full rate. The 2-flit stream is the tightest. It needs 104
 credits at an outside round trip of about 32 cycles, and the supported
-24 cycles leave about 8 cycles of margin. The bench measures the 1-flit
-and 17-flit rates in the runs ``+test=single1`` and ``+test=single17``
-(section 12.2).
+24 cycles leave about 8 cycles of margin. The runs ``+test=single1``
+and ``+test=single17`` stream 1-flit and 17-flit packets (section 12.2).
+The bench's far transmitter holds a group back for up to 32 cycles to
+fill it, so its 1-flit stream runs below the rate above.
 
 6.5 Output queues and the refill loop
 -------------------------------------
@@ -942,7 +948,7 @@ Run                     Traffic and checks
                         while the other classes carry traffic, whose rates must not
                         drop.
 ``+test=single1``       One link streams 1-flit packets in one class and prints
-                        ``single1_rate_pct``, about half of line rate.
+                        ``single1_rate_pct``, its share of cycles with a transfer.
 ``+test=single17``      One link streams 17-flit packets in one class and prints
                         ``single17_rate_pct``, full rate.
 ``+test=shared``        Two links share one class, then one goes idle. The other
