@@ -60,7 +60,8 @@ Bits       Field       Meaning
 
 A replay group is one to eight consecutive transfers. Its last transfer
 carries a control flit in slot 3, and no other slot of the group is a
-control flit. The control flit has the fields below.
+control flit. A group ends only at a control flit in slot 3. The control
+flit has the fields below.
 
 =========  ==========  ==========================================
 Bits       Field       Meaning
@@ -82,8 +83,8 @@ A group fails, and is discarded with every transfer in it, when any of
 the following holds:
 
 - the computed CRC differs from ``crc``,
-- a control flit stands in slot 0, 1 or 2,
-- a ninth transfer arrives without a control flit,
+- a control flit stands in slot 0, 1 or 2 (it does not end the group),
+- the group has more than eight transfers,
 - a packet is open at the control flit, or a data flit arrives with no
   open packet, or a header arrives inside an open packet,
 - the hold buffer has no free entry for one of its transfers.
@@ -236,8 +237,8 @@ ring_out_data       16     out
 The slice tracks the expected sequence number ``E``. A good group with
 ``seq = E`` is accepted: its transfers are released in order toward the
 class ports, ``E`` advances by one, ``txN_ack_valid`` pulses with
-``txN_ack_seq = seq``, and ``txN_remote_valid`` pulses with the group's
-``remote`` field. The ack reaches the pins at most 10 cycles after the
+``txN_ack_seq = seq``, and ``txN_remote_valid`` pulses in the cycle of
+``txN_ack_valid`` with the group's ``remote`` field. The ack reaches the pins at most 10 cycles after the
 cycle in which the group's last transfer is at the PCS pins (6 cycles
 as planned).
 
@@ -261,6 +262,8 @@ out toward the class ports, never for discarded ones.
 4.3 Link initialization
 -----------------------
 
+``txN_init_req`` is high while the core is in reset, from the fifth
+``clk`` edge after ``rst_n`` falls.
 After a core reset each slice holds ``txN_init_req`` high and discards
 every group until a good group with ``init = 1`` and ``seq = 0``
 arrives. That group is accepted, ``E`` becomes 1 and ``txN_init_req``
@@ -331,7 +334,8 @@ credit at the ``txN`` pins to the far transmitter's use of it at the
 PCS pins. At that round trip one link sustains a transfer per cycle in a
 single class for packets of two flits and more. A stream of 1-flit
 packets, which spends a class credit per flit, is limited by the class
-credits to about half of line rate.
+credits to about 55% of line rate in packet flits per cycle (line rate
+is 31 packet flits in eight transfers).
 
 6 Class ownership, packing and order
 ====================================
@@ -345,7 +349,9 @@ it streams and releases it with its last word, at a packet end, when
 another link waits for that class, or after holding it idle for 16
 cycles. A link never releases a class while a packet of that class that
 holds its grant is not yet sent in full, and idle cycles are counted
-only while no such packet waits. The queue grants the next requesting link, round robin from the
+only while no such packet waits. While another link waits, the link's
+further packets of the class no longer take its grant, and it releases
+the class with the word that ends the last packet that holds it. The queue grants the next requesting link, round robin from the
 last owner, only after the release has arrived. Packets therefore never
 interleave in a class queue, and the words of one link's packets of one
 class leave in stream order.
@@ -368,8 +374,8 @@ This specification bounds the rate of one link in one class only
 Each link packs the accepted flits of each class into full words. A
 word is sent short, with fewer than four flits, only when its last flit
 ends a packet and no further flit of its class has been accepted, or
-when another link waits for the class and the word's last flit ends a
-packet. In that second case the link releases the class with that word.
+when another link waits for the class and the word's last flit ends the
+last packet that holds the grant. In that second case the link releases the class with that word.
 
 6.3 Order
 ---------
@@ -404,13 +410,13 @@ When the class queue already holds words, the bound does not apply.
 ``rst_n`` must be held low for at least 16 ``clk`` cycles. Its
 assertion takes effect asynchronously at the reset synchronizer, and
 its release is synchronized to ``clk`` and reaches every partition and
-the top's own logic in the same cycle. While the core is in reset, and
-until each slice's link initialization completes, no transfer is
-accepted, ``fabC_ready`` is low and no word is sent. ``fabC_ready``
+the top's own logic in the same cycle. While the core is in reset
+``fabC_ready`` is low, and until each slice's link initialization
+completes no transfer is accepted and no word is sent. ``fabC_ready``
 rises when the queue partition leaves reset and does not wait for link
 initialization. A core reset alone
-leaves the ring forwarding frames, and requests to core registers are
-answered with the error status. A request already raised when the core
+leaves the ring forwarding frames, and requests to core registers
+(section 10.2) are answered with the error status. A request already raised when the core
 leaves reset is ignored.
 
 Traffic before a core reset leaves no trace after it. The same inputs
@@ -423,7 +429,9 @@ held values of section 3.3 before their first pulse.
 
 ``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles. It
 clears the ring node's ``ring_clk`` logic, and frames inside the node
-are lost. A ring reset alone leaves traffic running and the counters
+are lost. The node takes a hop at ``ring_in`` from the third
+``ring_clk`` edge after ``ring_rst_n`` rises, and hops before it are
+dropped. A ring reset alone leaves traffic running and the counters
 counting.
 
 8.3 Test controls
@@ -531,7 +539,9 @@ whatever its outcome. Other requests leave it as it was.
 10.2 Register map
 -----------------
 
-Counters are 32 bits wide, count events of the ``clk`` domain and stop
+Every register of the map is a core register, and ID and SCRATCH are
+refused during a core reset like the counters. Counters are 32 bits
+wide, count events of the ``clk`` domain and stop
 at 0xFFFFFFFF. A write to a counter clears it, whatever the data. An
 event in the cycle of a clear is counted after it, so the counter reads
 1. A read returns the counter's value in the ``clk`` cycle in which the
@@ -542,12 +552,15 @@ registers are answered without error and change nothing.
 Address      Name                 Type  Function
 ===========  ===================  ====  ======================================
 0x000+4N     LINKN_GROUPS         RC    Groups accepted on link N
-0x001+4N     LINKN_CRC_ERRORS     RC    Groups failed on link N
-0x002+4N     LINKN_SEQ_ERRORS     RC    Good groups with a wrong ``seq``
+0x001+4N     LINKN_CRC_ERRORS     RC    Groups failed on link N, during
+                                        link initialization too
+0x002+4N     LINKN_SEQ_ERRORS     RC    Good groups with a wrong ``seq``,
+                                        once link N is initialized
 0x003+4N     LINKN_REPLAYS        RC    Replay requests sent on link N
 0x010        ID                   RO    0x52584431
 0x011        STATUS               RO    Bit N: link N initialized;
                                         bit 4+N: link N in replay wait
-0x012        SCRATCH              RW    Reset value 0
+0x012        SCRATCH              RW    Cleared by a core reset, kept
+                                        through a ring reset
 0x014+C      CLASSC_WORDS         RC    Words sent on class port C
 ===========  ===================  ====  ======================================
