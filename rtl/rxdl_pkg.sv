@@ -5,8 +5,12 @@
 
 package rxdl_pkg;
 
-  // Sizing parameter
+  // Sizing parameter, 3 unless a build sets RXDL_CLASS_ENTRIES
+`ifdef RXDL_CLASS_ENTRIES
+  localparam int CLASS_ENTRIES       = `RXDL_CLASS_ENTRIES;
+`else
   localparam int CLASS_ENTRIES       = 3;
+`endif
 
   // Structure
   localparam int LINKS               = 4;
