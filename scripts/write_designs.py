@@ -33,6 +33,11 @@ plusargs = [
     "+test=shared",
     "+test=ring",
     "+test=resets",
+    "+test=ring_spacing",
+    "+test=ring_cut",
+    "+test=replay_window",
+    "+test=latency_classes",
+    "+test=latency_spread",
     "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
 ]
 

@@ -233,8 +233,15 @@ module rxdl_tb;
   bit     class_sent          [LINKS][CLASSES];
   int     first_word_at       [CLASSES];
   int     first_word_latency  [CLASSES];
+  int     first_word_class    [$];
+  int     first_word_delay    [$];
   int     narrow_words        [CLASSES];
   bit     port_used           [CLASSES];
+
+  // Replay requests at the pins, and links whose repeats a test judges
+  int     replay_pulse_at  [LINKS][$];
+  int     replay_pulse_seq [LINKS][$];
+  bit     repeat_own_check [LINKS];
 
   // Status history for ring reads
   logic [7:0] status_history [1024];
@@ -267,6 +274,7 @@ module rxdl_tb;
       ack_known[l]         = 0;
       replay_known[l]      = 0;
       transfers_at_pins[l] = 0;
+      repeat_own_check[l]  = 0;
       pcs_valid[l]         = 1'b0;
       pcs_kind[l]          = '0;
       pcs_data[l]          = '0;
@@ -386,6 +394,8 @@ module rxdl_tb;
     // Replay requests
     if (tx_replay_req[l]) begin
       r.replays.add(at);
+      replay_pulse_at[l].push_back(at);
+      replay_pulse_seq[l].push_back(int'(tx_replay_seq[l]));
       if (r.init)
         fail($sformatf("cycle %0d tx%0d_replay_req during link init", at, l));
       else if (r.request_expected) begin
@@ -396,14 +406,16 @@ module rxdl_tb;
           fail($sformatf("cycle %0d tx%0d replay request too early", at, l));
         r.request_expected = 0;
         r.last_request     = at;
-      end else begin
+      end else if (repeat_own_check[l])
+        r.last_request = at;
+      else begin
         bit legal;
-        legal = (r.replay_wait || at <= r.wait_end_at + 12) &&
-                at - r.last_request == REPLAY_REPEAT &&
+        legal = (r.replay_wait || r.wait_end_at > r.last_request + REPLAY_REPEAT) &&
+                at - r.last_request == REPEAT_DELAY &&
                 tx_replay_seq[l] == 8'(r.replay_wait ? r.expected_seq : (r.expected_seq + 255) % 256);
         if (!legal)
-          fail($sformatf("cycle %0d tx%0d unexpected replay request seq %0d", at, l,
-                         tx_replay_seq[l]));
+          fail($sformatf("cycle %0d tx%0d unexpected replay request seq %0d, %0d cycles after the last",
+                         at, l, tx_replay_seq[l], at - r.last_request));
         r.last_request = at;
       end
       last_replay_seq[l] = tx_replay_seq[l];
@@ -415,7 +427,8 @@ module rxdl_tb;
       r.request_expected = 0;
       r.last_request     = at;
     end
-    if (r.replay_wait && !r.request_expected && at - r.last_request > REPLAY_REPEAT) begin
+    if (r.replay_wait && !r.request_expected && at - r.last_request > REPEAT_DELAY &&
+        !repeat_own_check[l]) begin
       fail($sformatf("cycle %0d tx%0d repeated replay request missing", at, l));
       r.last_request = at;
     end
@@ -526,6 +539,8 @@ module rxdl_tb;
         int latency;
         latency               = at - p.accepted_at;
         first_word_at[c]      = at;
+        first_word_class.push_back(c);
+        first_word_delay.push_back(latency);
         first_word_latency[c] = latency;
         if (measure_latency) begin
           latency_samples++;
@@ -757,12 +772,15 @@ module rxdl_tb;
     logic [15:0] out_data;
     int          role;
     RingFrame    frame;
+    bit          seen;
+    logic [15:0] seen_data;
   endclass
 
   localparam int HOP_PASS        = 0;
   localparam int HOP_RESPONSE    = 1;
   localparam int HOP_UPPER       = 2;
   localparam int HOP_LOWER       = 3;
+  localparam int HOP_DIRECT      = 4;
   localparam int RING_LATENCY    = 8;
   localparam int REQUEST_SPACING = 10;
 
@@ -776,6 +794,10 @@ module rxdl_tb;
   int          ring_low_at = 0;
   int          ring_high_at = 1000000;
   bit          ring_serialize   = 1;
+
+  // Hops driven as they stand, for frames that the frame queue cannot form
+  bit          ring_direct      = 0;
+  RingHop      direct_hops [$];
 
   initial begin
     scratch_values.push_back(32'd0);
@@ -904,6 +926,11 @@ module rxdl_tb;
     if (ring_cycle < ring_high_at + 4 && !(ring_frame_on_release && ring_send_position == 0))
       return hop;
     ring_frame_on_release = 0;
+    if (ring_direct) begin
+      if (direct_hops.size() > 0)
+        return direct_hops.pop_front();
+      return hop;
+    end
     if (ring_gap > 0) begin
       ring_gap--;
       return hop;
@@ -1010,6 +1037,10 @@ module rxdl_tb;
         fail($sformatf("ring cycle %0d ring_out_valid during ring reset", at));
       if (!checked && expected.frame != null)
         expected.frame.abandoned = 1;
+      if (checked && expected.role == HOP_DIRECT) begin
+        expected.seen      = 1;
+        expected.seen_data = ring_out_data;
+      end
       if (checked) begin
         if (ring_out_valid !== expected.valid)
           fail($sformatf("ring cycle %0d ring_out_valid %b, expected %b", at, ring_out_valid,
@@ -1031,6 +1062,7 @@ module rxdl_tb;
                                ring_out_data, f.op, f.address));
             end
             HOP_UPPER: f.upper = ring_out_data;
+            HOP_DIRECT: ;
             default: begin
               f.result  = {f.upper, ring_out_data};
               f.clk_out = cycle;
@@ -2174,6 +2206,508 @@ module rxdl_tb;
   endtask
 
   // ====================================================================
+  // Directed ring frames
+  // ====================================================================
+
+  class RingRequest;
+    int          op;
+    int          hops;
+    int          address;
+    int          length;
+    int          at;
+    logic [15:0] upper;
+    logic [15:0] lower;
+    RingHop      sent [$];
+
+    function new(int op, int hops, int address, int length, int at);
+      this.op      = op;
+      this.hops    = hops;
+      this.address = address;
+      this.length  = length;
+      this.at      = at;
+      upper        = 16'($urandom);
+      lower        = 16'($urandom);
+    endfunction
+
+    function string text();
+      string name;
+      name = op == 0 ? "read" : op == 1 ? "write" : op == 2 ? "read response" : "write response";
+      return $sformatf("%s %h of %0d hops at %0d", name, 9'(address), length, at);
+    endfunction
+  endclass
+
+  // Values that reads of the listed registers return while the links
+  // are quiet
+  logic [31:0] ring_values [int];
+
+  function automatic RingRequest ring_request(int op, int address, int length, int at);
+    RingRequest r;
+    r = new(op, 0, address, length, at);
+    return r;
+  endfunction
+
+  function automatic RingHop idle_hop();
+    RingHop hop;
+    hop          = new();
+    hop.valid    = 0;
+    hop.first    = 1'($urandom);
+    hop.data     = 16'($urandom);
+    hop.out_data = hop.data;
+    hop.role     = HOP_PASS;
+    hop.frame    = null;
+    return hop;
+  endfunction
+
+  // Frames with their headers at given ring cycles, sent to an idle node
+  // and checked against the node's busy window. A request to a listed
+  // address that finds the node idle opens a window of REQUEST_SPACING
+  // cycles from its header, whether it is answered or not.
+  task automatic ring_scenario(string label, RingRequest requests[$]);
+    localparam int LEAD = 16;
+    RingHop hops [$];
+    int     span;
+    int     start;
+    int     busy_until;
+
+    // Hops of the frames, with idle hops around them
+    span = 0;
+    foreach (requests[i])
+      if (requests[i].at + requests[i].length > span)
+        span = requests[i].at + requests[i].length;
+    for (int t = 0; t < span + 2 * LEAD; t++)
+      hops.push_back(idle_hop());
+    foreach (requests[i]) begin
+      RingRequest r;
+      r = requests[i];
+      for (int h = 0; h < r.length; h++) begin
+        RingHop hop;
+        hop           = new();
+        hop.valid     = 1;
+        hop.first     = h == 0;
+        hop.data      = h == 0 ? {2'(r.op), 4'(r.hops), 1'b0, 9'(r.address)} :
+                        h == 1 ? r.upper : r.lower;
+        hop.out_data  = hop.data;
+        hop.role      = HOP_DIRECT;
+        hop.frame     = null;
+        hop.seen      = 0;
+        if (hops[LEAD + r.at + h].valid)
+          fail($sformatf("%s: frame %0d overlaps another", label, i));
+        hops[LEAD + r.at + h] = hop;
+        r.sent.push_back(hop);
+      end
+    end
+
+    // Sent once the frame queue is empty
+    start = ring_cycle;
+    while (ring_queue.size() > 0 || ring_send_position != 0) begin
+      if (ring_cycle - start > 1000) begin
+        fail($sformatf("%s: ring frame queue busy", label));
+        return;
+      end
+      @(posedge ring_clk);
+    end
+    foreach (hops[i])
+      direct_hops.push_back(hops[i]);
+    ring_direct = 1;
+    while (direct_hops.size() > 0)
+      @(posedge ring_clk);
+    wait_ring(RING_LATENCY + 4);
+    ring_direct = 0;
+
+    // Responses
+    busy_until = -1000000;
+    foreach (requests[i]) begin
+      RingRequest  r;
+      bit          error;
+      logic [15:0] header;
+      logic [31:0] value;
+      r      = requests[i];
+      header = r.sent[0].data;
+      value  = {r.upper, r.lower};
+      if (r.op < 2 && r.hops == 0) begin
+        bit taken;
+        taken = valid_address(r.address) && r.at >= busy_until;
+        if (taken)
+          busy_until = r.at + REQUEST_SPACING;
+        error  = !taken || r.length < 3;
+        header = {2'(r.op + 2), 4'd0, error, 9'(r.address)};
+        if (!error && r.op == 0) begin
+          if (!ring_values.exists(r.address))
+            fail($sformatf("%s: no known value of register %h", label, r.address));
+          else
+            value = ring_values[r.address];
+        end
+        if (!error && r.op == 1 && ring_values.exists(r.address))
+          ring_values[r.address] = r.address == 'h012 ? value : 32'd0;
+      end else if (r.op < 2)
+        header[13:10] = 4'(r.hops - 1);
+      begin
+        string out;
+        string want;
+        bit    wrong;
+        out   = "";
+        want  = "";
+        wrong = 0;
+        foreach (r.sent[h]) begin
+          logic [15:0] expected;
+          expected = h == 0 ? header : h == 1 ? value[31:16] : value[15:0];
+          if (!r.sent[h].seen)
+            fail($sformatf("%s: %s, hop %0d never left the node", label, r.text(), h));
+          else if (r.sent[h].seen_data !== expected)
+            wrong = 1;
+          out  = {out, $sformatf(" %h", r.sent[h].seen_data)};
+          want = {want, $sformatf(" %h", expected)};
+        end
+        if (wrong)
+          fail($sformatf("%s: %s, error %b, expected %b, hops out%s, expected%s", label, r.text(),
+                         r.sent[0].seen_data[9], header[9], out, want));
+      end
+    end
+  endtask
+
+  // Known register values, read through the frame queue
+  task automatic ring_values_prepare();
+    logic [31:0] value;
+    ring_values.delete();
+    ring_values['h010] = 32'h5258_4431;
+    ring_write('h012, 32'h6C1E_93B5);
+    ring_values['h012] = 32'h6C1E_93B5;
+    ring_read('h000, value);
+    if (value == 0)
+      fail("LINK0_GROUPS reads 0 after link init, so a clear cannot show");
+    ring_values['h000] = value;
+  endtask
+
+  task automatic test_ring_spacing();
+    RingRequest requests [$];
+    wait_init();
+    ring_values_prepare();
+
+    // Second read after a whole read
+    for (int k = 3; k <= 12; k++)
+      ring_scenario($sformatf("ring_spacing read %0d after a whole read", k),
+                    '{ring_request(0, 'h010, 3, 0), ring_request(0, 'h010, 3, k)});
+
+    // Read after a write cut short after one or two hops
+    for (int cut = 1; cut <= 2; cut++)
+      for (int k = 3; k <= 12; k++)
+        ring_scenario($sformatf("ring_spacing read %0d after a write of %0d hops", k, cut),
+                      '{ring_request(1, 'h012, cut, 0), ring_request(0, 'h010, 3, k)});
+
+    // A refused request does not extend the window
+    for (int s = 3; s <= 7; s++)
+      ring_scenario($sformatf("ring_spacing reads at 0, %0d and 10", s),
+                    '{ring_request(0, 'h010, 3, 0), ring_request(0, 'h010, 3, s),
+                      ring_request(0, 'h010, 3, 10)});
+    for (int s = 3; s <= 8; s++)
+      ring_scenario($sformatf("ring_spacing read at 0, cut write at %0d, read at 10", s),
+                    '{ring_request(0, 'h010, 3, 0), ring_request(1, 'h012, 1, s),
+                      ring_request(0, 'h010, 3, 10)});
+    ring_scenario("ring_spacing reads at 0, 9 and 12",
+                  '{ring_request(0, 'h010, 3, 0), ring_request(0, 'h012, 3, 9),
+                    ring_request(0, 'h010, 3, 12)});
+
+    // Unlisted, forwarded and response frames leave the node idle
+    ring_scenario("ring_spacing read after an unlisted read",
+                  '{ring_request(0, 'h013, 3, 0), ring_request(0, 'h010, 3, 3)});
+    ring_scenario("ring_spacing read after an unlisted write",
+                  '{ring_request(1, 'h100, 3, 0), ring_request(0, 'h012, 3, 3)});
+    requests = '{ring_request(0, 'h010, 3, 0), ring_request(0, 'h010, 3, 3)};
+    requests[0].hops = 2;
+    ring_scenario("ring_spacing read after a forwarded read", requests);
+    requests = '{ring_request(2, 'h010, 3, 0), ring_request(0, 'h010, 3, 3)};
+    ring_scenario("ring_spacing read after a read response", requests);
+    read_all_registers();
+  endtask
+
+  task automatic test_ring_cut();
+    wait_init();
+    ring_values_prepare();
+
+    // Reads cut by a gap
+    for (int cut = 1; cut <= 2; cut++) begin
+      ring_scenario($sformatf("ring_cut read of %0d hops", cut),
+                    '{ring_request(0, 'h010, cut, 0), ring_request(0, 'h010, 3, 12)});
+      ring_scenario($sformatf("ring_cut SCRATCH read of %0d hops", cut),
+                    '{ring_request(0, 'h012, cut, 0), ring_request(0, 'h012, 3, 12)});
+    end
+
+    // Reads cut by a new first hop
+    for (int cut = 1; cut <= 2; cut++)
+      ring_scenario($sformatf("ring_cut read of %0d hops before a new frame", cut),
+                    '{ring_request(0, 'h010, cut, 0), ring_request(0, 'h010, 3, cut),
+                      ring_request(0, 'h010, 3, 12)});
+
+    // Writes cut short change nothing
+    for (int cut = 1; cut <= 2; cut++) begin
+      ring_scenario($sformatf("ring_cut SCRATCH write of %0d hops", cut),
+                    '{ring_request(1, 'h012, cut, 0), ring_request(0, 'h012, 3, 12)});
+      ring_scenario($sformatf("ring_cut SCRATCH write of %0d hops before a new frame", cut),
+                    '{ring_request(1, 'h012, cut, 0), ring_request(1, 'h012, 3, cut),
+                      ring_request(0, 'h012, 3, 12)});
+    end
+
+    // A counter is neither read nor cleared by an access cut short
+    for (int cut = 1; cut <= 2; cut++) begin
+      ring_scenario($sformatf("ring_cut LINK0_GROUPS read of %0d hops", cut),
+                    '{ring_request(0, 'h000, cut, 0), ring_request(0, 'h000, 3, 12)});
+      ring_scenario($sformatf("ring_cut LINK0_GROUPS write of %0d hops", cut),
+                    '{ring_request(1, 'h000, cut, 0), ring_request(0, 'h000, 3, 12)});
+    end
+    read_all_registers();
+  endtask
+
+  // ====================================================================
+  // Replay repeat window
+  // ====================================================================
+
+  // Cycles with link 0's classes kept in use, so that its far end sends
+  // no giveback group in between
+  task automatic link0_hold(int cycles);
+    repeat (cycles) begin
+      for (int c = 0; c < CLASSES; c++)
+        far[0].last_header[c] = cycle;
+      @(posedge clk);
+    end
+  endtask
+
+  // A one-transfer group with a bad CRC on link 0, whose clean copy the
+  // far end resends so that it is at the PCS pins the given number of
+  // cycles after the replay request, or not at all for a negative delay
+  task automatic replay_case(int delay);
+    Packet packets [$];
+    int    offsets [$];
+    int    seq;
+    int    first;
+    int    request_at;
+    int    start;
+
+    wait_link0_idle();
+    seq                        = far[0].seq_next;
+    first                      = replay_pulse_at[0].size();
+    far[0].ignore_replay_count = 1000;
+    far[0].corrupt_count       = 1;
+    far[0].queue_layout(packets, offsets, 1);
+
+    // Request for the bad group
+    start = cycle;
+    while (replay_pulse_at[0].size() == first && cycle - start < 100)
+      link0_hold(1);
+    if (replay_pulse_at[0].size() == first) begin
+      fail($sformatf("cycle %0d replay_window no replay request for seq %0d", cycle, seq));
+      far[0].ignore_replay_count = 0;
+      return;
+    end
+    request_at = replay_pulse_at[0][first];
+    if (replay_pulse_seq[0][first] != seq)
+      fail($sformatf("cycle %0d replay_window request for seq %0d, expected %0d", request_at,
+                     replay_pulse_seq[0][first], seq));
+
+    // Resend, then a window past two repeats
+    if (delay >= 0) begin
+      far[0].resend_seq   = seq;
+      far[0].resend_cycle = request_at + delay;
+    end
+    while (cycle - 1 < request_at + 2 * REPEAT_DELAY + 10)
+      link0_hold(1);
+
+    if (delay > REPLAY_REPEAT) begin
+      int repeats;
+      repeats = replay_pulse_at[0].size() - first - 1;
+      if (repeats != 1 || replay_pulse_at[0][first + 1] - request_at != REPEAT_DELAY)
+        fail($sformatf("cycle %0d replay_window %0d repeats%s with group %0d at request + %0d, expected one at + %0d",
+                       cycle, repeats, repeats > 0 ? $sformatf(", the first at request + %0d",
+                       replay_pulse_at[0][first + 1] - request_at) : "", seq, delay, REPEAT_DELAY));
+    end else if (delay >= 0) begin
+      for (int i = first + 1; i < replay_pulse_at[0].size(); i++)
+        fail($sformatf("cycle %0d replay_window tx0_replay_req for seq %0d repeated at request + %0d, though group %0d was at the PCS pins at request + %0d",
+                       replay_pulse_at[0][i], replay_pulse_seq[0][i],
+                       replay_pulse_at[0][i] - request_at, seq, delay));
+    end
+    if (delay >= 0) begin
+      if (ref_rx[0].replay_wait || ref_rx[0].expected_seq != (seq + 1) % 256)
+        fail($sformatf("cycle %0d replay_window resent group %0d not accepted", cycle, seq));
+      $display("replay_window group at request + %0d: %0d repeats", delay,
+               replay_pulse_at[0].size() - first - 1);
+    end else begin
+      for (int i = 1; i <= 2; i++) begin
+        if (replay_pulse_at[0].size() <= first + i) begin
+          fail($sformatf("cycle %0d replay_window repeat %0d of the request of cycle %0d missing",
+                         cycle, i, request_at));
+          break;
+        end
+        $display("replay_window no group: repeat %0d at request + %0d", i,
+                 replay_pulse_at[0][first + i] - request_at);
+        if (replay_pulse_at[0][first + i] - request_at != i * REPEAT_DELAY)
+          fail($sformatf("cycle %0d replay_window repeat %0d at request + %0d, expected + %0d",
+                         replay_pulse_at[0][first + i], i, replay_pulse_at[0][first + i] - request_at,
+                         i * REPEAT_DELAY));
+        if (replay_pulse_seq[0][first + i] != seq)
+          fail($sformatf("cycle %0d replay_window repeat for seq %0d, expected %0d",
+                         replay_pulse_at[0][first + i], replay_pulse_seq[0][first + i], seq));
+      end
+
+      // The wait ends with the resent group
+      far[0].resend_seq   = seq;
+      far[0].resend_cycle = cycle + 1;
+      start = cycle;
+      while (ref_rx[0].replay_wait && cycle - start < 200)
+        link0_hold(1);
+      if (ref_rx[0].replay_wait)
+        fail($sformatf("cycle %0d replay_window wait not ended by the resent group", cycle));
+    end
+
+    // Requests still on their way to the far end are ignored too
+    link0_hold(far[0].round_trip + 80);
+    far[0].ignore_replay_count = 0;
+  endtask
+
+  task automatic test_replay_window();
+    wait_init();
+    repeat_own_check[0] = 1;
+    for (int delay = REPLAY_REPEAT - 5; delay <= REPLAY_REPEAT + 1; delay++)
+      replay_case(delay);
+    replay_case(-1);
+    repeat_own_check[0] = 0;
+    drain(500);
+    check_credits_home();
+    read_all_registers();
+  endtask
+
+  // ====================================================================
+  // First-word latency of directed groups
+  // ====================================================================
+
+  // One group from an idle block, with every packet's first word held
+  // to the bound of 22 cycles from the group's last transfer
+  task automatic latency_group(string label, int l, Packet packets[$], int offsets[$],
+                               int transfers, inout int worst);
+    int    first;
+    int    seen [CLASSES];
+    string delays;
+    bit    late;
+
+    drain(300);
+    wait_cycles(30);
+    first = first_word_class.size();
+    send_layout(l, packets, offsets, transfers);
+    drain(300);
+
+    // First words in class order, matched to the group's packets
+    for (int c = 0; c < CLASSES; c++)
+      seen[c] = 0;
+    delays = "";
+    late   = 0;
+    foreach (packets[p]) begin
+      int found;
+      int count;
+      found = -1;
+      count = 0;
+      for (int i = first; i < first_word_class.size(); i++)
+        if (first_word_class[i] == packets[p].cls) begin
+          if (count == seen[packets[p].cls])
+            found = i;
+          count++;
+        end
+      seen[packets[p].cls]++;
+      if (found < 0) begin
+        fail($sformatf("%s: no first word of the class %0d packet", label, packets[p].cls));
+        continue;
+      end
+      delays = {delays, $sformatf(" %0d", first_word_delay[found])};
+      if (first_word_delay[found] > worst)
+        worst = first_word_delay[found];
+      if (first_word_delay[found] > 22)
+        late = 1;
+    end
+    if (late)
+      fail($sformatf("%s: first words at%s cycles after the group, bound 22", label, delays));
+  endtask
+
+  // Packets of several classes in turn in one group of one link
+  task automatic test_latency_classes();
+    string orders [$];
+    int    worst;
+    int    shape;
+    orders = '{"01", "10", "23", "31", "012", "210", "132", "302", "0123", "3210", "1302",
+               "2031"};
+    worst  = 0;
+    shape  = 0;
+    wait_init();
+    foreach (orders[o]) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        Packet packets [$];
+        int    offsets [$];
+        int    used;
+        int    transfers;
+        int    l;
+        string lengths;
+        string slots;
+        string label;
+        l       = shape % LINKS;
+        used    = 0;
+        lengths = "";
+        slots   = "";
+
+        // Variant 0 packs 1-flit packets, the others draw lengths and gaps
+        for (int i = 0; i < orders[o].len(); i++) begin
+          int flits;
+          int gap;
+          flits = variant == 0 ? 1 : pick(1, 4);
+          gap   = variant == 0 ? 0 : pick(0, 2);
+          if (i > 0)
+            used += gap;
+          packets.push_back(make_packet(l, orders[o].substr(i, i).atoi(), flits));
+          offsets.push_back(used);
+          lengths = {lengths, $sformatf(" %0d", flits)};
+          slots   = {slots, $sformatf(" %0d", used)};
+          used += flits;
+        end
+        transfers = (used + 4) / 4;
+        if (variant == 2)
+          transfers = pick(transfers, 8);
+        label = $sformatf("latency_classes link %0d classes %s, flits%s at slots%s, %0d transfers",
+                          l, orders[o], lengths, slots, transfers);
+        latency_group(label, l, packets, offsets, transfers, worst);
+        shape++;
+      end
+    end
+    check_credits_home();
+    $display("FIGURE classes_first_word_latency_cycles %0d", worst);
+  endtask
+
+  // Lone packets spread over two or more transfers, from each header slot
+  // of the first transfer to each slot of the last
+  task automatic test_latency_spread();
+    int worst;
+    int shape;
+    wait_init();
+    latency_phase();
+    worst = max_first_word;
+    shape = 0;
+    for (int transfers = 2; transfers <= 5; transfers++)
+      for (int header = 0; header < 4; header++)
+        for (int tail = 0; tail < 3; tail++) begin
+          Packet packets [$];
+          int    offsets [$];
+          int    flits;
+          int    l;
+          flits = 4 * (transfers - 1) + tail - header + 1;
+          if (flits > 17)
+            continue;
+          l = shape % LINKS;
+          packets.push_back(make_packet(l, (shape / LINKS) % CLASSES, flits));
+          offsets.push_back(header);
+          latency_group($sformatf("latency_spread link %0d, %0d flits from slot %0d of %0d transfers",
+                                  l, flits, header, transfers), l, packets, offsets, transfers, worst);
+          shape++;
+        end
+    check_credits_home();
+    $display("FIGURE class_entries %0d", rxdl_pkg::CLASS_ENTRIES);
+    $display("FIGURE spread_first_word_latency_cycles %0d", worst);
+  endtask
+
+  // ====================================================================
   // Run control
   // ====================================================================
 
@@ -2225,6 +2759,11 @@ module rxdl_tb;
       "ring":     test_ring();
       "resets":   test_resets();
       "random_start": test_random();
+      "ring_spacing":    test_ring_spacing();
+      "ring_cut":        test_ring_cut();
+      "replay_window":   test_replay_window();
+      "latency_classes": test_latency_classes();
+      "latency_spread":  test_latency_spread();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

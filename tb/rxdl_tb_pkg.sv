@@ -21,6 +21,7 @@ package rxdl_tb_pkg;
   localparam int          ACTIVE_WINDOW = 64;
   localparam int          INIT_RETRY    = 150;
   localparam int          REPLAY_REPEAT = 64;
+  localparam int          REPEAT_DELAY  = 70;
   localparam int          RELEASE_GAP   = 4;
   localparam int          HOLD_LIMIT    = 32;
   localparam int          LONG_GROUP    = 10;
@@ -297,6 +298,8 @@ package rxdl_tb_pkg;
     int        replay_index;
     bit        replaying;
     bit        restart_pending;
+    int        resend_seq;
+    int        resend_cycle;
 
     // Group on the wire
     Group      pending;
@@ -345,6 +348,8 @@ package rxdl_tb_pkg;
       replay_index         = 0;
       replaying            = 0;
       restart_pending      = 0;
+      resend_seq           = 0;
+      resend_cycle         = -1;
       pending              = null;
       on_wire                 = null;
       wire_position        = 0;
@@ -675,6 +680,14 @@ package rxdl_tb_pkg;
           restart(now);
         if (!up)
           return result;
+
+        // Resend ordered by a test for a given cycle
+        if (resend_cycle >= 0 && now >= resend_cycle) begin
+          resend_cycle = -1;
+          replay_from  = resend_seq;
+          replaying    = 1;
+          replay_index = -1;
+        end
         if (replaying && replay_index < 0)
           start_replay();
         if (replaying && replay_index >= replay_buffer.size())
