@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // class_request.sv
-// Class requests in stream order from the released headers
+// Class requests and header cover from the released headers
 // ----------------------------------------------------------------------
 
 module class_request
@@ -8,6 +8,13 @@ module class_request
 (
   input  logic                                      clk,
   input  logic                                      rst,
+
+  // Headers of the group being written, and its verdict
+  input  logic                                      write_valid,
+  input  logic [SLOTS-1:0]                          write_sop,
+  input  logic [SLOTS-1:0][1:0]                     write_class,
+  input  logic                                      verdict_valid,
+  input  logic                                      verdict_accept,
 
   // Hold buffer headers
   input  logic [HOLD_ENTRIES-1:0]                   candidate,
@@ -37,15 +44,25 @@ module class_request
 
   logic [SLOTS-1:0]         target_scan;
   logic [SLOTS-1:0][1:0]    target_class;
-  logic [SLOTS-1:0]         first_slot;
   logic [SLOTS-1:0]         slot_ok;
-  logic [SLOTS-1:0]         blocked_slot;
-  logic [1:0]               blocked_class;
   logic                     done;
-  logic                     outstanding;
-  logic                     grant_match;
-  logic                     need_request;
   logic [CLASSES-1:0][2:0]  cover_now;
+
+  logic [CLASSES-1:0]                 write_headers;
+  logic [CLASSES-1:0][CLASSES-1:0]    write_earlier;
+  logic [CLASSES-1:0]                 group_seen;
+  logic [CLASSES-1:0][CLASSES-1:0]    group_before;
+  logic [CLASSES-1:0]                 base_seen;
+  logic [CLASSES-1:0][CLASSES-1:0]    base_before;
+  logic [CLASSES-1:0][CLASSES-1:0]    group_ahead;
+  logic [CLASSES-1:0][CLASSES-1:0]    saved_ahead;
+  logic [CLASSES-1:0][CLASSES-1:0]    ahead;
+  logic [CLASSES-1:0]                 released_headers;
+  logic [CLASSES-1:0]                 wanted_held;
+  logic [CLASSES-1:0]                 wanted;
+  logic [CLASSES-1:0]                 outstanding;
+  logic [CLASSES-1:0]                 requestable;
+  logic [CLASSES-1:0]                 pick;
 
   function automatic logic [5:0] lowest(input logic [HOLD_ENTRIES-1:0] vector);
     logic [5:0] index;
@@ -83,38 +100,24 @@ module class_request
     end
   end
 
-  assign grant_match = outstanding & qs_grant[sq_request_class];
-
-  // A grant covers the requested header even while the class is yielded
+  // A grant covers a header even while its class is yielded, so that a
+  // link waiting at that header always moves on once it is granted.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      first_slot[s] = target_scan[s];
-      for (int t = 0; t < s; t++) begin
-        first_slot[s] = first_slot[s] & ~target_scan[t];
-      end
-      slot_ok[s] = ~target_scan[s] | ownable[target_class[s]] | (first_slot[s] & grant_match);
+      slot_ok[s] = ~target_scan[s] | ownable[target_class[s]] | qs_grant[target_class[s]];
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      cover_slots[s]  = target_scan[s];
-      blocked_slot[s] = ~slot_ok[s];
+      cover_slots[s] = target_scan[s];
       for (int t = 0; t <= s; t++) begin
         cover_slots[s] = cover_slots[s] & slot_ok[t];
       end
-      for (int t = 0; t < s; t++) begin
-        blocked_slot[s] = blocked_slot[s] & slot_ok[t];
-      end
-    end
-    blocked_class = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      blocked_class = blocked_class | (target_class[s] & {2{blocked_slot[s]}});
     end
   end
 
   assign done         = &slot_ok;
-  assign need_request = target_valid & ~done & ~outstanding & ~owned[blocked_class];
   assign cover_entry  = target_select;
 
   always_comb begin
@@ -152,16 +155,122 @@ module class_request
     end
   end
 
+  // ------------------------------------------------------------------
+  // Order of first headers in the group being written
+  // ------------------------------------------------------------------
+
+  // write_earlier[c][d]: a header of class d stands ahead of the first
+  // header of class c in this transfer
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      logic reached;
+      write_headers[c] = '0;
+      write_earlier[c] = '0;
+      reached          = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (write_sop[s] && write_class[s] == 2'(c)) begin
+          reached = 1'b1;
+        end
+        if (write_sop[s] && !reached) begin
+          write_earlier[c][write_class[s]] = 1'b1;
+        end
+      end
+      write_headers[c] = reached;
+    end
+  end
+
+  assign base_seen   = verdict_valid ? '0 : group_seen;
+  assign base_before = verdict_valid ? '0 : group_before;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      outstanding      <= 1'b0;
+      group_seen   <= '0;
+      group_before <= '0;
+    end else begin
+      group_seen   <= base_seen;
+      group_before <= base_before;
+      if (write_valid) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          if (write_headers[c] && !base_seen[c]) begin
+            group_seen[c]   <= 1'b1;
+            group_before[c] <= base_seen | write_earlier[c];
+          end
+        end
+      end
+    end
+  end
+
+  // ahead[c][d]: class d is requested before class c. Classes of the
+  // group come in the order of their first headers, then the others by
+  // number.
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int d = 0; d < CLASSES; d++) begin
+        group_ahead[c][d] = (d != c) & (group_before[c][d]
+                          | (~group_seen[c] & group_seen[d])
+                          | (~group_seen[c] & ~group_seen[d] & (d < c)));
+      end
+    end
+  end
+
+  // The order of a group holds from its first header until the next
+  // group with headers is written.
+  assign ahead = |group_seen ? group_ahead : saved_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saved_ahead <= '0;
+    end else if (verdict_accept & |group_seen) begin
+      saved_ahead <= group_ahead;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Requests, one class a cycle
+  // ------------------------------------------------------------------
+
+  // Classes with a header not yet covered, released or still in the
+  // group being written. A group is requested for before its verdict,
+  // and a class granted for a group that is then discarded holds no
+  // packet and is released like any class granted ahead of its header.
+  // The sum over the buffer is registered. A header covered in the last
+  // cycle may still count, but its class is then owned.
+  always_comb begin
+    released_headers = '0;
+    for (int i = 0; i < HOLD_ENTRIES; i++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        released_headers[entry_class[i][s]] = released_headers[entry_class[i][s]] | scan[i][s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wanted_held <= '0;
+    end else begin
+      wanted_held <= released_headers | (group_seen & {CLASSES{verdict_accept}});
+    end
+  end
+
+  assign wanted      = wanted_held | group_seen;
+  assign requestable = wanted & ~owned & ~outstanding;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      pick[c] = requestable[c] & ~|(requestable & ahead[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding      <= '0;
       sq_request_valid <= 1'b0;
       sq_request_class <= '0;
     end else begin
-      outstanding      <= (outstanding & ~grant_match) | need_request;
-      sq_request_valid <= need_request;
-      if (need_request) begin
-        sq_request_class <= blocked_class;
+      outstanding      <= (outstanding & ~qs_grant) | pick;
+      sq_request_valid <= |pick;
+      if (|pick) begin
+        sq_request_class <= {pick[3] | pick[2], pick[3] | pick[1]};
       end
     end
   end

@@ -238,6 +238,11 @@ module rxdl_slice
   class_request u_class_request (
     .clk              (clk),
     .rst              (local_rst),
+    .write_valid      (write_valid),
+    .write_sop        (write_sop),
+    .write_class      (write_class),
+    .verdict_valid    (verdict_valid),
+    .verdict_accept   (verdict_accept),
     .candidate        (candidate),
     .scan             (scan),
     .entry_class      (entry_class),
