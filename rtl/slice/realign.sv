@@ -42,11 +42,13 @@ module realign
   // Stage 1, marks of the entry under read
   // ------------------------------------------------------------------
 
-  logic                  first_valid;
-  logic [SLOTS-1:0]      first_flit;
-  logic [SLOTS-1:0]      first_sop;
-  logic [SLOTS-1:0]      first_eop;
-  logic [SLOTS-1:0][1:0] first_class;
+  logic                    first_valid;
+  logic [CLASSES-1:0][2:0] read_count;
+  logic [CLASSES-1:0][2:0] first_tally;
+  logic [SLOTS-1:0]        first_flit;
+  logic [SLOTS-1:0]        first_sop;
+  logic [SLOTS-1:0]        first_eop;
+  logic [SLOTS-1:0][1:0]   first_class;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +58,19 @@ module realign
     end
   end
 
+  // Flits of each class in the read, counted ahead of the register so
+  // that the read admission starts from a register
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      read_count[c] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        read_count[c] = read_count[c] + 3'(read_flit[s] && (read_class[s] == 2'(c)));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    first_tally <= read_count;
     first_flit  <= read_flit;
     first_sop   <= read_sop;
     first_eop   <= read_eop;
@@ -87,7 +101,7 @@ module realign
         end
         count = count + 3'(first_select[c][s]);
       end
-      first_count[c] = count;
+      first_count[c] = first_valid ? first_tally[c] : 3'd0;
       first_eops[c]  = 3'(first_select[c][0] & first_eop[0]) + 3'(first_select[c][1] & first_eop[1])
                      + 3'(first_select[c][2] & first_eop[2]) + 3'(first_select[c][3] & first_eop[3]);
     end
@@ -152,6 +166,7 @@ module realign
     logic                             deferred;
     logic                             flush_space;
     logic                             flush;
+    logic [3:0]                       flits_ahead;
     logic [3:0]                       used;
     logic                             flush_possible;
 
@@ -200,9 +215,13 @@ module realign
     assign flush_space  = (4'(queue_count[c]) + 4'(first_count[c] != '0) + 4'd1) <= (4'(CLASS_ENTRIES) + 4'(send_now[c]));
     assign flush        = ~emit_full & (total != '0) & last_eop & ~covered_left & (~further | qs_yield[c]) & (~deferred | flush_space);
 
-    // Read admission, with a slot held for a carry that flushes this cycle
+    // Read admission. The flits in the carry and in both read stages fill
+    // only their full words before the next read arrives, because no
+    // short word closes while a covered packet of the class is unpacked.
+    // A slot is held for a carry that flushes this cycle.
     assign flush_possible = carry_ends & deferred & ~covered_left & (~further | qs_yield[c]);
-    assign used           = 4'(queue_count[c]) + 4'(first_count[c] != '0) + 4'(new_count[c] != '0) + 4'(flush_possible);
+    assign flits_ahead    = 4'(carry_count) + 4'(new_count[c]) + 4'(first_count[c]);
+    assign used           = 4'(queue_count[c]) + 4'(flits_ahead[3:2]) + 4'(flush_possible);
     assign space_ok[c]    = (used < 4'(CLASS_ENTRIES)) | (send_now[c] & (used == 4'(CLASS_ENTRIES)));
 
     // Flit selects, carried flits first
