@@ -31,6 +31,10 @@ const
   -- Retry timer shorter than the replay round trip (hazard study only).
   EARLY_REPEAT : false;
 
+  -- A class granted ahead of the next packet that needs it holds no
+  -- packet, so it is released on a yield or when idle.
+  EARLY_GRANT_YIELDS : true;
+
 type
   link_t   : 0..LINKS-1;
   owner_t  : 0..LINKS;
@@ -108,10 +112,11 @@ type
   end;
 
   sender_t : record
-    owns     : array [class_t] of boolean;
-    at_end   : array [class_t] of boolean;
-    request  : 0..2;
-    granted  : packet_t;
+    owns      : array [class_t] of boolean;
+    at_end    : array [class_t] of boolean;
+    requested : array [class_t] of boolean;
+    ahead     : array [class_t] of boolean;
+    granted   : packet_t;
   end;
 
 var
@@ -190,6 +195,16 @@ begin
   elsif i = 3 then return 2;
   else return 0;
   endif;
+end;
+
+-- packet whose header opens transfer x, PACKETS for none
+function opening_packet(x: 0..XFERS-1): packet_t;
+begin
+  switch x
+    case 0: return 0;
+    case 3: return 2;
+    else    return PACKETS;
+  endswitch;
 end;
 
 function group_of(x: 0..XFERS-1): group_t;
@@ -311,8 +326,18 @@ end;
 
 function may_release(l: link_t; c0: class_t): boolean;
 begin
-  return !OWNED_UNTIL_SENT |
-         delivered[l][class_of(l, c0)] = flits_granted(c0, sender[l].granted);
+  return (!OWNED_UNTIL_SENT |
+          delivered[l][class_of(l, c0)] = flits_granted(c0, sender[l].granted)) &
+         (EARLY_GRANT_YIELDS | !sender[l].ahead[class_of(l, c0)]);
+end;
+
+-- A released packet not yet granted that needs c
+function class_wanted(l: link_t; c0: class_t): boolean;
+begin
+  return exists p: 0..PACKETS-1 do
+           p >= sender[l].granted & p < packets_released(rx[l].accepted) &
+           packet_class0(p) = c0
+         endexists;
 end;
 
 function yield(l: link_t; c: class_t): boolean;
@@ -472,10 +497,11 @@ begin
       undefine align[l].outq[c];
       sender[l].owns[c] := false;
       sender[l].at_end[c] := true;
+      sender[l].requested[c] := false;
+      sender[l].ahead[c] := false;
       delivered[l][c] := 0;
       held[l][c] := RESERVE;
     endfor;
-    sender[l].request := 0;
     sender[l].granted := 0;
 
     undefine channel[l];
@@ -741,8 +767,12 @@ begin
   reverse_push(l, R_INIT, 0);
 end;
 
+-- The read stops in front of a header whose packet has no grant. A
+-- header behind the transfer's first slot is read with the slots ahead
+-- of it, and its words wait for the grant in the word sender.
 rule "hold buffer read"
   rx[l].committed > 0 &
+  (opening_packet(rx[l].read) = PACKETS | opening_packet(rx[l].read) < sender[l].granted) &
   (forall c0: class_t do
      align[l].outq_n[class_of(l, c0)] +
        (align[l].part[class_of(l, c0)] +
@@ -798,6 +828,8 @@ end;
 
 rule "send a word"
   sender[l].owns[class_of(l, c0)] & align[l].outq_n[class_of(l, c0)] > 0 &
+  align[l].outq[class_of(l, c0)][0].first + align[l].outq[class_of(l, c0)][0].size
+    <= flits_granted(c0, sender[l].granted) &
   bus_n[l] < BUS
 ==>
 var c: class_t; w: word_t;
@@ -809,6 +841,7 @@ begin
   sender[l].at_end[c] := w.eop;
   if (w.release | (w.eop & yield(l, c))) & may_release(l, c0) then
     sender[l].owns[c] := false;
+    sender[l].ahead[c] := false;
     bus_push(l, B_RELEASE, c);
   endif;
 end;
@@ -820,37 +853,52 @@ rule "release an idle class"
 ==>
 begin
   sender[l].owns[class_of(l, c0)] := false;
+  sender[l].ahead[class_of(l, c0)] := false;
   bus_push(l, B_RELEASE, class_of(l, c0));
+end;
+endruleset;
+
+-- A link requests every class that a released packet not yet granted
+-- needs, one request a class at a time and in any order.
+ruleset l: link_t; c0: class_t do
+rule "request a class"
+  !sender[l].owns[class_of(l, c0)] & !sender[l].requested[class_of(l, c0)] &
+  class_wanted(l, c0) & bus_n[l] < BUS
+==>
+begin
+  sender[l].requested[class_of(l, c0)] := true;
+  bus_push(l, B_REQUEST, class_of(l, c0));
 end;
 endruleset;
 
 ruleset l: link_t do
 rule "next packet takes its grant"
-  sender[l].granted < packets_released(rx[l].accepted) & sender[l].request = 0 &
-  bus_n[l] < BUS
+  sender[l].granted < packets_released(rx[l].accepted) &
+  sender[l].owns[class_of(l, packet_class0(sender[l].granted))]
 ==>
-var c: class_t;
 begin
-  c := class_of(l, packet_class0(sender[l].granted));
-  if sender[l].owns[c] then
-    sender[l].granted := sender[l].granted + 1;
-  else
-    sender[l].request := c;
-    bus_push(l, B_REQUEST, c);
-  endif;
+  sender[l].ahead[class_of(l, packet_class0(sender[l].granted))] := false;
+  sender[l].granted := sender[l].granted + 1;
 end;
 
+-- A grant is taken by the next packet when that packet needs its class,
+-- even under a yield. Otherwise the class is held ahead of its packet.
 rule "grant arrives"
   grant[l] != 0
 ==>
 var c: class_t;
 begin
   c := grant[l];
-  if sender[l].request != c then error "grant without a request"; endif;
+  if !sender[l].requested[c] then error "grant without a request"; endif;
   sender[l].owns[c] := true;
   sender[l].at_end[c] := true;
-  sender[l].request := 0;
-  sender[l].granted := sender[l].granted + 1;
+  sender[l].requested[c] := false;
+  if sender[l].granted < packets_released(rx[l].accepted) &
+     class_of(l, packet_class0(sender[l].granted)) = c then
+    sender[l].granted := sender[l].granted + 1;
+  else
+    sender[l].ahead[c] := true;
+  endif;
   grant[l] := 0;
 end;
 endruleset;

@@ -29,7 +29,7 @@ $(MODEL_BUILD)/%.pass: model/%.m
 # Each variant sets one constant back to the reading that fails and must
 # end with the stated error.
 
-VARIANTS := init_no_repeat release_while_unsent early_repeat write_before_verdict
+VARIANTS := init_no_repeat release_while_unsent early_repeat write_before_verdict early_grant_held
 
 init_no_repeat_MODEL       := gbn_messages
 init_no_repeat_SET         := INIT_REPEAT : false
@@ -46,6 +46,10 @@ early_repeat_ERROR         := hold credits were restored
 write_before_verdict_MODEL := slice_pipeline
 write_before_verdict_SET   := WRITE_STAGE : 2
 write_before_verdict_ERROR := packet read that was not released
+
+early_grant_held_MODEL     := gbn_messages
+early_grant_held_SET       := EARLY_GRANT_YIELDS : false
+early_grant_held_ERROR     := deadlock
 
 model-variants: $(foreach v,$(VARIANTS),$(MODEL_BUILD)/$(v).fail)
 
