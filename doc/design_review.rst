@@ -12,7 +12,8 @@ requirements by working concrete cases through it, and every fault shown
 by a failing case was fixed. Rows R11 to R16 come from a second pass
 over the changed plan, and R17 was found while the replay path was being
 fixed. Rows R21 to R32 come from reading the routed design's reports
-during closure.
+during closure, and R33 and R34 from first-word latency runs of groups
+that hold several packets.
 
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | ID   | Failing case                           | Severity | Fix                                | Covering test or run       |
@@ -48,12 +49,13 @@ during closure.
 |      | against 22, and a grant requested from |          |                                    |                            |
 |      | the output queue added up to six more. |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R5   | Link 0 streams A0 (class 1), X0 (class | serious  | Requests follow stream order and   | ``+test=deadlock``,        |
-|      | 2), Y0 (class 1) and link 1 the        |          | are raised for a packet only once  | message model              |
-|      | mirror. Class 1 is granted to link 1   |          | the packet before it holds its     |                            |
-|      | and class 2 to link 0, and each link   |          | grant. A packet starts only when   |                            |
-|      | waits for the other's class for good.  |          | its last flit is released, and an  |                            |
-|      |                                        |          | idle owner releases on a yield.    |                            |
+| R5   | Link 0 streams A0 (class 1), X0 (class | serious  | Packets take their grants in       | ``+test=deadlock``,        |
+|      | 2), Y0 (class 1) and link 1 the        |          | stream order, and a class granted  | message model              |
+|      | mirror. Class 1 is granted to link 1   |          | ahead of its packet is released on |                            |
+|      | and class 2 to link 0, and each link   |          | a yield (R33). A packet starts     |                            |
+|      | waits for the other's class for good.  |          | only when its last flit is         |                            |
+|      |                                        |          | released, and an idle owner        |                            |
+|      |                                        |          | releases on a yield.               |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | R6   | A packet spanning groups 20 and 21     | serious  | A packet starts only when          | ``+test=stall`` (one       |
 |      | held class 2 while group 21 was        |          | complete, and the far transmitter  | fabric class stalled for a |
@@ -249,4 +251,25 @@ during closure.
 |      | 709 ps clock, so the top failed its    |          |                                    |                            |
 |      | minimum period check at all four       |          |                                    |                            |
 |      | slices.                                |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R33  | A link requested a packet's class only | serious  | A link requests every class that   | ``+test=latency_classes``; |
+|      | once the packet before it held its     |          | an uncovered header needs, one per | message model (variant     |
+|      | grant. In a group of packets of        |          | cycle, from the write of the       | early_grant_held           |
+|      | classes 0, 1, 2 and 3 on an idle block |          | header's transfer, and the classes | deadlocks),                |
+|      | each further class waited a whole      |          | of a group in the order of their   | ``+test=grant_ahead``;     |
+|      | grant round trip, and the first words  |          | first headers. Headers still take  | neither bench run is       |
+|      | of the second, third and fourth        |          | grants in stream order. A class    | written yet                |
+|      | packets reached the pins in cycles 27, |          | granted ahead of its packet holds  |                            |
+|      | 33 and 39 against 22.                  |          | none and is released on a yield or |                            |
+|      |                                        |          | when idle.                         |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R34  | At ``CLASS_ENTRIES`` 1 the read        | serious  | The admission counts the flits of  | Latency phase of           |
+|      | admission counted each read stage      |          | the carry and of both read stages  | ``+test=workload`` and the |
+|      | holding flits of a class as a whole    |          | as the full words they will fill,  | one-class groups of        |
+|      | output queue entry. For a packet from  |          | since no short word closes while a | ``+test=latency_classes``, |
+|      | slot 3 of one transfer to slot 2 of    |          | read holds flits of a covered,     | both at ``CLASS_ENTRIES``  |
+|      | the next, the second read waited until |          | unpacked packet.                   | 1; not written yet         |
+|      | the first flit reached the carry, and  |          |                                    |                            |
+|      | the first word came in cycle 23        |          |                                    |                            |
+|      | against 22.                            |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+

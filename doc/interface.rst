@@ -350,10 +350,23 @@ last owner, only after the release has arrived. Packets therefore never
 interleave in a class queue, and the words of one link's packets of one
 class leave in stream order.
 
-A packet whose class the link already owns holds its grant without a
-request. A link requests the classes of its accepted packets in stream order,
-and requests the class of a packet only once the packet before it holds
-its grant. At most one request per link is outstanding.
+Packets take their grants in stream order. A packet holds its grant once
+every packet before it on the link holds one and its class is granted to
+the link in that cycle, or is owned by the link without a yield.
+
+A link requests every class that a packet of its stream needs and that
+it neither owns nor has requested. It sends at most one request per
+cycle and has at most one request outstanding per class. A header is
+requested for from the cycle after its transfer is written to the hold
+buffer, before the group's verdict. The classes of one group are
+requested in the order of their first headers.
+
+A class can thus be granted before the packet that needs it holds its
+grant, or for a group that is then discarded. Such a class holds no
+packet, and the link releases it on a yield or after 16 idle cycles like
+an idle class. A link keeps a class against a yield only for packets that
+hold their grant, and these are a prefix of its stream, so no two links
+can wait for each other's classes.
 
 Ownership passes at packet boundaries only, so a class that every link
 sends in changes owner after nearly every packet. Each packet of another
@@ -382,7 +395,7 @@ the order of their grants. No order holds between classes.
 =========
 
 The bounds below count from cycle 0, the cycle in which a group's last
-transfer is at the PCS pins, with no other traffic and the class
+transfer is at the PCS pins, with no other traffic and the classes
 unowned.
 
 ================================  =====  =======
@@ -391,6 +404,14 @@ Event                             Bound  Planned
 Ack at ``txN_ack_valid``          10     6
 First word at ``fabC_valid``      22     20
 ================================  =====  =======
+
+The bound holds for every packet of a group of at most four packets. At
+``CLASS_ENTRIES`` 1 it holds for every packet of a group whose packets
+are of distinct classes, and of a group of one class that spans at most
+three transfers. A packet of a larger group can wait behind the group's
+earlier words, which leave a link at one word per cycle, and at
+``CLASS_ENTRIES`` 1 at one word of a class per three cycles. The bound
+then does not apply.
 
 With the class owned by the same link, the first word comes no later.
 When the class queue already holds words, the bound does not apply.

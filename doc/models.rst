@@ -30,7 +30,7 @@ The results below come from the runs of ``make model`` and
 =================  ==========  =========  ======
 Model              States      Run time   Result
 =================  ==========  =========  ======
-gbn_messages       2,076,046   68 s       pass
+gbn_messages       1,779,684   66 s       pass
 slice_pipeline     482,756     5 s        pass
 =================  ==========  =========  ======
 
@@ -52,7 +52,8 @@ Property                              Check
 ====================================  ==========================================
 Ownership                             One owner per class, words and releases
                                       only from the owner, one request per
-                                      link, a grant only against a request
+                                      link and class, a grant only against a
+                                      request
 Data                                  Every accepted group is the next group
                                       of the stream, every word carries the
                                       next flits of its link and class, no two
@@ -70,6 +71,14 @@ Deadlock                              Every state that has no move has every
                                       packet delivered and the class queues
                                       drained
 ====================================  ==========================================
+
+Each link's word sender requests every class that a released packet
+without a grant needs, one request a class, in any order. Packets take
+their grants in stream order. A grant that the next packet does not need
+leaves its class held ahead of its packet. The hold buffer read stops in
+front of a header whose packet has no grant (the header of X0, behind
+A0 in the same transfer, is read with A0), and a word is sent only when
+every packet in it holds its grant.
 
 Each link carries the two-class stream of the deadlock case. Link 0
 sends A0 (class 1, one flit) and X0 (class 2, four flits) in group 0 of
@@ -116,6 +125,10 @@ are free choices. The items below are not checked.
 - Latency of acks, hold credit returns, class credit returns and words.
   These reach their receiver at once. Requests and releases travel in
   order on the bus to the arbiter, and grants travel back.
+- Requests made before a group's verdict. The model requests only for
+  released packets. A grant for a discarded group is a class held ahead
+  of any packet, which the model reaches through grants held ahead of a
+  released packet.
 - Sequence wrap. Each link sends two groups, so the sequence number
   does not wrap. Wrap is checked in the pipeline model.
 - Livelock. Only states without a move are checked. A cycle of moves
@@ -252,6 +265,15 @@ R12
   every retry interval. The models lose a group only when another
   group follows it.
 
+R13
+  A link may have requests outstanding for several classes, at most one
+  a class. A class granted while the link's next packet without a grant
+  needs another class is held ahead of its packet. It holds no packet,
+  so the link releases it on a yield or when idle, and a later packet
+  takes it only once every packet before holds its grant. A link then
+  keeps a class against a yield only for a prefix of its stream, and
+  the wait of case R5 of the *Barberry-RXDL design review* cannot form.
+
 5 Counterexamples
 =================
 
@@ -261,11 +283,12 @@ reading that fails. The table gives the run that found it.
 =======================  ==============  =========  =========  ====================================
 Variant                  Model           States     Run time   Error
 =======================  ==============  =========  =========  ====================================
-init_no_repeat           gbn_messages    436,971    15 s       deadlock
-release_while_unsent     gbn_messages    4,256,791  152 s      deadlock
-early_repeat             gbn_messages    8,448      0.3 s      accepted a group whose hold credits
+init_no_repeat           gbn_messages    288,553    10 s       deadlock
+release_while_unsent     gbn_messages    5,503,349  212 s      deadlock
+early_repeat             gbn_messages    11,183     0.3 s      accepted a group whose hold credits
                                                                were restored
-write_before_verdict     slice_pipeline  1,849      0.01 s     packet read that was not released
+write_before_verdict     slice_pipeline  2,360      0.01 s     packet read that was not released
+early_grant_held         gbn_messages    77,458     2.2 s      deadlock
 =======================  ==============  =========  =========  ====================================
 
 Each counterexample is also a directed test for the top-level
@@ -296,7 +319,7 @@ credits are spent.
 
 A class can be released by the idle count or a yield while a packet
 that holds its grant is still in the hold buffer or the packer. The
-request pointer has already passed that packet, so nothing requests
+packet already holds its grant, so nothing requests
 the class for it again. In the trace, link 0 is granted class 1 for A0
 and class 2 for X0 before X0's first word is formed. It releases
 class 2 as idle, takes Y0's grant against its ownership of class 1
@@ -341,3 +364,24 @@ group, and a transfer of a discarded group is read out.
 - Expected: group 0 is delivered once, the first copy of group 1 is
   discarded, the replay is accepted and delivered once, and the hold
   credits return to 64.
+
+5.5 Class granted ahead and kept
+--------------------------------
+
+With several requests outstanding, a class can be granted while the
+link's next packet still waits for another class. If the link keeps such
+a class until the packet that needs it has been sent, two links can
+each hold the class that the other's next packet needs. In the trace,
+link 0 requests class 1 for A0 and class 2 for X0, and link 1 requests
+class 2 for A1 and class 1 for X1. Class 2 is granted to link 0 and
+class 1 to link 1. A0 and A1 never get their grants, and neither link
+releases.
+
+- Stream: link 0 sends A0 (class 1, 1 flit), X0 (class 2, 4 flits) and
+  Y0 (class 1, 1 flit) in one group of three transfers. Link 1 sends the
+  mirror with the classes swapped, in the same cycles. Every class is
+  unowned at the start.
+- Fault: none.
+- Expected, with R13: every packet is delivered exactly once, in stream
+  order per link and class, and the bench drains within its usual
+  limit. The directed run is ``+test=grant_ahead``.

@@ -257,12 +257,17 @@ while it holds a fabric credit.
 4 Class ownership
 =================
 
-xbar_arbiter gives each class queue to one link at a time. A link
-requests the class of each packet on its released-packet list in stream
-order, and it requests a packet's class only once the packet before it
-holds its grant. A link thus has at most one request outstanding.
-realign meanwhile keeps filling the class output queues, and word_sender
-sends one word per cycle of a class that the link owns.
+xbar_arbiter gives each class queue to one link at a time. class_request
+requests every class that a header in the hold buffer needs, released or
+in the group being written, unless the link owns the class or has a
+request for it outstanding. It sends one request per cycle, and the
+classes of one group in the order of their first headers, so a group of
+several classes waits one grant round trip and not one per class.
+Headers still take their grants in stream order (*Barberry-RXDL interface
+specification*, section 6.1), and the hold buffer reads no header before
+it holds its grant. realign meanwhile keeps filling the class output
+queues, and word_sender sends one word per cycle of a class that the
+link owns.
 
 The owner keeps a class while it streams, and one link streaming one
 class needs no grant per packet. It releases the class with its last
@@ -276,7 +281,13 @@ No circular wait can form between links, for the reasons below.
 - A packet is started only when its last flit has been released, and its
   class credits were all spent before its header was sent. Room in the
   class queue is reserved for it, so a started packet always completes.
-- Requests follow stream order, one at a time.
+- A link keeps a class against a yield only while a packet of that
+  class that holds its grant is not yet sent in full. Such packets are a
+  prefix of the link's stream, because grants are taken in stream order.
+  A class granted ahead of its packet, or for a group that was discarded,
+  holds no packet and is released on a yield, so a link never holds a
+  class that a later packet of its own needs while an earlier packet
+  waits for another link.
 - An owner that sees a yield closes its partial word at the next packet
   end and releases the class with it. This frees a class whose partial
   word waits for flits queued behind another link's class, and a class
@@ -307,14 +318,14 @@ Edge     Stage
 4        Verdict from the group fold, compare and sequence check, and the
          hold buffer write of the last transfer
 5        Release of the group, ack and replay request registers in
-         tx_return, class request raised from the released-packet list
+         tx_return, class request registered from the written headers
+         and at the slice's pins
 5 to 12  Hold buffer read of the group's eight transfers, one per cycle
 6        Ack in the top's west column, at the ``txN`` pins in cycle 6
-         (bound 10), and the class request at the slice's pins
-7        Class request in the top station
-9        Grant registered in xbar_arbiter, two cycles after the request
+         (bound 10), and the class request in the top station
+8        Grant registered in xbar_arbiter, two cycles after the request
          reaches the queue partition
-10       Grant through the station, at the slice in cycle 10
+9        Grant through the station, at the slice in cycle 9
 13       Read data register of the last transfer
 14       Packed word in its class output queue
 15       word_sender output register at the slice's north pins
@@ -329,13 +340,39 @@ Edge     Stage
 
 The ack meets its bound of 10 cycles with 4 to spare, and the first word
 its bound of 22 cycles with 2 to spare. The grant is back at the slice
-four cycles before word_sender needs it. A header earlier in the group
-is read earlier, and its first word waits at most for the grant. It
-reaches the pins by cycle 20 as well. With the class already owned by
-the same link the request and grant drop out of the path. When the class
-queue holds words, a word is written to its SRAM and read three cycles
-later. The bound then does not apply, because the packet meets other
-traffic (*Barberry-RXDL interface specification*, section 7).
+five cycles before word_sender needs it. A header earlier in the group
+is written earlier, and its class is requested and granted earlier. The
+header of a one-transfer group is read in cycle 10, the cycle after its
+grant, and its first word reaches the pins in cycle 19. With the class
+already owned by the same link the request and grant drop out of the
+path. When the class queue holds words, a word is written to its SRAM
+and read three cycles later. The bound then does not apply, because the
+packet meets other traffic (*Barberry-RXDL interface specification*,
+section 7).
+
+A group of several classes requests them one per cycle, so the k-th
+class of a group is granted k - 1 cycles after the first. Since a group
+that ends with a control flit holds at most three headers in its last
+transfer, a group of one transfer delivers its third packet's first word
+by cycle 21. Packets of a longer group are requested as their transfers
+are written, before the last one arrives. The bound of 22 cycles then
+holds for every packet of a group of at most four packets. In a group
+of more packets a late packet's first word can wait behind the group's
+earlier words, which the link sends at one word per cycle
+(*Barberry-RXDL interface specification*, section 7).
+
+The directed run ``+test=latency_classes`` checks this. On an idle
+block, one link sends one group at a time. After each group it waits
+until every packet has been delivered and then 40 cycles more, so that
+every class has been released as idle.
+
+- Stream: groups of one to eight transfers, each holding two to four
+  packets of 1 to 4 flits of distinct classes in turn (for example
+  classes 0, 1, 2 and 3, or 3 and 0), with 0 to 2 idle slots between
+  packets, and groups of one class of two and three transfers with as
+  many packets as fit.
+- Expected: the first word of every packet at the ``fabC`` pins by
+  cycle 22, at ``CLASS_ENTRIES`` 3 and at ``CLASS_ENTRIES`` 1.
 
 6 Flow control
 ==============
@@ -450,6 +487,14 @@ will have an entry free for it. Three entries therefore sustain a word
 per cycle, and one entry gives a third of that. At ``CLASS_ENTRIES`` 1 a
 single class on one link gets about a third of line rate, which is
 accepted for the lower end of the sizing parameter.
+
+The slice's read admission counts the flits already in realign's carry
+and in its two read stages as the full words they will fill, and not as
+an entry each. No short word of a class closes while a read holds flits
+of that class, because those flits belong to a packet that holds its
+grant and is not yet packed. At ``CLASS_ENTRIES`` 1 the read of a
+packet's next transfer therefore does not wait for flits that make no
+full word.
 
 6.6 Fabric credits
 ------------------
