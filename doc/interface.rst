@@ -249,9 +249,16 @@ discarded with all its transfers. If no replay is outstanding, the
 slice then pulses ``txN_replay_req`` with ``txN_replay_seq = E`` and
 enters the replay wait. In the replay wait every group is discarded
 until a good group with ``seq = E`` arrives, which is accepted and ends
-the wait. If no such group arrives within 64 cycles of the last request,
-the request is repeated (a lost request). Only the first discarded
-group of a wait raises a request, besides these repeats.
+the wait. Only the first discarded group of a wait raises a request.
+
+A request that is lost, or whose resent group is lost, is repeated.
+For a request at the pins in cycle ``R`` the repeat is at the pins in
+cycle ``R + 70``, unless the wait has ended by then. A good group with
+``seq = E`` whose last transfer is at the PCS pins in cycle ``R + 64``
+or earlier ends the wait in time and prevents the repeat. A group that
+ends in cycle ``R + 65`` or later is accepted after the repeat has been
+sent. Discarded groups in the wait neither prevent nor delay the repeat,
+and each repeat starts the next 70-cycle interval.
 
 On receiving a replay request the far transmitter first completes the
 group in progress, then resends from group ``E``, and restores the hold

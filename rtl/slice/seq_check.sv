@@ -44,7 +44,14 @@ module seq_check
   output logic                evt_replay_wait
 );
 
-  localparam int TIMER_BITS = $clog2(REPLAY_TIMEOUT);
+  // The request reaches the pins two cycles after replay_valid, and a
+  // verdict is registered four cycles after the group's last transfer is
+  // at the PCS pins. The repeat waits for the verdict of a group that
+  // ends at the pins in the last cycle of the 64-cycle window.
+  localparam int REQUEST_DELAY = 2;
+  localparam int VERDICT_DELAY = 4;
+  localparam int REPEAT_CYCLES = REPLAY_TIMEOUT + REQUEST_DELAY + VERDICT_DELAY;
+  localparam int TIMER_BITS    = $clog2(REPEAT_CYCLES);
 
   logic [SEQ_BITS-1:0]   field_seq;
   logic                  field_init;
@@ -60,6 +67,7 @@ module seq_check
   logic [15:0]           verdict_giveback;
   logic                  waiting;
   logic [TIMER_BITS-1:0] timer;
+  logic                  timer_done;
   logic                  repeat_request;
   logic                  fields_clock;
 
@@ -123,14 +131,15 @@ module seq_check
   // Replay wait
   // ------------------------------------------------------------------
 
-  assign repeat_request = waiting & (timer == TIMER_BITS'(REPLAY_TIMEOUT - 1)) & ~verdict_accept;
+  assign repeat_request = waiting & timer_done & ~verdict_accept;
   assign replay_valid   = (verdict_valid & ~verdict_accept & initialized & ~waiting) | repeat_request;
   assign replay_seq     = expected;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting <= 1'b0;
-      timer   <= '0;
+      waiting    <= 1'b0;
+      timer      <= '0;
+      timer_done <= 1'b0;
     end else begin
       if (verdict_accept) begin
         waiting <= 1'b0;
@@ -142,6 +151,7 @@ module seq_check
       end else if (waiting) begin
         timer <= timer + 1'b1;
       end
+      timer_done <= waiting & ~replay_valid & (timer == TIMER_BITS'(REPEAT_CYCLES - 2));
     end
   end
 
