@@ -4,6 +4,10 @@
 -- ------------------------------------------------------------------------
 
 const
+  -- Stream: false for the two-link ownership stream, true for the
+  -- recovery stream of link 0 alone.
+  RECOVERY    : false;
+
   LINKS       : 2;
   SEQ_MOD     : 4;
   HOLD        : 3;
@@ -13,7 +17,7 @@ const
   POOL        : 0;
   CLASS_QUEUE : 4;
   XFERS       : 4;
-  GROUPS      : 2;
+  GROUPS      : (RECOVERY ? 3 : 2);
   PACKETS     : 3;
   FAULTS      : 1;
   CHANNEL     : 2;
@@ -31,6 +35,18 @@ const
   -- Retry timer shorter than the replay round trip (hazard study only).
   EARLY_REPEAT : false;
 
+  -- A replay request ends the group in progress at once with a closing
+  -- transfer that needs no hold credit.
+  CLOSE_ON_REPLAY : true;
+
+  -- An init request ends the group in progress the same way.
+  CLOSE_ON_INIT : true;
+
+  -- After a silence with an unacknowledged group the far transmitter
+  -- sends a probe, which needs no hold credit. When false it sends a
+  -- group with a control flit alone, which needs one.
+  PROBE_WITHOUT_CREDIT : true;
+
 type
   link_t   : 0..LINKS-1;
   owner_t  : 0..LINKS;
@@ -43,7 +59,12 @@ type
   credit_t : 0..8;
   hold_t   : 0..8;
 
+  -- T_CLOSE is a closing transfer or a probe: a control flit alone with
+  -- a wrong CRC, sent without a hold credit. T_KEEPALIVE is a group of a
+  -- control flit alone, sent against a hold credit.
+  transfer_kind_t : enum { T_DATA, T_CLOSE, T_KEEPALIVE };
   transfer_t : record
+    kind     : transfer_kind_t;
     group    : group_t;
     xfer     : 0..XFERS-1;
     bad      : boolean;
@@ -76,6 +97,8 @@ type
 
   far_t : record
     running : boolean;
+    closed  : boolean;
+    extra   : hold_t;
     next    : xfer_t;
     high    : xfer_t;
     base    : group_t;
@@ -140,22 +163,45 @@ var
   fabric_up : array [class_t] of boolean;
 
   faults    : 0..FAULTS;
+  losing    : boolean;
+  reset_seen: array [link_t] of boolean;
 
 -- ------------------------------------------------------------------------
 -- Streams
 -- ------------------------------------------------------------------------
--- Link 0 sends A0 (class 1, 1 flit) and X0 (class 2, 4 flits) in group 0
--- over three transfers, then Y0 (class 1, 1 flit) alone in group 1.
--- Link 1 sends the mirror with the classes swapped.
+-- Ownership stream. Link 0 sends A0 (class 1, 1 flit) and X0 (class 2,
+-- 4 flits) in group 0 over three transfers, then Y0 (class 1, 1 flit)
+-- alone in group 1. Link 1 sends the mirror with the classes swapped.
+--
+-- Recovery stream. Link 0 sends P0 (class 1, 1 flit) in group 0, P1
+-- (class 1, 1 flit) in group 1 and P2 (class 2, 3 flits) in group 2 over
+-- two transfers. Link 1 sends nothing and is initialized from the start.
 
 function class_of(l: link_t; c0: class_t): class_t;
 begin
   if l = 0 then return c0; else return 3 - c0; endif;
 end;
 
+function stream_xfers(l: link_t): xfer_t;
+begin
+  if RECOVERY & l = 1 then return 0; else return XFERS; endif;
+end;
+
+function stream_groups(l: link_t): group_t;
+begin
+  if RECOVERY & l = 1 then return 0; else return GROUPS; endif;
+end;
+
 -- slot kind: 0 idle, 1 header, 2 data
 function slot_kind(x: 0..XFERS-1; s: 0..1): 0..2;
 begin
+  if RECOVERY then
+    switch x
+      case 2: if s = 0 then return 1; else return 2; endif;
+      case 3: if s = 0 then return 2; else return 0; endif;
+      else    if s = 0 then return 1; else return 0; endif;
+    endswitch;
+  endif;
   switch x
     case 0: return 1;
     case 1: return 2;
@@ -166,11 +212,22 @@ end;
 
 function slot_class0(x: 0..XFERS-1; s: 0..1): class_t;
 begin
+  if RECOVERY then
+    if x < 2 then return 1; else return 2; endif;
+  endif;
   if (x = 0 & s = 0) | x = 3 then return 1; else return 2; endif;
 end;
 
 function slot_index(x: 0..XFERS-1; s: 0..1): flit_t;
 begin
+  if RECOVERY then
+    switch x
+      case 0: return 0;
+      case 1: return 1;
+      case 2: return s;
+      else    return 2;
+    endswitch;
+  endif;
   switch x
     case 0: return 0;
     case 1: return 1 + s;
@@ -181,44 +238,65 @@ end;
 
 function flit_eop(c0: class_t; i: flit_t): boolean;
 begin
-  if c0 = 1 then return true; else return i = 3; endif;
+  if c0 = 1 then return true;
+  elsif RECOVERY then return i = 2;
+  else return i = 3;
+  endif;
 end;
 
 function flit_free(c0: class_t; i: flit_t): credit_t;
 begin
   if c0 = 1 then return 1;
-  elsif i = 3 then return 2;
+  elsif RECOVERY & i = 2 then return 2;
+  elsif !RECOVERY & i = 3 then return 2;
   else return 0;
   endif;
 end;
 
 function group_of(x: 0..XFERS-1): group_t;
 begin
+  if RECOVERY then
+    if x < 2 then return x; else return 2; endif;
+  endif;
   if x < 3 then return 0; else return 1; endif;
 end;
 
 function group_first(g: group_t): xfer_t;
 begin
+  if RECOVERY then
+    if g < 3 then return g; else return XFERS; endif;
+  endif;
   if g = 0 then return 0; elsif g = 1 then return 3; else return XFERS; endif;
 end;
 
 function is_last(x: 0..XFERS-1): boolean;
 begin
+  if RECOVERY then return x != 2; endif;
   return x = 2 | x = 3;
 end;
 
 function packets_released(g: group_t): packet_t;
 begin
+  if RECOVERY then return g; endif;
   if g = 0 then return 0; elsif g = 1 then return 2; else return 3; endif;
 end;
 
 function packet_class0(p: 0..PACKETS-1): class_t;
 begin
+  if RECOVERY then
+    if p = 2 then return 2; else return 1; endif;
+  endif;
   if p = 1 then return 2; else return 1; endif;
 end;
 
 function flits_released(c0: class_t; g: group_t): flit_t;
 begin
+  if RECOVERY then
+    if c0 = 1 then
+      if g > 2 then return 2; else return g; endif;
+    endif;
+    if g = 3 then return 3; else return 0; endif;
+  endif;
   if g = 0 then return 0;
   elsif c0 = 2 then return 4;
   else return g;
@@ -227,6 +305,12 @@ end;
 
 function flits_granted(c0: class_t; n: packet_t): flit_t;
 begin
+  if RECOVERY then
+    if c0 = 2 then
+      if n >= 3 then return 3; else return 0; endif;
+    endif;
+    if n >= 2 then return 2; else return n; endif;
+  endif;
   if c0 = 2 then
     if n >= 2 then return 4; else return 0; endif;
   endif;
@@ -235,12 +319,21 @@ end;
 
 function flits_total(c0: class_t): flit_t;
 begin
-  if c0 = 1 then return 2; else return 4; endif;
+  if c0 = 1 then return 2;
+  elsif RECOVERY then return 3;
+  else return 4;
+  endif;
 end;
 
 -- class credits spent before the headers in transfer x
 function credits_needed(x: 0..XFERS-1; c0: class_t): credit_t;
 begin
+  if RECOVERY then
+    if x < 2 & c0 = 1 then return 1;
+    elsif x = 2 & c0 = 2 then return 2;
+    else return 0;
+    endif;
+  endif;
   if x = 0 & c0 = 1 then return 1;
   elsif x = 0 & c0 = 2 then return 2;
   elsif x = 3 & c0 = 1 then return 1;
@@ -260,7 +353,8 @@ end;
 function can_send(l: link_t): boolean;
 var x: 0..XFERS-1;
 begin
-  if !far[l].running | far[l].next = XFERS | far[l].hold = 0 | channel_n[l] = CHANNEL then
+  if !far[l].running | far[l].closed | far[l].next = stream_xfers(l) | far[l].hold = 0 |
+     channel_n[l] = CHANNEL then
     return false;
   endif;
   x := far[l].next;
@@ -270,6 +364,25 @@ begin
     endfor;
   endif;
   return true;
+end;
+
+-- Groups that the far transmitter has ended, a closed group included
+function sent_groups(l: link_t): group_t;
+begin
+  if far[l].next = stream_xfers(l) then return stream_groups(l);
+  elsif far[l].closed then return group_of(far[l].next) + 1;
+  else return group_of(far[l].next);
+  endif;
+end;
+
+function far_can_take(l: link_t): boolean;
+var k: reverse_kind_t;
+begin
+  if reverse_n[l] = 0 then return false; endif;
+  k := reverse[l][0].kind;
+  return k = R_ACK | at_boundary(l) | far[l].closed |
+         (channel_n[l] < CHANNEL &
+          ((k = R_REPLAY & CLOSE_ON_REPLAY) | (k = R_INIT & CLOSE_ON_INIT)));
 end;
 
 function replay_in_reverse(l: link_t): boolean;
@@ -285,16 +398,19 @@ var n: hold_t;
 begin
   n := 0;
   for i: 0..CHANNEL-1 do
-    if i < channel_n[l] & channel[l][i].group < GROUPS & !channel[l][i].restored then
+    if i < channel_n[l] & !channel[l][i].restored &
+       (channel[l][i].kind = T_KEEPALIVE | (channel[l][i].kind = T_DATA & channel[l][i].group < GROUPS)) then
       n := n + 1;
     endif;
   endfor;
   return n;
 end;
 
+-- Entries of a group that will fail cannot overflow a good group, because
+-- the next group is written after the rollback.
 function tentative(l: link_t): hold_t;
 begin
-  if rx[l].count = 0 | rx[l].restored then return 0; endif;
+  if rx[l].count = 0 | rx[l].restored | rx[l].bad then return 0; endif;
   if rx[l].group = GROUPS then return 0; endif;
   return rx[l].count;
 end;
@@ -328,8 +444,9 @@ end;
 function done(): boolean;
 begin
   return forall l: link_t do
-           rx[l].accepted = GROUPS &
-           (forall c0: class_t do delivered[l][class_of(l, c0)] = flits_total(c0) endforall)
+           (RECOVERY & l = 1) |
+           (rx[l].accepted = GROUPS &
+            (forall c0: class_t do delivered[l][class_of(l, c0)] = flits_total(c0) endforall))
          endforall
          & forall c: class_t do cq_n[c] = 0 endforall;
 end;
@@ -416,6 +533,8 @@ end;
 procedure far_restart(l: link_t);
 begin
   far[l].running := true;
+  far[l].closed := false;
+  far[l].extra := 0;
   far[l].next := 0;
   far[l].high := 0;
   far[l].base := 0;
@@ -429,6 +548,7 @@ begin
     if i < channel_n[l] then channel[l][i].restored := true; endif;
   endfor;
   rx[l].restored := true;
+  reset_seen[l] := false;
 end;
 
 -- ------------------------------------------------------------------------
@@ -442,6 +562,8 @@ startstate "core reset with a stale group on link 0"
 begin
   for l: link_t do
     far[l].running := false;
+    far[l].closed := false;
+    far[l].extra := 0;
     far[l].next := 0;
     far[l].high := 0;
     far[l].base := 0;
@@ -480,6 +602,7 @@ begin
 
     undefine channel[l];
     channel_n[l] := 1;
+    channel[l][0].kind := T_DATA;
     channel[l][0].group := GROUPS;
     channel[l][0].xfer := XFERS - 1;
     channel[l][0].bad := false;
@@ -491,11 +614,20 @@ begin
     undefine bus[l];
     bus_n[l] := 0;
     grant[l] := 0;
+    reset_seen[l] := false;
   endfor;
   stale_seq[0] := 0;
   stale_seq[1] := 0;
   channel_n[1] := 0;
   undefine channel[1];
+  losing := false;
+
+  -- Link 1 of the recovery stream sends nothing and needs no init.
+  if RECOVERY then
+    rx[1].init := false;
+    far[1].hold := HOLD;
+    reverse_pop(1);
+  endif;
 
   for c: class_t do
     owner[c] := LINKS;
@@ -516,7 +648,27 @@ end;
 procedure receive(l: link_t; t: transfer_t);
 var last: boolean; seq: seq_t; init_flag: boolean; good: boolean; c: class_t;
 begin
-  if rx[l].committed + rx[l].count + 1 > HOLD then
+  -- A closing transfer, a probe or a keepalive group ends the group in
+  -- progress, which is discarded.
+  if t.kind != T_DATA then
+    if t.kind = T_KEEPALIVE & rx[l].committed + rx[l].count + 1 > HOLD then
+      error "hold buffer overflow";
+    endif;
+    if !rx[l].init & !rx[l].wait then
+      rx[l].wait := true;
+      reverse_push(l, R_REPLAY, rx[l].expected);
+    endif;
+    rx[l].count := 0;
+    undefine rx[l].group;
+    rx[l].bad := false;
+    rx[l].restored := false;
+    return;
+  endif;
+
+  -- A transfer appended to a group whose tail was lost fails with it,
+  -- whether or not it finds a free entry.
+  if rx[l].committed + rx[l].count + 1 > HOLD &
+     !(rx[l].count > 0 & (rx[l].bad | rx[l].group != t.group)) then
     error "hold buffer overflow";
   endif;
 
@@ -539,6 +691,11 @@ begin
     last := is_last(t.xfer);
     seq := t.group % SEQ_MOD;
     init_flag := t.group = 0;
+  endif;
+
+  -- A group that lost a transfer fails its CRC.
+  if last & t.group < GROUPS & rx[l].count != t.xfer + 1 - group_first(t.group) then
+    rx[l].bad := true;
   endif;
 
   if last then
@@ -579,6 +736,32 @@ end;
 -- Far transmitter
 -- ------------------------------------------------------------------------
 
+procedure far_transmit(l: link_t; t: transfer_t);
+begin
+  -- Link 1 takes no faults, so its transfers arrive at once.
+  if l = 0 then
+    channel[l][channel_n[l]] := t;
+    channel_n[l] := channel_n[l] + 1;
+  else
+    receive(l, t);
+  endif;
+end;
+
+-- A closing transfer ends the group in progress, which fails at the slice
+-- and is later sent whole from its first transfer.
+procedure far_close(l: link_t);
+var t: transfer_t;
+begin
+  t.kind := T_CLOSE;
+  t.group := group_of(far[l].next);
+  t.xfer := far[l].next;
+  t.bad := true;
+  t.restored := false;
+  far[l].closed := true;
+  far_transmit(l, t);
+end;
+
+
 ruleset l: link_t; back: 0..2 do
 rule "far sends a transfer"
   can_send(l) &
@@ -603,30 +786,73 @@ begin
     far[l].high := far[l].high + 1;
   endif;
   far[l].hold := far[l].hold - 1;
+  t.kind := T_DATA;
   t.group := g;
   t.xfer := x;
   t.bad := false;
   t.restored := false;
   far[l].next := far[l].next + 1;
+  far_transmit(l, t);
+end;
+endruleset;
 
-  -- Link 1 takes no faults, so its transfers arrive at once.
-  if l = 0 then
-    channel[l][channel_n[l]] := t;
-    channel_n[l] := channel_n[l] + 1;
+-- Abstracts the silence of 64 cycles: every transfer has arrived and every
+-- ack is back, yet a group that the far transmitter has ended is not
+-- acknowledged. Until its init group is acknowledged the init repeat
+-- stands in for the probe. The ownership stream loses a group only ahead
+-- of a later one, so the slice is then already in the replay wait and a
+-- probe there would only add states.
+ruleset l: link_t do
+rule "far sends a probe"
+  RECOVERY & far[l].running & far[l].base > 0 & far[l].base < sent_groups(l) & channel_n[l] = 0 &
+  (PROBE_WITHOUT_CREDIT |
+   (far[l].hold > 0 & at_boundary(l) & !far[l].closed & far[l].extra < HOLD))
+==>
+var t: transfer_t;
+begin
+  if PROBE_WITHOUT_CREDIT then
+    if at_boundary(l) | far[l].closed then
+      t.kind := T_CLOSE;
+      t.group := GROUPS;
+      t.xfer := 0;
+      t.bad := true;
+      t.restored := false;
+      far_transmit(l, t);
+    else
+      far_close(l);
+    endif;
   else
-    receive(l, t);
+    t.kind := T_KEEPALIVE;
+    t.group := GROUPS;
+    t.xfer := 0;
+    t.bad := false;
+    t.restored := false;
+    far[l].hold := far[l].hold - 1;
+    far[l].extra := far[l].extra + 1;
+    far_transmit(l, t);
   endif;
 end;
 endruleset;
 
 ruleset l: link_t do
 rule "far takes a reverse message"
-  reverse_n[l] > 0 & (reverse[l][0].kind = R_ACK | at_boundary(l))
+  far_can_take(l)
 ==>
-var m: reverse_t; g: 0..2*GROUPS+SEQ_MOD; sent: group_t; amount: hold_t;
+var m: reverse_t; g: 0..2*GROUPS+SEQ_MOD; sent: group_t; amount: 0..2*HOLD;
 begin
   m := reverse[l][0];
   reverse_pop(l);
+
+  -- A request for the group in progress is ignored (rule R6).
+  g := far[l].base + (m.seq + SEQ_MOD - far[l].base % SEQ_MOD) % SEQ_MOD;
+  if m.kind = R_REPLAY & far[l].running & !at_boundary(l) & !far[l].closed &
+     g = group_of(far[l].next) then
+    return;
+  endif;
+
+  if m.kind != R_ACK & !at_boundary(l) & !far[l].closed then
+    far_close(l);
+  endif;
   switch m.kind
   case R_INIT:
     far_restart(l);
@@ -638,14 +864,16 @@ begin
     far[l].base := far[l].base + 1;
   case R_REPLAY:
     if !far[l].running then error "replay request before init"; endif;
-    g := far[l].base + (m.seq + SEQ_MOD - far[l].base % SEQ_MOD) % SEQ_MOD;
-    if far[l].next = XFERS then sent := GROUPS; else sent := group_of(far[l].next); endif;
+    sent := sent_groups(l);
     if g > sent then error "replay request for a group never sent"; endif;
     if g < sent then
-      amount := far[l].next - group_first(g);
+      amount := far[l].next - group_first(g) + far[l].extra;
       far[l].hold := far[l].hold + amount;
+      far[l].extra := 0;
       for i: 0..CHANNEL-1 do
-        if i < channel_n[l] & channel[l][i].group < GROUPS & channel[l][i].group >= g then
+        if i < channel_n[l] &
+           (channel[l][i].kind = T_KEEPALIVE |
+            (channel[l][i].group < GROUPS & channel[l][i].group >= g)) then
           channel[l][i].restored := true;
         endif;
       endfor;
@@ -653,6 +881,7 @@ begin
         rx[l].restored := true;
       endif;
       far[l].next := group_first(g);
+      far[l].closed := false;
     endif;
   endswitch;
 end;
@@ -671,10 +900,11 @@ begin
   faults := faults + 1;
 end;
 
--- A whole group vanishes only while a later transfer follows it, so the
--- next control flit exposes the loss.
+-- Ownership stream: a whole group vanishes only while a later transfer
+-- follows it, so the next control flit exposes the loss.
 rule "lose a group"
-  l = 0 & faults < FAULTS & i < channel_n[l] & channel[l][i].group < GROUPS &
+  !RECOVERY & l = 0 & faults < FAULTS & i < channel_n[l] &
+  channel[l][i].kind = T_DATA & channel[l][i].group < GROUPS &
   is_last(channel[l][i].xfer) & i + 1 < channel_n[l] &
   (rx[l].count = 0 | i > 0 | rx[l].group != channel[l][i].group) &
   (forall j: 0..CHANNEL-1 do
@@ -711,13 +941,85 @@ begin
 end;
 endruleset;
 
+-- Recovery stream: for a while nothing that the far transmitter sends
+-- reaches link 0.
+rule "loss starts"
+  RECOVERY & faults < FAULTS & !losing
+==>
+begin
+  losing := true;
+  faults := faults + 1;
+end;
+
+rule "loss ends"
+  losing
+==>
+begin
+  losing := false;
+end;
+
+rule "transfer lost"
+  losing & channel_n[0] > 0
+==>
+begin
+  channel_remove(0, 0);
+end;
+
+-- Recovery stream: a core reset clears the slice and the queue partition.
+-- The far transmitter keeps its state until it acts on the init request,
+-- which rises only if link 0 was initialized.
+rule "core reset"
+  RECOVERY & faults < FAULTS & reverse_n[0] < REVERSE
+==>
+begin
+  faults := faults + 1;
+  if !rx[0].init then reverse_push(0, R_INIT, 0); endif;
+  reset_seen[0] := true;
+
+  rx[0].init := true;
+  rx[0].expected := 0;
+  rx[0].wait := false;
+  rx[0].count := 0;
+  undefine rx[0].group;
+  rx[0].bad := false;
+  rx[0].restored := false;
+  rx[0].committed := 0;
+  rx[0].read := 0;
+  rx[0].accepted := 0;
+
+  for c: class_t do
+    align[0].taken[c] := 0;
+    align[0].part[c] := 0;
+    align[0].part_free[c] := 0;
+    align[0].part_eop[c] := false;
+    align[0].outq_n[c] := 0;
+    undefine align[0].outq[c];
+    sender[0].owns[c] := false;
+    sender[0].at_end[c] := true;
+    delivered[0][c] := 0;
+    held[0][c] := RESERVE;
+    owner[c] := LINKS;
+    open[c] := LINKS;
+    pending[c][0] := false;
+    pool[c] := POOL;
+    undefine cq[c];
+    cq_n[c] := 0;
+    fabric_up[c] := false;
+  endfor;
+  sender[0].request := 0;
+  sender[0].granted := 0;
+  undefine bus[0];
+  bus_n[0] := 0;
+  grant[0] := 0;
+end;
+
 -- ------------------------------------------------------------------------
 -- Receiver
 -- ------------------------------------------------------------------------
 
 ruleset l: link_t do
 rule "receiver takes a transfer"
-  channel_n[l] > 0
+  channel_n[l] > 0 & !(l = 0 & losing)
 ==>
 var t: transfer_t;
 begin
@@ -726,9 +1028,13 @@ begin
   receive(l, t);
 end;
 
+-- Abstracts the 70 cycles from request to repeat: nothing is on its way
+-- to the slice and the far transmitter can neither send nor act on a
+-- request that it holds.
 rule "retry timer expires"
-  rx[l].wait & !replay_in_reverse(l) & reverse_n[l] < REVERSE &
-  (EARLY_REPEAT | (channel_n[l] = 0 & reverse_n[l] = 0 & !can_send(l)))
+  rx[l].wait & reverse_n[l] < REVERSE &
+  ((EARLY_REPEAT & !replay_in_reverse(l)) |
+   (channel_n[l] = 0 & !can_send(l) & !far_can_take(l)))
 ==>
 begin
   reverse_push(l, R_REPLAY, rx[l].expected);
@@ -961,7 +1267,7 @@ invariant "hold credits never exceed the free entries"
 invariant "class credits conserved per link"
   forall l: link_t do
     forall c: class_t do
-      !far[l].running |
+      !far[l].running | reset_seen[l] |
       far[l].credit[c] + far[l].charged[c] + giveback_pending(l, c) = held[l][c]
     endforall
   endforall;
