@@ -12,7 +12,8 @@ requirements by working concrete cases through it, and every fault shown
 by a failing case was fixed. Rows R11 to R16 come from a second pass
 over the changed plan, and R17 was found while the replay path was being
 fixed. Rows R21 to R32 come from reading the routed design's reports
-during closure.
+during closure. Rows R33 to R36 come from cases worked against the
+replay and initialization rules after closure.
 
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | ID   | Failing case                           | Severity | Fix                                | Covering test or run       |
@@ -249,4 +250,41 @@ during closure.
 |      | 709 ps clock, so the top failed its    |          |                                    |                            |
 |      | minimum period check at all four       |          |                                    |                            |
 |      | slices.                                |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R33  | A resent group ``E`` whose last        | serious  | The timer runs 70 cycles from      | ``+test=replay_window``    |
+|      | transfer is at the PCS pins 59 to 64   |          | request to repeat, so the repeat   | with the resend ending at  |
+|      | cycles after the request at the pins   |          | is at the pins in cycle ``R + 70`` | ``R + 59`` to ``R + 65``   |
+|      | is followed by a repeated request. The |          | and a good group ``E`` that ends   | (not written yet).         |
+|      | timer counted 64 cycles from the       |          | by ``R + 64`` prevents it. The     | ``+test=errors`` still     |
+|      | internal request, two cycles before    |          | compare is registered.             | expects the former         |
+|      | the pins, and only the verdict, four   |          |                                    | 64-cycle repeat.           |
+|      | cycles after the group, cancelled it,  |          |                                    |                            |
+|      | so the window at the pins was 58       |          |                                    |                            |
+|      | cycles.                                |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R34  | A far end short of hold credits        | serious  | The far transmitter ends the group | ``+test=replay_late`` (not |
+|      | finishes its group in progress before  |          | in progress at once with a closing | written yet), message      |
+|      | it resends, as the former rule R5      |          | transfer that needs no credit and  | model (variant             |
+|      | required, so its resend can come after |          | resends within 40 cycles of the    | replay_late)               |
+|      | the 64-cycle repeat. The repeat then   |          | request. Restored credits are      |                            |
+|      | restores the credits of the copy that  |          | spent only after the closing       |                            |
+|      | the slice holds, the far end counts 65 |          | transfer.                          |                            |
+|      | credits for 64 entries, and the extra  |          |                                    |                            |
+|      | credit fails a good group.             |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R35  | Every transfer of link 0 is lost for   | serious  | After 64 cycles without a          | ``+test=window_loss`` (not |
+|      | 300 cycles. The far end spends its 64  |          | transfer, while it holds an        | written yet), message      |
+|      | hold credits and may send nothing, and |          | unacknowledged group, the far      | model (variant             |
+|      | the slice, which has discarded         |          | transmitter sends a probe, a       | window_loss)               |
+|      | nothing, never requests a replay. The  |          | closing transfer that needs no     |                            |
+|      | link stops for good.                   |          | credit and that the slice fails,   |                            |
+|      |                                        |          | so the slice requests the replay.  |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R36  | A core reset hits link 0 while its     | serious  | On an init request the far         | ``+test=reset_midgroup``   |
+|      | hold buffer is full and its far end    |          | transmitter ends the group in      | (not written yet), message |
+|      | holds no credit with a group open. The |          | progress with a closing transfer   | model (variant             |
+|      | reset returns no credit, the far end   |          | and restarts at once. The slice    | reset_midgroup)            |
+|      | cannot finish the group before it      |          | discards it and frees the entries  |                            |
+|      | restarts, and ``txN_init_req`` stays   |          | before the init group is written.  |                            |
+|      | high for good.                         |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+

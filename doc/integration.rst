@@ -341,26 +341,42 @@ and the fabric output register).
 After a core reset each slice holds ``txN_init_req`` high and discards
 every group until a good group with init set and sequence number 0
 passes. The chip's transmit link layer carries the request to the far
-end. The far transmitter then restarts its sequence at 0, restores 64
-hold credits and 8 class credits in every class, and sends that group.
+end. The far transmitter then ends the group in progress with a closing
+transfer, restarts its sequence at 0, restores 64 hold credits and 8
+class credits in every class, and sends that group.
 ``txN_init_req`` falls when the group is accepted, and ``txN_remote``
 passes the remote field of every accepted group unchanged.
 
 The block relies on the far transmitter of every link to keep the rules
 below (*Barberry-RXDL implementation plan*, sections 6 and 7).
 
-- It sends a transfer only against a hold credit, and a packet of k
-  flits only after it has spent ceil(k/4) class credits of the packet's
-  class.
+- It sends a transfer only against a hold credit, except closing
+  transfers and probes, and a packet of k flits only after it has spent
+  ceil(k/4) class credits of the packet's class. A closing transfer is
+  a control flit alone in slot 3 whose CRC field is the inverse of the
+  group's CRC, so that the group it ends fails (*Barberry-RXDL interface
+  specification*, section 4.4).
 - A packet never spans two replay groups. A group is ended early when
   the next packet does not fit.
 - The outside round trip, from a credit at the ``txN`` pins to its use
   at the PCS pins, is at most 24 cycles. The block's 64 hold credits
   and its class credit pool are sized for that round trip
   (*Barberry-RXDL interface specification*, section 5.4).
-- On a replay request it closes the group in progress, resends from the
-  requested group and restores the hold credits of every transfer sent
-  since it last sent that group. Resent packets spend no class credits.
+- On a replay or init request it ends the group in progress at once
+  with a closing transfer and never waits for a hold credit to finish
+  that group.
+- On a replay request it then restores the hold credits of every
+  transfer that it sent against a credit since it last began to send the
+  requested group, and resends from that group with nothing sent in
+  between. The last transfer of the requested group must be at the PCS
+  pins within 40 cycles of the request at the ``txN`` pins. Restored
+  credits are spent only after the closing transfer. A request for the
+  group in progress, or for the group that it would send next as a new
+  group, is ignored. Resent packets spend no class credits.
+- While it holds an ended group that is not acknowledged, after its
+  init group has been acknowledged, it sends a probe whenever 64 cycles
+  pass without a transfer. A probe needs no hold credit, so a loss of
+  every credit costs only time.
 - After 64 cycles without traffic in a class it returns its class
   credits above the reserve in the giveback field, at most 15 of a class
   per group. When it has nothing else to send, it carries them in a

@@ -260,10 +260,41 @@ ends in cycle ``R + 65`` or later is accepted after the repeat has been
 sent. Discarded groups in the wait neither prevent nor delay the repeat,
 and each repeat starts the next 70-cycle interval.
 
-On receiving a replay request the far transmitter first completes the
-group in progress, then resends from group ``E``, and restores the hold
-credits of every transfer it has sent since it last sent group ``E``. The slice returns hold credits only for entries read
-out toward the class ports, never for discarded ones.
+The far transmitter answers a replay request for ``E`` in the three
+steps below.
+
+1. If a group is in progress, it ends that group at once with a closing
+   transfer (section 4.4).
+2. It restores the hold credits of every transfer that it has sent
+   against a hold credit since it last began to send group ``E``.
+3. It resends from group ``E`` on, sending nothing else before the
+   resent group ``E``. Each group is resent whole, with its ``seq`` and
+   the contents of its first copy, and spends hold credits as a new
+   group does.
+
+For a request at the ``txN`` pins in cycle ``R``, the last transfer of
+the resent group ``E`` must be at the PCS pins by cycle ``R + 40``. At
+the supported round trip (section 5.4) the far transmitter's first
+transfer after the request, the closing transfer if there is one, is at
+the PCS pins by cycle ``R + 24``, and group ``E`` ends by cycle
+``R + 32``. A repeat therefore follows only a lost request or a lost or
+failed resend, and no request restores a credit twice.
+
+A request for the group in progress, or for the group that the far
+transmitter would send next as a new group, is ignored and restores no
+credit. A request for the group in progress comes only from a fault
+that ended a group inside it at the slice, so that copy fails anyway,
+and ignoring it keeps a resend from waiting for hold credits that the
+restore of a partial copy would not give. The repeat 70 cycles later
+finds the group sent whole.
+
+Restored credits are never spent on the group that was in progress,
+because the slice holds that group's transfers in the buffer until its
+verdict. The slice writes the first transfer of a group only after the
+verdict of the group before it, so from the transfer after the closing
+transfer on the restored credits match free entries. The slice returns
+hold credits only for entries read out toward the class ports, never
+for discarded ones.
 
 4.3 Link initialization
 -----------------------
@@ -271,13 +302,45 @@ out toward the class ports, never for discarded ones.
 After a core reset each slice holds ``txN_init_req`` high and discards
 every group until a good group with ``init = 1`` and ``seq = 0``
 arrives. That group is accepted, ``E`` becomes 1 and ``txN_init_req``
-falls. The far transmitter answers an init request by restarting its
-sequence at 0 and restoring its initial hold and class credits. While
+falls. Outside initialization the ``init`` bit is ignored. Discarded
+groups raise no replay request during initialization.
+
+The far transmitter answers an init request by ending the group in
+progress at once with a closing transfer (section 4.4). It then restarts
+its sequence at 0 with the init group, sets its hold credits to 64 and
+its class credits to the reserve of section 5.2, and keeps no group from
+before the restart for replay. The slice discards the closing transfer
+and everything sent before it, and frees their entries before it writes
+the init group, so the 64 credits match the empty buffer. While
 ``txN_init_req`` stays high, the far transmitter repeats this restart
 whenever 64 cycles pass without an ack of its init group, so that a lost
-or corrupted init group costs only time. Outside
-initialization the ``init`` bit is ignored. Discarded groups raise no
-replay request during initialization.
+or corrupted init group costs only time.
+
+4.4 Closing transfers and probes
+--------------------------------
+
+A closing transfer ends a group early and makes it fail. It holds a
+control flit in slot 3 and idle slots 0 to 2. Its ``crc`` field is the
+bitwise inverse of the CRC that section 2.3 gives for the group it ends,
+the closing transfer included, so the check never passes. Its ``seq``
+and ``init`` fields are those of the group it ends, and ``giveback`` and
+``remote`` are 0. The slice discards the group with the closing
+transfer. A closing transfer is sent without a hold credit and restores
+none. The far transmitter keeps no copy of it, and sends the group that
+it ended again only whole, from its first transfer.
+
+A probe is a closing transfer sent when no group is in progress, so it
+fails alone. Its ``seq`` is that of the next new group. After its init
+group has been acknowledged, and while it holds a group that it has
+ended and that is not acknowledged, the far transmitter sends a probe
+whenever 64 cycles have passed since its last transfer. If a group is
+in progress at that time, the probe is a closing transfer for it. The
+slice discards the probe and, if no replay is outstanding, requests a
+replay of ``E``. By then every transfer sent before the probe has been
+judged and its ack has come back (sections 4.1 and 5.4), so the groups
+from ``E`` on are exactly those that the slice has not accepted. A probe
+thus finds a loss that no later group exposes, also when the far
+transmitter has no hold credit left.
 
 5 Flow control
 ==============
@@ -287,8 +350,11 @@ replay request during initialization.
 
 Each link's hold buffer has 64 entries of one transfer each. The far
 transmitter starts with 64 hold credits and spends one for every
-transfer. ``txN_hold_credit`` pulses once for every entry read out. A
-transfer that arrives with the buffer full fails its group.
+transfer except closing transfers and probes (section 4.4).
+``txN_hold_credit`` pulses once for every entry read out. A transfer
+that arrives with the buffer full fails its group, which for a closing
+transfer or a probe is the intended result. Credits that a replay
+restores are spent as section 4.2 gives.
 
 The entries are interchangeable. A sequence of groups sent to an idle
 link gives the same ``txN_hold_credit`` pulses and the same words on

@@ -13,26 +13,30 @@ Barberry-RXDL protocol models
 Go-back-N replay, the two kinds of credit and class ownership are
 checked in two Murphi models before seq_check, hold_buffer, realign and
 word_sender are written. The models are checked with rumur, whose C
-output is built with ``gcc -O2 -mcx16`` and run on two threads.
-``make model`` runs both models and fails unless each ends with no
-error within 300 s. ``make model-variants`` runs each rule variant of
-section 5 and fails unless it ends with its stated error. Neither
-target runs in CI.
+output is built with ``gcc -O2 -mcx16``. ``make model`` runs the
+message model on each of its two streams and the pipeline model, on two
+threads, and fails unless each run ends with no error within 300 s.
+``make model-variants`` runs each rule variant of section 5 and fails
+unless it ends with its stated error. Neither target runs in CI.
 
 Unused fields (queue slots, a group that is not open, a word that has
 left) are undefined in every model, so that states differing only in
 stale contents are not counted twice.
 
-The results below come from the runs of ``make model`` and
-``make model-variants`` on the development machine, with rumur
-2025.02.02.
+The results below come from one run of
+``make -j2 model model-variants`` on the development machine, with
+rumur 2025.02.02.
 
 =================  ==========  =========  ======
 Model              States      Run time   Result
 =================  ==========  =========  ======
-gbn_messages       2,076,046   68 s       pass
-slice_pipeline     482,756     5 s        pass
+gbn_messages       2,076,046   81 s       pass
+gbn_recovery       28,837      0.6 s      pass
+slice_pipeline     482,756     6 s        pass
 =================  ==========  =========  ======
+
+``gbn_recovery`` is the message model with ``RECOVERY`` set, which
+selects the recovery stream of section 2.4.
 
 2 Message model
 ===============
@@ -71,7 +75,8 @@ Deadlock                              Every state that has no move has every
                                       drained
 ====================================  ==========================================
 
-Each link carries the two-class stream of the deadlock case. Link 0
+In the ownership stream each link carries the two-class stream of the
+deadlock case. Link 0
 sends A0 (class 1, one flit) and X0 (class 2, four flits) in group 0 of
 three transfers, then Y0 (class 1, one flit) alone in group 1. Link 1
 sends the mirror with the classes swapped. A0 makes the partly-filled
@@ -84,35 +89,52 @@ lies behind the second word of X0, which waits for class 2.
 
 The model is scaled down as in the table below.
 
-======================  =======  ==========
-Item                    Model    Design
-======================  =======  ==========
-Links, classes          2, 2     4, 4
-Flit slots per transfer 2        4
-Flits per word          2        4
-Hold buffer entries     3        64
-Sequence modulus        4        256
-Output queue depth      1        1 to 3
-Class credit reserve    2        8
-Class queue words       4        128
-Credit pool             0        96
-Faults                  1        any
-======================  =======  ==========
+========================  =======  ==========
+Item                      Model    Design
+========================  =======  ==========
+Links, classes            2, 2     4, 4
+Flit slots per transfer   2        4
+Flits per word            2        4
+Hold buffer entries       3        64
+Sequence modulus          4        256
+Output queue depth        1        1 to 3
+Class credit reserve      2        8
+Class queue words         4        128
+Credit pool               0        96
+Faults                    1        any
+========================  =======  ==========
+
+The recovery stream (section 2.4) keeps these sizes. Three transfers fill
+the hold buffer, so a far transmitter with one accepted group unread and
+one group discarded runs out of hold credits in the middle of the next
+group.
 
 2.3 Abstractions and omissions
 ------------------------------
 
-The retry timer is a repeat that may fire only when nothing can make
-progress, that is with both channels empty and the far transmitter
-unable to send. The 16-cycle idle release and the 64-cycle giveback
-are free choices. The items below are not checked.
+The 70 cycles from a replay request to its repeat are abstracted as a
+repeat that may fire once nothing is on its way to the slice and the far
+transmitter can neither send nor act on the request that it holds. A
+far transmitter that keeps rule R5 can always act on a request, so the
+repeat then fires only after a loss, as its bound of 40 cycles against
+64 ensures (rule R7). A far transmitter held from acting, as rule R5
+formerly allowed, is overtaken by the repeat, which is the hazard of
+section 5.5. The 64 silent cycles before a probe are abstracted as a
+probe that may be sent once nothing is on its way to the slice. The
+16-cycle idle release and the 64-cycle giveback are free choices. The
+items below are not checked.
 
 - The credit pool. Lending, reclaim and giveback are in the model, but
   the pool is set to 0 in the run, because with one pool credit per
   class the run did not end within 300 s.
-- Faults on link 1. At most one fault is injected, on link 0 (a
-  corrupted transfer, a lost group, or a lost replay request). Link 1's
-  transfers arrive in the cycle they are sent.
+- Faults on link 1. At most one fault is injected, on link 0. In the
+  ownership stream it is a corrupted transfer, a lost group or a lost
+  replay request. In the recovery stream it is a corrupted transfer, a
+  lost replay request, a loss of every transfer for a while, or a core
+  reset. Link 1's transfers arrive in the cycle they are sent.
+- Probes in the ownership stream. That stream loses a group only ahead
+  of a later group, whose discard has already put the slice in the
+  replay wait, so a probe adds states and no behaviour there.
 - Latency of acks, hold credit returns, class credit returns and words.
   These reach their receiver at once. Requests and releases travel in
   order on the bus to the arbiter, and grants travel back.
@@ -121,12 +143,27 @@ are free choices. The items below are not checked.
 - Livelock. Only states without a move are checked. A cycle of moves
   that never delivers was not checked, because the liveness proof of
   rumur did not end within 300 s.
-- A core reset during traffic. The reset is the start state, with the
-  last transfer of a stale group (sequence 0, init 0) still on its way
-  to link 0.
+- A core reset during traffic in the ownership stream. There the reset
+  is the start state, with the last transfer of a stale group
+  (sequence 0, init 0) still on its way to link 0. The recovery stream
+  also resets the core once at any point, and the far transmitter keeps
+  its state until it acts on the init request.
 - The exit queues, which are merged with the class queues, and the
   fabric credit loop, which returns each credit at once once the port
   is up.
+
+2.4 Recovery stream
+-------------------
+
+The recovery stream checks the answers to a replay or init request by a
+far transmitter short of hold credits, and the recovery from a loss of
+every credit. Link 0 sends P0 (class 1, one flit) in group 0, P1
+(class 1, one flit) in group 1 and P2 (class 2, three flits) in group 2
+over two transfers. Link 1 is initialized from the start and sends
+nothing. The faults are those listed in section 2.3. The transfers that
+the far transmitter sends without a hold credit, closing transfers and
+probes, are not counted against the free entries, and a group that
+lost a transfer fails at the slice as a CRC error would.
 
 3 Pipeline model
 ================
@@ -186,8 +223,11 @@ sequence number of a newer group, which is the reason for rule R8.
 4 Rules that the models add
 ===========================
 
-The models needed the rules below, which the interface specification
-does not state. Rules R1, R2 and R3 correct faults of section 5.
+The models needed the rules below. The interface specification states
+each of them now (sections 4 to 6). Rules R1, R2 and R3 correct faults
+of section 5 of the interface specification, and rules R5, R7, R12 and
+R13 in their present form correct the faults of sections 5.5 to 5.7
+below.
 
 R1
   A link releases a class, on a yield or after 16 idle cycles, only
@@ -209,20 +249,26 @@ R4
   the link already owns, the packet holds its grant without a request.
 
 R5
-  The far transmitter finishes the group in progress before it acts on
-  a replay or init request, so that a group never ends without its
-  control flit.
+  On a replay or init request the far transmitter ends the group in
+  progress at once with a closing transfer, which it sends without a
+  hold credit. A group thus never ends without its control flit, and the
+  answer to a request never waits for a hold credit. The closed group is
+  later sent whole from its first transfer.
 
 R6
-  A replay request for the group that the far transmitter is about to
-  send first is ignored and restores no credits.
+  A replay request for the group in progress, or for the group that the
+  far transmitter is about to send first, is ignored and restores no
+  credits. The copy in progress fails anyway, and a resend from a
+  partial copy could wait for hold credits beyond the bound of R7.
 
 R7
-  The retry interval must exceed the longest time from a replay
-  request at the ``txN`` pins to the last transfer of the replayed group
-  at the PCS pins. At the supported round trip this is 24 cycles plus
-  8 transfers of the group in progress plus 8 of the replayed group,
-  40 cycles against 64.
+  The far transmitter ends the resent group ``E`` at the PCS pins
+  within 40 cycles of the request at the ``txN`` pins, and the slice
+  repeats the request only when no good group ``E`` has ended there
+  within 64 cycles. At the supported round trip the closing transfer is
+  at the PCS pins 24 cycles after the request and group ``E`` ends 8
+  transfers later, 32 cycles after the request, so a repeat always finds
+  group ``E`` lost or failed and restores no credit twice.
 
 R8
   The sequence modulus (256) must exceed the number of groups that can
@@ -246,11 +292,19 @@ R11
   class recently.
 
 R12
-  A lost group is found only by the group after it. While it holds
-  unacknowledged groups, the far transmitter must send a group, one
-  with a control flit alone if it has nothing else, at least once
-  every retry interval. The models lose a group only when another
-  group follows it.
+  A lost group is found only by a later transfer. After its init group
+  has been acknowledged, and while it holds an ended group that is not
+  acknowledged, the far transmitter sends a probe whenever 64 cycles
+  pass without a transfer. A probe is a closing transfer sent between
+  groups, or for the group in progress, and needs no hold credit, so it
+  is sent also when a loss has taken every credit.
+
+R13
+  Hold credits restored by a replay request are spent only after the
+  closing transfer of the group that was in progress. The slice holds
+  that group's transfers until its verdict and writes the next group
+  only after it, so from then on the restored credits match free
+  entries.
 
 5 Counterexamples
 =================
@@ -261,12 +315,22 @@ reading that fails. The table gives the run that found it.
 =======================  ==============  =========  =========  ====================================
 Variant                  Model           States     Run time   Error
 =======================  ==============  =========  =========  ====================================
-init_no_repeat           gbn_messages    436,971    15 s       deadlock
-release_while_unsent     gbn_messages    4,256,791  152 s      deadlock
-early_repeat             gbn_messages    8,448      0.3 s      accepted a group whose hold credits
+init_no_repeat           gbn_messages    404,156    17 s       deadlock
+release_while_unsent     gbn_messages    5,984,708  240 s      deadlock
+early_repeat             gbn_messages    5,266      0.3 s      accepted a group whose hold credits
                                                                were restored
-write_before_verdict     slice_pipeline  1,849      0.01 s     packet read that was not released
+write_before_verdict     slice_pipeline  1,314      0.01 s     packet read that was not released
+replay_late              gbn_recovery    6,634      0.3 s      accepted a group whose hold credits
+                                                               were restored
+window_loss              gbn_recovery    22,075     0.9 s      deadlock
+reset_midgroup           gbn_recovery    936        0.02 s     deadlock
 =======================  ==============  =========  =========  ====================================
+
+The variants init_no_repeat and release_while_unsent run on two threads,
+the others on one, because on two threads the first error found can
+differ between runs. The two-thread counts vary from run to run for the
+same reason, and release_while_unsent has also ended after 4,183,786
+states in 158 s.
 
 Each counterexample is also a directed test for the top-level
 testbench, as given below.
@@ -341,3 +405,78 @@ group, and a transfer of a discarded group is read out.
 - Expected: group 0 is delivered once, the first copy of group 1 is
   discarded, the replay is accepted and delivered once, and the hold
   credits return to 64.
+
+5.5 Late resend overtaken by the repeat
+---------------------------------------
+
+Variant replay_late lets the far transmitter finish the group in
+progress before it acts on a replay request (the former rule R5). In the
+trace link 0's group 0 is accepted and waits in the hold buffer, group 1
+is corrupted and group 2 has sent its first transfer with the last hold
+credit. The far transmitter cannot finish group 2 and holds the request
+while the retry timer repeats it. A hold credit comes back, group 2 ends,
+group 1 is resent and accepted, and the far transmitter then takes the
+repeat and restores group 1's credit a second time. In the design the
+far end then holds 65 credits for 64 entries, and the transfer that
+spends the extra credit fails a good group.
+
+- Stream: link 0 streams 7-flit packets of class 1 in groups of 8
+  transfers, with the far-end model at the supported round trip of
+  24 cycles. Links 1 to 3 stream class 1 at full rate, so that link 0
+  holds class 1 only in turns and its hold buffer holds accepted
+  transfers for more than 64 cycles at a time.
+- Fault: a CRC error in a group of link 0 that ends while the far-end
+  model holds fewer hold credits than the rest of its group in progress
+  needs.
+- Expected: the far-end model ends the group in progress with a closing
+  transfer, and the resent group ends at the PCS pins within 40 cycles
+  of the request. Exactly one ``txN_replay_req`` pulse follows the
+  error, every packet is delivered exactly once, the far-end model's
+  hold credits plus the transfers on their way never exceed the free
+  entries, and they return to 64 once the link is idle. The test is
+  run as ``+test=replay_late``.
+
+5.6 Loss of the whole credit window
+-----------------------------------
+
+Variant window_loss lets the far transmitter find a lost group only with
+a group of a control flit alone, which needs a hold credit (the former
+rule R12). In the trace groups 0 and 1 are accepted and read out, and
+the last transfer of group 2 and the group of a control flit alone after
+it are lost. The far transmitter has spent its last credit and has
+nothing that it may send, and the slice, which holds the first transfer
+of group 2 and has seen no discarded group, never requests a replay.
+
+- Stream: link 0 streams 7-flit packets of class 1 in groups of 8
+  transfers at a far-end round trip of 12 cycles.
+- Fault: for 300 cycles nothing that the far-end model sends reaches
+  link 0's PCS pins.
+- Expected: the far-end model spends its 64 hold credits, then sends a
+  probe whenever 64 cycles pass without a transfer. The first probe that
+  arrives is discarded and counted in ``LINK0_CRC_ERRORS``, and
+  ``txN_replay_req`` follows for the first lost group. The far-end model
+  restores 64 credits, the first group after the loss is accepted
+  within 128 cycles of the end of the loss, and every packet is
+  delivered exactly once. The test is run as ``+test=window_loss``.
+
+5.7 Core reset with the far end out of credit in mid-group
+-----------------------------------------------------------
+
+Variant reset_midgroup lets the far transmitter finish the group in
+progress before it acts on an init request (the former rule R5). In the
+trace groups 0 and 1 of link 0 wait in the hold buffer and group 2 has
+sent its first transfer with the last hold credit. A core reset clears
+the buffer without returning credits, and the far transmitter can
+neither finish group 2 nor restart, so ``txN_init_req`` stays high.
+
+- Stream: as in section 5.5, links 1 to 3 keep link 0's hold buffer
+  full of accepted transfers while link 0 streams class 1 in groups of
+  8 transfers.
+- Fault: while the far-end model of link 0 holds no hold credit with a
+  group open, ``rst_n`` is low for 16 cycles.
+- Expected: the far-end model ends the open group with a closing
+  transfer when it sees ``txN_init_req`` high and restarts with 64 hold
+  credits. ``txN_init_req`` of link 0 falls, every packet sent after the
+  restart is delivered exactly once, and the far-end model's hold
+  credits return to 64 once the link is idle. The test is run as
+  ``+test=reset_midgroup``.

@@ -472,26 +472,48 @@ expected number ``E`` is discarded as well. On the first discarded group
 seq_check raises a replay request for ``E``, registered at edge 5 and at
 the ``txN`` pins in cycle 6, and enters the replay wait. In the wait
 every group is discarded until a good group with ``seq = E`` arrives.
-The request is repeated when no such group has arrived 64 cycles after
-the last request.
 
-The far transmitter closes the group in progress with its control flit
-before it resends, because the slice finds group boundaries only by
-control flits. Counted from cycle 0 of the failing group (section 5),
-and taking the supported round trip for the request, the first transfer
-of the resent group ``E`` is at the PCS pins in cycle 30. If the far
-transmitter first closes a group with up to seven more transfers, the
-last transfer of group ``E`` arrives by cycle 44 and its verdict is
-registered at edge 48, 42 cycles after the request. The 64-cycle repeat
-therefore fires only when a request or the resent group has been lost.
+The repeat counts its 64 cycles at the pins. A request at the pins in
+cycle ``R`` leaves seq_check two cycles earlier, and a group whose last
+transfer is at the PCS pins in cycle ``R + 64`` has its verdict
+registered four cycles later. The timer therefore runs 70 cycles from
+request to repeat, and its compare is registered one cycle ahead of the
+repeat, so it adds no logic to the verdict path. The repeat is at the
+pins in cycle ``R + 70`` unless a good group ``E`` has ended by cycle
+``R + 64``.
+
+On the request the far transmitter ends the group in progress at once
+with a closing transfer, which needs no hold credit, because the slice
+finds group boundaries only by control flits and a group held open for
+want of a credit would delay the resend without bound. Counted from
+cycle 0 of the failing group (section 5), and taking the supported
+round trip for the request, the closing transfer is at the PCS pins in
+cycle 30 and the last transfer of the resent group ``E`` by cycle 38,
+32 cycles after the request. The interface specification requires it
+by 40 cycles after the request (section 4.2), against the window of 64.
+The repeat therefore fires only when a request or the resent group has
+been lost or has failed.
+
+A loss of every transfer for a while can leave the far transmitter with
+no hold credit and no later group to expose the loss. It then sends a
+probe, a closing transfer between groups, 64 cycles after its last
+transfer (*Barberry-RXDL interface specification*, section 4.4). The
+slice fails the probe like any group with a CRC error and requests the
+replay.
 
 7.2 Credits through a replay
 ----------------------------
 
 Discarded transfers return no hold credit, whether they were written and
 rolled back or never written. On a replay request the far transmitter
-restores the hold credits of every transfer that it sent since it last
-sent group ``E``, so a repeated request restores no credit twice. The
+restores the hold credits of every transfer that it sent against a
+credit since it last began to send group ``E``. Because the resend ends
+within 40 cycles of the request and the repeat waits for 64, a repeated
+request always finds group ``E`` lost or failed and restores no credit
+twice. Closing transfers and probes spend no credit and restore none.
+The restored credits are spent only after the closing transfer, since
+the transfers of the closed group hold entries until its verdict and
+the next group is written only after that verdict (section 3.3). The
 slice returns a hold credit only for an entry read out, and it never
 writes into a full buffer. Class credits are not touched by a replay,
 because a discarded packet never reaches its class queue and its resent
@@ -504,11 +526,14 @@ The far end of a link is not reset with the core. On leaving reset each
 slice holds ``txN_init_req`` high and discards every group until a good
 group with ``init = 1`` and ``seq = 0`` passes. That group is accepted,
 ``E`` becomes 1 and ``txN_init_req`` falls. The far transmitter answers
-the request by restarting its sequence at 0 and restoring 64 hold
-credits and the reserve of 8 credits in each class. Discarded groups
-raise no replay request during initialization. Transfers that were in
-flight at the reset, including a first transfer that falls in the middle
-of a group, are discarded with their groups.
+the request by ending the group in progress with a closing transfer,
+restarting its sequence at 0 and restoring 64 hold credits and the
+reserve of 8 credits in each class. It never waits for a hold credit to
+finish the group in progress, which after a reset could never come.
+Discarded groups raise no replay request during initialization.
+Transfers that were in flight at the reset, including a first transfer
+that falls in the middle of a group, are discarded with their groups,
+and their entries are free before the init group is written.
 
 7.4 Resets
 ----------
@@ -975,7 +1000,9 @@ Murphi before seq_check and hold_buffer are written. The message model
 covers the far transmitter and this receiver with corrupted and lost
 groups, lost replay requests, link initialization and both kinds of
 credit, and two links with two class arbiters under the ownership rules
-of section 4. The slice pipeline model covers the slice cycle by cycle,
+of section 4. Its recovery stream adds a far transmitter short of hold
+credits, a loss of every transfer for a while and a core reset in
+mid-group. The slice pipeline model covers the slice cycle by cycle,
 with the write, committed and read pointers, the verdict delay, the
 released-packet list and output queue stalls. Each counterexample
 becomes a bench case. *Barberry-RXDL protocol models* describes the
