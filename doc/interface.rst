@@ -288,9 +288,9 @@ and ignoring it keeps a resend from waiting for hold credits that the
 restore of a partial copy would not give. The repeat 70 cycles later
 finds the group sent whole.
 
-Restored credits are never spent on the group that was in progress,
-because the slice holds that group's transfers in the buffer until its
-verdict. The slice writes the first transfer of a group only after the
+Restored credits are never spent on the copy of a group that was in
+progress at the request, because the slice holds its transfers in the
+buffer until its verdict. That copy ends with the closing transfer. The slice writes the first transfer of a group only after the
 verdict of the group before it, so from the transfer after the closing
 transfer on the restored credits match free entries. The slice returns
 hold credits only for entries read out toward the class ports, never

@@ -301,10 +301,10 @@ R12
 
 R13
   Hold credits restored by a replay request are spent only after the
-  closing transfer of the group that was in progress. The slice holds
-  that group's transfers until its verdict and writes the next group
-  only after it, so from then on the restored credits match free
-  entries.
+  closing transfer of the copy that was in progress at the request. The
+  slice holds that copy's transfers until its verdict and writes the
+  next group only after it, so from then on the restored credits match
+  free entries.
 
 5 Counterexamples
 =================

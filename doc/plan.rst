@@ -363,8 +363,8 @@ specification*, section 5).
 +--------+----------------+------------------+--------------------+----------------------+
 
 Discarded transfers return no hold credit. On a replay request the far
-transmitter restores the hold credits of the transfers that it sent from
-the replayed group on (section 7.2). Replayed packets spend no class
+transmitter restores the hold credits of the transfers that it sent
+against a credit from the replayed group on (section 7.2). Replayed packets spend no class
 credits again. ``txN_class_credit`` carries up to 7 credits of a class
 per cycle, and returns beyond that are carried to the next cycle.
 
