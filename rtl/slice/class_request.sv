@@ -91,14 +91,10 @@ module class_request
   // Cover the held entry's headers in slot order
   // ------------------------------------------------------------------
 
-  always_comb begin
-    target_scan  = '0;
-    target_class = '0;
-    for (int i = 0; i < HOLD_ENTRIES; i++) begin
-      target_scan  = target_scan  | (scan[i] & {SLOTS{target_select[i]}});
-      target_class = target_class | (entry_class[i] & {2*SLOTS{target_select[i]}});
-    end
-  end
+  // Selected by the entry number, so that synthesis builds a balanced
+  // multiplexer rather than a chain across the 64 entries
+  assign target_scan  = target_valid ? scan[target] : '0;
+  assign target_class = entry_class[target];
 
   // A grant covers a header even while its class is yielded, so that a
   // link waiting at that header always moves on once it is granted.
