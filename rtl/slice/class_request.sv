@@ -41,6 +41,7 @@ module class_request
   logic [HOLD_ENTRIES-1:0]  upper;
   logic                     found;
   logic [5:0]               found_entry;
+  logic [HOLD_ENTRIES-1:0]  found_select;
 
   logic [SLOTS-1:0]         target_scan;
   logic [SLOTS-1:0][1:0]    target_class;
@@ -64,13 +65,22 @@ module class_request
   logic [CLASSES-1:0]                 requestable;
   logic [CLASSES-1:0]                 pick;
 
-  function automatic logic [5:0] lowest(input logic [HOLD_ENTRIES-1:0] vector);
+  // Lowest set bit as a one-hot vector, through a prefix OR of log depth,
+  // because a loop over the entries synthesizes to a 64-stage chain
+  function automatic logic [HOLD_ENTRIES-1:0] first_set(input logic [HOLD_ENTRIES-1:0] vector);
+    logic [HOLD_ENTRIES-1:0] below;
+    below = vector << 1;
+    for (int span = 1; span < HOLD_ENTRIES; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [5:0] entry_number(input logic [HOLD_ENTRIES-1:0] one_hot);
     logic [5:0] index;
     index = '0;
-    for (int i = HOLD_ENTRIES - 1; i >= 0; i--) begin
-      if (vector[i]) begin
-        index = 6'(i);
-      end
+    for (int i = 0; i < HOLD_ENTRIES; i++) begin
+      index = index | (6'(i) & {6{one_hot[i]}});
     end
     return index;
   endfunction
@@ -85,7 +95,8 @@ module class_request
   assign search      = candidate & ~(target_valid ? target_select : '0);
   assign upper       = search & ({HOLD_ENTRIES{1'b1}} << search_base);
   assign found       = |search;
-  assign found_entry = |upper ? lowest(upper) : lowest(search);
+  assign found_select = |upper ? first_set(upper) : first_set(search);
+  assign found_entry  = entry_number(found_select);
 
   // ------------------------------------------------------------------
   // Cover the held entry's headers in slot order
@@ -137,7 +148,7 @@ module class_request
     end else if (~target_valid | done) begin
       target_valid  <= found;
       target        <= found_entry;
-      target_select <= found ? (HOLD_ENTRIES'(1) << found_entry) : '0;
+      target_select <= found_select;
     end
   end
 
