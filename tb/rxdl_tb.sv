@@ -2708,6 +2708,408 @@ module rxdl_tb;
   endtask
 
   // ====================================================================
+  // Grants held ahead of their packets
+  // ====================================================================
+
+  // Groups queued on several links in the same cycle, once every one of
+  // those links is free and holds the class credits of its group
+  task automatic send_together(Packet packets [LINKS][$], int offsets [LINKS][$],
+                               int transfers [LINKS]);
+    forever begin
+      bit ready;
+      ready = 1;
+      for (int l = 0; l < LINKS; l++) begin
+        int need [CLASSES];
+        if (packets[l].size() == 0)
+          continue;
+        if (far[l].on_wire != null || far[l].pending != null)
+          ready = 0;
+        for (int c = 0; c < CLASSES; c++)
+          need[c] = 0;
+        foreach (packets[l][p])
+          need[packets[l][p].cls] += packets[l][p].words();
+        for (int c = 0; c < CLASSES; c++)
+          if (far[l].class_credits[c] < need[c])
+            ready = 0;
+      end
+      if (ready)
+        break;
+      @(posedge clk);
+    end
+    for (int l = 0; l < LINKS; l++)
+      if (packets[l].size() > 0) begin
+        far[l].queue_layout(packets[l], offsets[l], transfers[l]);
+        foreach (packets[l][p])
+          far[l].last_header[packets[l][p].cls] = cycle;
+      end
+  endtask
+
+  // Links 0 and 1 each send A (1 flit), X (4 flits) and Y (1 flit) in one
+  // group of three transfers, link 0 in classes 1, 2, 1 and link 1 in
+  // classes 2, 1, 2, at several slot layouts
+  task automatic test_grant_ahead();
+    int layouts [$][3];
+    layouts = '{'{0, 1, 5}, '{0, 4, 8}, '{0, 5, 10}, '{3, 4, 8}, '{3, 4, 10}, '{1, 4, 10},
+                '{2, 3, 7}, '{0, 6, 10}};
+    wait_init();
+
+    // Three passes, so that the groups start at other hold buffer entries
+    for (int round = 0; round < 3; round++)
+      foreach (layouts[k]) begin
+        Packet packets   [LINKS][$];
+        int    offsets   [LINKS][$];
+        int    transfers [LINKS];
+        for (int l = 0; l < 2; l++) begin
+          int mine;
+          int other;
+          mine  = l == 0 ? 1 : 2;
+          other = l == 0 ? 2 : 1;
+          packets[l] = '{make_packet(l, mine, 1), make_packet(l, other, 4),
+                         make_packet(l, mine, 1)};
+          offsets[l] = '{layouts[k][0], layouts[k][1], layouts[k][2]};
+          transfers[l] = 3;
+        end
+
+        // Classes unowned before every case
+        drain(300);
+        wait_cycles(30);
+        send_together(packets, offsets, transfers);
+        drain(600);
+      end
+    check_credits_home();
+  endtask
+
+  // All four links at once, each a group of four to eight packets whose
+  // classes come in a different order on every link
+  task automatic test_grant_ahead_all();
+    wait_init();
+    for (int round = 0; round < 48; round++) begin
+      Packet packets   [LINKS][$];
+      int    offsets   [LINKS][$];
+      int    transfers [LINKS];
+      for (int l = 0; l < LINKS; l++) begin
+        int count;
+        int used;
+        int step;
+        count = pick(4, 8);
+        step  = (l % 2 == 0) ? 1 : 3;
+        used  = 0;
+        for (int p = 0; p < count; p++) begin
+          int flits;
+          int cls;
+          flits = pick(1, 4);
+          cls   = round % 3 == 2 ? pick(0, CLASSES - 1) : (l + step * p) % CLASSES;
+          if (used + flits + 1 > 32)
+            break;
+          packets[l].push_back(make_packet(l, cls, flits));
+          offsets[l].push_back(used);
+          used += flits;
+          if (p < count - 1)
+            used += pick(0, 1);
+        end
+        transfers[l] = pick((used + 4) / 4, 8);
+      end
+      drain(300);
+      wait_cycles(30);
+      send_together(packets, offsets, transfers);
+      drain(600);
+    end
+    check_credits_home();
+  endtask
+
+  // ====================================================================
+  // First-word latency over group shapes
+  // ====================================================================
+
+  // First word of each packet of one group from an idle block, in packet
+  // order, or -1 for a packet whose first word was not seen
+  task automatic group_first_words(int l, Packet packets[$], int offsets[$], int transfers,
+                                   output int delays[$]);
+    int first;
+    int seen [CLASSES];
+    drain(300);
+    wait_cycles(30);
+    first = first_word_class.size();
+    send_layout(l, packets, offsets, transfers);
+    drain(300);
+
+    for (int c = 0; c < CLASSES; c++)
+      seen[c] = 0;
+    delays.delete();
+    foreach (packets[p]) begin
+      int found;
+      int count;
+      found = -1;
+      count = 0;
+      for (int i = first; i < first_word_class.size(); i++)
+        if (first_word_class[i] == packets[p].cls) begin
+          if (count == seen[packets[p].cls])
+            found = i;
+          count++;
+        end
+      seen[packets[p].cls]++;
+      delays.push_back(found < 0 ? -1 : first_word_delay[found]);
+    end
+  endtask
+
+  // One shape from letters that name its classes in turn ("abca"), with
+  // lengths, gaps, lead and alignment as drawn by the caller
+  task automatic group_shape(string letters, int classes [CLASSES], int flits [$], int gaps [$],
+                             int lead, bit tail, int transfers, int l, output Packet packets[$],
+                             output int offsets[$], output int used_transfers);
+    int span;
+    int start;
+    int at;
+    span = 0;
+    foreach (flits[p])
+      span += flits[p] + (p > 0 ? gaps[p] : 0);
+    used_transfers = transfers;
+    if (4 * used_transfers - 1 < span + lead)
+      used_transfers = (span + lead + 4) / 4;
+    start = tail ? 4 * used_transfers - 1 - span : lead;
+    packets.delete();
+    offsets.delete();
+    at = start;
+    foreach (flits[p]) begin
+      if (p > 0)
+        at += gaps[p];
+      packets.push_back(make_packet(l, classes[letters[p] - "a"], flits[p]));
+      offsets.push_back(at);
+      at += flits[p];
+    end
+  endtask
+
+  // One shape of up to four packets, held to the bound of 22 cycles where
+  // it applies and measured otherwise
+  task automatic shape_latency(int l, Packet packets[$], int offsets[$], int transfers,
+                               inout int checked_count, inout int checked_worst,
+                               inout int open_count, inout int open_worst);
+    int    delays [$];
+    int    kinds;
+    bit    bounded;
+    bit    late;
+    string text;
+
+    // At CLASS_ENTRIES 1 only distinct classes, or one class in at most
+    // three transfers
+    kinds = 0;
+    for (int c = 0; c < CLASSES; c++)
+      foreach (packets[p])
+        if (packets[p].cls == c) begin
+          kinds++;
+          break;
+        end
+    bounded = rxdl_pkg::CLASS_ENTRIES > 1 || kinds == packets.size() ||
+              (kinds == 1 && transfers <= 3);
+
+    group_first_words(l, packets, offsets, transfers, delays);
+    text = "";
+    late = 0;
+    foreach (packets[p]) begin
+      text = {text, $sformatf(" %0d:%0d@%0d=%0d", packets[p].cls, packets[p].length + 1,
+                              offsets[p], delays[p])};
+      if (delays[p] < 0 || (bounded && delays[p] > 22))
+        late = 1;
+      if (bounded && delays[p] > checked_worst)
+        checked_worst = delays[p];
+      if (!bounded && delays[p] > open_worst)
+        open_worst = delays[p];
+    end
+    if (late)
+      fail($sformatf("latency_groups link %0d, %0d transfers, class:flits@slot=first word%s, bound 22",
+                     l, transfers, text));
+    if (bounded)
+      checked_count++;
+    else
+      open_count++;
+  endtask
+
+  // Groups of up to four packets, held to the bound where the Latency
+  // section of the interface specification gives it, and larger groups,
+  // measured only
+  task automatic test_latency_groups();
+    string patterns [$];
+    int    edge_shapes [$][$];
+    int    checked_count;
+    int    checked_worst;
+    int    open_count;
+    int    open_worst;
+    int    large_count;
+    int    large_worst;
+    int    shape;
+
+    // Class patterns up to renaming, as restricted growth strings
+    for (int n = 1; n <= 4; n++)
+      for (int code = 0; code < (1 << (2 * n)); code++) begin
+        string letters;
+        int    highest;
+        bit    valid;
+        letters = "";
+        highest = -1;
+        valid   = 1;
+        for (int p = 0; p < n; p++) begin
+          int digit;
+          digit = (code >> (2 * p)) & 3;
+          if (digit > highest + 1)
+            valid = 0;
+          if (digit > highest)
+            highest = digit;
+          letters = {letters, string'(8'("a" + digit))};
+        end
+        if (valid)
+          patterns.push_back(letters);
+      end
+
+    edge_shapes = '{'{3, 1, 4, 1, 1, 4, 5, 1, 1, 10}, '{3, 1, 1, 0, 1, 4, 1, 1, 3, 7, 1, 1, 10},
+                    '{3, 2, 4, 0, 2, 2, 4, 2, 2, 6, 2, 1, 8}, '{4, 3, 4, 1, 0, 1, 6, 2, 2, 7, 1, 4, 11},
+                    '{4, 0, 4, 2, 3, 1, 6, 2, 4, 7, 1, 2, 12}, '{7, 3, 4, 17, 1, 2, 21, 2, 4, 23},
+                    '{7, 2, 1, 16, 1, 4, 18, 3, 1, 22, 0, 4, 23}};
+    checked_count = 0;
+    checked_worst = 0;
+    open_count = 0;
+    open_worst = 0;
+    large_count = 0;
+    large_worst = 0;
+    shape = 0;
+    cycle_limit = 60000;
+    wait_init();
+
+    // Up to four packets, six shapes a pattern. The patterns that stay
+    // bounded at CLASS_ENTRIES 1 (distinct classes, or one class in at most
+    // three transfers) get eight more.
+    foreach (patterns[k])
+      for (int variant = 0; variant < 14; variant++) begin
+        Packet packets [$];
+        int    offsets [$];
+        int    flits [$];
+        int    gaps [$];
+        int    classes [CLASSES];
+        int    transfers;
+        int    lead;
+        int    span;
+        int    letter_kinds;
+        bit    tail;
+        int    l;
+
+        letter_kinds = 0;
+        foreach (patterns[k][p])
+          if (patterns[k][p] - "a" + 1 > letter_kinds)
+            letter_kinds = patterns[k][p] - "a" + 1;
+        if (variant >= 6 && letter_kinds > 1 && letter_kinds < patterns[k].len())
+          continue;
+
+        l = shape % LINKS;
+        classes = '{0, 1, 2, 3};
+        classes.shuffle();
+        do begin
+          flits.delete();
+          gaps.delete();
+          span = 0;
+          for (int p = 0; p < patterns[k].len(); p++) begin
+            case (variant)
+              0: flits.push_back(1);
+              1: flits.push_back(4);
+              5: flits.push_back(4);
+              default: flits.push_back(pick(1, 4));
+            endcase
+            case (variant)
+              0, 1: gaps.push_back(0);
+              5: gaps.push_back(2);
+              default: gaps.push_back(pick(0, 2));
+            endcase
+            span += flits[p] + (p > 0 ? gaps[p] : 0);
+          end
+          lead = variant == 3 || variant >= 6 ? pick(0, 3) : 0;
+        end while (variant >= 6 && letter_kinds == 1 && span + lead + 1 > 12);
+        tail      = variant == 2 || variant == 4 || variant == 5 || (variant >= 6 && variant % 2 == 1);
+        transfers = variant >= 3 ? pick(1, variant >= 6 && letter_kinds == 1 ? 3 : 8) : 1;
+        group_shape(patterns[k], classes, flits, gaps, lead, tail, transfers, l, packets,
+                    offsets, transfers);
+
+        shape_latency(l, packets, offsets, transfers, checked_count, checked_worst, open_count,
+                      open_worst);
+        shape++;
+      end
+
+    // Shapes at the edge of the bound, as transfers then class, flits and
+    // slot of each packet
+    foreach (edge_shapes[e]) begin
+      Packet packets [$];
+      int    offsets [$];
+      int    l;
+      l = shape % LINKS;
+      for (int i = 1; i + 2 < edge_shapes[e].size(); i += 3) begin
+        packets.push_back(make_packet(l, edge_shapes[e][i], edge_shapes[e][i+1]));
+        offsets.push_back(edge_shapes[e][i+2]);
+      end
+      shape_latency(l, packets, offsets, edge_shapes[e][0], checked_count, checked_worst,
+                    open_count, open_worst);
+      shape++;
+    end
+
+    // Five to sixteen packets of two to four classes
+    for (int round = 0; round < 24; round++) begin
+      Packet packets [$];
+      int    offsets [$];
+      int    delays [$];
+      int    flits [$];
+      int    gaps [$];
+      int    classes [CLASSES];
+      int    per_class [CLASSES];
+      int    count;
+      int    kinds;
+      int    transfers;
+      int    l;
+      string letters;
+
+      l = shape % LINKS;
+      classes = '{0, 1, 2, 3};
+      classes.shuffle();
+      count = round % 2 == 0 ? pick(5, 8) : pick(9, 16);
+      kinds = pick(2, 4);
+      letters = "";
+      for (int c = 0; c < CLASSES; c++)
+        per_class[c] = 0;
+
+      // At most the class credit reserve of 1-word packets in one class
+      for (int p = 0; p < count; p++) begin
+        int letter;
+        letter = p;
+        if (p >= kinds)
+          do
+            letter = pick(0, kinds - 1);
+          while (per_class[letter] >= CLASS_RESERVE);
+        per_class[letter]++;
+        letters = {letters, string'(8'("a" + letter))};
+        flits.push_back(round % 2 == 0 ? pick(1, 3) : 1);
+        gaps.push_back(pick(0, 1));
+      end
+      group_shape(letters, classes, flits, gaps, 0, round % 4 == 1, pick(1, 8), l, packets,
+                  offsets, transfers);
+      group_first_words(l, packets, offsets, transfers, delays);
+      foreach (delays[p]) begin
+        if (delays[p] < 0)
+          fail($sformatf("latency_groups link %0d: no first word of the class %0d packet %0d of %0d",
+                         l, packets[p].cls, p, count));
+        if (delays[p] > large_worst)
+          large_worst = delays[p];
+      end
+      large_count++;
+      shape++;
+    end
+
+    check_credits_home();
+    $display("FIGURE class_entries %0d", rxdl_pkg::CLASS_ENTRIES);
+    $display("FIGURE groups_checked %0d", checked_count);
+    $display("FIGURE groups_first_word_latency_cycles %0d", checked_worst);
+    $display("FIGURE groups_unbounded %0d", open_count);
+    if (open_count > 0)
+      $display("FIGURE unbounded_groups_first_word_latency_cycles %0d", open_worst);
+    $display("FIGURE large_groups %0d", large_count);
+    $display("FIGURE large_groups_first_word_latency_cycles %0d", large_worst);
+  endtask
+
+  // ====================================================================
   // Run control
   // ====================================================================
 
@@ -2764,6 +3166,9 @@ module rxdl_tb;
       "replay_window":   test_replay_window();
       "latency_classes": test_latency_classes();
       "latency_spread":  test_latency_spread();
+      "latency_groups":  test_latency_groups();
+      "grant_ahead":     test_grant_ahead();
+      "grant_ahead_all": test_grant_ahead_all();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
