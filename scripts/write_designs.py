@@ -38,6 +38,9 @@ plusargs = [
     "+test=replay_window",
     "+test=latency_classes",
     "+test=latency_spread",
+    "+test=latency_groups",
+    "+test=grant_ahead",
+    "+test=grant_ahead_all",
     "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
 ]
 
