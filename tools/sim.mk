@@ -140,24 +140,29 @@ ENTRIES_DIR     := build/entries1
 ENTRIES_TIMEOUT := 300
 ENTRIES_MODELS  := tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_R.sv
 
-# The latency phase and the spread test of the top's bench, with the
-# design built at CLASS_ENTRIES 1. A pass needs exit 0, the pass line,
-# no failure line and the design's own report of its size.
+# The spread and group latency runs of the top's bench, with the design
+# built at CLASS_ENTRIES 1. A pass needs exit 0, the pass line, no
+# failure line and the design's own report of its size, from each run.
+ENTRIES_TESTS   := latency_spread latency_groups
+
 .PHONY: latency-entries1
 latency-entries1:
 	@mkdir -p $(ENTRIES_DIR)
 	@$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
 	  > $(ENTRIES_DIR)/files.f
 	@for model in $(ENTRIES_MODELS); do echo $$model >> $(ENTRIES_DIR)/files.f; done
-	@log=$(ENTRIES_DIR)/latency_spread.log; status=0; SECONDS=0; \
-	timeout $(ENTRIES_TIMEOUT) $(SIMULATION_TOOL) sim -f $(ENTRIES_DIR)/files.f +define+RXDL_CLASS_ENTRIES=1 \
-	  --top rxdl_tb --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 2 +test=latency_spread \
-	  > $$log 2>&1 || status=$$?; seconds=$$SECONDS; \
-	grep -E '^FIGURE (class_entries|spread_first_word_latency_cycles)|^BENCH' $$log || true; \
-	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log || \
-	   ! grep -q '^FIGURE class_entries 1$$' $$log; then \
-	  echo "latency-entries1: failed (exit $$status, $$seconds s), see $$log"; exit 1; \
-	fi; \
-	echo "latency-entries1: passed in $$seconds s"
+	@failed=0; for test in $(ENTRIES_TESTS); do \
+	  log=$(ENTRIES_DIR)/$$test.log; status=0; SECONDS=0; \
+	  timeout $(ENTRIES_TIMEOUT) $(SIMULATION_TOOL) sim -f $(ENTRIES_DIR)/files.f +define+RXDL_CLASS_ENTRIES=1 \
+	    --top rxdl_tb --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 2 +test=$$test \
+	    > $$log 2>&1 || status=$$?; seconds=$$SECONDS; \
+	  grep -E '^FIGURE (class_entries|.*first_word_latency_cycles|groups_.*)|^BENCH' $$log || true; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log || \
+	     ! grep -q '^FIGURE class_entries 1$$' $$log; then \
+	    echo "latency-entries1: $$test failed (exit $$status, $$seconds s), see $$log"; failed=1; \
+	  else \
+	    echo "latency-entries1: $$test passed in $$seconds s"; \
+	  fi; \
+	done; exit $$failed
 
 CI_TARGETS += latency-entries1
