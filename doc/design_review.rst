@@ -252,24 +252,24 @@ that hold several packets.
 |      | minimum period check at all four       |          |                                    |                            |
 |      | slices.                                |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R33  | A link requested a packet's class only | serious  | A link requests every class that   | ``+test=latency_classes``; |
-|      | once the packet before it held its     |          | an uncovered header needs, one per | message model (variant     |
-|      | grant. In a group of packets of        |          | cycle, from the write of the       | early_grant_held           |
-|      | classes 0, 1, 2 and 3 on an idle block |          | header's transfer, and the classes | deadlocks),                |
-|      | each further class waited a whole      |          | of a group in the order of their   | ``+test=grant_ahead``;     |
-|      | grant round trip, and the first words  |          | first headers. Headers still take  | neither bench run is       |
-|      | of the second, third and fourth        |          | grants in stream order. A class    | written yet                |
+| R33  | A link requested a packet's class only | serious  | A link requests every class that   | ``+test=latency_classes``, |
+|      | once the packet before it held its     |          | an uncovered header needs, one per | ``+test=latency_groups``;  |
+|      | grant. In a group of packets of        |          | cycle, from the write of the       | message model (variant     |
+|      | classes 0, 1, 2 and 3 on an idle block |          | header's transfer, and the classes | early_grant_held           |
+|      | each further class waited a whole      |          | of a group in the order of their   | deadlocks),                |
+|      | grant round trip, and the first words  |          | first headers. Headers still take  | ``+test=grant_ahead``,     |
+|      | of the second, third and fourth        |          | grants in stream order. A class    | ``+test=grant_ahead_all``  |
 |      | packets reached the pins in cycles 27, |          | granted ahead of its packet holds  |                            |
 |      | 33 and 39 against 22.                  |          | none and is released on a yield or |                            |
 |      |                                        |          | when idle.                         |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R34  | At ``CLASS_ENTRIES`` 1 the read        | serious  | The admission counts the flits of  | Latency phase of           |
-|      | admission counted each read stage      |          | the carry and of both read stages  | ``+test=workload`` and the |
+| R34  | At ``CLASS_ENTRIES`` 1 the read        | serious  | The admission counts the flits of  | Latency phase and          |
+|      | admission counted each read stage      |          | the carry and of both read stages  | ``+test=latency_spread``,  |
 |      | holding flits of a class as a whole    |          | as the full words they will fill,  | one-class groups of        |
-|      | output queue entry. For a packet from  |          | since no short word closes while a | ``+test=latency_classes``, |
+|      | output queue entry. For a packet from  |          | since no short word closes while a | ``+test=latency_groups``,  |
 |      | slot 3 of one transfer to slot 2 of    |          | read holds flits of a covered,     | both at ``CLASS_ENTRIES``  |
-|      | the next, the second read waited until |          | unpacked packet.                   | 1; not written yet         |
-|      | the first flit reached the carry, and  |          |                                    |                            |
+|      | the next, the second read waited until |          | unpacked packet.                   | 1 (``make                  |
+|      | the first flit reached the carry, and  |          |                                    | latency-entries1``)        |
 |      | the first word came in cycle 23        |          |                                    |                            |
 |      | against 22.                            |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+

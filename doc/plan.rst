@@ -1039,6 +1039,21 @@ Run                        Traffic and checks
                            22-cycle bound. It prints
                            ``spread_first_word_latency_cycles``, and ``make
                            latency-entries1`` runs it at ``CLASS_ENTRIES`` 1.
+``+test=latency_groups``   Lone groups from an idle block of one to four packets of one
+                           to four classes in turn, 1 to 4 flits long with gaps of up
+                           to two slots, in one to eight transfers, held to the
+                           22-cycle bound where the *Barberry-RXDL interface
+                           specification* (section 7) gives it, then groups of 5 to 16
+                           packets, measured only. It prints
+                           ``groups_first_word_latency_cycles`` and
+                           ``large_groups_first_word_latency_cycles``, and ``make
+                           latency-entries1`` runs it at ``CLASS_ENTRIES`` 1.
+``+test=grant_ahead``      The stream of *Barberry-RXDL protocol models* (section 5.5)
+                           on links 0 and 1 in the same cycles, at eight slot layouts.
+                           All packets must arrive in order and the bench must drain.
+``+test=grant_ahead_all``  All four links at once, each a group of four to eight
+                           packets whose classes come in a different order on every
+                           link. All packets must arrive in order.
 =========================  ============================================================
 
 The workload's figures are held to the limits of the specification:
