@@ -1022,6 +1022,8 @@ begin
     undefine align[0].outq[c];
     sender[0].owns[c] := false;
     sender[0].at_end[c] := true;
+    sender[0].requested[c] := false;
+    sender[0].ahead[c] := false;
     delivered[0][c] := 0;
     held[0][c] := RESERVE;
     owner[c] := LINKS;
@@ -1032,7 +1034,6 @@ begin
     cq_n[c] := 0;
     fabric_up[c] := false;
   endfor;
-  sender[0].request := 0;
   sender[0].granted := 0;
   undefine bus[0];
   bus_n[0] := 0;
