@@ -58,6 +58,9 @@ module class_request
   logic [CLASSES-1:0][CLASSES-1:0]    group_ahead;
   logic [CLASSES-1:0][CLASSES-1:0]    saved_ahead;
   logic [CLASSES-1:0][CLASSES-1:0]    ahead;
+  logic [CLASSES-1:0][2:0]            write_count;
+  logic [CLASSES-1:0][8:0]            pending_headers;
+  logic [CLASSES-1:0][8:0]            uncovered_headers;
   logic [CLASSES-1:0]                 released_headers;
   logic [CLASSES-1:0]                 wanted_held;
   logic [CLASSES-1:0]                 wanted;
@@ -240,14 +243,40 @@ module class_request
   // group being written. A group is requested for before its verdict,
   // and a class granted for a group that is then discarded holds no
   // packet and is released like any class granted ahead of its header.
-  // The sum over the buffer is registered. A header covered in the last
-  // cycle may still count, but its class is then owned.
+  // A header covered in the last cycle may still count, but its class is
+  // then owned.
+
+  // Released headers are counted by class rather than gathered from the
+  // 64 entries, whose marks lie beside the macros, because a second
+  // gather of those marks overflowed the routing of the north band. The
+  // pending count follows the hold buffer's pending entries, and the
+  // uncovered count lags the covers by cover_add, which it takes back.
   always_comb begin
-    released_headers = '0;
-    for (int i = 0; i < HOLD_ENTRIES; i++) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      write_count[c] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        released_headers[entry_class[i][s]] = released_headers[entry_class[i][s]] | scan[i][s];
+        write_count[c] = write_count[c] + 3'(write_sop[s] && (write_class[s] == 2'(c)));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_headers   <= '0;
+      uncovered_headers <= '0;
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        pending_headers[c]   <= (verdict_valid ? 9'd0 : pending_headers[c])
+                              + (write_valid ? 9'(write_count[c]) : 9'd0);
+        uncovered_headers[c] <= uncovered_headers[c] + (verdict_accept ? pending_headers[c] : 9'd0)
+                              - 9'(cover_add[c]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      released_headers[c] = uncovered_headers[c] != 9'(cover_add[c]);
     end
   end
 
