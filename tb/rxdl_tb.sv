@@ -610,6 +610,7 @@ module rxdl_tb;
       far[l].observe(view, cycle);
     end
     check_credit_totals(at);
+    check_hold_room(at);
 
     // Class credits only in classes that the link has used since reset.
     // The window from release to the first judged cycle is included,
@@ -2174,6 +2175,167 @@ module rxdl_tb;
   endtask
 
   // ====================================================================
+  // Go-back-N recovery
+  // ====================================================================
+
+  localparam int LATE_FROM         = 60;
+  localparam int LATE_TO           = 88;
+  localparam int RECOVERY_CYCLES   = 1000;
+  localparam int INIT_CYCLES       = 500;
+  localparam int BLACKOUT_CYCLES   = 300;
+
+  bit room_reported [LINKS];
+
+  // Hold buffer entries in use, counted at the pins: accepted transfers
+  // not yet returned, and the transfers of the group still open
+  function automatic int hold_in_use(int l);
+    return ref_rx[l].accepted_transfers - hold_returned[l] + ref_rx[l].kind.size();
+  endfunction
+
+  // Credits at the far end, and those on their way back to it, must fit
+  // in the free entries. An excess overruns the buffer once spent.
+  function automatic void check_hold_room(int at);
+    for (int l = 0; l < LINKS; l++) begin
+      int used;
+      int credits;
+      used    = hold_in_use(l);
+      credits = far[l].hold_credits + far[l].returns_in_flight();
+      if (used > HOLD_CREDITS) begin
+        if (!room_reported[l])
+          fail($sformatf("cycle %0d link %0d hold buffer overrun, %0d transfers held", at, l, used));
+        room_reported[l] = 1;
+      end else if (credits + used > HOLD_CREDITS) begin
+        if (!room_reported[l])
+          fail($sformatf("cycle %0d link %0d far end holds %0d hold credits (%0d returning) with %0d free entries",
+                         at, l, far[l].hold_credits, far[l].returns_in_flight(),
+                         HOLD_CREDITS - used));
+        room_reported[l] = 1;
+      end else
+        room_reported[l] = 0;
+    end
+  endfunction
+
+  // Links 1 to 3 stream class 1. Link 0 sends mostly class 0 with a
+  // class 1 packet now and then, which holds up the reads behind it until
+  // its grant comes, so that link 0's far end runs short of hold credits.
+  // Class 0 has no other sender and its class credits never run out first.
+  task automatic contend_class1(int length_min, int length_max, int group_min, int group_max);
+    int weights [CLASSES];
+    weights = '{0, 1, 1, 0};
+    for (int l = 1; l < LINKS; l++)
+      set_traffic(l, weights, 17, 17, 5, 8, 0);
+    weights = '{2, 1, 1, 0};
+    set_traffic(0, weights, length_min, length_max, group_min, group_max, 0);
+    far[0].credit_per_transfer = 1;
+  endtask
+
+  task automatic recover_and_check(string name);
+    int start;
+    start = cycle;
+    drain(RECOVERY_CYCLES);
+    check_credits_home();
+    $display("%s: link 0 drained %0d cycles after traffic stopped, %0d replays seen, %0d stalled cycles",
+             name, cycle - start, far[0].replays_seen, far[0].stalled_cycles);
+  endtask
+
+  // A one-transfer group E fails while link 0's far end is short of hold
+  // credits, so that it may still be in mid-group when the request comes.
+  // Its resend then reaches the pins around the slice's repeated request.
+  // Attempts go on until one resend leaves that late.
+  task automatic test_replay_late();
+    int late;
+    int attempt;
+    wait_init();
+    contend_class1(1, 7, 1, 8);
+    late    = 0;
+    attempt = 0;
+    while (attempt < 30 && late == 0) begin
+      int request;
+      int delay;
+      wait_cycles(pick(20, 60));
+      while (far[0].hold_credits > 8)
+        @(posedge clk);
+      far[0].corrupt_length = 1;
+      send_alone(make_packet(0, 0, 1));
+      while (far[0].corrupt_length != 0)
+        @(posedge clk);
+      while (ref_rx[0].last_request <= far[0].corrupt_sent_at &&
+             cycle - far[0].corrupt_sent_at < 300)
+        @(posedge clk);
+      request = ref_rx[0].last_request;
+      while (far[0].resend_at == 0 && cycle - request < 400)
+        @(posedge clk);
+      delay = far[0].resend_at + 1 - request;
+      $display("replay_late: attempt %0d, group %0d failed at %0d, request at %0d, resent %0d cycles later",
+               attempt, far[0].corrupt_seq, far[0].corrupt_sent_at, request, delay);
+      if (delay >= LATE_FROM && delay <= LATE_TO)
+        late++;
+      attempt++;
+      wait_cycles(100);
+    end
+    if (late == 0)
+      fail($sformatf("replay_late: no resend of %0d reached the pins around the repeated request",
+                     attempt));
+    recover_and_check("replay_late");
+  endtask
+
+  // Every group that link 0 sends for 300 cycles is lost, so its far end
+  // spends its whole credit window on groups that the slice never sees
+  task automatic test_window_loss();
+    int weights [CLASSES];
+    int groups;
+    int loss_end;
+    wait_init();
+    far[0].round_trip = 12;
+    weights = '{0, 1, 0, 0};
+    set_traffic(0, weights, 7, 7, 8, 8, 0);
+    wait_cycles(300);
+    far[0].blackout_from  = cycle;
+    far[0].blackout_until = cycle + BLACKOUT_CYCLES;
+    loss_end                 = far[0].blackout_until;
+    wait_cycles(BLACKOUT_CYCLES);
+    $display("window_loss: %0d groups lost, far end at %0d hold credits", far[0].lost_total,
+             far[0].hold_credits);
+    groups = ref_rx[0].accepted_groups;
+    while (ref_rx[0].accepted_groups == groups && cycle - loss_end < RECOVERY_CYCLES)
+      @(posedge clk);
+    if (ref_rx[0].accepted_groups == groups)
+      fail($sformatf("window_loss: no group accepted on link 0 within %0d cycles of the loss",
+                     RECOVERY_CYCLES));
+    else
+      $display("window_loss: first group accepted %0d cycles after the loss", cycle - loss_end);
+    wait_cycles(300);
+    recover_and_check("window_loss");
+  endtask
+
+  // Core reset while link 0's far end holds no hold credit in mid-group
+  task automatic test_reset_midgroup();
+    int start;
+    wait_init();
+    contend_class1(7, 17, 8, 8);
+    start = cycle;
+    while (!(far[0].hold_credits == 0 && far[0].on_wire != null) && cycle - start < 3000)
+      @(posedge clk);
+    if (far[0].hold_credits != 0 || far[0].on_wire == null) begin
+      fail("reset_midgroup: link 0's far end never ran out of hold credits in mid-group");
+      finish_run();
+    end
+    $display("reset_midgroup: reset at %0d with the far end at group %0d, transfer %0d",
+             cycle, far[0].on_wire.seq, far[0].wire_position);
+    core_reset(16);
+    start = cycle;
+    while (ref_rx[0].init && cycle - start < INIT_CYCLES)
+      @(posedge clk);
+    if (ref_rx[0].init)
+      fail($sformatf("reset_midgroup: link 0 not initialized %0d cycles after the reset, tx0_init_req %b",
+                     INIT_CYCLES, tx_init_req[0]));
+    else
+      $display("reset_midgroup: link 0 initialized %0d cycles after the reset", cycle - start);
+    wait_cycles(300);
+    recover_and_check("reset_midgroup");
+  endtask
+
+  // ====================================================================
   // Run control
   // ====================================================================
 
@@ -2225,6 +2387,9 @@ module rxdl_tb;
       "ring":     test_ring();
       "resets":   test_resets();
       "random_start": test_random();
+      "replay_late":    test_replay_late();
+      "window_loss":    test_window_loss();
+      "reset_midgroup": test_reset_midgroup();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

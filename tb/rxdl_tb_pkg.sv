@@ -317,6 +317,16 @@ package rxdl_tb_pkg;
     int        last_sent;
     int        last_launch;
 
+    // Recovery cases
+    bit        credit_per_transfer;
+    int        blackout_from;
+    int        blackout_until;
+    int        corrupt_length;
+    int        corrupt_seq;
+    int        corrupt_sent_at;
+    int        resend_at;
+    int        stalled_cycles;
+
     function new(int link);
       this.link            = link;
       round_trip           = 24;
@@ -356,6 +366,14 @@ package rxdl_tb_pkg;
       lost_total           = 0;
       last_sent            = 0;
       last_launch          = 0;
+      credit_per_transfer  = 0;
+      blackout_from        = 0;
+      blackout_until       = 0;
+      corrupt_length       = 0;
+      corrupt_seq          = -1;
+      corrupt_sent_at      = 0;
+      resend_at            = 0;
+      stalled_cycles       = 0;
       hold_credits         = HOLD_CREDITS;
       for (int c = 0; c < CLASSES; c++) begin
         class_weight[c]  = (c == link) ? 1 : 0;
@@ -680,9 +698,11 @@ package rxdl_tb_pkg;
         if (replaying && replay_index >= replay_buffer.size())
           replaying = 0;
         if (replaying) begin
-          if (hold_credits >= replay_buffer[replay_index].transfers) begin
+          if (hold_credits >= launch_credits(replay_buffer[replay_index])) begin
             on_wire = replay_buffer[replay_index].copy();
             replay_index++;
+            if (on_wire.seq == corrupt_seq)
+              resend_at = now;
             if (corrupt_replay_count > 0) begin
               corrupt_replay_count--;
               on_wire = corrupted(on_wire);
@@ -692,13 +712,19 @@ package rxdl_tb_pkg;
         end else begin
           if (pending == null && !chance(gap_percent) && now - last_launch > group_gap)
             pending = form_group(now);
-          if (pending != null && hold_credits >= pending.transfers) begin
+          if (pending != null && hold_credits >= launch_credits(pending)) begin
             replay_buffer.push_back(pending);
             on_wire    = pending.copy();
             pending = null;
             if (corrupt_count > 0) begin
               corrupt_count--;
               on_wire = corrupted(on_wire);
+            end else if (corrupt_length > 0 && on_wire.transfers == corrupt_length) begin
+              corrupt_length  = 0;
+              corrupt_seq     = on_wire.seq;
+              corrupt_sent_at = now;
+              resend_at       = 0;
+              on_wire         = corrupted(on_wire);
             end else if (malform_count > 0) begin
               malform_count--;
               on_wire = malformed(on_wire);
@@ -709,6 +735,11 @@ package rxdl_tb_pkg;
             launch(now);
           end
         end
+      end
+
+      if (on_wire != null && hold_credits <= 0) begin
+        stalled_cycles++;
+        return result;
       end
 
       if (on_wire != null) begin
@@ -734,6 +765,9 @@ package rxdl_tb_pkg;
         lose_count--;
         wire_lost = 1;
         lost_total++;
+      end else if (now >= blackout_from && now < blackout_until) begin
+        wire_lost = 1;
+        lost_total++;
       end
       if (on_wire.init)
         init_sent_at = now;
@@ -741,6 +775,20 @@ package rxdl_tb_pkg;
       entry.transfers = on_wire.transfers;
       sent_log.push_back(entry);
       groups_sent++;
+    endfunction
+
+    // Credits needed to start a group. A far end that sends each
+    // transfer against its own credit may stall in mid-group.
+    function int launch_credits(Group g);
+      return credit_per_transfer ? 1 : g.transfers;
+    endfunction
+
+    function int returns_in_flight();
+      int count;
+      count = 0;
+      foreach (delay_line[i])
+        count += int'(delay_line[i].hold_credit);
+      return count;
     endfunction
 
     function bit idle();
