@@ -909,58 +909,74 @@ far-end model that keeps the far transmitter's rules of sections 6 and 7
 with an outside round trip of 24 cycles, and each class port has a
 fabric model. The bench asserts the ack and first-word bounds on each
 uncontended group, and each run ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+``BENCH FAIL``. In every run the bench counts the hold buffer entries in
+use at the pins and fails when a far end's hold credits, with those on
+their way back to it, exceed the free entries.
 
 12.2 Bench runs
 ---------------
 
 The bench has the runs below.
 
-======================  ============================================================
-Run                     Traffic and checks
-======================  ============================================================
-``+test=workload``      All four links at full rate, each in a class of its own,
-                        with packet lengths drawn from 1 to 17 flits. After
-                        1,000 cycles of warm-up it measures 4,000 cycles and prints
-                        ``single_class_rate_pct``, the lowest link's share of cycles
-                        with an accepted transfer. A phase of 4-flit packets in one
-                        class per link follows. The latency phase then sends lone
-                        groups with the header in every transfer position and prints
-                        ``ack_latency_cycles`` and ``first_word_latency_cycles``,
-                        the largest seen. The run gives the activity for power.
-``+test=errors``        CRC errors, wrong sequence numbers, each kind of malformed
-                        group of the *Barberry-RXDL interface specification*
-                        (section 2.2), lost replay requests, repeated errors in one
-                        replay wait, and a discarded group directly ahead of the
-                        resent group. At the end each far-end model must hold its
-                        initial hold and class credits.
-``+test=deadlock``      The streams of R5, R11 and R13 in *Barberry-RXDL design
-                        review*. All packets must arrive.
-``+test=stall``         One fabric class withholds its credits for 1,000 cycles
-                        while the other classes carry traffic, whose rates must not
-                        drop.
-``+test=single1``       One link streams 1-flit packets in one class and prints
-                        ``single1_rate_pct``, about half of line rate.
-``+test=single17``      One link streams 17-flit packets in one class and prints
-                        ``single17_rate_pct``, full rate.
-``+test=shared``        Two links share one class, then one goes idle. The other
-                        must reach 104 credits through the giveback and the pool.
-``+test=ring``          Frames of each op to each register of the *Barberry-RXDL
-                        interface specification* (section 10), frames for other
-                        nodes, passing responses, unknown addresses and a clear in
-                        the cycle of an event.
-``+test=resets``        Each reset alone in mid-traffic and both together, at their
-                        minimum lengths, in each cycle of a crossing between the
-                        clocks, with an access at each port in the first cycle after
-                        each reset ends. Each link must initialize against a far-end
-                        model that is not reset, ``fabC_ready`` must rise before any
-                        credit is returned, a credit sent while it is low must be
-                        lost, and a first transfer that falls mid-group must be
-                        discarded.
-``+test=random_start``  The design starts from the simulator's random initial state,
-                        the inputs toggle at random, and both resets are then
-                        applied at their minimum lengths before traffic.
-======================  ============================================================
+=========================  ============================================================
+Run                        Traffic and checks
+=========================  ============================================================
+``+test=workload``         All four links at full rate, each in a class of its own,
+                           with packet lengths drawn from 1 to 17 flits. After
+                           1,000 cycles of warm-up it measures 4,000 cycles and prints
+                           ``single_class_rate_pct``, the lowest link's share of cycles
+                           with an accepted transfer. A phase of 4-flit packets in one
+                           class per link follows. The latency phase then sends lone
+                           groups with the header in every transfer position and prints
+                           ``ack_latency_cycles`` and ``first_word_latency_cycles``,
+                           the largest seen. The run gives the activity for power.
+``+test=errors``           CRC errors, wrong sequence numbers, each kind of malformed
+                           group of the *Barberry-RXDL interface specification*
+                           (section 2.2), lost replay requests, repeated errors in one
+                           replay wait, and a discarded group directly ahead of the
+                           resent group. At the end each far-end model must hold its
+                           initial hold and class credits.
+``+test=deadlock``         The streams of R5, R11 and R13 in *Barberry-RXDL design
+                           review*. All packets must arrive.
+``+test=stall``            One fabric class withholds its credits for 1,000 cycles
+                           while the other classes carry traffic, whose rates must not
+                           drop.
+``+test=single1``          One link streams 1-flit packets in one class and prints
+                           ``single1_rate_pct``, about half of line rate.
+``+test=single17``         One link streams 17-flit packets in one class and prints
+                           ``single17_rate_pct``, full rate.
+``+test=shared``           Two links share one class, then one goes idle. The other
+                           must reach 104 credits through the giveback and the pool.
+``+test=ring``             Frames of each op to each register of the *Barberry-RXDL
+                           interface specification* (section 10), frames for other
+                           nodes, passing responses, unknown addresses and a clear in
+                           the cycle of an event.
+``+test=resets``           Each reset alone in mid-traffic and both together, at their
+                           minimum lengths, in each cycle of a crossing between the
+                           clocks, with an access at each port in the first cycle after
+                           each reset ends. Each link must initialize against a far-end
+                           model that is not reset, ``fabC_ready`` must rise before any
+                           credit is returned, a credit sent while it is low must be
+                           lost, and a first transfer that falls mid-group must be
+                           discarded.
+``+test=random_start``     The design starts from the simulator's random initial state,
+                           the inputs toggle at random, and both resets are then
+                           applied at their minimum lengths before traffic.
+``+test=replay_late``      Links 1 to 3 stream classes 1 and 2, and link 0 sends mostly
+                           class 0 with one hold credit per transfer, so that its far
+                           end stalls in mid-group. One-transfer groups fail until a
+                           resend reaches the pins 60 to 88 cycles after the request.
+                           Every packet must arrive once, within 1,000 cycles of the
+                           end of traffic.
+``+test=window_loss``      Link 0 streams 7-flit packets of class 1 at an outside
+                           round trip of 12 cycles, and every group it sends for 300
+                           cycles is lost. A group must be accepted within 1,000
+                           cycles of the loss, and every later packet must arrive once.
+``+test=reset_midgroup``   A 16-cycle core reset while link 0's far end, on the
+                           contended traffic of ``replay_late``, holds no hold credit
+                           in mid-group. Link 0 must initialize within 500 cycles of
+                           the release.
+=========================  ============================================================
 
 The workload's figures are held to the limits of the specification:
 ``single_class_rate_pct`` at least 98, ``ack_latency_cycles`` at most 10

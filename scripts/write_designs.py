@@ -34,6 +34,9 @@ plusargs = [
     "+test=ring",
     "+test=resets",
     "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+    "+test=replay_late",
+    "+test=window_loss",
+    "+test=reset_midgroup",
 ]
 
 clocks = [

@@ -2215,11 +2215,12 @@ module rxdl_tb;
     end
   endfunction
 
-  // Links 1 to 3 stream class 1. Link 0 sends mostly class 0 with a
-  // class 1 packet now and then, which holds up the reads behind it until
-  // its grant comes, so that link 0's far end runs short of hold credits.
-  // Class 0 has no other sender and its class credits never run out first.
-  task automatic contend_class1(int length_min, int length_max, int group_min, int group_max);
+  // Links 1 to 3 stream classes 1 and 2. Link 0 sends mostly class 0 with
+  // a class 1 or 2 packet now and then, which holds up the reads behind it
+  // until its grant comes, so that link 0's far end runs short of hold
+  // credits. Class 0 has no other sender, so its class credits do not run
+  // out first.
+  task automatic contend_link0(int length_min, int length_max, int group_min, int group_max);
     int weights [CLASSES];
     weights = '{0, 1, 1, 0};
     for (int l = 1; l < LINKS; l++)
@@ -2246,7 +2247,7 @@ module rxdl_tb;
     int late;
     int attempt;
     wait_init();
-    contend_class1(1, 7, 1, 8);
+    contend_link0(1, 7, 1, 8);
     late    = 0;
     attempt = 0;
     while (attempt < 30 && late == 0) begin
@@ -2312,7 +2313,7 @@ module rxdl_tb;
   task automatic test_reset_midgroup();
     int start;
     wait_init();
-    contend_class1(7, 17, 8, 8);
+    contend_link0(7, 17, 8, 8);
     start = cycle;
     while (!(far[0].hold_credits == 0 && far[0].on_wire != null) && cycle - start < 3000)
       @(posedge clk);
