@@ -964,14 +964,16 @@ Run                        Traffic and checks
                            applied at their minimum lengths before traffic.
 ``+test=replay_late``      Links 1 to 3 stream classes 1 and 2, and link 0 sends mostly
                            class 0 with one hold credit per transfer, so that its far
-                           end stalls in mid-group. One-transfer groups fail until a
-                           resend reaches the pins 60 to 88 cycles after the request.
-                           Every packet must arrive once, within 1,000 cycles of the
-                           end of traffic.
+                           end stalls in mid-group. One-transfer groups fail until
+                           three requests have found the far end short of credits in
+                           mid-group. Each error must raise exactly one request, the
+                           resent group must end within 40 cycles of the request, and
+                           every packet must arrive once.
 ``+test=window_loss``      Link 0 streams 7-flit packets of class 1 at an outside
                            round trip of 12 cycles, and every group it sends for 300
-                           cycles is lost. A group must be accepted within 1,000
-                           cycles of the loss, and every later packet must arrive once.
+                           cycles is lost. Its probes must bring the first group after
+                           the loss in within 128 cycles, every later packet must
+                           arrive once and the counters must match.
 ``+test=reset_midgroup``   A 16-cycle core reset while link 0's far end, on the
                            contended traffic of ``replay_late``, holds no hold credit
                            in mid-group. Link 0 must initialize within 500 cycles of

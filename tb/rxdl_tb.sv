@@ -2178,11 +2178,10 @@ module rxdl_tb;
   // Go-back-N recovery
   // ====================================================================
 
-  localparam int LATE_FROM         = 60;
-  localparam int LATE_TO           = 88;
   localparam int RECOVERY_CYCLES   = 1000;
   localparam int INIT_CYCLES       = 500;
   localparam int BLACKOUT_CYCLES   = 300;
+  localparam int LOSS_RECOVERY     = 128;
 
   bit room_reported [LINKS];
 
@@ -2240,22 +2239,23 @@ module rxdl_tb;
   endtask
 
   // A one-transfer group E fails while link 0's far end is short of hold
-  // credits, so that it may still be in mid-group when the request comes.
-  // Its resend then reaches the pins around the slice's repeated request.
-  // Attempts go on until one resend leaves that late.
+  // credits, so that the request may find it in mid-group without the
+  // credits to finish. It must then close that group at once and end the
+  // resent E within 40 cycles of the request, which the far-end model
+  // checks. Attempts go on until three requests have found it so.
   task automatic test_replay_late();
-    int late;
     int attempt;
     wait_init();
     contend_link0(1, 7, 1, 8);
-    late    = 0;
     attempt = 0;
-    while (attempt < 30 && late == 0) begin
+    while (attempt < 30 && far[0].short_closes < 3) begin
       int request;
-      int delay;
+      int requests;
+      int short_closes;
       wait_cycles(pick(20, 60));
       while (far[0].hold_credits > 8)
         @(posedge clk);
+      short_closes          = far[0].short_closes;
       far[0].corrupt_length = 1;
       send_alone(make_packet(0, 0, 1));
       while (far[0].corrupt_length != 0)
@@ -2266,16 +2266,19 @@ module rxdl_tb;
       request = ref_rx[0].last_request;
       while (far[0].resend_at == 0 && cycle - request < 400)
         @(posedge clk);
-      delay = far[0].resend_at + 1 - request;
-      $display("replay_late: attempt %0d, group %0d failed at %0d, request at %0d, resent %0d cycles later",
-               attempt, far[0].corrupt_seq, far[0].corrupt_sent_at, request, delay);
-      if (delay >= LATE_FROM && delay <= LATE_TO)
-        late++;
+      wait_cycles(150);
+      requests = ref_rx[0].replays.count_between(far[0].corrupt_sent_at, cycle);
+      $display("replay_late: attempt %0d, group %0d failed at %0d, request at %0d, %s, resent group ended %0d cycles after the request",
+               attempt, far[0].corrupt_seq, far[0].corrupt_sent_at, request,
+               far[0].short_closes > short_closes ? "closed short" : "not short",
+               far[0].resend_delay);
+      if (requests != 1)
+        fail($sformatf("replay_late: %0d replay requests after the error in group %0d", requests,
+                       far[0].corrupt_seq));
       attempt++;
-      wait_cycles(100);
     end
-    if (late == 0)
-      fail($sformatf("replay_late: no resend of %0d reached the pins around the repeated request",
+    if (far[0].short_closes == 0)
+      fail($sformatf("replay_late: in %0d attempts no request found the far end short of hold credits in mid-group",
                      attempt));
     recover_and_check("replay_late");
   endtask
@@ -2300,13 +2303,14 @@ module rxdl_tb;
     groups = ref_rx[0].accepted_groups;
     while (ref_rx[0].accepted_groups == groups && cycle - loss_end < RECOVERY_CYCLES)
       @(posedge clk);
-    if (ref_rx[0].accepted_groups == groups)
-      fail($sformatf("window_loss: no group accepted on link 0 within %0d cycles of the loss",
-                     RECOVERY_CYCLES));
-    else
-      $display("window_loss: first group accepted %0d cycles after the loss", cycle - loss_end);
+    if (ref_rx[0].accepted_groups == groups || cycle - loss_end > LOSS_RECOVERY)
+      fail($sformatf("window_loss: first group accepted on link 0 %0d cycles after the loss, bound %0d",
+                     cycle - loss_end, LOSS_RECOVERY));
+    $display("window_loss: first group accepted %0d cycles after the loss, %0d probes sent",
+             cycle - loss_end, far[0].probes_sent);
     wait_cycles(300);
     recover_and_check("window_loss");
+    read_all_registers();
   endtask
 
   // Core reset while link 0's far end holds no hold credit in mid-group

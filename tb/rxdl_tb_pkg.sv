@@ -19,7 +19,9 @@ package rxdl_tb_pkg;
   localparam int          LINK_MAXIMUM  = 104;
   localparam int          GIVEBACK_IDLE = 64;
   localparam int          ACTIVE_WINDOW = 64;
-  localparam int          INIT_RETRY    = 150;
+  localparam int          INIT_RETRY    = 64;
+  localparam int          PROBE_SILENCE = 64;
+  localparam int          RESEND_LIMIT  = 40;
   localparam int          REPLAY_REPEAT = 64;
   localparam int          RELEASE_GAP   = 4;
   localparam int          HOLD_LIMIT    = 32;
@@ -326,6 +328,15 @@ package rxdl_tb_pkg;
     int        corrupt_sent_at;
     int        resend_at;
     int        stalled_cycles;
+    bit        close_pending;
+    bit        closed;
+    bit        init_acked;
+    int        request_at;
+    int        last_transfer_at;
+    int        closes_sent;
+    int        short_closes;
+    int        probes_sent;
+    int        resend_delay;
 
     function new(int link);
       this.link            = link;
@@ -374,6 +385,15 @@ package rxdl_tb_pkg;
       corrupt_sent_at      = 0;
       resend_at            = 0;
       stalled_cycles       = 0;
+      close_pending        = 0;
+      closed               = 0;
+      init_acked           = 0;
+      request_at           = -1;
+      last_transfer_at     = 0;
+      closes_sent          = 0;
+      short_closes         = 0;
+      probes_sent          = 0;
+      resend_delay         = 0;
       hold_credits         = HOLD_CREDITS;
       for (int c = 0; c < CLASSES; c++) begin
         class_weight[c]  = (c == link) ? 1 : 0;
@@ -399,6 +419,9 @@ package rxdl_tb_pkg;
       up              = 1;
       restart_pending = 0;
       init_sent_at    = now;
+      closed          = 0;
+      init_acked      = 0;
+      request_at      = -1;
     endfunction
 
     // Delayed tx pins
@@ -418,11 +441,13 @@ package rxdl_tb_pkg;
       if (view.ack_valid)
         retire(int'(view.ack_seq));
       if (view.replay_req)
-        replay_request(int'(view.replay_seq));
+        replay_request(int'(view.replay_seq), view.cycle);
 
       // Init requests, repeated when the init group went unanswered
-      if (view.init_req && (!init_wait || now - init_sent_at > INIT_RETRY))
+      if (view.init_req && (!init_wait || (!init_acked && now - init_sent_at >= INIT_RETRY))) begin
         restart_pending = 1;
+        close_pending   = on_wire != null;
+      end
       if (!view.init_req && init_wait && !send_init)
         init_wait = 0;
     endfunction
@@ -435,6 +460,7 @@ package rxdl_tb_pkg;
           index = i;
       if (index < 0)
         return;
+      init_acked = 1;
       for (int i = 0; i <= index; i++)
         void'(replay_buffer.pop_front());
       if (replaying && replay_index >= 0) begin
@@ -453,7 +479,7 @@ package rxdl_tb_pkg;
       return 0;
     endfunction
 
-    function void replay_request(int seq);
+    function void replay_request(int seq, int at);
       replays_seen++;
       if (ignore_replay_count > 0) begin
         ignore_replay_count--;
@@ -462,9 +488,11 @@ package rxdl_tb_pkg;
       end
       if (!buffered(seq))
         return;
-      replay_from = seq;
-      replaying   = 1;
-      replay_index = -1;
+      replay_from   = seq;
+      replaying     = 1;
+      replay_index  = -1;
+      request_at    = at;
+      close_pending = on_wire != null;
     endfunction
 
     // Replay start, once the group on the wire is complete. The hold
@@ -485,6 +513,7 @@ package rxdl_tb_pkg;
           void'(sent_log.pop_back());
       end
       hold_credits += restored;
+      closed        = 0;
       replay_index = -1;
       foreach (replay_buffer[i])
         if (replay_buffer[i].seq == replay_from)
@@ -688,10 +717,13 @@ package rxdl_tb_pkg;
       result.kind  = '0;
       result.data  = '0;
 
+      if (close_pending || probe_due(now))
+        return closing(now);
+
       if (on_wire == null) begin
         if (restart_pending)
           restart(now);
-        if (!up)
+        if (!up || closed)
           return result;
         if (replaying && replay_index < 0)
           start_replay();
@@ -748,10 +780,21 @@ package rxdl_tb_pkg;
         result.data  = on_wire.data[wire_position];
         hold_credits--;
         transfers_sent++;
-        last_sent = now;
+        last_sent        = now;
+        last_transfer_at = now;
+        if (sent_log.size() > 0 && sent_log[sent_log.size()-1].seq == on_wire.seq)
+          sent_log[sent_log.size()-1].transfers++;
         wire_position++;
-        if (wire_position == on_wire.transfers)
+        if (wire_position == on_wire.transfers) begin
+          if (request_at >= 0 && replaying && on_wire.seq == replay_from) begin
+            resend_delay = now - request_at;
+            if (resend_delay > RESEND_LIMIT)
+              fail($sformatf("link %0d far end resent group %0d %0d cycles after the request",
+                             link, on_wire.seq, resend_delay));
+            request_at = -1;
+          end
           on_wire = null;
+        end
       end
       return result;
     endfunction
@@ -772,7 +815,7 @@ package rxdl_tb_pkg;
       if (on_wire.init)
         init_sent_at = now;
       entry.seq       = on_wire.seq;
-      entry.transfers = on_wire.transfers;
+      entry.transfers = 0;
       sent_log.push_back(entry);
       groups_sent++;
     endfunction
@@ -781,6 +824,62 @@ package rxdl_tb_pkg;
     // transfer against its own credit may stall in mid-group.
     function int launch_credits(Group g);
       return credit_per_transfer ? 1 : g.transfers;
+    endfunction
+
+    // A group that has been ended, by its control flit or by a closing
+    // transfer, and is not yet acknowledged
+    function bit holds_ended_group();
+      if (replay_buffer.size() == 0)
+        return 0;
+      if (on_wire == null || replaying || replay_buffer.size() > 1)
+        return 1;
+      return 0;
+    endfunction
+
+    function bit probe_due(int now);
+      return up && init_acked && !restart_pending && holds_ended_group() &&
+             now - last_transfer_at >= PROBE_SILENCE;
+    endfunction
+
+    // Closing transfer for the group in progress, or a probe between
+    // groups. Its CRC field is the inverse of the group's CRC, so the
+    // group fails. It takes no hold credit and is not kept for replay.
+    function transfer_t closing(int now);
+      transfer_t   result;
+      logic [31:0] crc;
+      bit          lost;
+      int          seq;
+      bit          init;
+      crc  = 32'hFFFF_FFFF;
+      lost = now >= blackout_from && now < blackout_until;
+      if (on_wire != null) begin
+        for (int t = 0; t < wire_position; t++)
+          crc = crc_transfer(crc, on_wire.kind[t], on_wire.data[t], 0);
+        seq  = on_wire.seq;
+        init = on_wire.init;
+        lost = lost || wire_lost;
+        closes_sent++;
+        if (hold_credits < on_wire.transfers - wire_position)
+          short_closes++;
+      end else begin
+        seq  = seq_next;
+        init = 0;
+        probes_sent++;
+      end
+      // A probe that ends a group leaves the far end waiting for the
+      // request, because the group may be sent again only whole
+      if (on_wire != null && !close_pending)
+        closed = 1;
+      close_pending    = 0;
+      on_wire          = null;
+      last_transfer_at = now;
+      result.valid = !lost;
+      result.kind  = {KIND_CONTROL, 6'd0};
+      result.data  = random_transfer_data();
+      result.data[384 +: 128] = {64'd0, 16'd0, 7'd0, init, 8'(seq), 32'd0};
+      crc = crc_transfer(crc, result.kind, result.data, 1);
+      result.data[415:384] = ~crc;
+      return result;
     endfunction
 
     function int returns_in_flight();
