@@ -2229,6 +2229,12 @@ module rxdl_tb;
     far[0].credit_per_transfer = 1;
   endtask
 
+  // +former_rules gives link 0's far end the replay and init rules from
+  // before closing transfers and probes, under which these runs fail
+  function automatic void select_rules();
+    far[0].former_rules = $test$plusargs("former_rules");
+  endfunction
+
   task automatic recover_and_check(string name);
     int start;
     start = cycle;
@@ -2245,6 +2251,7 @@ module rxdl_tb;
   // checks. Attempts go on until three requests have found it so.
   task automatic test_replay_late();
     int attempt;
+    select_rules();
     wait_init();
     contend_link0(1, 7, 1, 8);
     attempt = 0;
@@ -2289,6 +2296,7 @@ module rxdl_tb;
     int weights [CLASSES];
     int groups;
     int loss_end;
+    select_rules();
     wait_init();
     far[0].round_trip = 12;
     weights = '{0, 1, 0, 0};
@@ -2316,6 +2324,7 @@ module rxdl_tb;
   // Core reset while link 0's far end holds no hold credit in mid-group
   task automatic test_reset_midgroup();
     int start;
+    select_rules();
     wait_init();
     contend_link0(7, 17, 8, 8);
     start = cycle;

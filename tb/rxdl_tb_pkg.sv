@@ -328,6 +328,7 @@ package rxdl_tb_pkg;
     int        corrupt_sent_at;
     int        resend_at;
     int        stalled_cycles;
+    bit        former_rules;
     bit        close_pending;
     bit        closed;
     bit        init_acked;
@@ -385,6 +386,7 @@ package rxdl_tb_pkg;
       corrupt_sent_at      = 0;
       resend_at            = 0;
       stalled_cycles       = 0;
+      former_rules         = 0;
       close_pending        = 0;
       closed               = 0;
       init_acked           = 0;
@@ -446,7 +448,7 @@ package rxdl_tb_pkg;
       // Init requests, repeated when the init group went unanswered
       if (view.init_req && (!init_wait || (!init_acked && now - init_sent_at >= INIT_RETRY))) begin
         restart_pending = 1;
-        close_pending   = on_wire != null;
+        close_pending   = on_wire != null && !former_rules;
       end
       if (!view.init_req && init_wait && !send_init)
         init_wait = 0;
@@ -492,7 +494,7 @@ package rxdl_tb_pkg;
       replaying     = 1;
       replay_index  = -1;
       request_at    = at;
-      close_pending = on_wire != null;
+      close_pending = on_wire != null && !former_rules;
     endfunction
 
     // Replay start, once the group on the wire is complete. The hold
@@ -837,7 +839,7 @@ package rxdl_tb_pkg;
     endfunction
 
     function bit probe_due(int now);
-      return up && init_acked && !restart_pending && holds_ended_group() &&
+      return !former_rules && up && init_acked && !restart_pending && holds_ended_group() &&
              now - last_transfer_at >= PROBE_SILENCE;
     endfunction
 
