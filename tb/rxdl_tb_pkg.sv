@@ -20,13 +20,13 @@ package rxdl_tb_pkg;
   localparam int          GIVEBACK_IDLE = 64;
   localparam int          ACTIVE_WINDOW = 64;
   localparam int          INIT_RETRY    = 64;
-  localparam int          PROBE_SILENCE = 64;
-  localparam int          RESEND_LIMIT  = 40;
   localparam int          REPLAY_REPEAT = 64;
   localparam int          RELEASE_GAP   = 4;
   localparam int          HOLD_LIMIT    = 32;
   localparam int          LONG_GROUP    = 10;
   localparam logic [31:0] CRC_POLY      = 32'h04C1_1DB7;
+  localparam int          PROBE_SILENCE = 64;
+  localparam int          RESEND_LIMIT  = 40;
 
   localparam logic [1:0]  KIND_IDLE     = 2'd0;
   localparam logic [1:0]  KIND_HEADER   = 2'd1;
@@ -721,11 +721,13 @@ package rxdl_tb_pkg;
 
       if (close_pending || probe_due(now))
         return closing(now);
+      if (closed && !restart_pending && !(replaying && replay_index < 0))
+        return result;
 
       if (on_wire == null) begin
         if (restart_pending)
           restart(now);
-        if (!up || closed)
+        if (!up)
           return result;
         if (replaying && replay_index < 0)
           start_replay();
