@@ -488,7 +488,8 @@ package rxdl_tb_pkg;
         replays_ignored++;
         return;
       end
-      if (!buffered(seq))
+      // Requests for the group in progress or the next new group
+      if (!buffered(seq) || (on_wire != null && on_wire.seq == seq && !former_rules))
         return;
       replay_from   = seq;
       replaying     = 1;
