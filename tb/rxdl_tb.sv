@@ -2304,10 +2304,12 @@ module rxdl_tb;
     wait_cycles(300);
     far[0].blackout_from  = cycle;
     far[0].blackout_until = cycle + BLACKOUT_CYCLES;
-    loss_end                 = far[0].blackout_until;
+    loss_end              = far[0].blackout_until;
     wait_cycles(BLACKOUT_CYCLES);
     $display("window_loss: %0d groups lost, far end at %0d hold credits", far[0].lost_total,
              far[0].hold_credits);
+    if (far[0].hold_credits != 0)
+      fail("window_loss: link 0's far end kept hold credits through the loss");
     groups = ref_rx[0].accepted_groups;
     while (ref_rx[0].accepted_groups == groups && cycle - loss_end < RECOVERY_CYCLES)
       @(posedge clk);
@@ -2324,6 +2326,7 @@ module rxdl_tb;
   // Core reset while link 0's far end holds no hold credit in mid-group
   task automatic test_reset_midgroup();
     int start;
+    int closes;
     select_rules();
     wait_init();
     contend_link0(7, 17, 8, 8);
@@ -2336,10 +2339,13 @@ module rxdl_tb;
     end
     $display("reset_midgroup: reset at %0d with the far end at group %0d, transfer %0d",
              cycle, far[0].on_wire.seq, far[0].wire_position);
+    closes = far[0].closes_sent;
     core_reset(16);
     start = cycle;
     while (ref_rx[0].init && cycle - start < INIT_CYCLES)
       @(posedge clk);
+    if (far[0].closes_sent == closes && !far[0].former_rules)
+      fail("reset_midgroup: link 0's far end restarted without a closing transfer");
     if (ref_rx[0].init)
       fail($sformatf("reset_midgroup: link 0 not initialized %0d cycles after the reset, tx0_init_req %b",
                      INIT_CYCLES, tx_init_req[0]));
