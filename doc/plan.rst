@@ -987,7 +987,9 @@ far-end model that keeps the far transmitter's rules of sections 6 and 7
 with an outside round trip of 24 cycles, and each class port has a
 fabric model. The bench asserts the ack and first-word bounds on each
 uncontended group, and each run ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+``BENCH FAIL``. In every run the bench counts the hold buffer entries in
+use at the pins and fails when a far end's hold credits, with those on
+their way back to it, exceed the free entries.
 
 12.2 Bench runs
 ---------------
@@ -1079,6 +1081,22 @@ Run                        Traffic and checks
 ``+test=grant_ahead_all``  All four links at once, each a group of four to eight
                            packets whose classes come in a different order on every
                            link. All packets must arrive in order.
+``+test=replay_late``      Links 1 to 3 stream classes 1 and 2, and link 0 sends mostly
+                           class 0 with one hold credit per transfer, so that its far
+                           end stalls in mid-group. One-transfer groups fail until
+                           three requests have found the far end short of credits in
+                           mid-group. Each error must raise exactly one request, the
+                           resent group must end within 40 cycles of the request, and
+                           every packet must arrive once.
+``+test=window_loss``      Link 0 streams 7-flit packets of class 1 at an outside
+                           round trip of 12 cycles, and every group it sends for 300
+                           cycles is lost. Its probes must bring the first group after
+                           the loss in within 128 cycles, every later packet must
+                           arrive once and the counters must match.
+``+test=reset_midgroup``   A 16-cycle core reset while link 0's far end, on the
+                           contended traffic of ``replay_late``, holds no hold credit
+                           in mid-group. Link 0 must initialize within 500 cycles of
+                           the release.
 =========================  ============================================================
 
 The workload's figures are held to the limits of the specification:

@@ -42,6 +42,9 @@ plusargs = [
     "+test=grant_ahead",
     "+test=grant_ahead_all",
     "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+    "+test=replay_late",
+    "+test=window_loss",
+    "+test=reset_midgroup",
 ]
 
 clocks = [

@@ -19,13 +19,15 @@ package rxdl_tb_pkg;
   localparam int          LINK_MAXIMUM  = 104;
   localparam int          GIVEBACK_IDLE = 64;
   localparam int          ACTIVE_WINDOW = 64;
-  localparam int          INIT_RETRY    = 150;
+  localparam int          INIT_RETRY    = 64;
   localparam int          REPLAY_REPEAT = 64;
   localparam int          REPEAT_DELAY  = 70;
   localparam int          RELEASE_GAP   = 4;
   localparam int          HOLD_LIMIT    = 32;
   localparam int          LONG_GROUP    = 10;
   localparam logic [31:0] CRC_POLY      = 32'h04C1_1DB7;
+  localparam int          PROBE_SILENCE = 64;
+  localparam int          RESEND_LIMIT  = 40;
 
   localparam logic [1:0]  KIND_IDLE     = 2'd0;
   localparam logic [1:0]  KIND_HEADER   = 2'd1;
@@ -320,6 +322,26 @@ package rxdl_tb_pkg;
     int        last_sent;
     int        last_launch;
 
+    // Recovery cases
+    bit        credit_per_transfer;
+    int        blackout_from;
+    int        blackout_until;
+    int        corrupt_length;
+    int        corrupt_seq;
+    int        corrupt_sent_at;
+    int        resend_at;
+    int        stalled_cycles;
+    bit        former_rules;
+    bit        close_pending;
+    bit        closed;
+    bit        init_acked;
+    int        request_at;
+    int        last_transfer_at;
+    int        closes_sent;
+    int        short_closes;
+    int        probes_sent;
+    int        resend_delay;
+
     function new(int link);
       this.link            = link;
       round_trip           = 24;
@@ -361,6 +383,24 @@ package rxdl_tb_pkg;
       lost_total           = 0;
       last_sent            = 0;
       last_launch          = 0;
+      credit_per_transfer  = 0;
+      blackout_from        = 0;
+      blackout_until       = 0;
+      corrupt_length       = 0;
+      corrupt_seq          = -1;
+      corrupt_sent_at      = 0;
+      resend_at            = 0;
+      stalled_cycles       = 0;
+      former_rules         = 0;
+      close_pending        = 0;
+      closed               = 0;
+      init_acked           = 0;
+      request_at           = -1;
+      last_transfer_at     = 0;
+      closes_sent          = 0;
+      short_closes         = 0;
+      probes_sent          = 0;
+      resend_delay         = 0;
       hold_credits         = HOLD_CREDITS;
       for (int c = 0; c < CLASSES; c++) begin
         class_weight[c]  = (c == link) ? 1 : 0;
@@ -386,6 +426,9 @@ package rxdl_tb_pkg;
       up              = 1;
       restart_pending = 0;
       init_sent_at    = now;
+      closed          = 0;
+      init_acked      = 0;
+      request_at      = -1;
     endfunction
 
     // Delayed tx pins
@@ -405,11 +448,13 @@ package rxdl_tb_pkg;
       if (view.ack_valid)
         retire(int'(view.ack_seq));
       if (view.replay_req)
-        replay_request(int'(view.replay_seq));
+        replay_request(int'(view.replay_seq), view.cycle);
 
       // Init requests, repeated when the init group went unanswered
-      if (view.init_req && (!init_wait || now - init_sent_at > INIT_RETRY))
+      if (view.init_req && (!init_wait || (!init_acked && now - init_sent_at >= INIT_RETRY))) begin
         restart_pending = 1;
+        close_pending   = on_wire != null && !former_rules;
+      end
       if (!view.init_req && init_wait && !send_init)
         init_wait = 0;
     endfunction
@@ -422,6 +467,7 @@ package rxdl_tb_pkg;
           index = i;
       if (index < 0)
         return;
+      init_acked = 1;
       for (int i = 0; i <= index; i++)
         void'(replay_buffer.pop_front());
       if (replaying && replay_index >= 0) begin
@@ -440,18 +486,21 @@ package rxdl_tb_pkg;
       return 0;
     endfunction
 
-    function void replay_request(int seq);
+    function void replay_request(int seq, int at);
       replays_seen++;
       if (ignore_replay_count > 0) begin
         ignore_replay_count--;
         replays_ignored++;
         return;
       end
-      if (!buffered(seq))
+      // Requests for the group in progress or the next new group
+      if (!buffered(seq) || (on_wire != null && on_wire.seq == seq && !former_rules))
         return;
-      replay_from = seq;
-      replaying   = 1;
-      replay_index = -1;
+      replay_from   = seq;
+      replaying     = 1;
+      replay_index  = -1;
+      request_at    = at;
+      close_pending = on_wire != null && !former_rules;
     endfunction
 
     // Replay start, once the group on the wire is complete. The hold
@@ -472,6 +521,7 @@ package rxdl_tb_pkg;
           void'(sent_log.pop_back());
       end
       hold_credits += restored;
+      closed        = 0;
       replay_index = -1;
       foreach (replay_buffer[i])
         if (replay_buffer[i].seq == replay_from)
@@ -675,6 +725,11 @@ package rxdl_tb_pkg;
       result.kind  = '0;
       result.data  = '0;
 
+      if (close_pending || probe_due(now))
+        return closing(now);
+      if (closed && !restart_pending && !(replaying && replay_index < 0))
+        return result;
+
       if (on_wire == null) begin
         if (restart_pending)
           restart(now);
@@ -693,9 +748,11 @@ package rxdl_tb_pkg;
         if (replaying && replay_index >= replay_buffer.size())
           replaying = 0;
         if (replaying) begin
-          if (hold_credits >= replay_buffer[replay_index].transfers) begin
+          if (hold_credits >= launch_credits(replay_buffer[replay_index])) begin
             on_wire = replay_buffer[replay_index].copy();
             replay_index++;
+            if (on_wire.seq == corrupt_seq)
+              resend_at = now;
             if (corrupt_replay_count > 0) begin
               corrupt_replay_count--;
               on_wire = corrupted(on_wire);
@@ -705,13 +762,19 @@ package rxdl_tb_pkg;
         end else begin
           if (pending == null && !chance(gap_percent) && now - last_launch > group_gap)
             pending = form_group(now);
-          if (pending != null && hold_credits >= pending.transfers) begin
+          if (pending != null && hold_credits >= launch_credits(pending)) begin
             replay_buffer.push_back(pending);
             on_wire    = pending.copy();
             pending = null;
             if (corrupt_count > 0) begin
               corrupt_count--;
               on_wire = corrupted(on_wire);
+            end else if (corrupt_length > 0 && on_wire.transfers == corrupt_length) begin
+              corrupt_length  = 0;
+              corrupt_seq     = on_wire.seq;
+              corrupt_sent_at = now;
+              resend_at       = 0;
+              on_wire         = corrupted(on_wire);
             end else if (malform_count > 0) begin
               malform_count--;
               on_wire = malformed(on_wire);
@@ -724,16 +787,32 @@ package rxdl_tb_pkg;
         end
       end
 
+      if (on_wire != null && hold_credits <= 0) begin
+        stalled_cycles++;
+        return result;
+      end
+
       if (on_wire != null) begin
         result.valid = !wire_lost;
         result.kind  = on_wire.kind[wire_position];
         result.data  = on_wire.data[wire_position];
         hold_credits--;
         transfers_sent++;
-        last_sent = now;
+        last_sent        = now;
+        last_transfer_at = now;
+        if (sent_log.size() > 0 && sent_log[sent_log.size()-1].seq == on_wire.seq)
+          sent_log[sent_log.size()-1].transfers++;
         wire_position++;
-        if (wire_position == on_wire.transfers)
+        if (wire_position == on_wire.transfers) begin
+          if (request_at >= 0 && replaying && on_wire.seq == replay_from) begin
+            resend_delay = now - request_at;
+            if (resend_delay > RESEND_LIMIT)
+              fail($sformatf("link %0d far end resent group %0d %0d cycles after the request",
+                             link, on_wire.seq, resend_delay));
+            request_at = -1;
+          end
           on_wire = null;
+        end
       end
       return result;
     endfunction
@@ -747,13 +826,86 @@ package rxdl_tb_pkg;
         lose_count--;
         wire_lost = 1;
         lost_total++;
+      end else if (now >= blackout_from && now < blackout_until) begin
+        wire_lost = 1;
+        lost_total++;
       end
       if (on_wire.init)
         init_sent_at = now;
       entry.seq       = on_wire.seq;
-      entry.transfers = on_wire.transfers;
+      entry.transfers = 0;
       sent_log.push_back(entry);
       groups_sent++;
+    endfunction
+
+    // Credits needed to start a group. A far end that sends each
+    // transfer against its own credit may stall in mid-group.
+    function int launch_credits(Group g);
+      return credit_per_transfer ? 1 : g.transfers;
+    endfunction
+
+    // A group that has been ended, by its control flit or by a closing
+    // transfer, and is not yet acknowledged
+    function bit holds_ended_group();
+      if (replay_buffer.size() == 0)
+        return 0;
+      if (on_wire == null || replaying || replay_buffer.size() > 1)
+        return 1;
+      return 0;
+    endfunction
+
+    function bit probe_due(int now);
+      return !former_rules && up && init_acked && !restart_pending && holds_ended_group() &&
+             now - last_transfer_at >= PROBE_SILENCE;
+    endfunction
+
+    // Closing transfer for the group in progress, or a probe between
+    // groups. Its CRC field is the inverse of the group's CRC, so the
+    // group fails. It takes no hold credit and is not kept for replay.
+    function transfer_t closing(int now);
+      transfer_t   result;
+      logic [31:0] crc;
+      bit          lost;
+      int          seq;
+      bit          init;
+      crc  = 32'hFFFF_FFFF;
+      lost = now >= blackout_from && now < blackout_until;
+      if (on_wire != null) begin
+        for (int t = 0; t < wire_position; t++)
+          crc = crc_transfer(crc, on_wire.kind[t], on_wire.data[t], 0);
+        seq  = on_wire.seq;
+        init = on_wire.init;
+        lost = lost || wire_lost;
+        closes_sent++;
+        if (hold_credits < on_wire.transfers - wire_position)
+          short_closes++;
+      end else begin
+        seq  = seq_next;
+        init = 0;
+        probes_sent++;
+      end
+      // A probe that ends a group leaves the far end waiting for the
+      // request, because the group may be sent again only whole
+      if (on_wire != null && !close_pending)
+        closed = 1;
+      close_pending    = 0;
+      on_wire          = null;
+      last_transfer_at = now;
+      result.valid = !lost;
+      result.kind  = {KIND_CONTROL, 6'd0};
+      result.data  = random_transfer_data();
+      result.data[384 +: 128] = {64'd0, 16'd0, 7'd0, init, 8'(seq), 32'd0};
+      crc = crc_transfer(crc, result.kind, result.data, 1);
+      result.data[415:384] = ~crc;
+      return result;
+    endfunction
+
+    function int returns_in_flight();
+      int count;
+      count = 0;
+      foreach (delay_line[i])
+        count += int'(delay_line[i].hold_credit);
+      return count;
     endfunction
 
     function bit idle();
