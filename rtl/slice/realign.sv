@@ -215,13 +215,18 @@ module realign
     assign flush_space  = (4'(queue_count[c]) + 4'(first_count[c] != '0) + 4'd1) <= (4'(CLASS_ENTRIES) + 4'(send_now[c]));
     assign flush        = ~emit_full & (total != '0) & last_eop & ~covered_left & (~further | qs_yield[c]) & (~deferred | flush_space);
 
-    // Read admission. The flits in the carry and in both read stages fill
-    // only their full words before the next read arrives, because no
-    // short word closes while a covered packet of the class is unpacked.
-    // A slot is held for a carry that flushes this cycle.
+    // Read admission, with a slot held for a carry that flushes this
+    // cycle. With one entry the flits in the carry and in both read stages
+    // count only as the full words they fill before the next read arrives,
+    // because no short word closes while a covered packet of the class is
+    // unpacked. With more entries each read stage holding flits of the
+    // class counts as an entry, which keeps the sum off the read path.
     assign flush_possible = carry_ends & deferred & ~covered_left & (~further | qs_yield[c]);
     assign flits_ahead    = 4'(carry_count) + 4'(new_count[c]) + 4'(first_count[c]);
-    assign used           = 4'(queue_count[c]) + 4'(flits_ahead[3:2]) + 4'(flush_possible);
+    assign used           = (CLASS_ENTRIES == 1)
+                          ? 4'(queue_count[c]) + 4'(flits_ahead[3:2]) + 4'(flush_possible)
+                          : 4'(queue_count[c]) + 4'(first_count[c] != '0) + 4'(new_count[c] != '0)
+                            + 4'(flush_possible);
     assign space_ok[c]    = (used < 4'(CLASS_ENTRIES)) | (send_now[c] & (used == 4'(CLASS_ENTRIES)));
 
     // Flit selects, carried flits first
