@@ -264,49 +264,49 @@ the replay and initialization rules after closure.
 |      | 33 and 39 against 22.                  |          | none and is released on a yield or |                            |
 |      |                                        |          | when idle.                         |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R34  | At ``CLASS_ENTRIES`` 1 the read        | serious  | The admission counts the flits of  | Latency phase and          |
-|      | admission counted each read stage      |          | the carry and of both read stages  | ``+test=latency_spread``,  |
-|      | holding flits of a class as a whole    |          | as the full words they will fill,  | one-class groups of        |
-|      | output queue entry. For a packet from  |          | since no short word closes while a | ``+test=latency_groups``,  |
-|      | slot 3 of one transfer to slot 2 of    |          | read holds flits of a covered,     | both at ``CLASS_ENTRIES``  |
-|      | the next, the second read waited until |          | unpacked packet.                   | 1 (``make                  |
-|      | the first flit reached the carry, and  |          |                                    | latency-entries1``)        |
-|      | the first word came in cycle 23        |          |                                    |                            |
-|      | against 22.                            |          |                                    |                            |
+| R34  | At ``CLASS_ENTRIES`` 1 the read        | serious  | At ``CLASS_ENTRIES`` 1 the         | Latency phase and          |
+|      | admission counted each read stage      |          | admission counts the flits of the  | ``+test=latency_spread``,  |
+|      | holding flits of a class as a whole    |          | carry and of both read stages as   | one-class groups of        |
+|      | output queue entry. For a packet from  |          | the full words they will fill,     | ``+test=latency_groups``,  |
+|      | slot 3 of one transfer to slot 2 of    |          | since no short word closes while a | both at ``CLASS_ENTRIES``  |
+|      | the next, the second read waited until |          | read holds flits of a covered,     | 1 (``make                  |
+|      | the first flit reached the carry, and  |          | unpacked packet. With more entries | latency-entries1``)        |
+|      | the first word came in cycle 23        |          | a stage still counts as an entry,  |                            |
+|      | against 22.                            |          | which meets the bound there.       |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | R35  | A resent group ``E`` whose last        | serious  | The timer runs 70 cycles from      | ``+test=replay_window``    |
 |      | transfer is at the PCS pins 59 to 64   |          | request to repeat, so the repeat   | with the resend ending at  |
-|      | cycles after the request at the pins   |          | is at the pins in cycle ``R + 70`` | ``R + 59`` to ``R + 65``   |
-|      | is followed by a repeated request. The |          | and a good group ``E`` that ends   | (not written yet).         |
-|      | timer counted 64 cycles from the       |          | by ``R + 64`` prevents it. The     | ``+test=errors`` still     |
-|      | internal request, two cycles before    |          | compare is registered.             | expects the former         |
-|      | the pins, and only the verdict, four   |          |                                    | 64-cycle repeat.           |
+|      | cycles after the request at the pins   |          | is at the pins in cycle ``R + 70`` | ``R + 59`` to ``R + 65``,  |
+|      | is followed by a repeated request. The |          | and a good group ``E`` that ends   | and the repeats of         |
+|      | timer counted 64 cycles from the       |          | by ``R + 64`` prevents it. The     | ``+test=errors``           |
+|      | internal request, two cycles before    |          | compare is registered.             |                            |
+|      | the pins, and only the verdict, four   |          |                                    |                            |
 |      | cycles after the group, cancelled it,  |          |                                    |                            |
 |      | so the window at the pins was 58       |          |                                    |                            |
 |      | cycles.                                |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R36  | A far end short of hold credits        | serious  | The far transmitter ends the group | ``+test=replay_late`` (not |
-|      | finishes its group in progress before  |          | in progress at once with a closing | written yet), message      |
-|      | it resends, as the former rule R5      |          | transfer that needs no credit and  | model (variant             |
-|      | required, so its resend can come after |          | resends within 40 cycles of the    | replay_late)               |
+| R36  | A far end short of hold credits        | serious  | The far transmitter ends the group | ``+test=replay_late``,     |
+|      | finishes its group in progress before  |          | in progress at once with a closing | message model (variant     |
+|      | it resends, as the former rule R5      |          | transfer that needs no credit and  | replay_late)               |
+|      | required, so its resend can come after |          | resends within 40 cycles of the    |                            |
 |      | the 64-cycle repeat. The repeat then   |          | request. Restored credits are      |                            |
 |      | restores the credits of the copy that  |          | spent only after the closing       |                            |
 |      | the slice holds, the far end counts 65 |          | transfer.                          |                            |
 |      | credits for 64 entries, and the extra  |          |                                    |                            |
 |      | credit fails a good group.             |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R37  | Every transfer of link 0 is lost for   | serious  | After 64 cycles without a          | ``+test=window_loss`` (not |
-|      | 300 cycles. The far end spends its 64  |          | transfer, while it holds an        | written yet), message      |
-|      | hold credits and may send nothing, and |          | unacknowledged group, the far      | model (variant             |
-|      | the slice, which has discarded         |          | transmitter sends a probe, a       | window_loss)               |
+| R37  | Every transfer of link 0 is lost for   | serious  | After 64 cycles without a          | ``+test=window_loss``,     |
+|      | 300 cycles. The far end spends its 64  |          | transfer, while it holds an        | message model (variant     |
+|      | hold credits and may send nothing, and |          | unacknowledged group, the far      | window_loss)               |
+|      | the slice, which has discarded         |          | transmitter sends a probe, a       |                            |
 |      | nothing, never requests a replay. The  |          | closing transfer that needs no     |                            |
 |      | link stops for good.                   |          | credit and that the slice fails,   |                            |
 |      |                                        |          | so the slice requests the replay.  |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R38  | A core reset hits link 0 while its     | serious  | On an init request the far         | ``+test=reset_midgroup``   |
-|      | hold buffer is full and its far end    |          | transmitter ends the group in      | (not written yet), message |
-|      | holds no credit with a group open. The |          | progress with a closing transfer   | model (variant             |
-|      | reset returns no credit, the far end   |          | and restarts at once. The slice    | reset_midgroup)            |
+| R38  | A core reset hits link 0 while its     | serious  | On an init request the far         | ``+test=reset_midgroup``,  |
+|      | hold buffer is full and its far end    |          | transmitter ends the group in      | message model (variant     |
+|      | holds no credit with a group open. The |          | progress with a closing transfer   | reset_midgroup)            |
+|      | reset returns no credit, the far end   |          | and restarts at once. The slice    |                            |
 |      | cannot finish the group before it      |          | discards it and frees the entries  |                            |
 |      | restarts, and ``txN_init_req`` stays   |          | before the init group is written.  |                            |
 |      | high for good.                         |          |                                    |                            |

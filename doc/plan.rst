@@ -496,13 +496,15 @@ per cycle, and one entry gives a third of that. At ``CLASS_ENTRIES`` 1 a
 single class on one link gets about a third of line rate, which is
 accepted for the lower end of the sizing parameter.
 
-The slice's read admission counts the flits already in realign's carry
-and in its two read stages as the full words they will fill, and not as
-an entry each. No short word of a class closes while a read holds flits
-of that class, because those flits belong to a packet that holds its
-grant and is not yet packed. At ``CLASS_ENTRIES`` 1 the read of a
-packet's next transfer therefore does not wait for flits that make no
-full word.
+At ``CLASS_ENTRIES`` 1 the slice's read admission counts the flits
+already in realign's carry and in its two read stages as the full words
+they will fill, and not as an entry each. No short word of a class
+closes while a read holds flits of that class, because those flits
+belong to a packet that holds its grant and is not yet packed. The read
+of a packet's next transfer therefore does not wait for flits that make
+no full word. With two or three entries each read stage that holds
+flits of a class counts as an entry. That meets the first-word bound
+and keeps a sum of three counts off the read path.
 
 6.6 Fabric credits
 ------------------
