@@ -111,12 +111,20 @@ module class_ctrl
 
   // A bypass is held off in the cycle after a read, because both would
   // fill the exit queue in the same cycle.
-  assign exit_free = allocated != ALLOC_BITS'(CLASS_ENTRIES);
   assign bypass    = in_valid & (stored == '0) & ~fill_valid & exit_free;
   assign write     = in_valid & ~bypass;
   assign read      = (stored != '0) & exit_free;
   assign send      = |(ready & head) & fabric_credit_available;
   assign load      = (bypass ? tail : '0) | (fill_valid ? fill_entry : '0);
+
+  // A single entry is also free in the cycle it is sent. Without this a
+  // word that follows the previous one of its class directly would go
+  // through the class queue and arrive two cycles late.
+  if (CLASS_ENTRIES == 1) begin : g_exit_single
+    assign exit_free = (allocated == '0) | send;
+  end else begin : g_exit_free
+    assign exit_free = allocated != ALLOC_BITS'(CLASS_ENTRIES);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,10 +211,25 @@ module class_ctrl
     assign exit_meta[e] = entry;
   end
 
-  always_comb begin
-    sent_meta = '0;
-    for (int e = 0; e < CLASS_ENTRIES; e++) begin
-      sent_meta = sent_meta | (exit_meta[e] & {META_BITS{send_entry[e]}});
+  // A single entry can be loaded by a bypass in the cycle it is sent,
+  // one cycle before the lanes load its data. The marks of the sent word
+  // are therefore kept in a register of their own.
+  if (CLASS_ENTRIES == 1) begin : g_sent_single
+    logic [META_BITS-1:0] held_meta;
+
+    always_ff @(posedge clk) begin
+      if (send) begin
+        held_meta <= exit_meta[0];
+      end
+    end
+
+    assign sent_meta = held_meta & {META_BITS{send_entry[0]}};
+  end else begin : g_sent
+    always_comb begin
+      sent_meta = '0;
+      for (int e = 0; e < CLASS_ENTRIES; e++) begin
+        sent_meta = sent_meta | (exit_meta[e] & {META_BITS{send_entry[e]}});
+      end
     end
   end
 
