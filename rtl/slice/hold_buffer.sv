@@ -72,6 +72,7 @@ module hold_buffer
   logic [SLOTS-1:0]                      taken;
   logic                                  blocked;
   logic [CLASSES-1:0]                    present;
+  logic [CLASSES-1:0]                    admitted;
   logic                                  read_valid;
   logic [WORD_BITS-1:0]                  macro_data;
   logic                                  data_clock;
@@ -208,8 +209,22 @@ module hold_buffer
   // released only once the packet has been sent.
   assign blocked   = ~ahead[SLOTS-1];
   assign read_flit = entry_flits & ahead & ~taken;
-  assign read_fire = nonempty & (~blocked | |read_flit) & &(~present | space_ok);
+  assign read_fire = nonempty & (~blocked | |read_flit) & &(~admitted | space_ok);
   assign read_free = read_fire & ~blocked;
+
+  // At one entry the rest of a partly read entry waits only for the
+  // classes it still holds, because a class read already can keep its
+  // queue full for several cycles.
+  if (CLASS_ENTRIES == 1) begin : g_admit_single
+    always_comb begin
+      admitted = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        admitted[read_class[s]] = admitted[read_class[s]] | (entry_flits[s] & ~taken[s]);
+      end
+    end
+  end else begin : g_admit
+    assign admitted = present;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
