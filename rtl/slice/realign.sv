@@ -28,6 +28,7 @@ module realign
   // Class output queues
   input  logic [CLASSES-1:0][1:0]                queue_count,
   input  logic [CLASSES-1:0]                     send_now,
+  output logic [CLASSES-1:0]                     refill_urgent,
   output logic [CLASSES-1:0]                     queue_write,
   output logic [CLASSES-1:0][WORD_BITS-1:0]      queue_word,
   output logic [CLASSES-1:0][SLOTS-1:0]          queue_slot_valid,
@@ -145,6 +146,10 @@ module realign
   // Per-class packing
   // ------------------------------------------------------------------
 
+  logic [CLASSES-1:0] space_free;
+  logic [CLASSES-1:0] space_next;
+  logic [CLASSES-1:0] space_early;
+
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
 
     logic [1:0]                       carry_count;
@@ -222,7 +227,9 @@ module realign
     assign flush_possible = carry_ends & deferred & ~covered_left & (~further | qs_yield[c]);
     assign flits_ahead    = 4'(carry_count) + 4'(new_count[c]) + 4'(first_count[c]);
     assign used           = 4'(queue_count[c]) + 4'(flits_ahead[3:2]) + 4'(flush_possible);
-    assign space_ok[c]    = (used < 4'(CLASS_ENTRIES)) | (send_now[c] & (used == 4'(CLASS_ENTRIES)));
+    assign space_free[c]  = (used < 4'(CLASS_ENTRIES)) | (send_now[c] & (used == 4'(CLASS_ENTRIES)));
+    assign space_next[c]  = ~send_now[c] & (used == 4'(CLASS_ENTRIES));
+    assign space_ok[c]    = space_free[c] | space_early[c];
 
     // Flit selects, carried flits first
     always_comb begin
@@ -359,6 +366,44 @@ module realign
       end
     end
 
+  end
+
+  // ------------------------------------------------------------------
+  // Early refill of a single entry
+  // ------------------------------------------------------------------
+
+  // A read may go ahead while the one word in front of it still waits to
+  // be sent, because that word is in the queue by the read's second
+  // stage. word_sender sends the class first in the two cycles after the
+  // read, so the queue is free when the read's word is written. Only one
+  // such read is in flight, and only for a class that is alone in
+  // waiting, to avoid two classes that must both be sent in one cycle.
+  if (CLASS_ENTRIES == 1) begin : g_early
+    logic [CLASSES-1:0] early_first;
+    logic [CLASSES-1:0] early_second;
+    logic [CLASSES-1:0] early_taken;
+
+    always_comb begin
+      for (int c = 0; c < CLASSES; c++) begin
+        space_early[c] = (space_next == CLASSES'(1 << c)) & ~|(early_first | early_second);
+        early_taken[c] = space_early[c] & read_fire & (read_count[c] != '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        early_first  <= '0;
+        early_second <= '0;
+      end else begin
+        early_first  <= early_taken;
+        early_second <= early_first;
+      end
+    end
+
+    assign refill_urgent = early_first | early_second;
+  end else begin : g_no_early
+    assign space_early   = '0;
+    assign refill_urgent = '0;
   end
 
 endmodule

@@ -115,6 +115,7 @@ module rxdl_slice
   logic [CLASSES-1:0][SLOTS-1:0]           head_sop;
   logic [CLASSES-1:0][SLOTS-1:0]           head_eop;
   logic [CLASSES-1:0]                      send_now;
+  logic [CLASSES-1:0]                      refill_urgent;
   logic [CLASSES-1:0]                      owned;
   logic [CLASSES-1:0]                      ownable;
 
@@ -278,6 +279,7 @@ module rxdl_slice
     .qs_yield         (qs_yield),
     .queue_count      (queue_count),
     .send_now         (send_now),
+    .refill_urgent    (refill_urgent),
     .queue_write      (queue_write),
     .queue_word       (queue_word),
     .queue_slot_valid (queue_slot_valid),
@@ -314,6 +316,7 @@ module rxdl_slice
     .queue_slot_valid (head_slot_valid),
     .queue_sop        (head_sop),
     .queue_eop        (head_eop),
+    .refill_urgent    (refill_urgent),
     .send_now         (send_now),
     .qs_grant         (qs_grant),
     .qs_yield         (qs_yield),

@@ -16,6 +16,7 @@ module word_sender
   input  logic [CLASSES-1:0][SLOTS-1:0]     queue_slot_valid,
   input  logic [CLASSES-1:0][SLOTS-1:0]     queue_sop,
   input  logic [CLASSES-1:0][SLOTS-1:0]     queue_eop,
+  input  logic [CLASSES-1:0]                refill_urgent,
   output logic [CLASSES-1:0]                send_now,
 
   // Ownership
@@ -57,6 +58,7 @@ module word_sender
 
   assign ready = owned & queue_nonempty;
 
+  // A class with an early refill in flight goes first, see realign
   always_comb begin
     chosen_class = last_class;
     sending      = 1'b0;
@@ -64,6 +66,14 @@ module word_sender
       if (ready[last_class + 2'(offset)]) begin
         chosen_class = last_class + 2'(offset);
         sending      = 1'b1;
+      end
+    end
+    if (CLASS_ENTRIES == 1) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (ready[c] && refill_urgent[c]) begin
+          chosen_class = 2'(c);
+          sending      = 1'b1;
+        end
       end
     end
   end
