@@ -489,7 +489,7 @@ The bound holds for every packet of a group of at most four packets. At
 are of distinct classes, and of a group of one class that spans at most
 three transfers. A packet of a larger group can wait behind the group's
 earlier words, which leave a link at one word per cycle, and at
-``CLASS_ENTRIES`` 1 at one word of a class per three cycles. The bound
+``CLASS_ENTRIES`` 1 at one word of a class per two cycles. The bound
 then does not apply.
 
 With the class owned by the same link, the first word comes no later.

@@ -474,9 +474,9 @@ Packet flits  Packets per group  Transfers per group  Credits per cycle  Loop, c
 
 A stream of 1-flit packets spends a class credit per flit. It is held
 by its class credits to about 55% of line rate at ``CLASS_ENTRIES`` 3,
-and by the refill loop of section 6.5 to about 34% at
-``CLASS_ENTRIES`` 1. The rate is counted in packet flits per cycle
-against 31 packet flits in eight transfers, at the outside round trip of
+and by the refill loop of section 6.5 to half a word per cycle, about
+52%, at ``CLASS_ENTRIES`` 1. The rate is counted in packet flits per
+cycle against 31 packet flits in eight transfers, at the outside round trip of
 24 cycles, with a far transmitter that sends a group as soon as it holds
 credits for it. Streams of two flits and more run at full rate. The 2-flit stream is the tightest. It needs 104
 credits at an outside round trip of about 32 cycles, and the supported
@@ -492,9 +492,19 @@ Each slice output queue and each exit queue of ``CLASS_ENTRIES`` words
 is refilled by an SRAM read over a three-cycle loop of read address,
 read data register and queue write. A read is issued only when the queue
 will have an entry free for it. Three entries therefore sustain a word
-per cycle, and one entry gives a third of that. At ``CLASS_ENTRIES`` 1 a
-single class on one link gets about a third of line rate, which is
-accepted for the lower end of the sizing parameter.
+per cycle.
+
+One entry alone would give a third of that, and at ``CLASS_ENTRIES`` 1
+two further rules raise it to half. The slice admits a read of a class
+while the one word ahead of it still waits to be sent, because that
+word is in the output queue by the read's second stage. word_sender
+sends that class first in the two cycles after the read, and only one
+such read is in flight at a time, so the entry is free when the read's
+word is written. The exit queue entry takes a bypassed word in the cycle
+in which it is sent. class_ctrl then keeps the marks of the sent word in
+a register of their own, because it loads the entry's marks one cycle
+before the lanes load its data. A single class on one link gets half of
+line rate, which is accepted for the lower end of the sizing parameter.
 
 The slice's read admission counts the flits already in realign's carry
 and in its two read stages as the full words they will fill, and not as
@@ -502,7 +512,8 @@ an entry each. No short word of a class closes while a read holds flits
 of that class, because those flits belong to a packet that holds its
 grant and is not yet packed. At ``CLASS_ENTRIES`` 1 the read of a
 packet's next transfer therefore does not wait for flits that make no
-full word.
+full word. The rest of a partly read hold buffer entry waits only for
+the classes of the flits that it still holds.
 
 6.6 Fabric credits
 ------------------
