@@ -24,15 +24,15 @@ left) are undefined in every model, so that states differing only in
 stale contents are not counted twice.
 
 The results below come from one run of
-``make -j2 model model-variants`` on the development machine, with
+``make -j3 model model-variants`` on the development machine, with
 rumur 2025.02.02.
 
 =================  ==========  =========  ======
 Model              States      Run time   Result
 =================  ==========  =========  ======
-gbn_messages       2,076,046   81 s       pass
-gbn_recovery       28,837      0.6 s      pass
-slice_pipeline     482,756     6 s        pass
+gbn_messages       1,779,684   71 s       pass
+gbn_recovery       27,513      0.7 s      pass
+slice_pipeline     482,756     6.5 s      pass
 =================  ==========  =========  ======
 
 ``gbn_recovery`` is the message model with ``RECOVERY`` set, which
@@ -337,16 +337,16 @@ reading that fails. The table gives the run that found it.
 =======================  ==============  =========  =========  ====================================
 Variant                  Model           States     Run time   Error
 =======================  ==============  =========  =========  ====================================
-init_no_repeat           gbn_messages    404,156    17 s       deadlock
-release_while_unsent     gbn_messages    5,984,708  240 s      deadlock
-early_repeat             gbn_messages    5,266      0.3 s      accepted a group whose hold credits
+init_no_repeat           gbn_messages    337,728    12 s       deadlock
+release_while_unsent     gbn_messages    5,455,714  217 s      deadlock
+early_repeat             gbn_messages    14,020     0.7 s      accepted a group whose hold credits
                                                                were restored
 write_before_verdict     slice_pipeline  1,314      0.01 s     packet read that was not released
-replay_late              gbn_recovery    6,634      0.3 s      accepted a group whose hold credits
+replay_late              gbn_recovery    2,471      0.1 s      accepted a group whose hold credits
                                                                were restored
-window_loss              gbn_recovery    22,075     0.9 s      deadlock
-reset_midgroup           gbn_recovery    936        0.02 s     deadlock
-early_grant_held         gbn_messages    77,458     2.2 s      deadlock
+window_loss              gbn_recovery    16,976     0.7 s      deadlock
+reset_midgroup           gbn_recovery    518        0.01 s     deadlock
+early_grant_held         gbn_messages    50,659     2.9 s      deadlock
 =======================  ==============  =========  =========  ====================================
 
 The variants init_no_repeat and release_while_unsent run on two threads,
