@@ -210,6 +210,7 @@ module rxdl_tb;
   int     flit_position  [CLASSES][LINKS];
   int     open_link      [CLASSES];
   int     delivered      [CLASSES];
+  int     flits_delivered [CLASSES];
   int     hold_returned  [LINKS];
   logic [63:0] last_remote [LINKS];
   bit     remote_known   [LINKS];
@@ -289,6 +290,7 @@ module rxdl_tb;
       class_words[c]   = new();
       open_link[c]     = -1;
       delivered[c]     = 0;
+      flits_delivered[c] = 0;
       words_at_pins[c] = 0;
       fab_credit[c]    = 1'b0;
       for (int l = 0; l < LINKS; l++)
@@ -553,6 +555,7 @@ module rxdl_tb;
           watch_latency = latency;
       end
       open_link[c] = l;
+      flits_delivered[c]++;
       if (position == p.flit.size() - 1) begin
         void'(expect_packets[c][l].pop_front());
         flit_position[c][l] = 0;
@@ -1855,6 +1858,34 @@ module rxdl_tb;
     $display("FIGURE %s %0d", figure, rate);
     if (rate < minimum)
       fail($sformatf("%s %0d%% below %0d%%", figure, rate, minimum));
+  endtask
+
+  // 1-flit stream from a prompt far end, in packet flits at the class
+  // port against line rate (31 flits in eight transfers)
+  task automatic flit_rate_phase();
+    int weights [CLASSES];
+    int start;
+    int window;
+    int rate;
+    int minimum;
+    weights = '{1, 0, 0, 0};
+    window  = 4000;
+    minimum = rxdl_pkg::CLASS_ENTRIES == 1 ? 45 : 50;
+    far[0].prompt = 1;
+    set_traffic(0, weights, 1, 1, 8, 8, 0);
+    wait_cycles(500);
+
+    start = flits_delivered[0];
+    wait_cycles(window);
+    rate = (800 * (flits_delivered[0] - start) + 31 * window / 2) / (31 * window);
+
+    drain(1000);
+    far[0].prompt = 0;
+    check_credits_home();
+    $display("FIGURE class_entries %0d", rxdl_pkg::CLASS_ENTRIES);
+    $display("FIGURE single1_flit_rate_pct %0d", rate);
+    if (rate < minimum)
+      fail($sformatf("single1_flit_rate_pct %0d%% below %0d%%", rate, minimum));
   endtask
 
   // A link alone in a class sends one 1-flit packet with the pool full.
@@ -3337,7 +3368,10 @@ module rxdl_tb;
       "errors":   test_errors();
       "deadlock": test_deadlock();
       "stall":    test_stall();
-      "single1":  test_single(1, "single1_rate_pct", 30);
+      "single1": begin
+        test_single(1, "single1_rate_pct", 30);
+        flit_rate_phase();
+      end
       "single17": test_single(17, "single17_rate_pct", 98);
       "shared":   test_shared();
       "ring":     test_ring();

@@ -274,6 +274,7 @@ package rxdl_tb_pkg;
     Packet     script [$];
     bit        starved;
     int        held_since;
+    bit        prompt;
 
     // Error injection, each counting down over transmissions
     int        corrupt_count;
@@ -355,6 +356,7 @@ package rxdl_tb_pkg;
       group_gap            = 0;
       starved              = 0;
       held_since           = -1;
+      prompt               = 0;
       corrupt_count        = 0;
       malform_count        = 0;
       overlong_count       = 0;
@@ -592,7 +594,7 @@ package rxdl_tb_pkg;
       Group        g;
       int          saved_header [CLASSES];
       bit          may_hold;
-      may_hold = held_since < 0 || now - held_since < HOLD_LIMIT;
+      may_hold = !prompt && (held_since < 0 || now - held_since < HOLD_LIMIT);
       target = pick(group_min, group_max);
       used   = 0;
       for (int c = 0; c < CLASSES; c++)
@@ -616,7 +618,7 @@ package rxdl_tb_pkg;
 
         // A packet without class credits holds the whole group back for up
         // to HOLD_LIMIT cycles, so that a credit-starved link shows idle
-        // cycles and not empty slots.
+        // cycles and not empty slots. A prompt far end sends what it has.
         if (p == null || class_credits[p.cls] < p.words()) begin
           if (p != null && packets.size() > 0 && !may_hold)
             break;
