@@ -133,17 +133,18 @@ ci-xcheck: final-rxdl_slice final-rxdl_queue final-rxdl
 CI_TARGETS += xcheck xcheck-fault ci-xcheck
 
 # ======================================================================
-# Bench latency at CLASS_ENTRIES 1
+# Bench latency and 1-flit rate at CLASS_ENTRIES 1
 # ======================================================================
 
 ENTRIES_DIR     := build/entries1
 ENTRIES_TIMEOUT := 300
 ENTRIES_MODELS  := tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_R.sv
 
-# The spread and group latency runs of the top's bench, with the design
-# built at CLASS_ENTRIES 1. A pass needs exit 0, the pass line, no
-# failure line and the design's own report of its size, from each run.
-ENTRIES_TESTS   := latency_spread latency_groups
+# The spread and group latency runs and the 1-flit rate run of the top's
+# bench, with the design built at CLASS_ENTRIES 1. A pass needs exit 0,
+# the pass line, no failure line and the design's own report of its
+# size, from each run.
+ENTRIES_TESTS   := latency_spread latency_groups single1
 
 .PHONY: latency-entries1
 latency-entries1:
@@ -156,7 +157,7 @@ latency-entries1:
 	  timeout $(ENTRIES_TIMEOUT) $(SIMULATION_TOOL) sim -f $(ENTRIES_DIR)/files.f +define+RXDL_CLASS_ENTRIES=1 \
 	    --top rxdl_tb --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 2 +test=$$test \
 	    > $$log 2>&1 || status=$$?; seconds=$$SECONDS; \
-	  grep -E '^FIGURE (class_entries|.*first_word_latency_cycles|groups_.*)|^BENCH' $$log || true; \
+	  grep -E '^FIGURE (class_entries|.*first_word_latency_cycles|groups_.*|single1_flit_rate_pct)|^BENCH' $$log || true; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log || \
 	     ! grep -q '^FIGURE class_entries 1$$' $$log; then \
 	    echo "latency-entries1: $$test failed (exit $$status, $$seconds s), see $$log"; failed=1; \
