@@ -406,9 +406,12 @@ The block supports an outside credit round trip of 24 cycles, from a
 credit at the ``txN`` pins to the far transmitter's use of it at the
 PCS pins. At that round trip one link sustains a transfer per cycle in a
 single class for packets of two flits and more. A stream of 1-flit
-packets, which spends a class credit per flit, is limited by the class
-credits to about 55% of line rate in packet flits per cycle (line rate
-is 31 packet flits in eight transfers).
+packets spends a class credit per flit. From a far transmitter that
+sends a group as soon as it holds credits for it, such a stream is
+delivered at 56% of line rate in packet flits per cycle at
+``CLASS_ENTRIES`` 3 and 41% at ``CLASS_ENTRIES`` 1 (bench run single1,
+figure ``single1_flit_rate_pct``). Line rate is 31 packet flits in eight
+transfers.
 
 6 Class ownership, packing and order
 ====================================

@@ -460,30 +460,36 @@ for each further transfer. A link alone in a class holds 104 credits.
 The table below gives the credits that a single-class stream needs in
 flight at one transfer per cycle, from these loops. The loop column is
 an upper estimate. The rates of two flits and more are derived, not
-measured, and the 1-flit rate is simulated.
+measured, and the 1-flit rate is measured by bench run single1.
 
-============  =================  ===================  =================  ============  =================  =========
+============  =================  ===================  =================  ============  =================  =================
 Packet flits  Packets per group  Transfers per group  Credits per cycle  Loop, cycles  Credits in flight  Rate
-============  =================  ===================  =================  ============  =================  =========
-1             31                 8                    3.88               46            178                about 55%
+============  =================  ===================  =================  ============  =================  =================
+1             31                 8                    3.88               46            178                56% (run single1)
 2             15                 8                    1.88               47            88                 full
 4             7                  8                    0.88               47            41                 full
 5             6                  8                    1.50               48            72                 full
 17            1                  5                    1.00               50            50                 full
-============  =================  ===================  =================  ============  =================  =========
+============  =================  ===================  =================  ============  =================  =================
 
-A stream of 1-flit packets spends a class credit per flit. It is held
-by its class credits to about 55% of line rate at ``CLASS_ENTRIES`` 3,
-and by the refill loop of section 6.5 to half a word per cycle, about
-52%, at ``CLASS_ENTRIES`` 1. The rate is counted in packet flits per
-cycle against 31 packet flits in eight transfers, at the outside round trip of
-24 cycles, with a far transmitter that sends a group as soon as it holds
-credits for it. Streams of two flits and more run at full rate. The 2-flit stream is the tightest. It needs 104
-credits at an outside round trip of about 32 cycles, and the supported
-24 cycles leave about 8 cycles of margin. The runs ``+test=single1``
-and ``+test=single17`` stream 1-flit and 17-flit packets (section 12.2).
-The bench's far transmitter holds a group back for up to 32 cycles to
-fill it, so its 1-flit stream runs below the rate above.
+A stream of 1-flit packets spends a class credit per flit. At the
+outside round trip of 24 cycles, from a far transmitter that sends a
+group as soon as it holds credits for it, it is delivered at 56% of line
+rate at ``CLASS_ENTRIES`` 3 and 41% at ``CLASS_ENTRIES`` 1 (bench run
+single1, figure ``single1_flit_rate_pct``, seeds 1 to 3 alike). The rate
+is counted in packet flits per cycle at the class port against 31 packet
+flits in eight transfers, over 4,000 cycles after 500 cycles of
+warm-up. The run fails below 50% at ``CLASS_ENTRIES`` 3 and below 45% at
+``CLASS_ENTRIES`` 1. The 41% is short of the 52% that half a word per
+cycle of full words would give (section 6.5), and misses its floor.
+
+Streams of two flits and more run at full rate. The 2-flit stream is the
+tightest. It needs 104 credits at an outside round trip of about 32
+cycles, and the supported 24 cycles leave about 8 cycles of margin. The
+runs ``+test=single1`` and ``+test=single17`` stream 1-flit and 17-flit
+packets (section 12.2). In the first phase of single1 the bench's far
+transmitter holds a group back for up to 32 cycles to fill it, so that
+phase runs below the rates above.
 
 6.5 Output queues and the refill loop
 -------------------------------------
@@ -1034,7 +1040,9 @@ Run                        Traffic and checks
                            while the other classes carry traffic, whose rates must not
                            drop.
 ``+test=single1``          One link streams 1-flit packets in one class and prints
-                           ``single1_rate_pct``, its share of cycles with a transfer.
+                           ``single1_rate_pct``, its share of cycles with a transfer,
+                           then ``single1_flit_rate_pct`` from a far end that sends
+                           each group as soon as it holds its credits (section 6.4).
 ``+test=single17``         One link streams 17-flit packets in one class and prints
                            ``single17_rate_pct``, full rate.
 ``+test=shared``           Two links share one class, then one goes idle. The other
