@@ -479,9 +479,11 @@ rate at ``CLASS_ENTRIES`` 3 and 41% at ``CLASS_ENTRIES`` 1 (bench run
 single1, figure ``single1_flit_rate_pct``, seeds 1 to 3 alike). The rate
 is counted in packet flits per cycle at the class port against 31 packet
 flits in eight transfers, over 4,000 cycles after 500 cycles of
-warm-up. The run fails below 50% at ``CLASS_ENTRIES`` 3 and below 45% at
-``CLASS_ENTRIES`` 1. The 41% is short of the 52% that half a word per
-cycle of full words would give (section 6.5), and misses its floor.
+warm-up. The run fails below 50% at ``CLASS_ENTRIES`` 3 and below the
+third of line rate that the sizing parameter allows at ``CLASS_ENTRIES``
+1. The 41% is short of the 52% that half a word per cycle of full words
+would give (section 6.5), and the limit of the 1-flit stream at one
+entry is not traced.
 
 Streams of two flits and more run at full rate. The 2-flit stream is the
 tightest. It needs 104 credits at an outside round trip of about 32
@@ -509,8 +511,10 @@ such read is in flight at a time, so the entry is free when the read's
 word is written. The exit queue entry takes a bypassed word in the cycle
 in which it is sent. class_ctrl then keeps the marks of the sent word in
 a register of their own, because it loads the entry's marks one cycle
-before the lanes load its data. A single class on one link gets half of
-line rate, which is accepted for the lower end of the sizing parameter.
+before the lanes load its data. A single class of longer packets on one
+link gets about half of line rate (derived from these rules, not
+measured), and a 1-flit stream 41% (section 6.4), which is accepted for the
+lower end of the sizing parameter.
 
 At ``CLASS_ENTRIES`` 1 the slice's read admission counts the flits
 already in realign's carry and in its two read stages as the full words

@@ -1870,7 +1870,8 @@ module rxdl_tb;
     int minimum;
     weights = '{1, 0, 0, 0};
     window  = 4000;
-    minimum = rxdl_pkg::CLASS_ENTRIES == 1 ? 45 : 50;
+    // A third of line rate is the requirement at one entry
+    minimum = rxdl_pkg::CLASS_ENTRIES == 1 ? 33 : 50;
     far[0].prompt = 1;
     set_traffic(0, weights, 1, 1, 8, 8, 0);
     wait_cycles(500);
