@@ -259,8 +259,9 @@ module rxdl_tb;
   bit     ring_noise         = 0;
   bit     ring_frame_on_release = 0;
 
-  // Watchdog
-  int     cycle_limit = 30000;
+  // Watchdog, counted from the start of each test
+  int     cycle_limit      = 30000;
+  int     test_start_cycle = 0;
 
   initial begin
     for (int l = 0; l < LINKS; l++) begin
@@ -724,7 +725,7 @@ module rxdl_tb;
     end
 
     // Watchdog
-    if (cycle > cycle_limit) begin
+    if (cycle - test_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog at cycle %0d in test %s", cycle, test_name));
       finish_run();
     end
@@ -3295,28 +3296,202 @@ module rxdl_tb;
   // Run control
   // ====================================================================
 
+  string test_list [$];
+  string failed_tests [$];
+  int    test_start_errors = 0;
+  int    tests_ended       = 0;
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "errors", "deadlock", "stall", "single1", "single17", "shared", "ring",
+      "resets", "random_start", "ring_spacing", "ring_cut", "replay_window",
+      "latency_classes", "latency_spread", "latency_groups", "grant_ahead",
+      "grant_ahead_all", "replay_late", "window_loss", "reset_midgroup": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "errors":          test_errors();
+      "deadlock":        test_deadlock();
+      "stall":           test_stall();
+      "single1":         test_single(1, "single1_rate_pct", 30);
+      "single17":        test_single(17, "single17_rate_pct", 98);
+      "shared":          test_shared();
+      "ring":            test_ring();
+      "resets":          test_resets();
+      "random_start":    test_random();
+      "ring_spacing":    test_ring_spacing();
+      "ring_cut":        test_ring_cut();
+      "replay_window":   test_replay_window();
+      "latency_classes": test_latency_classes();
+      "latency_spread":  test_latency_spread();
+      "latency_groups":  test_latency_groups();
+      "grant_ahead":     test_grant_ahead();
+      "grant_ahead_all": test_grant_ahead_all();
+      "replay_late":     test_replay_late();
+      "window_loss":     test_window_loss();
+      "reset_midgroup":  test_reset_midgroup();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Comma-separated list of +test
+  function automatic void split_tests(string text);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic string joined(string names [$]);
+    string text;
+    text = "";
+    foreach (names[i])
+      text = i == 0 ? names[i] : {text, ",", names[i]};
+    return text;
+  endfunction
+
+  function automatic void note_failure();
+    if (error_count > test_start_errors && (failed_tests.size() == 0 ||
+                                            failed_tests[$] != test_name))
+      failed_tests.push_back(test_name);
+  endfunction
+
   task automatic finish_run();
+    if (tests_ended != test_list.size())
+      fail($sformatf("%0d of %0d tests ended", tests_ended, test_list.size()));
+    if (test_list.size() > 0)
+      note_failure();
     $display("packets delivered %0d %0d %0d %0d", delivered[0], delivered[1], delivered[2],
              delivered[3]);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+      $display("BENCH FAIL %0d errors in test %s", error_count, joined(failed_tests));
     $finish;
   endtask
 
+  // Between two tests of a list the traffic drains without judgement,
+  // both resets are applied at their minimum lengths, and the far ends,
+  // fabric ports, counters and every setting a test may change are built
+  // anew while the core is held in reset, as they are at power-up.
+  task automatic restart_bench();
+    int start;
+    test_start_cycle = cycle;
+    cycle_limit      = 30000;
+
+    // Drain
+    for (int l = 0; l < LINKS; l++)
+      far[l].enabled = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      fabric[c].stalled         = 0;
+      fabric[c].consume_percent = 100;
+    end
+    start = cycle;
+    while (!(links_idle() && all_delivered()) && cycle - start < 2000)
+      @(posedge clk);
+    wait_cycles(40);
+
+    // Core side, rebuilt in the first cycle of the reset
+    core_reset_pending = 16;
+    ring_reset_pending = 4;
+    while (core_up || core_reset_pending > 0)
+      @(posedge clk);
+    for (int l = 0; l < LINKS; l++) begin
+      far[l]                  = new(l);
+      far[l].last_sent        = cycle;
+      far[l].last_launch      = cycle;
+      far[l].last_transfer_at = cycle;
+      ref_rx[l]               = new(l);
+      hold_returned[l]        = 0;
+      last_remote[l]          = '0;
+      remote_known[l]         = 0;
+      last_ack_seq[l]         = '0;
+      last_replay_seq[l]      = '0;
+      ack_known[l]            = 0;
+      replay_known[l]         = 0;
+      transfers_at_pins[l]    = 0;
+      repeat_own_check[l]     = 0;
+      room_reported[l]        = 0;
+      replay_pulse_at[l].delete();
+      replay_pulse_seq[l].delete();
+      for (int c = 0; c < CLASSES; c++) begin
+        credit_peak[l][c]      = 0;
+        credits_returned[l][c] = 0;
+        class_sent[l][c]       = 0;
+      end
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      fabric[c]             = new(c);
+      class_words[c]        = new();
+      open_link[c]          = -1;
+      delivered[c]          = 0;
+      words_at_pins[c]      = 0;
+      first_word_at[c]      = 0;
+      first_word_latency[c] = 0;
+      narrow_words[c]       = 0;
+      port_used[c]          = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        expect_packets[c][l].delete();
+        flit_position[c][l] = 0;
+      end
+    end
+    first_word_class.delete();
+    first_word_delay.delete();
+    scratch_values.delete();
+    scratch_values.push_back(32'd0);
+    for (int i = 0; i < 1024; i++)
+      status_history[i] = '0;
+    measure_latency    = 0;
+    max_ack_latency    = 0;
+    max_first_word     = 0;
+    latency_samples    = 0;
+    watch_link         = -1;
+    watch_class        = -1;
+    watch_latency      = 0;
+    restart_on_release = 0;
+
+    // Ring side, cleared once the ring reset is seen
+    while (ring_up || ring_reset_pending > 0)
+      @(posedge ring_clk);
+    ring_queue.delete();
+    ring_pending.delete();
+    ring_history.delete();
+    direct_hops.delete();
+    ring_values.delete();
+    ring_direct           = 0;
+    ring_serialize        = 1;
+    ring_gap              = 0;
+    ring_last_consumed    = -1000;
+    ring_frame_on_release = 0;
+
+    // Release
+    while (core_reset_left > 0 || ring_reset_left > 0)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
   initial begin
+    string tests;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     scan_en    = 1'b0;
     test_mode  = 1'b0;
     scan_in    = '0;
-    if ($value$plusargs("test=%s", test_name))
+    tests      = test_name;
+    if ($value$plusargs("test=%s", tests))
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
     void'($urandom(seed));
+    split_tests(tests);
 
     // The random start holds both power-up resets for their minimum lengths
     if (test_name == "random_start") begin
@@ -3329,34 +3504,43 @@ module rxdl_tb;
     if (!crc_self_test())
       fail("CRC-32/MPEG-2 check value wrong");
 
+    // Every name is checked before the first test starts. random_start
+    // needs the power-up reset, so it can only come first.
+    foreach (test_list[i]) begin
+      if (!known_test(test_list[i])) begin
+        fail($sformatf("unknown test \"%s\" at position %0d of the list", test_list[i], i + 1));
+        failed_tests.push_back(test_list[i]);
+      end else if (test_list[i] == "random_start" && i > 0) begin
+        fail($sformatf("random_start at position %0d of the list, it must come first", i + 1));
+        failed_tests.push_back(test_list[i]);
+      end
+    end
+    if (failed_tests.size() > 0) begin
+      test_list.delete();
+      finish_run();
+    end
+    test_name = test_list[0];
+
     // Power-up reset of both domains is scripted in the clock processes
     @(posedge clk);
 
-    case (test_name)
-      "workload": test_workload();
-      "errors":   test_errors();
-      "deadlock": test_deadlock();
-      "stall":    test_stall();
-      "single1":  test_single(1, "single1_rate_pct", 30);
-      "single17": test_single(17, "single17_rate_pct", 98);
-      "shared":   test_shared();
-      "ring":     test_ring();
-      "resets":   test_resets();
-      "random_start": test_random();
-      "ring_spacing":    test_ring_spacing();
-      "ring_cut":        test_ring_cut();
-      "replay_window":   test_replay_window();
-      "latency_classes": test_latency_classes();
-      "latency_spread":  test_latency_spread();
-      "latency_groups":  test_latency_groups();
-      "grant_ahead":     test_grant_ahead();
-      "grant_ahead_all": test_grant_ahead_all();
-      "replay_late":    test_replay_late();
-      "window_loss":    test_window_loss();
-      "reset_midgroup": test_reset_midgroup();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_cycles(20);
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        restart_bench();
+        void'($urandom(seed));
+      end
+      test_name         = test_list[i];
+      test_start_cycle  = cycle;
+      test_start_errors = error_count;
+      $display("TEST %s started at cycle %0d", test_name, cycle);
+      run_test(test_name);
+      wait_cycles(20);
+      note_failure();
+      tests_ended++;
+      $display("TEST %s ended at cycle %0d, %0d errors, packets delivered %0d %0d %0d %0d",
+               test_name, cycle, error_count - test_start_errors, delivered[0], delivered[1],
+               delivered[2], delivered[3]);
+    end
     finish_run();
   end
 
