@@ -1008,10 +1008,30 @@ their way back to it, exceed the free entries.
 12.2 Bench runs
 ---------------
 
-The bench has the runs below.
+A bench run carries a comma-separated list of tests, and the tests of a
+list run in turn, each after both resets at their minimum lengths with
+the bench rebuilt as at power-up. The sign-off runs are the eleven below.
+
+====  ==================================================
+Run   Tests
+====  ==================================================
+1     ``+test=workload``
+2     ``+test=errors,replay_window``
+3     ``+test=deadlock,grant_ahead,grant_ahead_all``
+4     ``+test=stall``
+5     ``+test=single1,single17``
+6     ``+test=shared``
+7     ``+test=ring,ring_spacing,ring_cut``
+8     ``+test=resets``
+9     ``+test=latency_classes,latency_spread,latency_groups``
+10    ``+test=replay_late,window_loss,reset_midgroup``
+11    ``+test=random_start``
+====  ==================================================
+
+The tests are listed below.
 
 =========================  ============================================================
-Run                        Traffic and checks
+Test                       Traffic and checks
 =========================  ============================================================
 ``+test=workload``         All four links at full rate, each in a class of its own,
                            with packet lengths drawn from 1 to 17 flits. After
@@ -1053,7 +1073,9 @@ Run                        Traffic and checks
                            discarded.
 ``+test=random_start``     The design starts from the simulator's random initial state,
                            the inputs toggle at random, and both resets are then
-                           applied at their minimum lengths before traffic.
+                           applied at their minimum lengths before traffic. It needs
+                           the power-up reset, so it can only be the first test of a
+                           list.
 ``+test=ring_spacing``     Frame pairs whose headers are 3 to 12 ``ring_clk`` cycles
                            apart, after a whole request and after writes cut short
                            after one and two hops. Only a pair 10 or more cycles apart

@@ -23,28 +23,19 @@ top_rtl = sources("rtl/top/*.sv")
 bench = ["tb/rxdl_tb_pkg.sv", "tb/rxdl_tb.sv"]
 macros = ["fakeregfile_64x64", "fakeregfile_128x64"]
 
+# Bench runs, each carrying one test or a list run in turn
 plusargs = [
     "+test=workload",
-    "+test=errors",
-    "+test=deadlock",
+    "+test=errors,replay_window",
+    "+test=deadlock,grant_ahead,grant_ahead_all",
     "+test=stall",
-    "+test=single1",
-    "+test=single17",
+    "+test=single1,single17",
     "+test=shared",
-    "+test=ring",
+    "+test=ring,ring_spacing,ring_cut",
     "+test=resets",
-    "+test=ring_spacing",
-    "+test=ring_cut",
-    "+test=replay_window",
-    "+test=latency_classes",
-    "+test=latency_spread",
-    "+test=latency_groups",
-    "+test=grant_ahead",
-    "+test=grant_ahead_all",
+    "+test=latency_classes,latency_spread,latency_groups",
+    "+test=replay_late,window_loss,reset_midgroup",
     "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-    "+test=replay_late",
-    "+test=window_loss",
-    "+test=reset_midgroup",
 ]
 
 clocks = [
