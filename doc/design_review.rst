@@ -186,12 +186,15 @@ the replay and initialization rules after closure.
 |      | reference register at its late and its |          |                                    |                            |
 |      | early arrival.                         |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
-| R22  | Two ring requests whose headers are 9  | minor    | The node stays busy for 10         | ``+test=ring`` (ring       |
-|      | ring_clk cycles apart are both         |          | ring_clk cycles from the header of | spacing phase)             |
+| R22  | Two ring requests whose headers are 9  | minor    | The node stays busy for 10         | ``+test=ring_spacing``,    |
+|      | ring_clk cycles apart are both         |          | ring_clk cycles from the header of | ``+test=ring_cut``         |
 |      | answered normally, where the interface |          | every request that reserves it,    |                            |
 |      | specification (section 10.1) refuses   |          | whatever its outcome, and a        |                            |
 |      | the second of two requests closer than |          | refused request leaves it as it    |                            |
-|      | 10 cycles.                             |          | was.                               |                            |
+|      | 10 cycles. After a write cut short the |          | was. A read is launched only once  |                            |
+|      | window ended 7 or 8 cycles after its   |          | its frame is whole, so a read cut  |                            |
+|      | header, and a read cut short was       |          | short is refused and not           |                            |
+|      | answered without the error status.     |          | performed.                         |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | R23  | The four-state check saw a lost reset  | moderate | One register or gate clock is      | make xcheck-fault, xcheck- |
 |      | force at 2 of the 14 clock gate sites, |          | observed behind every site, on the | netlist-fault (run         |
