@@ -20,7 +20,18 @@ set_opt_config -area_per_period 10
 # First placement and scan chains
 # ======================================================================
 
-global_placement -timing_driven -density $place_density
+# The class output queues and the word sender feed the north pins
+# through wide multiplexers, and the router could not close the pin
+# band above them. Their registers keep a free site on each side.
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(g_queue|u_word_sender)} [$inst getName]]} {
+    lappend padded [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 1.1 -density $place_density
 scan_stitch $scan_chains scan_in scan_out
 
 # ======================================================================
@@ -28,7 +39,7 @@ scan_stitch $scan_chains scan_in scan_out
 # ======================================================================
 
 buffer_ports -inputs -outputs
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric 1.1 -density $place_density
 
 estimate_parasitics -placement
 repair_design
