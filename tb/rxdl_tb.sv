@@ -3300,9 +3300,12 @@ module rxdl_tb;
     wait_init();
     contend_link0(7, 17, 8, 8);
     start = cycle;
-    while (!(far[0].hold_credits == 0 && far[0].on_wire != null) && cycle - start < 3000)
+    // No credit may be on its way back either, since one that arrives
+    // before the init request lets the far end end its group normally
+    while (!(far[0].hold_credits == 0 && far[0].returns_in_flight() == 0 && far[0].on_wire != null) &&
+           cycle - start < 3000)
       @(posedge clk);
-    if (far[0].hold_credits != 0 || far[0].on_wire == null) begin
+    if (far[0].hold_credits != 0 || far[0].returns_in_flight() != 0 || far[0].on_wire == null) begin
       fail("reset_midgroup: link 0's far end never ran out of hold credits in mid-group");
       finish_run();
     end
