@@ -118,27 +118,27 @@ pin, and the partition sees the long side of the hop to it.
 
 The worst slack through each boundary of the routed design is given
 below, timed flat on the three levels' netlists with the sign-off
-parasitics of run top-8 and the top's functional constraints (``make
+parasitics of run top-9 and the top's functional constraints (``make
 boundary-slack``). Setup is read at SS and hold at FF. Figures through
 the register files rest on their typical-only model and are estimates.
 
 ==============================  ======  ===========  ==========
 Boundary                        Pins    Setup, SS    Hold, FF
 ==============================  ======  ===========  ==========
-PCS into the slices             2,084   41.6 ps      40.1 ps
-Slices to the stations          2,460   40.0 ps      32.2 ps
-Stations into the queue         2,460   20.2 ps      7.4 ps
-Queue to the stations           80      103.9 ps     68.3 ps
-Stations into the slices        80      29.7 ps      45.9 ps
-Slices to the tx registers      388     111.1 ps     37.1 ps
-Queue to the fabric             2,384   0.0 ps       26.8 ps
-Fabric credits into the queue   4       29.7 ps      53.0 ps
-Event outputs to the ring       28      41.0 ps      67.0 ps
+PCS into the slices             2,084   7.1 ps       48.1 ps
+Slices to the stations          2,460   53.4 ps      38.7 ps
+Stations into the queue         2,460   13.7 ps      6.4 ps
+Queue to the stations           80      116.8 ps     85.6 ps
+Stations into the slices        80      46.3 ps      54.3 ps
+Slices to the tx registers      388     102.8 ps     35.5 ps
+Queue to the fabric             2,384   18.6 ps      26.3 ps
+Fabric credits into the queue   4       17.3 ps      54.8 ps
+Event outputs to the ring       28      183.5 ps     45.6 ps
 ==============================  ======  ===========  ==========
 
-The fabric outputs meet by 0.04 ps at fab0_sop[1] against the mean
-arrival of all registers, and hold into the queue is the tightest
-boundary at the fast corner.
+The PCS inputs are the tightest boundary at the slow corner, 7.1 ps at
+pcs1_data[202], and hold into the queue is the tightest at the fast
+corner.
 
 5 Scan shift mode
 =================
