@@ -20,7 +20,7 @@ the test controls use the east edge, and the west edge has no pins.
 .. image:: pictures/rxdl_top.png
    :width: 700
 
-The picture shows the routed top of run top-8: the four slices in the
+The picture shows the routed top of run top-9: the four slices in the
 south tier and the queue partition across the north tier (grey) with
 their register files (blue), the station row and the west and east
 columns (hatched), the H-tree on M6 and M7 (red), the buses that cross
@@ -185,7 +185,7 @@ bump pads on M9, on a lattice of 20 um centred on the die at
 the two are offset by 20 um along the rows. A pad is 16 um square and is drawn as
 three 2 um M9 straps at -5.04, 0 and +5.04 um from its centre, since
 the kit bars M9 wider than 2 um. Each strap piece is a pin of the rail.
-The pads of run top-8 are placed as given below (``flow/rxdl/pdn.tcl``).
+The pads of runs top-8 and top-9 are placed as given below (``flow/rxdl/pdn.tcl``).
 
 =====  =====  ============================  ===========================
 Rail   Pads   Pad centres, x (um)           Pad centres, y (um)
@@ -205,8 +205,12 @@ them.
 The block draws the power below in the testbench's sustained workload
 (all four links at full rate, each in a class of its own), at the
 typical corner in mode ``func``. The same current flows in both rails.
-These figures are estimates, because the partitions' power holds that
-of their register files, which have a typical model only.
+These figures were measured in run top-8. They are estimates, because
+the partitions' power holds that of their register files, which have a
+typical model only. Each register file was counted at 9.717 mW in run
+top-8, so the block's figure is an upper estimate. The partitions' power
+was not measured again in run top-9, and the top's figure of run top-9
+was not yet read.
 
 ===================  ===========  ==========  ================
 Part                 Power (mW)   Run         Current per rail
@@ -217,22 +221,39 @@ Top's own logic      38.4         top-8
 Block                955.2        top-8       1.36 A
 ===================  ===========  ==========  ================
 
+The partitions' own power and drop were not analysed in run top-9. The
+limits lock ``power.macro_mw`` at -5.717 mW for each register file,
+which models a register file at 2 mW against the Liberty's 7.717 mW.
+The sign-off command refuses that value with "must be a macro of the
+layout, with a power above zero", so the partitions' own runs computed
+no power. The top's run of the sign-off command passes its power check,
+but it counts the partitions only with what their Liberty and
+``power.macro_mw`` state.
+
 The static drop inside the block, counted from ideal supplies at the
-bumps, is given below. The drops of the levels add, so the block takes
-4.07% of the chip's budget on VDD and 3.38% on VSS, against the 3% that
-the specification allots to it (1.0% in each partition and 2.0% in the
-top). The drop of the package and the bumps comes on top of it.
+bumps, is given below. The top's figures of run top-9 are estimates
+that leave the partitions' own currents out, for the reason above. The
+slice's figures were measured in run top-8 and were not measured again
+in run top-9. The drops of the levels add, against the 3% of the chip's
+budget that the specification allots to the block (1.0% in each
+partition and 2.0% in the top). The drop of the package and the bumps
+comes on top of it.
 
-======  ==============================  =========  ======  =================
-Rail    Top                             Slice      Block   Runs
-======  ==============================  =========  ======  =================
-VDD     3.21% (22.5 mV), at slice 0     0.86%      4.07%   top-7, top-8
-VSS     2.76% (19.3 mV), at slice 3     0.62%      3.38%   top-7, top-8
-Budget  2.0%                            1.0%       3.0%
-======  ==============================  =========  ======  =================
+======  ============================================  ===========  ===========
+Rail    Top, run top-9 (estimate)                     Slice, run   Block, run
+                                                      top-8        top-8
+======  ============================================  ===========  ===========
+VDD     1.95% (13.7 mV), at (287.66, 168.21) um       0.86%        4.07%
+VSS     2.27% (15.9 mV), at (275.13, 169.02) um,      0.62%        3.38%
+        in the station row
+Budget  2.0%                                          1.0%         3.0%
+======  ============================================  ===========  ===========
 
-The project's own budget check adds the worst rail of each level and
-reads 4.07% per rail (run top-8).
+The block's figures of run top-8 add the slice's drop to the top's
+3.21% on VDD and 2.76% on VSS of that run, and no block figure was
+formed in run top-9. The project's own budget check adds the worst rail
+of each level and read 4.07% per rail in run top-8. It was not run
+again in run top-9.
 
 5 Clocks
 ========
@@ -243,41 +264,43 @@ reads 4.07% per rail (run top-8).
 ``clk`` enters on M7 at x = 283.984 um on the south edge and runs at
 709 ps in mode ``func`` and 10 ns in mode ``shift``. A scripted H-tree
 on M6 and M7 takes it to one tap per partition and to the top's own
-register clusters. The flat figures of run top-8 at the slow corner,
+register clusters. The flat figures of run top-9 at the slow corner,
 midway between early and late arrival, are given below.
 
 ===============================  ==================  ============
 Figure                           Value               Limit
 ===============================  ==================  ============
-Taps of the five partitions      212.1 to 216.2 ps
-Tap window                       4.1 ps              10 ps
-Top's registers                  491.7 to 554.3 ps
-Partitions' registers            508.1 to 573.1 ps
-Skew over all 85,154 sinks       81.4 ps             120 ps
-Insertion delay, late            615.3 ps            650 ps
+Taps of the five partitions      202.4 to 207.5 ps
+Tap window                       5.1 ps              10 ps
+Top's registers                  486.0 to 561.9 ps
+Partitions' registers            505.8 to 565.8 ps
+Skew in each slice               52.8 ps             60 ps
+Skew in the queue partition      58.6 ps             60 ps
+Skew over all 85,654 sinks       79.8 ps             120 ps
+Insertion delay, late            607.6 ps            650 ps
 ===============================  ==================  ============
 
 The port budgets of section 9 count from the mean clock arrival at the
 block's registers. The chip's clock tree must balance the block as one
 sink against the PCS, the transmit link layer and the fabric, with the
 latency that the top's views session reads from the pin to the
-register nearest that mean (run handoff-1), as given below.
+register nearest that mean (run top-9), as given below.
 
 =========  ========================  ==============================
 Corner     Mean register arrival     Reference register, early to
                                      late arrival
 =========  ========================  ==============================
-SS         489.7 ps                  455.4 to 524.1 ps
-TT         367.3 ps                  342.5 to 392.1 ps
-FF         296.1 ps                  275.7 to 316.5 ps
+SS         486.3 ps                  454.2 to 518.4 ps
+TT         364.6 ps                  338.3 to 390.9 ps
+FF         294.1 ps                  273.9 to 314.3 ps
 =========  ========================  ==============================
 
 The reference register is a station register of the ``sq`` buses at
-every corner (in ``g_station[0]`` at SS and ``g_station[1]`` at TT and
+every corner (in ``g_station[2]`` at SS and TT and ``g_station[3]`` at
 FF). This mean is taken over the top's own registers, since the partitions
 are timing views in that session. A flat session takes it over every
-register of the block and reads it about 40 ps later at SS (flat late
-arrival of its reference 568.5 ps, run handoff-1). The budgets of
+register of the block and reads it about 32 ps later at SS (flat
+reference register at 479.2 to 556.7 ps, run top-9). The budgets of
 section 9 at the pins use the figures above.
 
 5.2 Ring clock
@@ -286,7 +309,7 @@ section 9 at the pins use the figures above.
 ``ring_clk`` enters on M4 at y = 110.7 um on the east edge, runs at 4 ns
 in mode ``func`` and 10 ns in mode ``shift``, and is asynchronous to
 ``clk``. Its 252 registers sit in the ring node of the east column. Their
-mean arrival is 76.7 ps at SS and 42.6 ps at FF (run handoff-1). Every
+mean arrival is 74.8 ps at SS and 41.1 ps at FF (run top-9). Every
 crossing between the two clocks passes a synchronizer, and its data
 path is held to one core period.
 
@@ -438,7 +461,7 @@ Ports                          Input delay     Output delay
 
 Moved to the clock pin with the reference arrivals of section 5.1, the
 budgets give the delays below, relative to the clock edge at the pin
-(run handoff-1). An input's latest arrival counts from the late
+(run top-9). An input's latest arrival counts from the late
 reference and its earliest from the early one, and an output's
 required time the other way round.
 
@@ -446,8 +469,8 @@ required time the other way round.
 Corner  Inputs, max     Inputs, min       ``fabC``        ``txN``
                                           outputs, max    outputs, max
 ======  ==============  ================  ==============  ==============
-SS      774.1 ps        455.4 ps          -65.4 ps        -135.4 ps
-FF      566.5 ps        275.7 ps          114.3 ps        44.3 ps
+SS      768.4 ps        454.2 ps          -64.2 ps        -134.2 ps
+FF      564.3 ps        273.9 ps          116.1 ps        46.1 ps
 ======  ==============  ================  ==============  ==============
 
 9.2 Slack at the pins
@@ -457,29 +480,42 @@ FF      566.5 ps        275.7 ps          114.3 ps        44.3 ps
 pin delays, with the chip's 5% derate on its delay arcs, and times the
 hand-off netlists and parasitics flat at the same pins. The worst slack
 of each interface at SS in mode ``func`` is given below, from the
-layouts of run top-8.
+layouts of run top-9.
 
 ==================  ==============  ==============  ==============  ==============
 Ports               Setup,          Setup,          Hold,           Hold,
                     Liberty         flat            Liberty         flat
 ==================  ==============  ==============  ==============  ==============
-``pcsN_*``          70.5 ps         70.6 ps         110.4 ps        110.2 ps
-``fabC_credit``     54.1 ps         54.3 ps         155.2 ps        155.1 ps
-``ring_in_*``       2,230.9 ps      2,231.1 ps      43.3 ps         43.2 ps
-``txN_*``           61.6 ps         62.7 ps         89.7 ps         89.8 ps
-``fabC_*`` outputs  -20.8 ps        -19.3 ps        57.8 ps         58.5 ps
-``ring_out_*``      1,804.5 ps      2,180.7 ps      89.1 ps         89.1 ps
+``pcsN_*``          33.5 ps         33.7 ps         122.3 ps        122.2 ps
+``fabC_credit``     37.9 ps         38.1 ps         167.6 ps        167.4 ps
+``ring_in_*``       2,232.5 ps      2,232.6 ps      43.2 ps         43.1 ps
+``txN_*``           52.8 ps         53.8 ps         96.9 ps         96.9 ps
+``fabC_*`` outputs  2.0 ps          3.5 ps          56.0 ps         56.6 ps
+``ring_out_*``      1,716.5 ps      2,165.8 ps      92.0 ps         92.0 ps
 ==================  ==============  ==============  ==============  ==============
 
-At FF every setup slack is above 103 ps and the smallest hold slacks
-are 26.1 ps at the PCS pins and 12.5 ps at ``ring_in_*`` in the
-Liberty (26.0 and 12.4 ps flat). The fabric outputs miss their budget
-at SS by 20.8 ps, and section 11 gives the figures of the other timing
-runs. The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read about
-376 ps above the flat paths at SS, which is pessimistic and not
-traced. In mode ``shift`` the flat timing of run top-8 meets setup by
-4,705.6 ps and hold by 28.9 ps at SS, and by 5,292.4 ps and 7.4 ps at
-FF, over all paths.
+At FF every setup slack is above 115 ps and the smallest hold slacks
+are 28.6 ps at the PCS pins and 13.1 ps at ``ring_in_*`` in the
+Liberty (28.5 and 13.0 ps flat). The fabric outputs have the smallest
+setup margin at SS, 2.0 ps at ``fab3_data[439]`` in the Liberty. Flat
+timing that counts from the mean arrival of all registers meets them
+by 42.1 ps. The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read
+about 449 ps above the flat paths at SS, which is pessimistic and not
+traced.
+
+The flat timing of the whole block over all paths, counted from the
+mean register arrival of the flat design, is given below (run top-9).
+The hold misses at FF lie at four ``scan_out`` pins and are listed in
+section 11.
+
+======  ======  ==============  ==============
+Mode    Corner  Setup           Hold
+======  ======  ==============  ==============
+func    SS      7.1 ps          21.8 ps
+func    FF      142.2 ps        -0.3 ps
+shift   SS      4,941.0 ps      21.8 ps
+shift   FF      5,402.7 ps      -0.3 ps
+======  ======  ==============  ==============
 
 10 Routing over the block
 =========================
@@ -498,16 +534,20 @@ the pins' own layers.
 The items below are open, each with its measured figure and the run
 that made it. The design is not signed off.
 
-- The fabric outputs miss their 390 ps budget at SS by 20.8 ps in the
-  top's Liberty and 19.3 ps flat on the hand-off parasitics, measured
-  at the pins against the reference of section 5.1. Flat timing, which
-  counts from the mean arrival of all registers, meets them by 24.2 ps
-  at the hand-off and by 0.04 ps on sign-off's parasitics, and the
-  sign-off command reads the top on the partitions' views with
-  +12.2 ps of setup in all (run top-8).
+- Flat hold misses at FF in mode ``func`` by 0.3 ps at
+  ``scan_out[42]`` and by less at ``scan_out[17]``, ``scan_out[11]``
+  and ``scan_out[19]`` (TNS -0.9 ps, run top-9). The same four pins
+  miss by the same amount in mode ``shift``. The sign-off command reads
+  the top on the partitions' views with setup and hold met (run top-9).
+- The register files' power and the partitions' drop could not be
+  analysed by the sign-off command in run top-9, because it refuses the
+  locked ``power.macro_mw`` of -5.717 mW for each register file (section
+  4.2). The top's drop of run top-9 is an estimate without the
+  partitions' own currents, and the block's power of run top-8 is an
+  upper estimate.
 - The Liberty's delay arcs must be derated by the chip, and its
-  ``ring_out_*`` arcs read about 376 ps pessimistic at SS (runs
-  handoff-1 and top-8).
+  ``ring_out_*`` arcs read about 449 ps pessimistic at SS (runs
+  handoff-1 and top-9).
 - With every link sending in every class, each class carries about 20%
   of words, because each packet of another link needs a new grant (run
   bench-1). The specification bounds only one link in one class.
@@ -515,16 +555,21 @@ that made it. The design is not signed off.
   on the register files' typical-only models and are estimates. Their
   GDS cells are empty.
 - The slice's timing view gives its clock pin a minimum period of
-  708.997 ps, within 0.003 ps of the clock (run top-8).
-- The static drop of the top is 3.21% on VDD and 2.76% on VSS against its 2.0% share,
-  and with the slice's 0.86% the block takes 4.07% per rail
-  against 3.0% (run top-8).
+  696.886 ps at SS, 12.1 ps inside the clock (run top-9).
+- The static drop of the top is 2.27% (15.9 mV) on VSS at
+  (275.13, 169.02) um in the station row, against its 2.0% share, and
+  1.95% on VDD (run top-9, estimates). With the slice's 0.86% the block
+  took 4.07% per rail against 3.0% in run top-8. The slice's drop and
+  the block's sum were not measured again in run top-9.
 - One DRC marker of rule V0.M1.AUX.3 lies in slice 2 at (322.57, 15.79)
   um, on a router jumper and patch on M1 beside a cell's own V0 (runs
-  top-7 and top-8).
-- The flow's own timing reads the final slice at -5.9 ps of setup,
-  where the sign-off command reads +8.0 ps, because the layout tool
-  reads the port budgets' reference register at its early arrival (runs
-  extract-1 and top-8).
+  top-7 and top-8). Every level routed with 0 router violations in run
+  top-9, and the sign-off DRC of run top-9 was not yet read.
+- The flow's own timing reads the final slice at -12.1 ps of setup at
+  ``sq_request_class[1]`` (run top-9), where the sign-off command
+  passes the slice's setup and hold, because the layout tool reads the
+  port budgets' reference register at its early arrival (run
+  extract-1). The sign-off command's figure of +8.0 ps was read in run
+  top-8 and was not read again in run top-9.
 - The scan check shifts every chain but simulates no capture through
   the functional logic (run scan-1).
