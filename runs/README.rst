@@ -95,6 +95,21 @@ top-8       rxdl        final      +5.7        0.0       +10.3     -            
 top-8       rxdl_slice  sign-off   +8.0        -         +11.0     -            pass   10,180
 top-8       rxdl_queue  sign-off   +22.5       -         +11.0     -            pass   13,239
 top-8       rxdl        sign-off   +12.2       -         +10.2     -            1      4,359
+top-9 1     rxdl_slice  groute     -122.3      -15,928   +12.7     -            -      -
+top-9 2     rxdl_slice  route      -           -         -         -            4,470  -
+top-9 3     rxdl_slice  place      -63.1       -2,394    -         -            -      -
+top-9 4     rxdl_slice  route      -27.7       -175.4    -         3,807 trk    >150   -
+top-9 D     rxdl_slice  groute     -35.7       -169.3    +12.1     2,548 trk    -      -
+top-9 E     rxdl_slice  groute     -67.8       -1,148    +12.0     1,410 trk    -      -
+top-9 G     rxdl_slice  groute     -28.8       -61.8     -         4,771 trk    -      -
+top-9 H     rxdl_slice  final      -12.1       -25.4     +11.9     1,455 trk    0      10,533
+top-9       rxdl_queue  final      +5.1        0.0       +11.0     -            0      13,239
+top-9       rxdl        groute     -4.1        -5.5      +10.4     none         -      -
+top-9       rxdl        route      +18.2       0.0       -5.5      -            0      -
+top-9       rxdl        final      +3.3        0.0       +10.0     -            0      4,359
+top-9       rxdl_slice  sign-off   +12.9       -         +11.9     -            pass   10,533
+top-9       rxdl_queue  sign-off   +22.5       -         +11.0     -            pass   13,239
+top-9       rxdl        sign-off   +5.6        -         +7.5      -            0      4,359
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1, and the surviving mutants in
@@ -120,4 +135,7 @@ views; its five tap arrivals at the slow corner on placement parasitics
 are 229.3, 229.0, 232.1, 232.0 and 235.2 ps (slices 0 to 3, queue), a
 spread of 6.1 ps. The second slice row of groute-1 is the attempt with
 partial blockages over the pin channels, which stopped in placement.
-The DRC column counts the router's violations at the end of the stage.
+The DRC column counts the router's violations at the end of the stage. Run top-9 rebuilt every level with
+the RTL mends; its numbered rows are the slice's first four builds and
+its lettered rows the slice's placement trials (runs/top-9.rst), whose
+overflow column gives the tracks over 115% of capacity at global route.
