@@ -29,6 +29,7 @@ module class_request
   input  logic [CLASSES-1:0]                        owned,
   input  logic [CLASSES-1:0]                        ownable,
   input  logic [CLASSES-1:0]                        qs_grant,
+  input  logic [CLASSES-1:0]                        qs_yield,
   output logic                                      sq_request_valid,
   output logic [1:0]                                sq_request_class
 );
@@ -67,6 +68,10 @@ module class_request
   logic [CLASSES-1:0]                 outstanding;
   logic [CLASSES-1:0]                 requestable;
   logic [CLASSES-1:0]                 pick;
+  logic [SLOTS-1:0]                   blocked_slot;
+  logic [CLASSES-1:0]                 head;
+  logic [CLASSES-1:0]                 head_held;
+  logic [CLASSES-1:0]                 contended;
 
   // Lowest set bit as a one-hot vector, through a prefix OR of log depth,
   // because a loop over the entries synthesizes to a 64-stage chain
@@ -289,7 +294,48 @@ module class_request
   end
 
   assign wanted      = wanted_held | group_seen;
-  assign requestable = wanted & ~owned & ~outstanding;
+
+  // A class that the link has been yielded is contended. It is then
+  // requested only for the first packet without a grant, because a grant
+  // ahead of its packet would be released again at once and leave the
+  // class idle for a grant round trip. The marks clear once the link's
+  // stream is empty. The first packet's class is registered, to keep the
+  // grant inputs off the request path.
+
+  // Class of the first header at the cover front without a grant
+  always_comb begin
+    head = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      blocked_slot[s] = target_valid & target_scan[s] & ~ownable[target_class[s]];
+      for (int t = 0; t < s; t++) begin
+        blocked_slot[s] = blocked_slot[s] & (~target_scan[t] | ownable[target_class[t]]);
+      end
+      if (blocked_slot[s]) begin
+        head[target_class[s]] = 1'b1;
+      end
+    end
+    if (!target_valid) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        head[c] = group_seen[c] & ~|(group_seen & group_before[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_held <= '0;
+      contended <= '0;
+    end else begin
+      head_held <= head;
+      if (~|wanted) begin
+        contended <= '0;
+      end else begin
+        contended <= contended | (owned & qs_yield);
+      end
+    end
+  end
+
+  assign requestable = wanted & ~owned & ~outstanding & (~contended | head_held);
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin

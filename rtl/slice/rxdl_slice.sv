@@ -254,6 +254,7 @@ module rxdl_slice
     .owned            (owned),
     .ownable          (ownable),
     .qs_grant         (qs_grant),
+    .qs_yield         (qs_yield),
     .sq_request_valid (sq_request_valid),
     .sq_request_class (sq_request_class)
   );
