@@ -487,13 +487,8 @@ Ack at ``txN_ack_valid``          10     6
 First word at ``fabC_valid``      22     20
 ================================  =====  =======
 
-The bound holds for every packet of a group of at most four packets. At
-``CLASS_ENTRIES`` 1 it holds for every packet of a group whose packets
-are of distinct classes, and of a group of one class that spans at most
-three transfers. A packet of a larger group can wait behind the group's
-earlier words, which leave a link at one word per cycle, and at
-``CLASS_ENTRIES`` 1 at one word of a class per two cycles. The bound
-then does not apply.
+A packet's first word comes within this bound plus one cycle for each
+earlier word of its group that leaves the link before it.
 
 With the class owned by the same link, the first word comes no later.
 When the class queue already holds words, the bound does not apply.

@@ -357,11 +357,10 @@ class of a group is granted k - 1 cycles after the first. Since a group
 that ends with a control flit holds at most three headers in its last
 transfer, a group of one transfer delivers its third packet's first word
 by cycle 21. Packets of a longer group are requested as their transfers
-are written, before the last one arrives. The bound of 22 cycles then
-holds for every packet of a group of at most four packets. In a group
-of more packets a late packet's first word can wait behind the group's
-earlier words, which the link sends at one word per cycle
-(*Barberry-RXDL interface specification*, section 7).
+are written, before the last one arrives. A later packet's first word
+can still wait behind the group's earlier words, which the link sends
+at one word per cycle, and the bound grows by one cycle for each of
+them (*Barberry-RXDL interface specification*, section 7).
 
 The directed run ``+test=latency_classes`` checks this. On an idle
 block, one link sends one group at a time. After each group it waits
