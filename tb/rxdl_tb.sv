@@ -1192,7 +1192,9 @@ module rxdl_tb;
   // the far ends have sent their last giveback groups
   task automatic check_credits_home();
     int start;
-    start = cycle;
+    int longest;
+    start   = cycle;
+    longest = 0;
     forever begin
       bit quiet;
       quiet = 1;
@@ -1203,7 +1205,9 @@ module rxdl_tb;
         break;
       @(posedge clk);
     end
-    wait_cycles(far[0].round_trip + 20);
+    for (int l = 0; l < LINKS; l++)
+      longest = far[l].round_trip > longest ? far[l].round_trip : longest;
+    wait_cycles(longest + 20);
     for (int l = 0; l < LINKS; l++) begin
       if (hold_returned[l] != ref_rx[l].accepted_transfers)
         fail($sformatf("link %0d returned %0d hold credits for %0d transfers accepted", l,
@@ -1982,6 +1986,71 @@ module rxdl_tb;
     if (returned > CLASS_RESERVE)
       fail($sformatf("cycle %0d idle link 2 got back %0d class 1 credits", cycle, returned));
     drain(800);
+    check_credits_home();
+  endtask
+
+  // Every link sends in every class, with packets of length_min to
+  // length_max flits. The far ends draw each packet as they send it, so
+  // every class always has packets waiting there. Returns the fewest words
+  // that one class port carried in the window.
+  task automatic share_phase(string label, int length_min, int length_max, int window,
+                             output int fewest);
+    int weights [CLASSES];
+    int words [CLASSES];
+    int flits;
+    int hundredths;
+    weights = '{1, 1, 1, 1};
+    for (int l = 0; l < LINKS; l++)
+      set_traffic(l, weights, length_min, length_max, 8, 8, 0);
+    wait_cycles(800);
+
+    flits = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      words[c] = words_at_pins[c];
+      flits   -= flits_delivered[c];
+    end
+    wait_cycles(window);
+
+    fewest = window;
+    for (int c = 0; c < CLASSES; c++) begin
+      words[c] = words_at_pins[c] - words[c];
+      flits   += flits_delivered[c];
+      if (words[c] < fewest)
+        fewest = words[c];
+    end
+    hundredths = (100 * flits + window / 2) / window;
+    $display("%s, %0d to %0d flits: class shares %0d%% %0d%% %0d%% %0d%%, %0d.%02d packet flits per cycle",
+             label, length_min, length_max, rate_percent(words[0], window),
+             rate_percent(words[1], window), rate_percent(words[2], window),
+             rate_percent(words[3], window), hundredths / 100, hundredths % 100);
+  endtask
+
+  // Full contention at far-end round trips of 1 to 24 cycles. The fabric
+  // model returns each credit on the pin in the third cycle after the word.
+  task automatic test_class_share();
+    int window;
+    int fewest;
+    int round_trips [LINKS];
+    window      = 4000;
+    round_trips = '{1, 8, 16, 24};
+    for (int l = 0; l < LINKS; l++)
+      far[l].round_trip = round_trips[l];
+    wait_init();
+
+    // Mixed lengths, judged
+    share_phase("mixed", 1, 17, window, fewest);
+    $display("FIGURE class_share_pct %0d", rate_percent(fewest, window));
+    if (100 * fewest < 18 * window)
+      fail($sformatf("lowest class port carried %0d words in %0d cycles, below 18%%", fewest,
+                     window));
+
+    // Short and long packets, figures only
+    share_phase("short", 2, 5, window, fewest);
+    $display("FIGURE class_share_short_pct %0d", rate_percent(fewest, window));
+    share_phase("long", 16, 16, window, fewest);
+    $display("FIGURE class_share_long_pct %0d", rate_percent(fewest, window));
+
+    drain(2500);
     check_credits_home();
   endtask
 
@@ -3341,7 +3410,8 @@ module rxdl_tb;
       "workload", "errors", "deadlock", "stall", "single1", "single17", "shared", "ring",
       "resets", "random_start", "ring_spacing", "ring_cut", "replay_window",
       "latency_classes", "latency_spread", "latency_groups", "grant_ahead",
-      "grant_ahead_all", "replay_late", "window_loss", "reset_midgroup": return 1;
+      "grant_ahead_all", "replay_late", "window_loss", "reset_midgroup",
+      "class_share": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3372,6 +3442,7 @@ module rxdl_tb;
       "replay_late":     test_replay_late();
       "window_loss":     test_window_loss();
       "reset_midgroup":  test_reset_midgroup();
+      "class_share":     test_class_share();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
