@@ -70,7 +70,6 @@ module class_request
   logic [CLASSES-1:0]                 pick;
   logic [SLOTS-1:0]                   blocked_slot;
   logic [CLASSES-1:0]                 head;
-  logic [CLASSES-1:0]                 head_held;
   logic [CLASSES-1:0]                 contended;
 
   // Lowest set bit as a one-hot vector, through a prefix OR of log depth,
@@ -299,16 +298,16 @@ module class_request
   // requested only for the first packet without a grant, because a grant
   // ahead of its packet would be released again at once and leave the
   // class idle for a grant round trip. The marks clear once the link's
-  // stream is empty. The first packet's class is registered, to keep the
-  // grant inputs off the request path.
+  // stream is empty.
 
-  // Class of the first header at the cover front without a grant
+  // Class of the first header at the cover front that this cycle's
+  // grants leave without one
   always_comb begin
     head = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      blocked_slot[s] = target_valid & target_scan[s] & ~ownable[target_class[s]];
+      blocked_slot[s] = target_valid & ~slot_ok[s];
       for (int t = 0; t < s; t++) begin
-        blocked_slot[s] = blocked_slot[s] & (~target_scan[t] | ownable[target_class[t]]);
+        blocked_slot[s] = blocked_slot[s] & slot_ok[t];
       end
       if (blocked_slot[s]) begin
         head[target_class[s]] = 1'b1;
@@ -323,19 +322,15 @@ module class_request
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_held <= '0;
+      contended <= '0;
+    end else if (~|wanted) begin
       contended <= '0;
     end else begin
-      head_held <= head;
-      if (~|wanted) begin
-        contended <= '0;
-      end else begin
-        contended <= contended | (owned & qs_yield);
-      end
+      contended <= contended | (owned & qs_yield);
     end
   end
 
-  assign requestable = wanted & ~owned & ~outstanding & (~contended | head_held);
+  assign requestable = wanted & ~owned & ~outstanding & (~contended | head);
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
