@@ -56,8 +56,9 @@ module xbar_arbiter
       assign released[n]  = class_release[n][c];
     end
 
-    // Grant only while unowned
-    assign granting     = ~|current & |pending;
+    // Grant only while unowned, from the cycle in which the release
+    // arrives
+    assign granting     = ~|(current & ~released) & |pending;
     assign winner       = pick_after(pending, last_owner);
     assign granted      = granting ? winner : '0;
     assign current_next = granting ? winner : (current & ~released);
