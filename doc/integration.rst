@@ -550,7 +550,7 @@ that made it. The design is not signed off.
   handoff-1 and top-9).
 - With every link sending in every class, each class carries about 20%
   of words, because each packet of another link needs a new grant (run
-  bench-1). The specification bounds only one link in one class.
+  bench-2). The specification bounds only one link in one class.
 - Timing into and out of the register files and the block's power rest
   on the register files' typical-only models and are estimates. Their
   GDS cells are empty.

@@ -427,8 +427,9 @@ cycles. A link never releases a class while a packet of that class that
 holds its grant is not yet sent in full, and idle cycles are counted
 only while no such packet waits. While another link waits, the link's
 further packets of the class no longer take its grant, and it releases
-the class with the word that ends the last packet that holds it. The queue grants the next requesting link, round robin from the
-last owner, only after the release has arrived. Packets therefore never
+the class with the word that ends the last packet that holds it. The
+queue grants the next requesting link, round robin from the last owner,
+in the cycle in which the release arrives. Packets therefore never
 interleave in a class queue, and the words of one link's packets of one
 class leave in stream order.
 
@@ -450,10 +451,17 @@ an idle class. A link keeps a class against a yield only for packets that
 hold their grant, and these are a prefix of its stream, so no two links
 can wait for each other's classes.
 
+A class that the link has owned under a yield is contended for that
+link until no header of its stream waits for a grant and no group is
+being written. A contended class is requested only when it is the class
+of the link's first packet without a grant, since a grant ahead of its
+packet would be released again on the next yield. An idle link has no
+contended class, so the classes of a group are requested at once.
+
 Ownership passes at packet boundaries only, so a class that every link
 sends in changes owner after nearly every packet. Each packet of another
 link then waits for a release and a new grant. With every link sending
-in every class, each class carries about 20% of words (run bench-1).
+in every class, each class carries about 20% of words (run bench-2).
 This specification bounds the rate of one link in one class only
 (section 5.4).
 

@@ -327,6 +327,12 @@ R13
   takes it only once every packet before holds its grant. A link then
   keeps a class against a yield only for a prefix of its stream, and
   the wait of case R5 of the *Barberry-RXDL design review* cannot form.
+  A class that the link has owned under a yield is requested only for
+  its next packet without a grant, until its stream is empty. The model
+  lets a link request any class that a packet needs in any state, and
+  this rule only withholds requests for classes other than that of the
+  next packet without a grant, which is always requested, so the
+  argument above holds for it.
 
 5 Counterexamples
 =================

@@ -1029,7 +1029,7 @@ Run   Tests
 3     ``+test=deadlock,grant_ahead,grant_ahead_all``
 4     ``+test=stall``
 5     ``+test=single1,single17``
-6     ``+test=shared``
+6     ``+test=shared,class_share``
 7     ``+test=ring,ring_spacing,ring_cut``
 8     ``+test=resets``
 9     ``+test=latency_classes,latency_spread,latency_groups``
@@ -1070,6 +1070,13 @@ Test                       Traffic and checks
                            ``single17_rate_pct``, full rate.
 ``+test=shared``           Two links share one class, then one goes idle. The other
                            must reach 104 credits through the giveback and the pool.
+``+test=class_share``      Every link sends packets of 1 to 17 flits in every class,
+                           at far-end round trips of 1, 8, 16 and 24 cycles. Over 4,000
+                           cycles after 800 of warm-up the class ports must carry a
+                           mean of at least 18% of cycles in words, and each port at
+                           least 16%. It prints ``class_share_pct`` (the lowest port),
+                           ``class_share_mean_pct``, and as figures only the lowest
+                           port with 2 to 5 and with 16 flits.
 ``+test=ring``             Frames of each op to each register of the *Barberry-RXDL
                            interface specification* (section 10), frames for other
                            nodes, passing responses, unknown addresses and a clear in

@@ -112,7 +112,7 @@ top-9       rxdl_queue  sign-off   +22.5       -         +11.0     -            
 top-9       rxdl        sign-off   +5.6        -         +7.5      -            0      4,359
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
-Bench runs are recorded in bench-1, and the surviving mutants in
+Bench runs are recorded in bench-1 and bench-2, and the surviving mutants in
 mutants-1 to mutants-3. Run drop-1 traced the top's static drop and run
 drop-2 broke it down along its path and estimated the supply pads and
 bump rows that the partitions and the top then took. Run gatesim-queue
