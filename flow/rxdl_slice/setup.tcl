@@ -9,7 +9,8 @@
 
 set utilization     0.63
 set aspect          [expr {108.0 / 150.0}]
-set core_margin     1.08
+# Two rows of margin keep the die inside the outline's 18,400 um2 at 63%
+set core_margin     0.54
 
 # ======================================================================
 # Hold buffer row
@@ -47,7 +48,10 @@ set strap_pitch     5.4
 # Placement
 # ======================================================================
 
-set place_density   0.70
+# At 0.70 one netlist of run top-10 read 3,630 tracks over 115% at
+# global route and kept 333 router violations, and at 0.68 1,487 tracks
+# and none
+set place_density   0.68
 set scan_chains     8
 
 # ======================================================================
