@@ -324,6 +324,17 @@ global_route -start_incremental
 set fed_nets [remove_dead_cells]
 balance_register_clusters routed
 
+# Flat timing reads the scan outputs against the mean register arrival
+# of the whole design, which at FF lies 26 ps after the top's own
+# reference (run top-9: scan_out[42] +25.3 ps here, -0.3 ps flat). Their
+# hold is repaired with that much more here, and the constraint is put
+# back after the repair.
+set scan_outputs {}
+for {set chain 0} {$chain < 44} {incr chain} {
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_output_delay {*}$::core -min $plan(scan_output_hold) $scan_outputs
+
 # Hold alone is repaired. The partitions' round, with slew and setup
 # repair, touched 12,110 of the top's nets and left 13,000 router
 # violations in the crowded middle of the station row.
@@ -339,6 +350,7 @@ upsize_slow_drivers 2 150 $setup_window
 # (run top-6), so the last passes work to 0.28 ns
 set_max_transition 280 [current_design]
 upsize_slow_drivers 3
+set_output_delay {*}$::core -min 0 $scan_outputs
 lappend fed_nets {*}[remove_dead_cells]
 join_fences
 detailed_placement

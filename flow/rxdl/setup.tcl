@@ -311,6 +311,8 @@ set plan(leaf_gap)            20
 # Hold margin of repair, for the 4 to 6 ps that flat timing reads worse
 # than the views
 set plan(hold_margin)       10
+# Hold of the scan outputs in the repair, see eco.tcl
+set plan(scan_output_hold)  26
 # Cap of hold buffers against the top's own instances, in percent. The
 # top has few cells of its own against the 2,048 PCS inputs of the
 # slices that need hold at the fast corner, and the default cap of a
