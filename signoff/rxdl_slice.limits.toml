@@ -16,10 +16,12 @@ top_supply_layer = "M5"
 
 [power]
 # Each register file is modeled at 2 mW in the power and drop analysis.
-# The sign-off adds macro_mw to the Liberty's own power, and the kit's
-# register file Liberty gives every instance 7.717 mW of internal and
-# leakage power at the workload, so the added figure is 2.0 - 7.717 mW.
-macro_mw.fakeregfile_64x64 = -5.717
+# The sign-off adds macro_mw to the power that the register file's
+# Liberty gives at the power corner and takes only a figure above zero,
+# so the model is 2 mW where that Liberty gives the register file no
+# power of its own; with the kit's Liberty (7.717 mW an instance at the
+# workload) each register file counts at 9.717 mW, an upper bound.
+macro_mw.fakeregfile_64x64 = 2.0
 
 # ------------------------------------------------------------------
 # Clocks
