@@ -398,10 +398,13 @@ below (*Barberry-RXDL implementation plan*, sections 6 and 7).
   credits are spent only after the closing transfer. A request for the
   group in progress, or for the group that it would send next as a new
   group, is ignored. Resent packets spend no class credits.
-- While it holds an ended group that is not acknowledged, after its
-  init group has been acknowledged, it sends a probe whenever 64 cycles
-  pass without a transfer. A probe needs no hold credit, so a loss of
-  every credit costs only time.
+- After its init group has been acknowledged, it sends a probe whenever
+  64 cycles pass without a transfer while a group ahead of the group in
+  progress, or of the group it will send next, is not acknowledged. A
+  probe needs no hold credit, so a loss of every credit costs only time.
+  The group in progress never counts, even when a closing transfer ended
+  an earlier copy of it, since its resend may wait longer than 64 cycles
+  for hold credits with nothing lost.
 - After 64 cycles without traffic in a class it returns its class
   credits above the reserve in the giveback field, at most 15 of a class
   per group. When it has nothing else to send, it carries them in a

@@ -274,12 +274,16 @@ steps below.
    group does.
 
 For a request at the ``txN`` pins in cycle ``R``, the last transfer of
-the resent group ``E`` must be at the PCS pins by cycle ``R + 40``. At
-the supported round trip (section 5.4) the far transmitter's first
-transfer after the request, the closing transfer if there is one, is at
-the PCS pins by cycle ``R + 24``, and group ``E`` ends by cycle
+the resent group ``E`` must be at the PCS pins by cycle ``R + 40``.
+The group ``E`` of a request that is answered lies ahead of the group in
+progress, so its last copy was sent whole, and step 2 restores at least
+the credits that its resend spends. At the supported round trip (section 5.4) the far transmitter's
+first transfer after the request, the closing transfer if there is one,
+is at the PCS pins by cycle ``R + 24``, and group ``E`` ends by cycle
 ``R + 32``. A repeat therefore follows only a lost request or a lost or
-failed resend, and no request restores a credit twice.
+failed resend, and no request restores a credit twice. The transfers of
+a copy that a probe ended are among those that step 2 restores, because
+a probe ends only a group that follows group ``E`` (section 4.4).
 
 A request for the group in progress, or for the group that the far
 transmitter would send next as a new group, is ignored and restores no
@@ -334,16 +338,25 @@ it ended again only whole, from its first transfer.
 
 A probe is a closing transfer sent when no group is in progress, so it
 fails alone. Its ``seq`` is that of the next new group. After its init
-group has been acknowledged, and while it holds a group that it has
-ended and that is not acknowledged, the far transmitter sends a probe
-whenever 64 cycles have passed since its last transfer. If a group is
-in progress at that time, the probe is a closing transfer for it. The
-slice discards the probe and, if no replay is outstanding, requests a
-replay of ``E``. By then every transfer sent before the probe has been
-judged and its ack has come back (sections 4.1 and 5.4), so the groups
-from ``E`` on are exactly those that the slice has not accepted. A probe
-thus finds a loss that no later group exposes, also when the far
-transmitter has no hold credit left.
+group has been acknowledged, the far transmitter sends a probe whenever
+64 cycles have passed since its last transfer while a group ahead of
+the group in progress, or ahead of the group that it will send next, is
+not acknowledged. If a group is in progress at that time, the probe is a
+closing transfer for it. The slice discards the probe and, if no replay
+is outstanding, requests a replay of ``E``. By then every transfer sent
+before the probe has been judged and its ack has come back (sections
+4.1 and 5.4), so the groups from ``E`` on are exactly those that the
+slice has not accepted, and ``E`` lies ahead of any group that the probe
+ends. A probe thus finds a loss that no later group exposes, also when
+the far transmitter has no hold credit left.
+
+The group in progress and the group to be sent next never count, even
+when a closing transfer has ended an earlier copy of them. Such a group
+is longer when sent whole than the copy that was ended, so its resend
+can wait for hold credits for more than 64 cycles with nothing lost. A
+probe there would end a copy of group ``E`` itself, and the request that
+it raises would restore only the credits of that copy or meet a later
+copy of the group.
 
 5 Flow control
 ==============

@@ -576,7 +576,11 @@ no hold credit and no later group to expose the loss. It then sends a
 probe, a closing transfer between groups, 64 cycles after its last
 transfer (*Barberry-RXDL interface specification*, section 4.4). The
 slice fails the probe like any group with a CRC error and requests the
-replay.
+replay. The far transmitter sends the probe only while a group ahead of
+the group in progress is unacknowledged. A group resent after a closing
+transfer is longer than its closed copy, so it can wait for hold credits
+for more than 64 cycles with every group ahead of it accepted and
+nothing lost.
 
 7.2 Credits through a replay
 ----------------------------
@@ -588,6 +592,9 @@ credit since it last began to send group ``E``. Because the resend ends
 within 40 cycles of the request and the repeat waits for 64, a repeated
 request always finds group ``E`` lost or failed and restores no credit
 twice. Closing transfers and probes spend no credit and restore none.
+A probe ends only a group behind the oldest unacknowledged group, so
+the request that it raises restores the credits of the copy it ended
+with those of the groups ahead.
 The restored credits are spent only after the closing transfer, since
 the transfers of the closed group hold entries until its verdict and
 the next group is written only after that verdict (section 3.3). The
