@@ -21,7 +21,7 @@ const
   PACKETS     : 3;
   FAULTS      : 1;
   CHANNEL     : 2;
-  REVERSE     : 2;
+  REVERSE     : (RECOVERY ? 10 : 2);
   BUS         : 2;
   STALE       : 2;
 
@@ -51,6 +51,15 @@ const
   -- group with a control flit alone, which needs one.
   PROBE_WITHOUT_CREDIT : true;
 
+  -- The probe goes out only for a group ahead of the group in progress,
+  -- or of the group to be sent next. When false a group of which a
+  -- closing transfer ended a copy counts too.
+  PROBE_AHEAD_ONLY : true;
+
+  -- Acks and hold credits travel to the far transmitter behind the
+  -- requests raised before them. Otherwise they arrive at once.
+  RETURNS_IN_ORDER : RECOVERY;
+
 type
   link_t   : 0..LINKS-1;
   owner_t  : 0..LINKS;
@@ -61,7 +70,7 @@ type
   packet_t : 0..PACKETS;
   flit_t   : 0..4;
   credit_t : 0..8;
-  hold_t   : 0..8;
+  hold_t   : 0..12;
 
   -- T_CLOSE is a closing transfer or a probe: a control flit alone with
   -- a wrong CRC, sent without a hold credit. T_KEEPALIVE is a group of a
@@ -75,7 +84,7 @@ type
     restored : boolean;
   end;
 
-  reverse_kind_t : enum { R_ACK, R_REPLAY, R_INIT };
+  reverse_kind_t : enum { R_ACK, R_CREDIT, R_REPLAY, R_INIT };
   reverse_t : record
     kind : reverse_kind_t;
     seq  : seq_t;
@@ -103,6 +112,8 @@ type
     running : boolean;
     closed  : boolean;
     extra   : hold_t;
+    again   : array [0..GROUPS-1] of hold_t;
+    ended   : group_t;
     next    : xfer_t;
     high    : xfer_t;
     base    : group_t;
@@ -390,22 +401,51 @@ begin
   endif;
 end;
 
+-- Groups ahead of the group in progress, or of the group to be sent next
+function ahead_groups(l: link_t): group_t;
+begin
+  if far[l].next = stream_xfers(l) then return stream_groups(l);
+  else return group_of(far[l].next);
+  endif;
+end;
+
+-- Acks or requests still on their way to the far transmitter
+function reverse_busy(l: link_t): boolean;
+begin
+  for i: 0..REVERSE-1 do
+    if i < reverse_n[l] & reverse[l][i].kind != R_CREDIT then return true; endif;
+  endfor;
+  return false;
+end;
+
+function returning(l: link_t): hold_t;
+var n: hold_t;
+begin
+  n := 0;
+  for i: 0..REVERSE-1 do
+    if i < reverse_n[l] & reverse[l][i].kind = R_CREDIT then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 function far_can_take(l: link_t): boolean;
 var k: reverse_kind_t;
 begin
   if reverse_n[l] = 0 then return false; endif;
   k := reverse[l][0].kind;
-  return k = R_ACK | at_boundary(l) | far[l].closed |
+  return k = R_ACK | k = R_CREDIT | at_boundary(l) | far[l].closed |
          (channel_n[l] < CHANNEL &
           ((k = R_REPLAY & CLOSE_ON_REPLAY) | (k = R_INIT & CLOSE_ON_INIT)));
 end;
 
-function replay_in_reverse(l: link_t): boolean;
+function replays_in_reverse(l: link_t): 0..REVERSE;
+var n: 0..REVERSE;
 begin
+  n := 0;
   for i: 0..REVERSE-1 do
-    if i < reverse_n[l] & reverse[l][i].kind = R_REPLAY then return true; endif;
+    if i < reverse_n[l] & reverse[l][i].kind = R_REPLAY then n := n + 1; endif;
   endfor;
-  return false;
+  return n;
 end;
 
 function in_flight(l: link_t): hold_t;
@@ -481,6 +521,7 @@ begin
   if reverse_n[l] = REVERSE then error "reverse channel overflow"; endif;
   reverse[l][reverse_n[l]].kind := k;
   reverse[l][reverse_n[l]].seq := s;
+  if k = R_CREDIT then undefine reverse[l][reverse_n[l]].seq; endif;
   reverse_n[l] := reverse_n[l] + 1;
 end;
 
@@ -560,6 +601,8 @@ begin
   far[l].running := true;
   far[l].closed := false;
   far[l].extra := 0;
+  for g: 0..GROUPS-1 do far[l].again[g] := 0; endfor;
+  far[l].ended := 0;
   far[l].next := 0;
   far[l].high := 0;
   far[l].base := 0;
@@ -589,6 +632,8 @@ begin
     far[l].running := false;
     far[l].closed := false;
     far[l].extra := 0;
+    for g: 0..GROUPS-1 do far[l].again[g] := 0; endfor;
+    far[l].ended := 0;
     far[l].next := 0;
     far[l].high := 0;
     far[l].base := 0;
@@ -740,8 +785,12 @@ begin
       rx[l].expected := (seq + 1) % SEQ_MOD;
       rx[l].init := false;
       rx[l].wait := false;
-      if !far[l].running | far[l].base % SEQ_MOD != seq then error "ack out of order"; endif;
-      far[l].base := far[l].base + 1;
+      if RETURNS_IN_ORDER then
+        reverse_push(l, R_ACK, seq);
+      else
+        if !far[l].running | far[l].base % SEQ_MOD != seq then error "ack out of order"; endif;
+        far[l].base := far[l].base + 1;
+      endif;
       for c0: class_t do
         c := class_of(l, c0);
         pool[c] := pool[c] + far[l].giveback[rx[l].group][c];
@@ -784,6 +833,7 @@ begin
   t.bad := true;
   t.restored := false;
   far[l].closed := true;
+  if !PROBE_AHEAD_ONLY & far[l].ended <= t.group then far[l].ended := t.group + 1; endif;
   far_transmit(l, t);
 end;
 
@@ -818,19 +868,39 @@ begin
   t.bad := false;
   t.restored := false;
   far[l].next := far[l].next + 1;
+  if !PROBE_AHEAD_ONLY & is_last(x) & far[l].ended <= g then far[l].ended := g + 1; endif;
   far_transmit(l, t);
 end;
 endruleset;
 
+-- After a probe has ended the group in progress, the far transmitter may
+-- send that group again whole before any request comes. The transfers of
+-- the copy that the probe ended are then restored only by a request for
+-- an earlier group, which began before them.
+ruleset l: link_t do
+rule "far sends a closed group again"
+  RECOVERY & far[l].running & far[l].closed
+==>
+var g: group_t;
+begin
+  g := group_of(far[l].next);
+  far[l].again[g] := far[l].again[g] + far[l].next - group_first(g);
+  far[l].next := group_first(g);
+  far[l].closed := false;
+end;
+endruleset;
+
 -- Abstracts the silence of 64 cycles: every transfer has arrived and every
--- ack is back, yet a group that the far transmitter has ended is not
--- acknowledged. Until its init group is acknowledged the init repeat
--- stands in for the probe. The ownership stream loses a group only ahead
--- of a later one, so the slice is then already in the replay wait and a
--- probe there would only add states.
+-- ack and request is back, yet a group ahead of the group in progress, or
+-- of the group to be sent next, is not acknowledged. Hold credits may
+-- still be on their way. Until its init group is acknowledged the init
+-- repeat stands in for the probe. The ownership stream loses a group only
+-- ahead of a later one, so the slice is then already in the replay wait
+-- and a probe there would only add states.
 ruleset l: link_t do
 rule "far sends a probe"
-  RECOVERY & far[l].running & far[l].base > 0 & far[l].base < sent_groups(l) & channel_n[l] = 0 &
+  RECOVERY & far[l].running & far[l].base > 0 & channel_n[l] = 0 & !reverse_busy(l) &
+  far[l].base < (PROBE_AHEAD_ONLY ? ahead_groups(l) : far[l].ended) &
   (PROBE_WITHOUT_CREDIT |
    (far[l].hold > 0 & at_boundary(l) & !far[l].closed & far[l].extra < HOLD))
 ==>
@@ -860,40 +930,88 @@ begin
 end;
 endruleset;
 
-ruleset l: link_t do
-rule "far takes a reverse message"
-  far_can_take(l)
-==>
-var m: reverse_t; g: 0..2*GROUPS+SEQ_MOD; sent: group_t; amount: 0..2*HOLD;
+-- Ack or hold credit at the far transmitter
+procedure far_return(l: link_t; m: reverse_t);
 begin
-  m := reverse[l][0];
-  reverse_pop(l);
-
-  -- A request for the group in progress is ignored (rule R6).
-  g := far[l].base + (m.seq + SEQ_MOD - far[l].base % SEQ_MOD) % SEQ_MOD;
-  if m.kind = R_REPLAY & far[l].running & !at_boundary(l) & !far[l].closed &
-     g = group_of(far[l].next) then
-    return;
-  endif;
-
-  if m.kind != R_ACK & !at_boundary(l) & !far[l].closed then
-    far_close(l);
-  endif;
-  switch m.kind
-  case R_INIT:
-    far_restart(l);
-  case R_ACK:
+  if m.kind = R_CREDIT then
+    far[l].hold := far[l].hold + 1;
+  else
     if !far[l].running then error "ack before init"; endif;
     if far[l].base = GROUPS | far[l].base % SEQ_MOD != m.seq then
       error "ack out of order";
     endif;
     far[l].base := far[l].base + 1;
+  endif;
+end;
+
+-- A request that the far transmitter holds until its group ends, as the
+-- former rule R5 allowed
+function holding_request(l: link_t): boolean;
+var k: reverse_kind_t;
+begin
+  if reverse_n[l] = 0 | at_boundary(l) | far[l].closed then return false; endif;
+  k := reverse[l][0].kind;
+  return (k = R_REPLAY & !CLOSE_ON_REPLAY) | (k = R_INIT & !CLOSE_ON_INIT);
+end;
+
+-- Acks and credits that arrive behind a held request are taken at once.
+ruleset l: link_t; i: 1..REVERSE-1 do
+rule "far takes a return behind a held request"
+  RETURNS_IN_ORDER & i < reverse_n[l] & holding_request(l) &
+  (reverse[l][i].kind = R_ACK | reverse[l][i].kind = R_CREDIT) &
+  (forall j: 0..REVERSE-1 do
+     j < i -> (reverse[l][j].kind = R_REPLAY | reverse[l][j].kind = R_INIT)
+   endforall)
+==>
+var m: reverse_t;
+begin
+  m := reverse[l][i];
+  for j: 0..REVERSE-2 do
+    if j >= i & j + 1 < reverse_n[l] then reverse[l][j] := reverse[l][j + 1]; endif;
+  endfor;
+  reverse_n[l] := reverse_n[l] - 1;
+  undefine reverse[l][reverse_n[l]];
+  far_return(l, m);
+end;
+endruleset;
+
+ruleset l: link_t do
+rule "far takes a reverse message"
+  far_can_take(l)
+==>
+var m: reverse_t; g: 0..2*GROUPS+SEQ_MOD; sent: group_t; amount: 0..XFERS+4*HOLD;
+begin
+  m := reverse[l][0];
+  reverse_pop(l);
+
+  -- A request for the group in progress is ignored (rule R6).
+  if m.kind = R_REPLAY then
+    g := far[l].base + (m.seq + SEQ_MOD - far[l].base % SEQ_MOD) % SEQ_MOD;
+    if far[l].running & !at_boundary(l) & !far[l].closed & g = group_of(far[l].next) then
+      return;
+    endif;
+  endif;
+
+  if (m.kind = R_REPLAY | m.kind = R_INIT) & !at_boundary(l) & !far[l].closed then
+    far_close(l);
+  endif;
+  switch m.kind
+  case R_CREDIT, R_ACK:
+    far_return(l, m);
+  case R_INIT:
+    far_restart(l);
   case R_REPLAY:
     if !far[l].running then error "replay request before init"; endif;
     sent := sent_groups(l);
     if g > sent then error "replay request for a group never sent"; endif;
     if g < sent then
+      -- Every transfer sent since the far transmitter last began group g,
+      -- the copies that a probe ended of the groups after it included.
       amount := far[l].next - group_first(g) + far[l].extra;
+      for y: 0..GROUPS-1 do
+        if y > g then amount := amount + far[l].again[y]; endif;
+        far[l].again[y] := 0;
+      endfor;
       far[l].hold := far[l].hold + amount;
       far[l].extra := 0;
       for i: 0..CHANNEL-1 do
@@ -1057,10 +1175,11 @@ end;
 
 -- Abstracts the 70 cycles from request to repeat: nothing is on its way
 -- to the slice and the far transmitter can neither send nor act on a
--- request that it holds.
+-- request that it holds. At most two requests wait for the far
+-- transmitter, since further repeats behind them add no behaviour.
 rule "retry timer expires"
-  rx[l].wait & reverse_n[l] < REVERSE &
-  ((EARLY_REPEAT & !replay_in_reverse(l)) |
+  rx[l].wait & reverse_n[l] < REVERSE & replays_in_reverse(l) < 2 &
+  ((EARLY_REPEAT & replays_in_reverse(l) = 0) |
    (channel_n[l] = 0 & !can_send(l) & !far_can_take(l)))
 ==>
 begin
@@ -1106,7 +1225,11 @@ begin
   endfor;
   rx[l].committed := rx[l].committed - 1;
   rx[l].read := rx[l].read + 1;
-  far[l].hold := far[l].hold + 1;
+  if RETURNS_IN_ORDER then
+    reverse_push(l, R_CREDIT, 0);
+  else
+    far[l].hold := far[l].hold + 1;
+  endif;
 end;
 endruleset;
 
@@ -1310,7 +1433,7 @@ invariant "one owner per class"
 invariant "hold credits never exceed the free entries"
   forall l: link_t do
     !far[l].running |
-    far[l].hold + in_flight(l) + tentative(l) + rx[l].committed <= HOLD
+    far[l].hold + returning(l) + in_flight(l) + tentative(l) + rx[l].committed <= HOLD
   endforall;
 
 invariant "class credits conserved per link"

@@ -44,7 +44,7 @@ $(MODEL_BUILD)/%.pass: $$(MODEL_SOURCE_$$*)
 # with two the first error found can differ from run to run.
 
 VARIANTS := init_no_repeat release_while_unsent early_repeat write_before_verdict early_grant_held \
-            replay_late window_loss reset_midgroup
+            replay_late window_loss reset_midgroup stalled_resend
 
 init_no_repeat_MODEL       := gbn_messages
 init_no_repeat_SET         := INIT_REPEAT : false
@@ -79,6 +79,10 @@ window_loss_ERROR          := deadlock
 reset_midgroup_MODEL       := gbn_recovery
 reset_midgroup_SET         := CLOSE_ON_INIT : false
 reset_midgroup_ERROR       := deadlock
+
+stalled_resend_MODEL       := gbn_recovery
+stalled_resend_SET         := PROBE_AHEAD_ONLY : false
+stalled_resend_ERROR       := hold credits were restored
 
 model-variants: $(foreach v,$(VARIANTS),$(MODEL_BUILD)/$(v).fail)
 
