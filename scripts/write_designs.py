@@ -34,7 +34,7 @@ plusargs = [
     "+test=ring,ring_spacing,ring_cut",
     "+test=resets",
     "+test=latency_classes,latency_spread,latency_groups",
-    "+test=replay_late,window_loss,reset_midgroup",
+    "+test=replay_late,window_loss,reset_midgroup,stalled_resend",
     "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
 ]
 

@@ -3199,9 +3199,12 @@ module rxdl_tb;
   endtask
 
   // +former_rules gives link 0's far end the replay and init rules from
-  // before closing transfers and probes, under which these runs fail
+  // before closing transfers and probes, under which these runs fail.
+  // +former_probe gives it the former probe trigger, under which
+  // stalled_resend fails.
   function automatic void select_rules();
     far[0].former_rules = $test$plusargs("former_rules");
+    far[0].former_probe = $test$plusargs("former_probe");
   endfunction
 
   task automatic recover_and_check(string name);
@@ -3328,6 +3331,111 @@ module rxdl_tb;
   endtask
 
   // ====================================================================
+  // Resend stalled for hold credits
+  // ====================================================================
+
+  localparam int STALL_ATTEMPTS = 8;
+
+  // Link 0 group of the given number of transfers with one 1-flit packet
+  // of class 0, or with none
+  task automatic send_sparse(int transfers, bit packet);
+    Packet packets [$];
+    int    offsets [$];
+    if (packet) begin
+      packets = '{make_packet(0, 0, 1)};
+      offsets = '{0};
+    end
+    send_layout(0, packets, offsets, transfers);
+  endtask
+
+  // A group E fails while link 0's far end is short of hold credits in
+  // the group X behind it, so that X is closed short and resent whole.
+  // The reads stop behind two groups of 1-flit packets of classes 1 and
+  // 2, which links 1 to 3 keep busy, so that the resent X waits for hold
+  // credits for more than the probe silence with every group ahead of it
+  // acknowledged. No probe may end it there, since the request that such
+  // a probe raises finds only the credits of the copy it ended. The
+  // resent E must end within 40 cycles of the request, which the far-end
+  // model checks, and the credits must come home.
+  task automatic test_stalled_resend();
+    int weights [CLASSES];
+    int attempt;
+    select_rules();
+    wait_init();
+    far[0].round_trip          = 4;
+    far[0].credit_per_transfer = 1;
+    weights = '{0, 1, 1, 0};
+    for (int l = 1; l < LINKS; l++)
+      set_traffic(l, weights, 17, 17, 5, 8, 0);
+    wait_cycles(100);
+    attempt = 0;
+    while (attempt < STALL_ATTEMPTS && far[0].silent_resends == 0) begin
+      Packet packets [$];
+      int    offsets [$];
+      int    requests;
+      int    seq;
+      int    start;
+      start = cycle;
+      while (!(far[0].idle() && far[0].hold_credits == HOLD_CREDITS) && cycle - start < 2000)
+        @(posedge clk);
+      if (far[0].hold_credits != HOLD_CREDITS) begin
+        fail($sformatf("stalled_resend: link 0's far end holds %0d hold credits before attempt %0d",
+                       far[0].hold_credits, attempt));
+        break;
+      end
+
+      // Reads held up behind classes 1 and 2
+      for (int g = 0; g < 2; g++) begin
+        packets.delete();
+        offsets.delete();
+        for (int k = 0; k < 7; k++) begin
+          packets.push_back(make_packet(0, 1 + (g + k) % 2, 1));
+          offsets.push_back(k);
+        end
+        send_layout(0, packets, offsets, 2);
+      end
+
+      // Hold buffer filled up to six credits, then E with a CRC error and
+      // X behind it
+      forever begin
+        while (far[0].on_wire != null || far[0].pending != null)
+          @(posedge clk);
+        if (far[0].hold_credits <= 6)
+          break;
+        send_sparse(far[0].hold_credits - 6 > 8 ? 8 : far[0].hold_credits - 6, 0);
+      end
+      seq                   = far[0].seq_next;
+      far[0].corrupt_length = 1;
+      send_sparse(1, 1);
+      send_sparse(8, 1);
+      while (far[0].corrupt_length != 0)
+        @(posedge clk);
+      while (ref_rx[0].last_request <= far[0].corrupt_sent_at &&
+             cycle - far[0].corrupt_sent_at < 300)
+        @(posedge clk);
+      while (far[0].resend_at == 0 && cycle - far[0].corrupt_sent_at < 400)
+        @(posedge clk);
+      while (!far[0].idle() && cycle - far[0].corrupt_sent_at < 1500)
+        @(posedge clk);
+      requests = ref_rx[0].replays.count_between(far[0].corrupt_sent_at, cycle);
+      $display("stalled_resend: attempt %0d, group %0d failed at %0d, %0d requests, %0d short closes, %0d silent resends, %0d probes",
+               attempt, seq, far[0].corrupt_sent_at, requests, far[0].short_closes,
+               far[0].silent_resends, far[0].probes_sent + far[0].probe_closes);
+      if (requests != 1)
+        fail($sformatf("stalled_resend: %0d replay requests after the error in group %0d", requests,
+                       seq));
+      if (far[0].probes_sent + far[0].probe_closes != 0)
+        fail($sformatf("stalled_resend: link 0's far end sent %0d probes with every group ahead acknowledged",
+                       far[0].probes_sent + far[0].probe_closes));
+      attempt++;
+    end
+    if (far[0].silent_resends == 0)
+      fail($sformatf("stalled_resend: in %0d attempts no resent group waited %0d cycles for hold credits",
+                     attempt, PROBE_SILENCE));
+    recover_and_check("stalled_resend");
+  endtask
+
+  // ====================================================================
   // Run control
   // ====================================================================
 
@@ -3341,7 +3449,8 @@ module rxdl_tb;
       "workload", "errors", "deadlock", "stall", "single1", "single17", "shared", "ring",
       "resets", "random_start", "ring_spacing", "ring_cut", "replay_window",
       "latency_classes", "latency_spread", "latency_groups", "grant_ahead",
-      "grant_ahead_all", "replay_late", "window_loss", "reset_midgroup": return 1;
+      "grant_ahead_all", "replay_late", "window_loss", "reset_midgroup",
+      "stalled_resend": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3372,6 +3481,7 @@ module rxdl_tb;
       "replay_late":     test_replay_late();
       "window_loss":     test_window_loss();
       "reset_midgroup":  test_reset_midgroup();
+      "stalled_resend":  test_stalled_resend();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask

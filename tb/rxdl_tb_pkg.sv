@@ -333,6 +333,7 @@ package rxdl_tb_pkg;
     int        resend_at;
     int        stalled_cycles;
     bit        former_rules;
+    bit        former_probe;
     bit        close_pending;
     bit        closed;
     bit        init_acked;
@@ -342,6 +343,8 @@ package rxdl_tb_pkg;
     int        short_closes;
     int        probes_sent;
     int        resend_delay;
+    int        silent_resends;
+    int        probe_closes;
 
     function new(int link);
       this.link            = link;
@@ -394,6 +397,7 @@ package rxdl_tb_pkg;
       resend_at            = 0;
       stalled_cycles       = 0;
       former_rules         = 0;
+      former_probe         = 0;
       close_pending        = 0;
       closed               = 0;
       init_acked           = 0;
@@ -403,6 +407,8 @@ package rxdl_tb_pkg;
       short_closes         = 0;
       probes_sent          = 0;
       resend_delay         = 0;
+      silent_resends       = 0;
+      probe_closes         = 0;
       hold_credits         = HOLD_CREDITS;
       for (int c = 0; c < CLASSES; c++) begin
         class_weight[c]  = (c == link) ? 1 : 0;
@@ -727,6 +733,16 @@ package rxdl_tb_pkg;
       result.kind  = '0;
       result.data  = '0;
 
+      // A resend that a probe ends, or that still waits, is overdue here
+      if (request_at >= 0 && now - request_at > RESEND_LIMIT) begin
+        fail($sformatf("link %0d far end had not resent group %0d %0d cycles after the request",
+                       link, replay_from, now - request_at));
+        request_at = -1;
+      end
+
+      if (replaying && on_wire != null && groups_ahead() == 0 &&
+          now - last_transfer_at == PROBE_SILENCE)
+        silent_resends++;
       if (close_pending || probe_due(now))
         return closing(now);
       if (closed && !restart_pending && !(replaying && replay_index < 0))
@@ -846,18 +862,35 @@ package rxdl_tb_pkg;
       return credit_per_transfer ? 1 : g.transfers;
     endfunction
 
-    // A group that has been ended, by its control flit or by a closing
-    // transfer, and is not yet acknowledged
-    function bit holds_ended_group();
-      if (replay_buffer.size() == 0)
+    // Unacknowledged groups ahead of the group in progress, or of the
+    // group to be sent next
+    function int groups_ahead();
+      int position;
+      if (replaying && replay_index < 0)
         return 0;
-      if (on_wire == null || replaying || replay_buffer.size() > 1)
-        return 1;
-      return 0;
+      position = replaying ? replay_index : replay_buffer.size();
+
+      // Two tests, since Verilator 5.046 takes a handle compare ORed with
+      // a bit as false
+      if (on_wire != null)
+        position--;
+      else if (closed)
+        position--;
+      return position;
     endfunction
 
+    // A probe goes out only for a group ahead of the one in progress. A
+    // resent group whose closed copy was shorter can wait for hold credits
+    // longer than the probe silence with nothing lost. Under +former_probe
+    // the group in progress during a resend counts as well.
     function bit probe_due(int now);
-      return !former_rules && up && init_acked && !restart_pending && holds_ended_group() &&
+      bit ahead;
+      if (former_probe)
+        ahead = replay_buffer.size() > 0 &&
+                (on_wire == null || replaying || replay_buffer.size() > 1);
+      else
+        ahead = groups_ahead() > 0;
+      return !former_rules && up && init_acked && !restart_pending && ahead &&
              now - last_transfer_at >= PROBE_SILENCE;
     endfunction
 
@@ -888,8 +921,10 @@ package rxdl_tb_pkg;
       end
       // A probe that ends a group leaves the far end waiting for the
       // request, because the group may be sent again only whole
-      if (on_wire != null && !close_pending)
+      if (on_wire != null && !close_pending) begin
         closed = 1;
+        probe_closes++;
+      end
       close_pending    = 0;
       on_wire          = null;
       last_transfer_at = now;
