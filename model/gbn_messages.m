@@ -112,8 +112,6 @@ type
     running : boolean;
     closed  : boolean;
     extra   : hold_t;
-    again   : array [0..GROUPS-1] of hold_t;
-    ended   : group_t;
     next    : xfer_t;
     high    : xfer_t;
     base    : group_t;
@@ -181,6 +179,12 @@ var
   faults    : 0..FAULTS;
   losing    : boolean;
   reset_seen: array [link_t] of boolean;
+
+  -- Per link: transfers of the copies that a probe ended and that the far
+  -- transmitter has since begun again, by group, and the groups up to the
+  -- last one it has ended, for the former probe trigger
+  again     : array [link_t] of array [0..GROUPS-1] of hold_t;
+  ended     : array [link_t] of group_t;
 
 -- ------------------------------------------------------------------------
 -- Streams
@@ -601,8 +605,8 @@ begin
   far[l].running := true;
   far[l].closed := false;
   far[l].extra := 0;
-  for g: 0..GROUPS-1 do far[l].again[g] := 0; endfor;
-  far[l].ended := 0;
+  for g: 0..GROUPS-1 do again[l][g] := 0; endfor;
+  ended[l] := 0;
   far[l].next := 0;
   far[l].high := 0;
   far[l].base := 0;
@@ -632,8 +636,8 @@ begin
     far[l].running := false;
     far[l].closed := false;
     far[l].extra := 0;
-    for g: 0..GROUPS-1 do far[l].again[g] := 0; endfor;
-    far[l].ended := 0;
+    for g: 0..GROUPS-1 do again[l][g] := 0; endfor;
+    ended[l] := 0;
     far[l].next := 0;
     far[l].high := 0;
     far[l].base := 0;
@@ -833,7 +837,7 @@ begin
   t.bad := true;
   t.restored := false;
   far[l].closed := true;
-  if !PROBE_AHEAD_ONLY & far[l].ended <= t.group then far[l].ended := t.group + 1; endif;
+  if !PROBE_AHEAD_ONLY & ended[l] <= t.group then ended[l] := t.group + 1; endif;
   far_transmit(l, t);
 end;
 
@@ -868,7 +872,7 @@ begin
   t.bad := false;
   t.restored := false;
   far[l].next := far[l].next + 1;
-  if !PROBE_AHEAD_ONLY & is_last(x) & far[l].ended <= g then far[l].ended := g + 1; endif;
+  if !PROBE_AHEAD_ONLY & is_last(x) & ended[l] <= g then ended[l] := g + 1; endif;
   far_transmit(l, t);
 end;
 endruleset;
@@ -884,7 +888,7 @@ rule "far sends a closed group again"
 var g: group_t;
 begin
   g := group_of(far[l].next);
-  far[l].again[g] := far[l].again[g] + far[l].next - group_first(g);
+  again[l][g] := again[l][g] + far[l].next - group_first(g);
   far[l].next := group_first(g);
   far[l].closed := false;
 end;
@@ -900,7 +904,7 @@ endruleset;
 ruleset l: link_t do
 rule "far sends a probe"
   RECOVERY & far[l].running & far[l].base > 0 & channel_n[l] = 0 & !reverse_busy(l) &
-  far[l].base < (PROBE_AHEAD_ONLY ? ahead_groups(l) : far[l].ended) &
+  far[l].base < (PROBE_AHEAD_ONLY ? ahead_groups(l) : ended[l]) &
   (PROBE_WITHOUT_CREDIT |
    (far[l].hold > 0 & at_boundary(l) & !far[l].closed & far[l].extra < HOLD))
 ==>
@@ -1009,8 +1013,8 @@ begin
       -- the copies that a probe ended of the groups after it included.
       amount := far[l].next - group_first(g) + far[l].extra;
       for y: 0..GROUPS-1 do
-        if y > g then amount := amount + far[l].again[y]; endif;
-        far[l].again[y] := 0;
+        if y > g then amount := amount + again[l][y]; endif;
+        again[l][y] := 0;
       endfor;
       far[l].hold := far[l].hold + amount;
       far[l].extra := 0;
