@@ -13,7 +13,7 @@ by a failing case was fixed. Rows R11 to R16 come from a second pass
 over the changed plan, and R17 was found while the replay path was being
 fixed. Rows R21 to R32 come from reading the routed design's reports
 during closure, R33 and R34 from first-word latency runs of groups
-that hold several packets, and R35 to R38 from cases worked against
+that hold several packets, and R35 to R39 from cases worked against
 the replay and initialization rules after closure.
 
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
@@ -313,4 +313,19 @@ the replay and initialization rules after closure.
 |      | cannot finish the group before it      |          | discards it and frees the entries  |                            |
 |      | restarts, and ``txN_init_req`` stays   |          | before the init group is written.  |                            |
 |      | high for good.                         |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R39  | A far end keeping the former probe     | serious  | The far transmitter sends a probe  | ``+test=stalled_resend``,  |
+|      | rule resends group 127 whole after a   |          | only while a group ahead of the    | message model (variant     |
+|      | closing transfer ended its first copy  |          | group in progress, or of the group | stalled_resend)            |
+|      | at 2 of its 5 transfers. The resend    |          | it will send next, is              |                            |
+|      | waits more than 64 cycles for hold     |          | unacknowledged, so a probe never   |                            |
+|      | credits with group 126 acknowledged,   |          | ends a copy of the group that the  |                            |
+|      | and a probe ends it. The request that  |          | slice expects. The block is        |                            |
+|      | the probe raises meets a later copy of |          | unchanged.                         |                            |
+|      | 127. It restores the credits of a copy |          |                                    |                            |
+|      | that the slice accepted, or it is      |          |                                    |                            |
+|      | ignored against a copy in progress and |          |                                    |                            |
+|      | the 4 credits of the ended copy are    |          |                                    |                            |
+|      | lost, or it restores only those 4 and  |          |                                    |                            |
+|      | the resend overruns its 40 cycles.     |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+

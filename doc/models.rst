@@ -23,16 +23,18 @@ Unused fields (queue slots, a group that is not open, a word that has
 left) are undefined in every model, so that states differing only in
 stale contents are not counted twice.
 
-The results below come from one run of
-``make -j3 model model-variants`` on the development machine, with
-rumur 2025.02.02.
+The results below come from one run of ``make -j2 model`` and one of
+``make -j2 model-variants`` on the development machine, with rumur
+2025.02.02. The variant release_while_unsent, which takes more than
+200 s of the 300-s limit, was run on its own before them, and
+init_no_repeat is given from a run of its own after them.
 
 =================  ==========  =========  ======
 Model              States      Run time   Result
 =================  ==========  =========  ======
-gbn_messages       1,779,684   71 s       pass
-gbn_recovery       27,513      0.7 s      pass
-slice_pipeline     482,756     6.5 s      pass
+gbn_messages       1,779,684   72 s       pass
+gbn_recovery       136,464     4.4 s      pass
+slice_pipeline     482,756     6.0 s      pass
 =================  ==========  =========  ======
 
 ``gbn_recovery`` is the message model with ``RECOVERY`` set, which
@@ -129,7 +131,8 @@ repeat then fires only after a loss, as its bound of 40 cycles against
 64 ensures (rule R7). A far transmitter held from acting, as rule R5
 formerly allowed, is overtaken by the repeat, which is the hazard of
 section 5.6. The 64 silent cycles before a probe are abstracted as a
-probe that may be sent once nothing is on its way to the slice. The
+probe that may be sent once nothing is on its way to the slice and no
+ack or request is on its way back, while hold credits may still be. The
 16-cycle idle release and the 64-cycle giveback are free choices. The
 items below are not checked.
 
@@ -144,9 +147,12 @@ items below are not checked.
 - Probes in the ownership stream. That stream loses a group only ahead
   of a later group, whose discard has already put the slice in the
   replay wait, so a probe adds states and no behaviour there.
-- Latency of acks, hold credit returns, class credit returns and words.
-  These reach their receiver at once. Requests and releases travel in
-  order on the bus to the arbiter, and grants travel back.
+- Latency of acks and hold credit returns in the ownership stream, and
+  of class credit returns and words in both streams. These reach their
+  receiver at once. Requests and releases travel in order on the bus to
+  the arbiter, and grants travel back. In the recovery stream acks and
+  hold credit returns travel to the far transmitter in order with the
+  replay and init requests (section 2.4).
 - Requests made before a group's verdict. The model requests only for
   released packets. A grant for a discarded group is a class held ahead
   of any packet, which the model reaches through grants held ahead of a
@@ -177,6 +183,16 @@ nothing. The faults are those listed in section 2.3. The transfers that
 the far transmitter sends without a hold credit, closing transfers and
 probes, are not counted against the free entries, and a group that
 lost a transfer fails at the slice as a CRC error would.
+
+In this stream acks and hold credit returns share one ordered channel
+with the replay and init requests. A request can thus reach the far
+transmitter ahead of the ack of a group that the slice accepted after
+raising it, and behind a credit that the slice returned before it.
+Hold credits on that channel count against the free entries. A request
+that the far transmitter holds under the former rule R5 lets the acks
+and credits behind it through. After a probe has ended the group in
+progress, the far transmitter may wait for the request or send that
+group again whole at once.
 
 3 Pipeline model
 ================
@@ -239,7 +255,7 @@ sequence number of a newer group, which is the reason for rule R8.
 The models needed the rules below. The interface specification states
 each of them now (sections 4 to 6). Rules R1, R2 and R3 correct faults
 of section 5 of the interface specification, and rules R5, R7, R12 and
-R14 in their present form correct the faults of sections 5.6 to 5.8
+R14 in their present form correct the faults of sections 5.6 to 5.9
 below.
 
 R1
@@ -306,11 +322,13 @@ R11
 
 R12
   A lost group is found only by a later transfer. After its init group
-  has been acknowledged, and while it holds an ended group that is not
-  acknowledged, the far transmitter sends a probe whenever 64 cycles
-  pass without a transfer. A probe is a closing transfer sent between
-  groups, or for the group in progress, and needs no hold credit, so it
-  is sent also when a loss has taken every credit.
+  has been acknowledged, the far transmitter sends a probe whenever 64
+  cycles pass without a transfer while a group ahead of the group in
+  progress, or of the group to be sent next, is not acknowledged. A
+  probe is a closing transfer sent between groups, or for the group in
+  progress, and needs no hold credit, so it is sent also when a loss
+  has taken every credit. The group in progress never counts, so a
+  probe never ends a copy of the group that the slice expects.
 
 R14
   Hold credits restored by a replay request are spent only after the
@@ -337,23 +355,26 @@ reading that fails. The table gives the run that found it.
 =======================  ==============  =========  =========  ====================================
 Variant                  Model           States     Run time   Error
 =======================  ==============  =========  =========  ====================================
-init_no_repeat           gbn_messages    337,728    12 s       deadlock
-release_while_unsent     gbn_messages    5,455,714  217 s      deadlock
-early_repeat             gbn_messages    14,020     0.7 s      accepted a group whose hold credits
+init_no_repeat           gbn_messages    387,572    14.5 s     deadlock
+release_while_unsent     gbn_messages    5,485,808  216 s      deadlock
+early_repeat             gbn_messages    14,020     0.8 s      accepted a group whose hold credits
                                                                were restored
 write_before_verdict     slice_pipeline  1,314      0.01 s     packet read that was not released
-replay_late              gbn_recovery    2,471      0.1 s      accepted a group whose hold credits
+replay_late              gbn_recovery    25,050     1.3 s      accepted a group whose hold credits
                                                                were restored
-window_loss              gbn_recovery    16,976     0.7 s      deadlock
-reset_midgroup           gbn_recovery    518        0.01 s     deadlock
-early_grant_held         gbn_messages    50,659     2.9 s      deadlock
+window_loss              gbn_recovery    53,417     2.9 s      deadlock
+reset_midgroup           gbn_recovery    911        0.04 s     deadlock
+early_grant_held         gbn_messages    50,659     3.2 s      deadlock
+stalled_resend           gbn_recovery    67,679     3.8 s      accepted a group whose hold credits
+                                                               were restored
 =======================  ==============  =========  =========  ====================================
 
 The variants init_no_repeat and release_while_unsent run on two threads,
 the others on one, because on two threads the first error found can
 differ between runs. The two-thread counts vary from run to run for the
-same reason, and release_while_unsent has also ended after 4,183,786
-states in 158 s.
+same reason. release_while_unsent has also ended after 4,183,786 states
+in 158 s, and init_no_repeat after 6,721 states in 0.2 s in the run of
+``make -j2 model-variants``.
 
 Each counterexample is also a directed test for the top-level
 testbench, as given below.
@@ -524,3 +545,38 @@ neither finish group 2 nor restart, so ``txN_init_req`` stays high.
   restart is delivered exactly once, and the far-end model's hold
   credits return to 64 once the link is idle. The test is run as
   ``+test=reset_midgroup``.
+
+5.9 Probe in a stalled resend
+-----------------------------
+
+Variant stalled_resend lets the far transmitter send a probe while any
+group that it has ended, by its control flit or by a closing transfer,
+is not acknowledged (the former rule R12). In the trace group 0 of
+link 0 is accepted and waits in the hold buffer, group 1 is corrupted,
+and the request for group 1 finds group 2 in progress after its first
+transfer. The far transmitter closes group 2 and resends group 1, which
+is accepted and acknowledged, and it then holds one hold credit for the
+two transfers of group 2. It sends a probe between groups, since a copy
+of group 2 has been ended, and then the first transfer of group 2. A
+credit read out before the probe reaches the slice arrives ahead of the
+request that the probe raises, and group 2 ends with it. The request
+for group 2 then finds that group sent whole, restores its two credits
+and marks the copy on its way, which the slice accepts.
+
+- Stream: links 1 to 3 stream 17-flit packets of classes 1 and 2.
+  Link 0, at an outside round trip of 4 cycles and one hold credit per
+  transfer, sends two groups of 1-flit packets of classes 1 and 2 in
+  turn, whose reads wait for grants, then groups without packets until
+  its far-end model holds 6 hold credits, then a one-transfer group
+  ``E`` and an eight-transfer group ``X``.
+- Fault: a CRC error in group ``E``.
+- Expected: the request for ``E`` finds ``X`` in progress and ends it
+  with a closing transfer, ``E`` is resent and accepted, and the resent
+  ``X`` waits 64 cycles or more for hold credits while every group
+  ahead of it is acknowledged. The far-end model sends no probe there.
+  Exactly one ``txN_replay_req`` pulse follows the error, the resent
+  ``E`` ends within 40 cycles of the request, every packet is delivered
+  exactly once, and the hold credits return to 64 once the link is
+  idle. The test is run as ``+test=stalled_resend``. With
+  ``+former_probe`` the far-end model sends the probe of the former
+  rule, which ends the resent ``X``, and the run fails.

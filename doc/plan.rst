@@ -1029,9 +1029,9 @@ A bench run carries a comma-separated list of tests, and the tests of a
 list run in turn, each after both resets at their minimum lengths with
 the bench rebuilt as at power-up. The sign-off runs are the eleven below.
 
-====  ==================================================
+====  =================================================================
 Run   Tests
-====  ==================================================
+====  =================================================================
 1     ``+test=workload``
 2     ``+test=errors,replay_window``
 3     ``+test=deadlock,grant_ahead,grant_ahead_all``
@@ -1041,9 +1041,9 @@ Run   Tests
 7     ``+test=ring,ring_spacing,ring_cut``
 8     ``+test=resets``
 9     ``+test=latency_classes,latency_spread,latency_groups``
-10    ``+test=replay_late,window_loss,reset_midgroup``
+10    ``+test=replay_late,window_loss,reset_midgroup,stalled_resend``
 11    ``+test=random_start``
-====  ==================================================
+====  =================================================================
 
 The tests are listed below.
 
@@ -1152,6 +1152,16 @@ Test                       Traffic and checks
                            contended traffic of ``replay_late``, holds no hold credit
                            in mid-group. Link 0 must initialize within 500 cycles of
                            the release.
+``+test=stalled_resend``   Links 1 to 3 stream classes 1 and 2. Link 0, at an outside
+                           round trip of 4 cycles, sends groups of 1-flit packets of
+                           classes 1 and 2, whose reads wait for grants, fills its
+                           buffer to 6 free credits, then fails a one-transfer group
+                           with the next group in progress. The resent copy of that
+                           next group must wait 64 cycles or more for hold credits
+                           with no probe, the error must raise exactly one request, and
+                           every packet must arrive once. With ``+former_probe`` the
+                           far-end model uses the former probe trigger and the test
+                           fails.
 =========================  ============================================================
 
 The workload's figures are held to the limits of the specification:
