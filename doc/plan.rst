@@ -575,7 +575,11 @@ no hold credit and no later group to expose the loss. It then sends a
 probe, a closing transfer between groups, 64 cycles after its last
 transfer (*Barberry-RXDL interface specification*, section 4.4). The
 slice fails the probe like any group with a CRC error and requests the
-replay.
+replay. The far transmitter sends the probe only while a group ahead of
+the group in progress is unacknowledged. A group resent after a closing
+transfer is longer than its closed copy, so it can wait for hold credits
+for more than 64 cycles with every group ahead of it accepted and
+nothing lost.
 
 7.2 Credits through a replay
 ----------------------------
@@ -587,6 +591,9 @@ credit since it last began to send group ``E``. Because the resend ends
 within 40 cycles of the request and the repeat waits for 64, a repeated
 request always finds group ``E`` lost or failed and restores no credit
 twice. Closing transfers and probes spend no credit and restore none.
+A probe ends only a group behind the oldest unacknowledged group, so
+the request that it raises restores the credits of the copy it ended
+with those of the groups ahead.
 The restored credits are spent only after the closing transfer, since
 the transfers of the closed group hold entries until its verdict and
 the next group is written only after that verdict (section 3.3). The
@@ -1021,9 +1028,9 @@ A bench run carries a comma-separated list of tests, and the tests of a
 list run in turn, each after both resets at their minimum lengths with
 the bench rebuilt as at power-up. The sign-off runs are the eleven below.
 
-====  ==================================================
+====  =================================================================
 Run   Tests
-====  ==================================================
+====  =================================================================
 1     ``+test=workload``
 2     ``+test=errors,replay_window``
 3     ``+test=deadlock,grant_ahead,grant_ahead_all``
@@ -1033,9 +1040,9 @@ Run   Tests
 7     ``+test=ring,ring_spacing,ring_cut``
 8     ``+test=resets``
 9     ``+test=latency_classes,latency_spread,latency_groups``
-10    ``+test=replay_late,window_loss,reset_midgroup``
+10    ``+test=replay_late,window_loss,reset_midgroup,stalled_resend``
 11    ``+test=random_start``
-====  ==================================================
+====  =================================================================
 
 The tests are listed below.
 
@@ -1151,6 +1158,16 @@ Test                       Traffic and checks
                            contended traffic of ``replay_late``, holds no hold credit
                            in mid-group. Link 0 must initialize within 500 cycles of
                            the release.
+``+test=stalled_resend``   Links 1 to 3 stream classes 1 and 2. Link 0, at an outside
+                           round trip of 4 cycles, sends groups of 1-flit packets of
+                           classes 1 and 2, whose reads wait for grants, fills its
+                           buffer to 6 free credits, then fails a one-transfer group
+                           with the next group in progress. The resent copy of that
+                           next group must wait 64 cycles or more for hold credits
+                           with no probe, the error must raise exactly one request, and
+                           every packet must arrive once. With ``+former_probe`` the
+                           far-end model uses the former probe trigger and the test
+                           fails.
 =========================  ============================================================
 
 The workload's figures are held to the limits of the specification:
