@@ -13,8 +13,9 @@ by a failing case was fixed. Rows R11 to R16 come from a second pass
 over the changed plan, and R17 was found while the replay path was being
 fixed. Rows R21 to R32 come from reading the routed design's reports
 during closure, R33 and R34 from first-word latency runs of groups
-that hold several packets, and R35 to R39 from cases worked against
-the replay and initialization rules after closure.
+that hold several packets, R35 to R39 from cases worked against the
+replay and initialization rules after closure, and R40 from a class
+share run under full contention.
 
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | ID   | Failing case                           | Severity | Fix                                | Covering test or run       |
@@ -328,4 +329,14 @@ the replay and initialization rules after closure.
 |      | the 4 credits of the ended copy are    |          |                                    |                            |
 |      | lost, or it restores only those 4 and  |          |                                    |                            |
 |      | the resend overruns its 40 cycles.     |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R40  | With every link sending in every class | serious  | A class that a link has owned      | ``+test=class_share``      |
+|      | a class granted ahead of its packet    |          | under a yield is requested only    | (run bench-2), message     |
+|      | was released again on the yield of the |          | for the link's first packet        | model (variant             |
+|      | other waiting links and requested      |          | without a grant, until the link's  | early_grant_held)          |
+|      | again, so each class port carried 10   |          | stream is empty. The class is      |                            |
+|      | to 15% of cycles in words against      |          | found with the grants of the same  |                            |
+|      | about 20%.                             |          | cycle, and the arbiter grants in   |                            |
+|      |                                        |          | the cycle in which a release       |                            |
+|      |                                        |          | arrives.                           |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
