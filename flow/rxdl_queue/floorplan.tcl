@@ -120,6 +120,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 
+# Partial keep-out along the south pin band, where the input and hold
+# buffers of the slice buses gather
+set band_top [expr {round(($core_margin + 5.0) * $dbu)}]
+set band [odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
+  [expr {round(($die_width - $core_margin) * $dbu)}] $band_top]
+$band setMaxDensity 60
+
 # ======================================================================
 # Scan flops
 # ======================================================================

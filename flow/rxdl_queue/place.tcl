@@ -38,6 +38,13 @@ repair_timing -setup -repair_tns 100
 # Legal placement
 # ======================================================================
 
+# The pin band's partial keep-out guides global placement only, since
+# the taps and end caps lie under it
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
