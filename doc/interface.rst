@@ -277,11 +277,12 @@ For a request at the ``txN`` pins in cycle ``R``, the last transfer of
 the resent group ``E`` must be at the PCS pins by cycle ``R + 40``.
 The group ``E`` of a request that is answered lies ahead of the group in
 progress, so its last copy was sent whole, and step 2 restores at least
-the credits that its resend spends. At the supported round trip (section 5.4) the far transmitter's
-first transfer after the request, the closing transfer if there is one,
-is at the PCS pins by cycle ``R + 24``, and group ``E`` ends by cycle
-``R + 32``. A repeat therefore follows only a lost request or a lost or
-failed resend, and no request restores a credit twice. The transfers of
+the credits that its resend spends. At the supported round trip
+(section 5.4) the far transmitter's first transfer after the request,
+the closing transfer if there is one, is at the PCS pins by cycle
+``R + 24``, and group ``E`` ends by cycle ``R + 32``. A repeat therefore
+follows only a lost request or a lost or failed resend, and no request
+restores a credit twice. The transfers of
 a copy that a probe ended are among those that step 2 restores, because
 a probe ends only a group that follows group ``E`` (section 4.4).
 
