@@ -29,6 +29,34 @@ set_dont_use $dont_use_cells
 
 eco_repair_round M5
 
+# A scan output that shares its net with another load gets a buffer of
+# its own. The timing view gave fab3_parity[46], whose register ends
+# chain 6 and fed scan_out[6] through the same port buffer, a second
+# clock arc of 743 ps beside its 445 ps one (run top-10).
+set snapshot [placement_snapshot]
+global_route -start_incremental
+set split_nets {}
+foreach port [get_ports scan_out*] {
+  set net [get_nets -of_objects $port]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+  lappend split_nets [[ord::get_db_block] findNet [get_full_name $net]]
+  insert_buffer -net $net -load_pins $port -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_out_buffer -net_name scan_out_net
+  puts "eco: [get_full_name $port] given a buffer of its own"
+}
+if {[llength $split_nets]} {
+  detailed_placement
+  check_placement -verbose
+  foreach net [lsort -unique [concat [touched_nets $snapshot] $split_nets]] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  route_until_clean M1 M5 $stage_dir/drc.rpt 4
+} else {
+  global_route -end_incremental
+}
+
 # A short between two signal nets at one of the queue's dense pin places
 # outlasted three calls of the round (run top-7). The nets of any marker
 # left lose their wires and are routed again from new guides.
