@@ -345,6 +345,11 @@ pad_hold_endpoints $hold_pad_buffer 6
 # that take the buffers' loads are sized up again.
 lappend fed_nets {*}[trim_hold_chains $plan(hold_margin) $setup_window]
 upsize_slow_drivers 2 150 $setup_window
+# The longest hops, from slice 3 to the queue's west lanes, kept
+# repeaters of 65 to 120 ps of slew that the pass above leaves, and
+# missed by up to 44.7 ps (run top-10), so failing paths size up from
+# 60 ps
+upsize_slow_drivers 3 60 0
 # Sign-off's extraction read the slew of long nets up to a seventh above
 # this round's, and four pins over the limit that the round had passed
 # (run top-6), so the last passes work to 0.28 ns
