@@ -20,7 +20,7 @@ the test controls use the east edge, and the west edge has no pins.
 .. image:: pictures/rxdl_top.png
    :width: 700
 
-The picture shows the routed top of run top-9: the four slices in the
+The picture shows the routed top of run top-10: the four slices in the
 south tier and the queue partition across the north tier (grey) with
 their register files (blue), the station row and the west and east
 columns (hatched), the H-tree on M6 and M7 (red), the buses that cross
@@ -264,40 +264,40 @@ again in run top-9.
 ``clk`` enters on M7 at x = 283.984 um on the south edge and runs at
 709 ps in mode ``func`` and 10 ns in mode ``shift``. A scripted H-tree
 on M6 and M7 takes it to one tap per partition and to the top's own
-register clusters. The flat figures of run top-9 at the slow corner,
+register clusters. The flat figures of run top-10 at the slow corner,
 midway between early and late arrival, are given below.
 
 ===============================  ==================  ============
 Figure                           Value               Limit
 ===============================  ==================  ============
-Taps of the five partitions      202.4 to 207.5 ps
-Tap window                       5.1 ps              10 ps
-Top's registers                  486.0 to 561.9 ps
-Partitions' registers            505.8 to 565.8 ps
-Skew in each slice               52.8 ps             60 ps
-Skew in the queue partition      58.6 ps             60 ps
-Skew over all 85,654 sinks       79.8 ps             120 ps
-Insertion delay, late            607.6 ps            650 ps
+Taps of the five partitions      200.0 to 208.5 ps
+Tap window                       8.5 ps              10 ps
+Top's registers                  489.9 to 546.0 ps
+Partitions' registers            518.8 to 567.2 ps
+Skew in each slice               32.8 ps             60 ps
+Skew in the queue partition      41.3 ps             60 ps
+Skew over all 85,686 sinks       77.3 ps             120 ps
+Insertion delay, late            607.7 ps            650 ps
 ===============================  ==================  ============
 
 The port budgets of section 9 count from the mean clock arrival at the
 block's registers. The chip's clock tree must balance the block as one
 sink against the PCS, the transmit link layer and the fabric, with the
 latency that the top's views session reads from the pin to the
-register nearest that mean (run top-9), as given below.
+register nearest that mean (run top-10), as given below.
 
 =========  ========================  ==============================
 Corner     Mean register arrival     Reference register, early to
                                      late arrival
 =========  ========================  ==============================
-SS         486.3 ps                  454.2 to 518.4 ps
-TT         364.6 ps                  338.3 to 390.9 ps
-FF         294.1 ps                  273.9 to 314.3 ps
+SS         489.2 ps                  455.5 to 523.6 ps
+TT         365.0 ps                  340.1 to 390.0 ps
+FF         293.4 ps                  273.8 to 313.1 ps
 =========  ========================  ==============================
 
 The reference register is a station register of the ``sq`` buses at
-every corner (in ``g_station[2]`` at SS and TT and ``g_station[3]`` at
-FF). This mean is taken over the top's own registers, since the partitions
+every corner (in ``g_station[0]`` at SS, ``g_station[3]`` at TT and
+``g_station[2]`` at FF). This mean is taken over the top's own registers, since the partitions
 are timing views in that session. A flat session takes it over every
 register of the block and reads it about 32 ps later at SS (flat
 reference register at 479.2 to 556.7 ps, run top-9). The budgets of
@@ -309,7 +309,7 @@ section 9 at the pins use the figures above.
 ``ring_clk`` enters on M4 at y = 110.7 um on the east edge, runs at 4 ns
 in mode ``func`` and 10 ns in mode ``shift``, and is asynchronous to
 ``clk``. Its 252 registers sit in the ring node of the east column. Their
-mean arrival is 74.8 ps at SS and 41.1 ps at FF (run top-9). Every
+mean arrival is 74.5 ps at SS and 40.7 ps at FF (run top-10). Every
 crossing between the two clocks passes a synchronizer, and its data
 path is held to one core period.
 
@@ -464,7 +464,7 @@ Ports                          Input delay     Output delay
 
 Moved to the clock pin with the reference arrivals of section 5.1, the
 budgets give the delays below, relative to the clock edge at the pin
-(run top-9). An input's latest arrival counts from the late
+(run top-10). An input's latest arrival counts from the late
 reference and its earliest from the early one, and an output's
 required time the other way round.
 
@@ -472,8 +472,8 @@ required time the other way round.
 Corner  Inputs, max     Inputs, min       ``fabC``        ``txN``
                                           outputs, max    outputs, max
 ======  ==============  ================  ==============  ==============
-SS      768.4 ps        454.2 ps          -64.2 ps        -134.2 ps
-FF      564.3 ps        273.9 ps          116.1 ps        46.1 ps
+SS      773.6 ps        455.5 ps          -65.5 ps        -135.5 ps
+FF      563.1 ps        273.8 ps          116.2 ps        46.2 ps
 ======  ==============  ================  ==============  ==============
 
 9.2 Slack at the pins
@@ -483,41 +483,39 @@ FF      564.3 ps        273.9 ps          116.1 ps        46.1 ps
 pin delays, with the chip's 5% derate on its delay arcs, and times the
 hand-off netlists and parasitics flat at the same pins. The worst slack
 of each interface at SS in mode ``func`` is given below, from the
-layouts of run top-9.
+layouts of run top-10.
 
 ==================  ==============  ==============  ==============  ==============
 Ports               Setup,          Setup,          Hold,           Hold,
                     Liberty         flat            Liberty         flat
 ==================  ==============  ==============  ==============  ==============
-``pcsN_*``          33.5 ps         33.7 ps         122.3 ps        122.2 ps
-``fabC_credit``     37.9 ps         38.1 ps         167.6 ps        167.4 ps
-``ring_in_*``       2,232.5 ps      2,232.6 ps      43.2 ps         43.1 ps
-``txN_*``           52.8 ps         53.8 ps         96.9 ps         96.9 ps
-``fabC_*`` outputs  2.0 ps          3.5 ps          56.0 ps         56.6 ps
-``ring_out_*``      1,716.5 ps      2,165.8 ps      92.0 ps         92.0 ps
+``pcsN_*``          53.6 ps         53.8 ps         101.7 ps        101.5 ps
+``fabC_credit``     54.3 ps         54.5 ps         142.0 ps        141.8 ps
+``ring_in_*``       2,231.1 ps      2,231.3 ps      43.8 ps         43.7 ps
+``txN_*``           62.8 ps         63.6 ps         94.1 ps         94.1 ps
+``fabC_*`` outputs  -17.0 ps        -15.3 ps        52.9 ps         53.7 ps
+``ring_out_*``      1,711.8 ps      2,164.4 ps      91.0 ps         91.0 ps
 ==================  ==============  ==============  ==============  ==============
 
-At FF every setup slack is above 115 ps and the smallest hold slacks
-are 28.6 ps at the PCS pins and 13.1 ps at ``ring_in_*`` in the
-Liberty (28.5 and 13.0 ps flat). The fabric outputs have the smallest
-setup margin at SS, 2.0 ps at ``fab3_data[439]`` in the Liberty. Flat
+At FF every setup slack is above 105 ps and the smallest hold slacks
+are 20.6 ps at the PCS pins and 14.2 ps at ``ring_in_*`` in the
+Liberty (20.5 and 14.1 ps flat). The fabric outputs miss their budget
+at SS by 17.0 ps at ``fab1_data[5]`` in the Liberty (section 11). Flat
 timing that counts from the mean arrival of all registers meets them
-by 42.1 ps. The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read
+by 17.5 ps. The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read
 about 449 ps above the flat paths at SS, which is pessimistic and not
 traced.
 
 The flat timing of the whole block over all paths, counted from the
-mean register arrival of the flat design, is given below (run top-9).
-The hold misses at FF lie at four ``scan_out`` pins and are listed in
-section 11.
+mean register arrival of the flat design, is given below (run top-10).
 
 ======  ======  ==============  ==============
 Mode    Corner  Setup           Hold
 ======  ======  ==============  ==============
-func    SS      7.1 ps          21.8 ps
-func    FF      142.2 ps        -0.3 ps
-shift   SS      4,941.0 ps      21.8 ps
-shift   FF      5,402.7 ps      -0.3 ps
+func    SS      4.2 ps          29.8 ps
+func    FF      136.7 ps        4.9 ps
+shift   SS      4,922.5 ps      29.8 ps
+shift   FF      5,413.5 ps      4.9 ps
 ======  ======  ==============  ==============
 
 10 Routing over the block
