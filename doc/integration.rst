@@ -204,56 +204,44 @@ them.
 
 The block draws the power below in the testbench's sustained workload
 (all four links at full rate, each in a class of its own), at the
-typical corner in mode ``func``. The same current flows in both rails.
-These figures were measured in run top-8. They are estimates, because
-the partitions' power holds that of their register files, which have a
-typical model only. Each register file was counted at 9.717 mW in run
-top-8, so the block's figure is an upper estimate. The partitions' power
-was not measured again in run top-9, and the top's figure of run top-9
-was not yet read.
+typical corner in mode ``func`` (run top-10). The same current flows in
+both rails. The figures are estimates, because the partitions' power
+holds that of their register files, which have a typical model only.
+Each register file counts at 9.717 mW, its Liberty's power at the
+workload plus the 2.0 mW of the limits, so the figures are upper
+estimates of the 2 mW a register file that the requirements model.
 
-===================  ===========  ==========  ================
-Part                 Power (mW)   Run         Current per rail
-===================  ===========  ==========  ================
-Each slice           126.0        top-8
-Queue partition      412.6        top-8
-Top's own logic      38.4         top-8
-Block                955.2        top-8       1.36 A
-===================  ===========  ==========  ================
-
-The partitions' own power and drop were not analysed in run top-9. The
-limits lock ``power.macro_mw`` at -5.717 mW for each register file,
-which models a register file at 2 mW against the Liberty's 7.717 mW.
-The sign-off command refuses that value with "must be a macro of the
-layout, with a power above zero", so the partitions' own runs computed
-no power. The top's run of the sign-off command passes its power check,
-but it counts the partitions only with what their Liberty and
-``power.macro_mw`` state.
+===================  ===========  ================
+Part                 Power (mW)   Current per rail
+===================  ===========  ================
+Each slice           127.8
+Queue partition      413.5
+Block                958.3        1.37 A
+===================  ===========  ================
 
 The static drop inside the block, counted from ideal supplies at the
-bumps, is given below. The top's figures of run top-9 are estimates
-that leave the partitions' own currents out, for the reason above. The
-slice's figures were measured in run top-8 and were not measured again
-in run top-9. The drops of the levels add, against the 3% of the chip's
-budget that the specification allots to the block (1.0% in each
-partition and 2.0% in the top). The drop of the package and the bumps
-comes on top of it.
+bumps, is given below (run top-10). The drops of the levels add,
+against the 3% of the chip's budget that the specification allots to
+the block (1.0% in each partition and 2.0% in the top). The drop of the
+package and the bumps comes on top of it.
 
-======  ============================================  ===========  ===========
-Rail    Top, run top-9 (estimate)                     Slice, run   Block, run
-                                                      top-8        top-8
-======  ============================================  ===========  ===========
-VDD     1.95% (13.7 mV), at (287.66, 168.21) um       0.86%        4.07%
-VSS     2.27% (15.9 mV), at (275.13, 169.02) um,      0.62%        3.38%
-        in the station row
-Budget  2.0%                                          1.0%         3.0%
-======  ============================================  ===========  ===========
+======  =========================  ===========  ===========  ===========
+Rail    Top                        Slice        Queue        Block
+======  =========================  ===========  ===========  ===========
+VDD     3.25% (22.8 mV), at        0.81%        0.47%        4.07%
+        slice 0
+VSS     2.57% (18.0 mV), at        0.62%        0.43%        3.19%
+        slice 3
+Budget  2.0%                       1.0%         1.0%         3.0%
+======  =========================  ===========  ===========  ===========
 
-The block's figures of run top-8 add the slice's drop to the top's
-3.21% on VDD and 2.76% on VSS of that run, and no block figure was
-formed in run top-9. The project's own budget check adds the worst rail
-of each level and read 4.07% per rail in run top-8. It was not run
-again in run top-9.
+The top's drop is read at the slices' box nodes, where the partitions'
+currents enter, and misses its 2.0% share on both rails. The block's
+figures add the slice's drop to the top's. The project's own budget
+check adds the worst rail of each level and reads 4.07% per rail
+against 3.0% (run top-10), as in run top-8. The stack and the 0.12 um
+M5 strap between the analysis's current node and the stack held most
+of the top's drop in run drop-2.
 
 5 Clocks
 ========
@@ -535,20 +523,24 @@ the pins' own layers.
 The items below are open, each with its measured figure and the run
 that made it. The design is not signed off.
 
-- Flat hold misses at FF in mode ``func`` by 0.3 ps at
-  ``scan_out[42]`` and by less at ``scan_out[17]``, ``scan_out[11]``
-  and ``scan_out[19]`` (TNS -0.9 ps, run top-9). The same four pins
-  miss by the same amount in mode ``shift``. The sign-off command reads
-  the top on the partitions' views with setup and hold met (run top-9).
-- The register files' power and the partitions' drop could not be
-  analysed by the sign-off command in run top-9, because it refuses the
-  locked ``power.macro_mw`` of -5.717 mW for each register file (section
-  4.2). The top's drop of run top-9 is an estimate without the
-  partitions' own currents, and the block's power of run top-8 is an
-  upper estimate.
+- One DRC marker of rule V0.M1.AUX.3 lies in the slice at (107.22, 1.48)
+  um, where a router jumper on M1 meets a cell's own V0 (run top-10). It
+  is the only failure of the slice's sign-off run.
+- Two pins of the top exceed the 320 ps slew limit: 355.3 ps at
+  ``g_station[0].u_sq_station.data_out[363]`` and 322.5 ps at
+  ``remap21352/B`` at SS, each at the end of a long wire driven alone
+  by a BUFx24 (run top-10).
+- The top's whole sign-off run on the layouts of run top-10 did not
+  end, so its bench, coverage, mutant, gate simulation, routing, DRC,
+  clock and constraint checks were not run on them. Its setup and hold
+  on the partitions' views read +11.7 and +9.6 ps (run top-10).
+- The fabric outputs miss their 390 ps budget at SS by 17.0 ps at
+  ``fab1_data[5]`` in the top's Liberty, counted from the mean arrival
+  of the top's own registers, and meet it by 17.5 ps counted from all
+  registers (section 9.2, run top-10).
 - The Liberty's delay arcs must be derated by the chip, and its
-  ``ring_out_*`` arcs read about 449 ps pessimistic at SS (runs
-  handoff-1 and top-9).
+  ``ring_out_*`` arcs read about 450 ps pessimistic at SS (runs
+  handoff-1 and top-10).
 - With every link sending in every class, each class carries about 20%
   of words, because each packet of another link needs a new grant (run
   bench-2). The specification bounds only one link in one class.
@@ -556,21 +548,16 @@ that made it. The design is not signed off.
   on the register files' typical-only models and are estimates. Their
   GDS cells are empty.
 - The slice's timing view gives its clock pin a minimum period of
-  696.886 ps at SS, 12.1 ps inside the clock (run top-9).
-- The static drop of the top is 2.27% (15.9 mV) on VSS at
-  (275.13, 169.02) um in the station row, against its 2.0% share, and
-  1.95% on VDD (run top-9, estimates). With the slice's 0.86% the block
-  took 4.07% per rail against 3.0% in run top-8. The slice's drop and
-  the block's sum were not measured again in run top-9.
-- One DRC marker of rule V0.M1.AUX.3 lies in slice 2 at (322.57, 15.79)
-  um, on a router jumper and patch on M1 beside a cell's own V0 (runs
-  top-7 and top-8). Every level routed with 0 router violations in run
-  top-9, and the sign-off DRC of run top-9 was not yet read.
-- The flow's own timing reads the final slice at -12.1 ps of setup at
-  ``sq_request_class[1]`` (run top-9), where the sign-off command
-  passes the slice's setup and hold, because the layout tool reads the
+  708.997 ps at SS, 0.003 ps inside the clock (run top-10).
+- The static drop of the top is 3.25% (22.8 mV) on VDD at slice 0 and
+  2.57% on VSS at slice 3 against its 2.0% share, and the block takes
+  4.07% per rail against 3.0% (run top-10). Three grid designs were
+  tried (runs drop-1, drop-2, top-7).
+- The flow's own timing reads the final slice at -7.6 ps of setup at
+  ``sq_request_class[0]`` and the queue at -30.3 ps at ``scan_out[5]``
+  (run top-10), where the sign-off command passes both partitions'
+  setup and hold (+5.8 and +4.2 ps), because the layout tool reads the
   port budgets' reference register at its early arrival (run
-  extract-1). The sign-off command's figure of +8.0 ps was read in run
-  top-8 and was not read again in run top-9.
+  extract-1).
 - The scan check shifts every chain but simulates no capture through
   the functional logic (run scan-1).

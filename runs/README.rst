@@ -110,6 +110,21 @@ top-9       rxdl        final      +3.3        0.0       +10.0     -            
 top-9       rxdl_slice  sign-off   +12.9       -         +11.9     -            pass   10,533
 top-9       rxdl_queue  sign-off   +22.5       -         +11.0     -            pass   13,239
 top-9       rxdl        sign-off   +5.6        -         +7.5      -            0      4,359
+top-10 A    rxdl_slice  route      -26.4       -99.5     -         3,630 trk    333    -
+top-10 B    rxdl_slice  final      -7.6        -15.5     +11.6     1,487 trk    0      10,505
+top-10      rxdl_queue  final      +0.1        0.0       +11.5     2,984 trk    1,297  -
+top-10 Q1   rxdl_queue  groute     -46.6       -279.0    -         4,805 trk    -      -
+top-10 Q2   rxdl_queue  final      +2.9        0.0       +9.7      3,250 trk    1,458  -
+top-10 Q3   rxdl_queue  final      +1.1        0.0       +11.6     none         306    -
+top-10 Q4   rxdl_queue  final      +2.5        0.0       +10.5     none         0      -
+top-10 Q5   rxdl_queue  final      +0.1        0.0       +10.9     1,277 trk    312    -
+top-10 Q6   rxdl_queue  final      -30.3       -103.0    +10.5     none         0      13,170
+top-10      rxdl        groute     -211.6      -26,901   +10.1     -            -      -
+top-10      rxdl        route      -143.2      -10,635   -16.4     -            0      -
+top-10      rxdl        final      +4.1        0.0       +10.0     -            0      -      
+top-10      rxdl_slice  sign-off   +5.8        -         +11.6     -            1      10,505
+top-10      rxdl_queue  sign-off   +4.2        -         +10.4     -            pass   13,170
+top-10      rxdl        sign-off   +11.7       -         +9.6      -            -      -
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1 and bench-2, and the surviving mutants in

@@ -32,10 +32,14 @@ rxdl,timed_endpoints,30959
 rxdl,wire_length_um,821317
 rxdl_queue,bench_ack_latency_cycles,6
 rxdl_queue,bench_class_entries,3
+rxdl_queue,bench_class_share_long_pct,28
+rxdl_queue,bench_class_share_mean_pct,20
+rxdl_queue,bench_class_share_pct,19
+rxdl_queue,bench_class_share_short_pct,10
 rxdl_queue,bench_classes_first_word_latency_cycles,21
 rxdl_queue,bench_cycles,6158
 rxdl_queue,bench_first_word_latency_cycles,20
-rxdl_queue,bench_grant_wait_cycles,41
+rxdl_queue,bench_grant_wait_cycles,38
 rxdl_queue,bench_groups_checked,201
 rxdl_queue,bench_groups_first_word_latency_cycles,21
 rxdl_queue,bench_groups_unbounded,0
@@ -47,24 +51,29 @@ rxdl_queue,bench_single1_flit_rate_pct,56
 rxdl_queue,bench_single1_rate_pct,44
 rxdl_queue,bench_single_class_rate_pct,100
 rxdl_queue,bench_spread_first_word_latency_cycles,20
-rxdl_queue,bench_stall_other_class_rate_pct,92
-rxdl_queue,cell_area_um2,13238.7
+rxdl_queue,bench_stall_other_class_rate_pct,100
+rxdl_queue,cell_area_um2,13170.1
 rxdl_queue,core_area_um2,33787.6
 rxdl_queue,die_area_um2,35050.3
 rxdl_queue,excepted_endpoints,0
 rxdl_queue,exceptions,2
-rxdl_queue,hold_slack_ns,0.010965
+rxdl_queue,hold_slack_ns,0.010399
 rxdl_queue,period_ns,0.709
-rxdl_queue,setup_slack_ns,0.022488
-rxdl_queue,synth_cells,51536
+rxdl_queue,power_mw,413.451
+rxdl_queue,setup_slack_ns,0.004249
+rxdl_queue,synth_cells,51639
 rxdl_queue,timed_endpoints,100856
-rxdl_queue,wire_length_um,774626
+rxdl_queue,wire_length_um,778187
 rxdl_slice,bench_ack_latency_cycles,6
 rxdl_slice,bench_class_entries,3
+rxdl_slice,bench_class_share_long_pct,28
+rxdl_slice,bench_class_share_mean_pct,20
+rxdl_slice,bench_class_share_pct,19
+rxdl_slice,bench_class_share_short_pct,10
 rxdl_slice,bench_classes_first_word_latency_cycles,21
 rxdl_slice,bench_cycles,6158
 rxdl_slice,bench_first_word_latency_cycles,20
-rxdl_slice,bench_grant_wait_cycles,41
+rxdl_slice,bench_grant_wait_cycles,38
 rxdl_slice,bench_groups_checked,201
 rxdl_slice,bench_groups_first_word_latency_cycles,21
 rxdl_slice,bench_groups_unbounded,0
@@ -76,15 +85,16 @@ rxdl_slice,bench_single1_flit_rate_pct,56
 rxdl_slice,bench_single1_rate_pct,44
 rxdl_slice,bench_single_class_rate_pct,100
 rxdl_slice,bench_spread_first_word_latency_cycles,20
-rxdl_slice,bench_stall_other_class_rate_pct,92
-rxdl_slice,cell_area_um2,10532.9
+rxdl_slice,bench_stall_other_class_rate_pct,100
+rxdl_slice,cell_area_um2,10504.8
 rxdl_slice,core_area_um2,18002
-rxdl_slice,die_area_um2,18594.1
+rxdl_slice,die_area_um2,18296.9
 rxdl_slice,excepted_endpoints,0
 rxdl_slice,exceptions,2
-rxdl_slice,hold_slack_ns,0.011876
+rxdl_slice,hold_slack_ns,0.0116
 rxdl_slice,period_ns,0.709
-rxdl_slice,setup_slack_ns,0.012926
-rxdl_slice,synth_cells,48529
-rxdl_slice,timed_endpoints,62722
-rxdl_slice,wire_length_um,630700
+rxdl_slice,power_mw,127.848
+rxdl_slice,setup_slack_ns,0.005781
+rxdl_slice,synth_cells,48617
+rxdl_slice,timed_endpoints,62754
+rxdl_slice,wire_length_um,662866
