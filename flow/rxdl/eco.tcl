@@ -226,18 +226,46 @@ proc pin_outside_halo {iterm} {
     [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $reach}]]]
   return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
+# The timing pin of a database pin
+proc get_full_name_of_iterm {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A point in database units, moved out of any partition and its halo to
+# the nearest edge beyond it
+proc point_outside_halos {x y} {
+  global plan
+  set block [ord::get_db_block]
+  set reach [expr {round(($plan(halo) + 2 * $plan(row_height)) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} { continue }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} { continue }
+    set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lrange [lindex [lsort -integer -index 0 $moves] 0] 1 2] x y
+  }
+  return [list $x $y]
+}
+set wire_repeater BUFx12f_ASAP7_75t_SL
+
 proc upsize_slow_drivers {passes {path_slew ""} {window 0}} {
   set block [ord::get_db_block]
   set total 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set drivers [dict create]
     set partition_nets [dict create]
+    set wire_loads [dict create]
     if {$path_slew eq ""} {
       set report $::stage_dir/slew_violators.rpt
       report_check_types -max_slew -max_capacitance -violators > $report
       set handle [open $report]
       while {[gets $handle line] >= 0} {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} { continue }
+        if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name limit]} { continue }
         set iterm [$block findITerm $pin_name]
         if {$iterm eq "NULL"} { continue }
         set net [$iterm getNet]
@@ -246,6 +274,8 @@ proc upsize_slow_drivers {passes {path_slew ""} {window 0}} {
         if {$driver eq "NULL"} { continue }
         if {[[$driver getInst] isBlock]} {
           dict set partition_nets [$net getName] $driver
+        } elseif {[$iterm isInputSignal] && [get_property [get_pins [get_full_name_of_iterm $driver]] slew_max] < $limit} {
+          dict lappend wire_loads [$net getName] $iterm
         } else {
           dict set drivers [$driver getInst] 1
         }
@@ -290,10 +320,63 @@ proc upsize_slow_drivers {passes {path_slew ""} {window 0}} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr count
     }
+    # A load over the limit behind a driver within it lies at the end of
+    # a long wire, which no larger driver mends (a BUFx24 on 234 um left
+    # 355 ps, run top-10). The wire takes a repeater halfway to its
+    # farthest such load.
+    dict for {name loads} $wire_loads {
+      set driver [[$block findNet $name] getFirstOutput]
+      lassign [$driver getAvgXY] found x0 y0
+      set far 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set reach [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$reach >= $far} { lassign [list $reach $x $y] far x1 y1 }
+      }
+      lassign [point_outside_halos [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+      insert_buffer -load_pins [lmap load $loads { get_pins [get_full_name_of_iterm $load] }] \
+        -buffer_cell $::wire_repeater -buffer_name slew_repeater -net_name slew_repeater_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+    }
     incr total $count
     if {$count == 0} { break }
   }
-  puts "eco: $total drivers of slew or load misses sized up or buffered"
+  puts "eco: $total drivers of slew or load misses sized up, buffered or repeated"
+}
+
+# The hand-off views time each output from the early arrival, at the
+# slow corner, of the register nearest that corner's mean arrival, with
+# no credit for the tree that the register shares with the path
+# (integration notes 9.1 and 9.2). The functional constraints count from
+# a register chosen over both corners and credit the shared tree, which
+# read the fabric outputs 21 ps better than the hand-off views (run
+# top-10). The round's setup passes, hold trimming included, time the
+# outputs as the hand-off views do, and the functional budgets are set
+# again after them.
+proc set_handoff_output_budgets {} {
+  set arrivals [dict get [::clock_arrival::sinks clk] slow]
+  set mean [::clock_arrival::mean $arrivals]
+  set reference ""
+  set gap 1e30
+  dict for {pin arrival} $arrivals {
+    if {abs($arrival - $mean) < $gap} {
+      set gap [expr {abs($arrival - $mean)}]
+      set reference $pin
+    }
+  }
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $reference]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):} $text -> early]} {
+    error "eco: no slow arrival at [get_full_name $reference]"
+  }
+  set_output_delay -clock clk -max [expr {320 - $early}] $::tx_outputs
+  set_output_delay -clock clk -max [expr {390 - $early}] $::fabric_outputs
+  puts [format "eco: outputs timed from %s at %.1f ps" [get_full_name $reference] $early]
+}
+
+proc set_functional_output_budgets {} {
+  set_output_delay {*}$::core -max 320 $::tx_outputs
+  set_output_delay {*}$::core -max 390 $::fabric_outputs
 }
 
 # ======================================================================
@@ -305,6 +388,7 @@ report_stage eco_before
 
 # The SLVT swap keeps footprint and pins, so its wires stay as they are
 swap_pcs_hold_chains
+set_handoff_output_budgets
 
 # Paths within 30 ps of setup take SLVT cells, and their slow drivers
 # are sized up while the extracted wires hold. This round's extraction
@@ -323,6 +407,9 @@ upsize_slow_drivers 2 150 $setup_window
 global_route -start_incremental
 set fed_nets [remove_dead_cells]
 balance_register_clusters routed
+# The balance moves the registers' arrivals, and the outputs' reference
+# with them
+set_handoff_output_budgets
 
 # Flat timing reads the scan outputs against the mean register arrival
 # of the whole design, which at FF lies 26 ps after the top's own
@@ -356,6 +443,7 @@ upsize_slow_drivers 3 60 0
 set_max_transition 280 [current_design]
 upsize_slow_drivers 3
 set_output_delay {*}$::core -min 0 $scan_outputs
+set_functional_output_budgets
 lappend fed_nets {*}[remove_dead_cells]
 join_fences
 detailed_placement
