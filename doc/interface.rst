@@ -510,7 +510,8 @@ First word at ``fabC_valid``      22     20
 ================================  =====  =======
 
 A packet's first word comes within this bound plus one cycle for each
-earlier word of its group that leaves the link before it.
+word of its group that leaves the link before it, two at
+``CLASS_ENTRIES`` 1.
 
 With the class owned by the same link, the first word comes no later.
 When the class queue already holds words, the bound does not apply.

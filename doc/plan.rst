@@ -357,10 +357,14 @@ class of a group is granted k - 1 cycles after the first. Since a group
 that ends with a control flit holds at most three headers in its last
 transfer, a group of one transfer delivers its third packet's first word
 by cycle 21. Packets of a longer group are requested as their transfers
-are written, before the last one arrives. A later packet's first word
-can still wait behind the group's earlier words, which the link sends
-at one word per cycle, and the bound grows by one cycle for each of
-them (*Barberry-RXDL interface specification*, section 7).
+are written, before the last one arrives. A packet's first word can
+still wait behind any word of its group that the link sends first,
+also one that ends an earlier packet or holds flits of a later one of
+the same class (section 3.4). The link sends at most one word per
+cycle, and at ``CLASS_ENTRIES`` 1 the words of one class at most every
+other cycle, so the bound grows by one cycle for each such word, and
+by two at ``CLASS_ENTRIES`` 1 (*Barberry-RXDL interface
+specification*, section 7).
 
 The directed run ``+test=latency_classes`` checks this. On an idle
 block, one link sends one group at a time. After each group it waits
