@@ -14,8 +14,9 @@ over the changed plan, and R17 was found while the replay path was being
 fixed. Rows R21 to R32 come from reading the routed design's reports
 during closure, R33 and R34 from first-word latency runs of groups
 that hold several packets, R35 to R39 from cases worked against the
-replay and initialization rules after closure, and R40 from a class
-share run under full contention.
+replay and initialization rules after closure, R40 from a class
+share run under full contention, and R41 and R42 from the top's
+reports of run top-10.
 
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | ID   | Failing case                           | Severity | Fix                                | Covering test or run       |
@@ -222,8 +223,9 @@ share run under full contention.
 | R27  | Router jumpers on M1 crossed cells     | minor    | M2 is the top's lowest routing     | Runs top-7, top-8          |
 |      | beside their own V0 and broke          |          | layer. The partitions keep M1,     |                            |
 |      | V0.M1.AUX.3.                           |          | since without it neither routed    |                            |
-|      |                                        |          | clean, and one marker in a slice   |                            |
-|      |                                        |          | stays open.                        |                            |
+|      |                                        |          | clean, and one marker in the slice |                            |
+|      |                                        |          | and one in the queue partition     |                            |
+|      |                                        |          | stay open.                         |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+
 | R28  | Slice outputs with a BUFx2 port buffer | minor    | The round buffers such a net just  | Runs top-7, top-8          |
 |      | drove long top wires into a BUFx12f,   |          | outside the partition's halo and   |                            |
@@ -339,4 +341,20 @@ share run under full contention.
 |      | about 20%.                             |          | cycle, and the arbiter grants in   |                            |
 |      |                                        |          | the cycle in which a release       |                            |
 |      |                                        |          | arrives.                           |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R41  | The top's change-order round timed the | moderate | The round's setup passes, hold     | make handoff-ports (run    |
+|      | fabric outputs from a reference        |          | trimming among them, time the      | top-11)                    |
+|      | register chosen over both corners,     |          | transmit and fabric outputs as the |                            |
+|      | with credit for the tree it shares     |          | hand-off views do, from the slow   |                            |
+|      | with the path, 21 ps better than the   |          | corner's early arrival of the      |                            |
+|      | hand-off views. It kept two hold       |          | register nearest the mean.         |                            |
+|      | buffers ahead of fab1_data[5], which   |          |                                    |                            |
+|      | then missed its budget by 17.0 ps in   |          |                                    |                            |
+|      | the top's Liberty.                     |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| R42  | Sizing up drivers on failing paths     | minor    | A load over the limit whose driver | Sign-off electrical check  |
+|      | left a BUFx24 alone on a 234 um wire,  |          | is within it gets a repeater       | (run top-11)               |
+|      | with 355 ps of slew at its far end,    |          | halfway to its farthest such load. |                            |
+|      | over the 320 ps limit, which no larger |          |                                    |                            |
+|      | driver mends.                          |          |                                    |                            |
 +------+----------------------------------------+----------+------------------------------------+----------------------------+

@@ -20,7 +20,7 @@ the test controls use the east edge, and the west edge has no pins.
 .. image:: pictures/rxdl_top.png
    :width: 700
 
-The picture shows the routed top of run top-10: the four slices in the
+The picture shows the routed top of run top-11: the four slices in the
 south tier and the queue partition across the north tier (grey) with
 their register files (blue), the station row and the west and east
 columns (hatched), the H-tree on M6 and M7 (red), the buses that cross
@@ -204,7 +204,7 @@ them.
 
 The block draws the power below in the testbench's sustained workload
 (all four links at full rate, each in a class of its own), at the
-typical corner in mode ``func`` (run top-10). The same current flows in
+typical corner in mode ``func`` (run top-11). The same current flows in
 both rails. The figures are estimates, because the partitions' power
 holds that of their register files, which have a typical model only.
 Each register file counts at 9.717 mW, its Liberty's power at the
@@ -220,7 +220,7 @@ Block                958.3        1.37 A
 ===================  ===========  ================
 
 The static drop inside the block, counted from ideal supplies at the
-bumps, is given below (run top-10). The drops of the levels add,
+bumps, is given below (run top-11). The drops of the levels add,
 against the 3% of the chip's budget that the specification allots to
 the block (1.0% in each partition and 2.0% in the top). The drop of the
 package and the bumps comes on top of it.
@@ -239,7 +239,7 @@ The top's drop is read at the slices' box nodes, where the partitions'
 currents enter, and misses its 2.0% share on both rails. The block's
 figures add the slice's drop to the top's. The project's own budget
 check adds the worst rail of each level and reads 4.07% per rail
-against 3.0% (run top-10), as in run top-8. The stack and the 0.12 um
+against 3.0% (run top-11), as in runs top-8 and top-10. The stack and the 0.12 um
 M5 strap between the analysis's current node and the stack held most
 of the top's drop in run drop-2.
 
@@ -252,40 +252,40 @@ of the top's drop in run drop-2.
 ``clk`` enters on M7 at x = 283.984 um on the south edge and runs at
 709 ps in mode ``func`` and 10 ns in mode ``shift``. A scripted H-tree
 on M6 and M7 takes it to one tap per partition and to the top's own
-register clusters. The flat figures of run top-10 at the slow corner,
+register clusters. The flat figures of run top-11 at the slow corner,
 midway between early and late arrival, are given below.
 
 ===============================  ==================  ============
 Figure                           Value               Limit
 ===============================  ==================  ============
-Taps of the five partitions      200.0 to 208.5 ps
-Tap window                       8.5 ps              10 ps
-Top's registers                  489.9 to 546.0 ps
-Partitions' registers            518.8 to 567.2 ps
+Taps of the five partitions      200.4 to 208.7 ps
+Tap window                       8.3 ps              10 ps
+Top's registers                  490.4 to 547.4 ps
+Partitions' registers            518.9 to 567.3 ps
 Skew in each slice               32.8 ps             60 ps
 Skew in the queue partition      41.3 ps             60 ps
-Skew over all 85,686 sinks       77.3 ps             120 ps
-Insertion delay, late            607.7 ps            650 ps
+Skew over all 85,686 sinks       76.9 ps             120 ps
+Insertion delay, late            607.8 ps            650 ps
 ===============================  ==================  ============
 
 The port budgets of section 9 count from the mean clock arrival at the
 block's registers. The chip's clock tree must balance the block as one
 sink against the PCS, the transmit link layer and the fabric, with the
 latency that the top's views session reads from the pin to the
-register nearest that mean (run top-10), as given below.
+register nearest that mean (run top-11), as given below.
 
 =========  ========================  ==============================
 Corner     Mean register arrival     Reference register, early to
                                      late arrival
 =========  ========================  ==============================
-SS         489.2 ps                  455.5 to 523.6 ps
-TT         365.0 ps                  340.1 to 390.0 ps
-FF         293.4 ps                  273.8 to 313.1 ps
+SS         489.8 ps                  455.5 to 524.1 ps
+TT         365.5 ps                  340.5 to 390.5 ps
+FF         293.9 ps                  274.2 to 313.5 ps
 =========  ========================  ==============================
 
 The reference register is a station register of the ``sq`` buses at
-every corner (in ``g_station[0]`` at SS, ``g_station[3]`` at TT and
-``g_station[2]`` at FF). This mean is taken over the top's own registers, since the partitions
+every corner (in ``g_station[2]`` at SS, ``g_station[3]`` at TT and
+``g_station[1]`` at FF). This mean is taken over the top's own registers, since the partitions
 are timing views in that session. A flat session takes it over every
 register of the block and reads it about 32 ps later at SS (flat
 reference register at 479.2 to 556.7 ps, run top-9). The budgets of
@@ -297,7 +297,7 @@ section 9 at the pins use the figures above.
 ``ring_clk`` enters on M4 at y = 110.7 um on the east edge, runs at 4 ns
 in mode ``func`` and 10 ns in mode ``shift``, and is asynchronous to
 ``clk``. Its 252 registers sit in the ring node of the east column. Their
-mean arrival is 74.5 ps at SS and 40.7 ps at FF (run top-10). Every
+mean arrival is 74.5 ps at SS and 40.7 ps at FF (run top-11). Every
 crossing between the two clocks passes a synchronizer, and its data
 path is held to one core period.
 
@@ -452,7 +452,7 @@ Ports                          Input delay     Output delay
 
 Moved to the clock pin with the reference arrivals of section 5.1, the
 budgets give the delays below, relative to the clock edge at the pin
-(run top-10). An input's latest arrival counts from the late
+(run top-11). An input's latest arrival counts from the late
 reference and its earliest from the early one, and an output's
 required time the other way round.
 
@@ -460,8 +460,8 @@ required time the other way round.
 Corner  Inputs, max     Inputs, min       ``fabC``        ``txN``
                                           outputs, max    outputs, max
 ======  ==============  ================  ==============  ==============
-SS      773.6 ps        455.5 ps          -65.5 ps        -135.5 ps
-FF      563.1 ps        273.8 ps          116.2 ps        46.2 ps
+SS      774.1 ps        455.5 ps          -65.5 ps        -135.5 ps
+FF      563.5 ps        274.2 ps          115.8 ps        45.8 ps
 ======  ==============  ================  ==============  ==============
 
 9.2 Slack at the pins
@@ -471,39 +471,39 @@ FF      563.1 ps        273.8 ps          116.2 ps        46.2 ps
 pin delays, with the chip's 5% derate on its delay arcs, and times the
 hand-off netlists and parasitics flat at the same pins. The worst slack
 of each interface at SS in mode ``func`` is given below, from the
-layouts of run top-10.
+layouts of run top-11.
 
 ==================  ==============  ==============  ==============  ==============
 Ports               Setup,          Setup,          Hold,           Hold,
                     Liberty         flat            Liberty         flat
 ==================  ==============  ==============  ==============  ==============
-``pcsN_*``          53.6 ps         53.8 ps         101.7 ps        101.5 ps
-``fabC_credit``     54.3 ps         54.5 ps         142.0 ps        141.8 ps
+``pcsN_*``          53.2 ps         53.4 ps         101.3 ps        101.1 ps
+``fabC_credit``     54.1 ps         54.3 ps         141.7 ps        141.6 ps
 ``ring_in_*``       2,231.1 ps      2,231.3 ps      43.8 ps         43.7 ps
-``txN_*``           62.8 ps         63.6 ps         94.1 ps         94.1 ps
-``fabC_*`` outputs  -17.0 ps        -15.3 ps        52.9 ps         53.7 ps
+``txN_*``           62.1 ps         62.9 ps         95.2 ps         95.2 ps
+``fabC_*`` outputs  9.4 ps          10.3 ps         52.5 ps         53.3 ps
 ``ring_out_*``      1,711.8 ps      2,164.4 ps      91.0 ps         91.0 ps
 ==================  ==============  ==============  ==============  ==============
 
 At FF every setup slack is above 105 ps and the smallest hold slacks
-are 20.6 ps at the PCS pins and 14.2 ps at ``ring_in_*`` in the
-Liberty (20.5 and 14.1 ps flat). The fabric outputs miss their budget
-at SS by 17.0 ps at ``fab1_data[5]`` in the Liberty (section 11). Flat
-timing that counts from the mean arrival of all registers meets them
-by 17.5 ps. The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read
+are 20.8 ps at the PCS pins and 14.2 ps at ``ring_in_*`` in the
+Liberty (20.7 and 14.1 ps flat). The fabric outputs meet their budget
+at SS by 9.4 ps at ``fab2_data[456]`` in the Liberty; flat timing that
+counts from the mean arrival of all registers meets them by 44.5 ps.
+The Liberty's ``ring_clk`` to ``ring_out_*`` arcs read
 about 449 ps above the flat paths at SS, which is pessimistic and not
 traced.
 
 The flat timing of the whole block over all paths, counted from the
-mean register arrival of the flat design, is given below (run top-10).
+mean register arrival of the flat design, is given below (run top-11).
 
 ======  ======  ==============  ==============
 Mode    Corner  Setup           Hold
 ======  ======  ==============  ==============
 func    SS      4.2 ps          29.8 ps
-func    FF      136.7 ps        4.9 ps
-shift   SS      4,922.5 ps      29.8 ps
-shift   FF      5,413.5 ps      4.9 ps
+func    FF      139.9 ps        4.2 ps
+shift   SS      4,922.1 ps      29.8 ps
+shift   FF      5,412.8 ps      4.2 ps
 ======  ======  ==============  ==============
 
 10 Routing over the block
@@ -525,22 +525,13 @@ that made it. The design is not signed off.
 
 - One DRC marker of rule V0.M1.AUX.3 lies in the slice at (107.22, 1.48)
   um, where a router jumper on M1 meets a cell's own V0 (run top-10). It
-  is the only failure of the slice's sign-off run.
-- Two pins of the top exceed the 320 ps slew limit: 355.3 ps at
-  ``g_station[0].u_sq_station.data_out[363]`` and 322.5 ps at
-  ``remap21352/B`` at SS, each at the end of a long wire driven alone
-  by a BUFx24 (run top-10).
-- The top's whole sign-off run on the layouts of run top-10 did not
-  end, so its bench, coverage, mutant, gate simulation, routing, DRC,
-  clock and constraint checks were not run on them. Its setup and hold
-  on the partitions' views read +11.7 and +9.6 ps (run top-10).
-- The fabric outputs miss their 390 ps budget at SS by 17.0 ps at
-  ``fab1_data[5]`` in the top's Liberty, counted from the mean arrival
-  of the top's own registers, and meet it by 17.5 ps counted from all
-  registers (section 9.2, run top-10).
+  is the only failure of the slice's sign-off run. The top's run finds
+  it in slices 0 and 1 and a third of the same kind in the queue
+  partition at (224.15, 5.26) um of its outline, in a window that the
+  queue's own run did not sample (run top-11).
 - The Liberty's delay arcs must be derated by the chip, and its
   ``ring_out_*`` arcs read about 450 ps pessimistic at SS (runs
-  handoff-1 and top-10).
+  handoff-1 and top-11).
 - With every link sending in every class, each class carries about 20%
   of words, because each packet of another link needs a new grant (run
   bench-2). The specification bounds only one link in one class.
@@ -551,7 +542,7 @@ that made it. The design is not signed off.
   708.997 ps at SS, 0.003 ps inside the clock (run top-10).
 - The static drop of the top is 3.25% (22.8 mV) on VDD at slice 0 and
   2.57% on VSS at slice 3 against its 2.0% share, and the block takes
-  4.07% per rail against 3.0% (run top-10). Three grid designs were
+  4.07% per rail against 3.0% (run top-11). Three grid designs were
   tried (runs drop-1, drop-2, top-7).
 - The flow's own timing reads the final slice at -7.6 ps of setup at
   ``sq_request_class[0]`` and the queue at -30.3 ps at ``scan_out[5]``

@@ -118,26 +118,26 @@ pin, and the partition sees the long side of the hop to it.
 
 The worst slack through each boundary of the routed design is given
 below, timed flat on the three levels' netlists with the sign-off
-parasitics of run top-10 and the top's functional constraints (``make
+parasitics of run top-11 and the top's functional constraints (``make
 boundary-slack``). Setup is read at SS and hold at FF. Figures through
 the register files rest on their typical-only model and are estimates.
 
 ==============================  ======  ===========  ==========
 Boundary                        Pins    Setup, SS    Hold, FF
 ==============================  ======  ===========  ==========
-PCS into the slices             2,084   20.0 ps      46.4 ps
-Slices to the stations          2,460   12.8 ps      21.9 ps
-Stations into the queue         2,460   23.2 ps      8.3 ps
-Queue to the stations           80      65.7 ps      72.9 ps
-Stations into the slices        80      53.3 ps      40.3 ps
-Slices to the tx registers      388     39.4 ps      31.5 ps
-Queue to the fabric             2,384   11.4 ps      28.7 ps
-Fabric credits into the queue   4       25.4 ps      52.4 ps
-Event outputs to the ring       28      69.8 ps      60.4 ps
+PCS into the slices             2,084   19.5 ps      45.7 ps
+Slices to the stations          2,460   8.5 ps       22.0 ps
+Stations into the queue         2,460   23.9 ps      8.5 ps
+Queue to the stations           80      66.0 ps      72.7 ps
+Stations into the slices        80      52.4 ps      40.3 ps
+Slices to the tx registers      388     41.4 ps      30.8 ps
+Queue to the fabric             2,384   36.9 ps      25.2 ps
+Fabric credits into the queue   4       25.0 ps      51.8 ps
+Event outputs to the ring       28      69.6 ps      60.4 ps
 ==============================  ======  ===========  ==========
 
-The queue's fabric outputs are the tightest boundary at the slow
-corner, 11.4 ps at fab1_data[5], and hold into the queue is the
+The slices' hops to the stations are the tightest boundary at the slow
+corner, 8.5 ps into ``g_station[3]``, and hold into the queue is the
 tightest at the fast corner.
 
 5 Scan shift mode

@@ -10,8 +10,8 @@ Layout pictures
 The pictures in this folder are generated files. ``rxdl_top.png``,
 ``rxdl_slice.png`` and ``rxdl_queue.png`` were drawn by
 ``scripts/layout_picture.py`` through ``make pictures`` from the final
-DEF of each level of run top-10, and copied here from
-``build/handoff/pictures``. The power grid is left out. The colours are
+DEF of each level of run top-11, whose partitions are those of run
+top-10, and copied here from ``build/handoff/pictures``. The power grid is left out. The colours are
 given in the table below.
 
 ==================  ==============================================
