@@ -125,6 +125,8 @@ top-10      rxdl        final      +4.1        0.0       +10.0     -            
 top-10      rxdl_slice  sign-off   +5.8        -         +11.6     -            1      10,505
 top-10      rxdl_queue  sign-off   +4.2        -         +10.4     -            pass   13,170
 top-10      rxdl        sign-off   +11.7       -         +9.6      -            -      -
+top-11      rxdl        final      +3.9        0.0       +10.0     -            0      3,769
+top-11      rxdl        sign-off   +7.5        -         +9.6      -            3      3,769
 ==========  ==========  =========  ==========  ========  ========  ===========  =====  ============
 
 Bench runs are recorded in bench-1 and bench-2, and the surviving mutants in
@@ -154,3 +156,9 @@ The DRC column counts the router's violations at the end of the stage. Run top-9
 the RTL mends; its numbered rows are the slice's first four builds and
 its lettered rows the slice's placement trials (runs/top-9.rst), whose
 overflow column gives the tracks over 115% of capacity at global route.
+Run top-10 rebuilt every level with the class request and arbiter
+mends; its lettered rows are the slice's and the queue's placement
+trials (runs/top-10.rst). Run top-11 ran the top's change-order round
+again on the routed top of run top-10 and signed the top off whole; a
+sign-off row's DRC column gives the deck's markers on the windows that
+it sampled.

@@ -1,10 +1,14 @@
 name,figure,value
 rxdl,bench_ack_latency_cycles,6
 rxdl,bench_class_entries,3
+rxdl,bench_class_share_long_pct,28
+rxdl,bench_class_share_mean_pct,20
+rxdl,bench_class_share_pct,19
+rxdl,bench_class_share_short_pct,10
 rxdl,bench_classes_first_word_latency_cycles,21
 rxdl,bench_cycles,6158
 rxdl,bench_first_word_latency_cycles,20
-rxdl,bench_grant_wait_cycles,41
+rxdl,bench_grant_wait_cycles,38
 rxdl,bench_groups_checked,201
 rxdl,bench_groups_first_word_latency_cycles,21
 rxdl,bench_groups_unbounded,0
@@ -16,20 +20,20 @@ rxdl,bench_single1_flit_rate_pct,56
 rxdl,bench_single1_rate_pct,44
 rxdl,bench_single_class_rate_pct,100
 rxdl,bench_spread_first_word_latency_cycles,20
-rxdl,bench_stall_other_class_rate_pct,92
-rxdl,cell_area_um2,4358.5
+rxdl,bench_stall_other_class_rate_pct,100
+rxdl,cell_area_um2,3768.81
 rxdl,core_area_um2,141903
 rxdl,die_area_um2,142204
 rxdl,excepted_endpoints,578
 rxdl,exceptions,16
-rxdl,hold_slack_ns,0.007509
+rxdl,hold_slack_ns,0.009648
 rxdl,max_delays_ns,10.709
 rxdl,period_ns,0.709
-rxdl,power_mw,38.2917
-rxdl,setup_slack_ns,0.00562
-rxdl,synth_cells,11052
+rxdl,power_mw,958.26
+rxdl,setup_slack_ns,0.007477
+rxdl,synth_cells,10986
 rxdl,timed_endpoints,30959
-rxdl,wire_length_um,821317
+rxdl,wire_length_um,824919
 rxdl_queue,bench_ack_latency_cycles,6
 rxdl_queue,bench_class_entries,3
 rxdl_queue,bench_class_share_long_pct,28
